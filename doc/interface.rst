@@ -1,0 +1,218 @@
+Broach-SPB interface specification
+==================================
+
+This page gives everything that can be seen at the ports and registers of
+``spb_top``, and of the ``spb_row`` partition as chip integration sees it. The
+arithmetic behind the records is in the Broach-SPB specification, and the
+register fields in the register map. Edge *t* means a rising edge of the port's
+clock. A signal "sampled at edge *t*" is the value that the design's input
+register captures at *t*, and an output "at edge *t*" is the value that its
+output register takes at *t* and holds until the next edge.
+
+Top-level ports
+---------------
+
+=====================  ====  =====  =======================================
+Port                   Dir   Bits   Function
+=====================  ====  =====  =======================================
+``clk``                in    1      main clock, 7.142 ns
+``rst_n``              in    1      main reset, active low
+``adc_strobe``         in    1      a time bin's samples are valid
+``adc_event``          in    1      with ``adc_strobe``: first bin of an event
+``adc_data0`` to       in    180    samples of rows 0 to 3, channel ``ch``
+``adc_data3``                       in bits ``10*ch+9 : 10*ch``
+``fit_req_valid``      in    1      read request
+``fit_req_ready``      out   1      a request is taken when valid and ready
+``fit_req_col``        in    4      first column ``c`` of four
+``fit_req_index``      in    7      record index within the event
+``fit_req_count``      in    1      read the count word instead
+``fit_rsp_valid``      out   1      response valid
+``fit_rsp_data``       out   128    response data
+``fit_event_ready``    out   1      the oldest closed event is readable
+``fit_event_done``     in    1      the fit unit releases that event
+``sc_clk``             in    1      slow-control clock, 25 ns
+``sc_rst_n``           in    1      slow-control reset, active low
+``cfg_req``            in    1      register request (four-phase)
+``cfg_we``             in    1      1 for a write
+``cfg_addr``           in    12     register address
+``cfg_wdata``          in    16     write data
+``cfg_ack``            out   1      register acknowledge
+``cfg_rdata``          out   16     read data
+``scan_en``            in    1      scan shift enable (0 in ``func``)
+``scan_in``            in    4      scan chain inputs
+``scan_out``           out   4      scan chain outputs
+=====================  ====  =====  =======================================
+
+Inputs on ``clk`` are registered at the pins, and every output comes straight
+from a register. The pin order on the outline is in the pin specification.
+
+ADC input
+---------
+
+``adc_strobe`` is high for one cycle per time bin, at most once every 14
+cycles, and the samples are valid in that cycle. ``adc_event`` counts only
+together with ``adc_strobe``. Strobes closer than 14 cycles give undefined
+records. While ``rst_n`` or its synchronized release is active, strobes are
+ignored and nothing of them is counted.
+
+The events, buffers and counters follow the specification, section Events and
+buffers. The last record of a bin whose strobe is sampled at edge 1 is written
+at edge ``W = 28 + LANES`` (at most 31).
+
+Event offer and release
+-----------------------
+
+``fit_event_ready`` is a level. It is high while the oldest unreleased event is
+closed and all its records are written, and low otherwise. It rises at edge
+``W + 1`` after the closing bin's strobe, unless the previous event still
+holds the fit side, so the fit unit sees it at ``W + 2``.
+
+``fit_event_done`` is taken when it is sampled high at edge *n* while
+``fit_event_ready`` is high at edge *n*. The buffer is then free, and
+``fit_event_ready`` is low at edges *n + 1* and *n + 2* at least, so the fit
+unit can always tell the next event from the one it released. A done sampled
+at edge *n* while ``fit_event_ready`` is low at edge *n* is ignored. The fit unit must
+assert done for one cycle only and wait until it has seen ``fit_event_ready``
+low before it starts the next event.
+
+An event whose ``adc_event`` strobe is sampled at the same edge as a taken
+``fit_event_done``, or later, may use the buffer that the done frees.
+
+Fit port
+--------
+
+A request is taken at edge *t* when ``fit_req_valid`` and ``fit_req_ready``
+are both high. It reads the buffer of the oldest unreleased event, which is the
+offered one while ``fit_event_ready`` is high.
+
+* With ``fit_req_count`` low, response bits ``32k+31 : 32k`` (``k`` = 0 to 3)
+  hold the record at index ``fit_req_index`` of column ``(c + k) mod 16``.
+  Indices past the column's count return whatever the bank holds there.
+* With ``fit_req_count`` high, bits ``7c+6 : 7c`` hold the record count of
+  column ``c`` (0 to 96) for ``c`` = 0 to 15, and bits 127:112 are zero.
+  ``fit_req_col`` and ``fit_req_index`` are ignored.
+
+``fit_rsp_valid`` is high for one cycle per request, in request order, and
+``fit_rsp_data`` holds its value until the next response. A record read
+accesses its four banks at edge *t + 1*. If a record write holds any of those
+banks at that edge, writes win and the read waits in a one-entry holding
+register, trying again at each later edge. A request that meets no write is
+answered at edge *t + 4* (the fit unit samples it at *t + 5*), so the latency
+is 5 cycles. Count reads never meet a write.
+
+``fit_req_ready`` is low while the holding register is occupied, and during
+reset. Requests behind a waiting one stay in order. A bank is written at most
+on three consecutive edges of each bin (``W - 2`` to ``W``), and bins are at
+least 14 cycles apart, so a read waits at most three edges. The worst
+contended latency is therefore 8 cycles, for the waiting request and for the
+one taken behind it.
+
+Register port
+-------------
+
+The register port is a four-phase handshake in ``sc_clk``. The register block
+drives ``cfg_req`` high with ``cfg_we``, ``cfg_addr`` and ``cfg_wdata``
+stable, and holds them until ``cfg_ack`` rises. It then lowers ``cfg_req``,
+and ``cfg_ack`` falls at the second ``sc_clk`` edge after. ``cfg_rdata`` is
+valid while ``cfg_ack`` is high. It holds the register value for a read and
+the written data for a write.
+
+Inside, the request crosses to ``clk`` as a level, and the acknowledge returns
+as a level, each through a two-stage synchronizer. The address, data and
+read-data holding registers are only sampled while the matching level is
+stable. A request is started only when the synchronized acknowledge is low and
+the ``clk`` side reports that it is idle and out of reset, so an acknowledge
+from an earlier access can never complete a later one. An access takes about
+10 ``sc_clk`` cycles for top registers and a few ``clk`` cycles more for a
+row, whose request travels one partition per ``clk`` cycle.
+
+Registers have no read side effects, so a repeated access after a reset gives
+the same result. A write takes effect in the ``clk`` domain before
+``cfg_ack`` rises.
+
+Requests that can meet
+----------------------
+
+=======================================  =======================================
+Case                                     Outcome
+=======================================  =======================================
+record read and record write on one      the write wins, the read waits (at most
+bank in the same edge                    three edges)
+two fit requests                         answered in request order
+register write and counter increment     the counter takes the written value
+in the same cycle                        plus that cycle's increment
+                                         (saturating at 65535)
+calibration or tilt write while bins     bins in flight may use the old or the
+are in flight                            new value; the order is free
+event close and ``fit_event_done``       independent: the close marks the open
+in the same cycle                        event, the done releases the offered
+                                         one
+``adc_event`` strobe and a taken done    the freed buffer is available to the
+at the same edge                         new event
+``fit_event_done`` while                 ignored
+``fit_event_ready`` is low
+=======================================  =======================================
+
+Resets
+------
+
+``rst_n`` alone resets the whole ``clk`` domain, rows included. Open and
+offered events are lost, both buffers are free, the counters and registers of
+the ``clk`` domain take their reset values, and requests in the fit pipeline
+get no response. The banks keep their contents. ``fit_req_ready`` and
+``fit_event_ready`` are low during the reset, and ``fit_req_ready`` is high
+from the third ``clk`` edge after ``rst_n`` rises. A register access whose
+``cfg_ack`` has not risen when ``rst_n`` falls is carried out after the
+``clk`` domain leaves reset, and ``cfg_ack`` stays low until then.
+
+``sc_rst_n`` alone resets only the request side of the register front end.
+``cfg_ack`` falls at once. An access already handed to the ``clk`` side still
+completes there, so a write may or may not take effect. After ``sc_rst_n``
+rises, the next request waits until the ``clk`` side is idle. ``cfg_rdata``
+and the holding registers have no reset.
+
+In the first cycle after either reset ends, a request on the port of that
+domain is accepted as in normal operation: a fit request once
+``fit_req_ready`` is high, and a register request as soon as the ``clk`` side
+is idle.
+
+Partition ports
+---------------
+
+The partition ports are seen only by the top, but the budgets in the bus plan
+refer to them.
+
+=========================  ====  =====  ====================================
+Port                       Dir   Bits   Function
+=========================  ====  =====  ====================================
+``clk``                    in    1      main clock (centre of the north edge)
+``rst_n``, ``rst_thru_n``  in,   1      timed reset and its feedthrough
+                           out
+``row_id``                 in    2      row number, tied at the top
+``adc_in_strobe``,         in    4,     slot ``s``: bit ``s`` and bits
+``adc_in_data``                  720    ``180s+179 : 180s``; slot 0 is the
+                                        partition's own row
+``adc_out_strobe``,        out   3,     slot ``s-1`` = input slot ``s``
+``adc_out_data``                 540
+``pt_out_valid``,          out   4,     point slot ``s`` (38 bits each); slot
+``pt_out_done``,                 4,     0 is the partition's own points
+``pt_out_data``                  152
+``pt_in_valid``,           in    3,     become output slots 1 to 3
+``pt_in_done``,                  3,
+``pt_in_data``                   114
+``reg_in_*``, ``reg_out_*`` in,  30     register request, registered once
+                           out          per partition
+``reg_rdata_out_*``,       out,  17     register response towards the top
+``reg_rdata_in_*``         in
+``scan_en``,               in,   1      scan enable and its feedthrough
+``scan_en_thru``           out
+``scan_in``, ``scan_out``  in,   4      the partition's scan segments
+                           out
+``scan_ret_in``,           in,   4      return path of the chains
+``scan_ret_out``           out
+=========================  ====  =====  ====================================
+
+Feedthroughs are buffered wires without registers. A row answers a register
+request for its own block (address bits 11:8 equal ``row_id + 1``) one edge
+after its request register loads, and passes other responses on, each through
+one register. Exactly one response returns for each request to a row's block.
