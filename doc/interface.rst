@@ -161,9 +161,14 @@ offered events are lost, both buffers are free, the counters and registers of
 the ``clk`` domain take their reset values, and requests in the fit pipeline
 get no response. The banks keep their contents. ``fit_req_ready`` and
 ``fit_event_ready`` are low during the reset, and ``fit_req_ready`` is high
-from the third ``clk`` edge after ``rst_n`` rises. A register access whose
-``cfg_ack`` has not risen when ``rst_n`` falls is carried out after the
-``clk`` domain leaves reset, and ``cfg_ack`` stays low until then.
+from the third ``clk`` edge after ``rst_n`` rises. A register access that the
+``clk`` side has not acknowledged when ``rst_n`` falls is carried out after the
+``clk`` domain leaves reset, and ``cfg_ack`` stays low until then. One that it
+has already acknowledged completes with ``cfg_ack`` as usual, and a write
+completed so is cleared by the reset like every other register. The ``clk``
+side takes no request for 15 cycles after its reset ends, so that an
+acknowledge still on its way into ``sc_clk`` is seen there before the request
+can be taken again (this holds for ``sc_clk`` periods up to about 35 ns).
 
 ``sc_rst_n`` alone resets only the request side of the register front end.
 ``cfg_ack`` falls at once. An access already handed to the ``clk`` side still

@@ -1,0 +1,164 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had no part in
+it and who were given only the requirements and the plan. They worked concrete
+cases through it and reported faults that they could show. A second round of
+cases came from reading the plan against the requirements, and a few more were
+found while the specification was derived. Each row gives the failing case,
+its severity, what changed, and the test or run that covers it. A run that has
+not been made yet is marked as open.
+
+Plan review
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 22 8 30 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - ``adc_event`` marks only an event's first bin, so an event never
+       closes, and bins past 31 wrap the 5-bit bin number into the same buffer.
+     - serious
+     - An event closes after ``EVENT_BINS + 1`` bins or at the next
+       ``adc_event``. Later bins are discarded and counted. The event is
+       offered once its last record is written.
+     - bench runs ``event_pause``, ``event_long``, ``workload``
+   * - 2
+     - Three pair units can write one bank in one bin, which takes three
+       edges, and ``LANES`` = 3 adds a serialization edge, so with a station
+       on the long buses the last write came at edge 38 or 39.
+     - serious
+     - No stations. The schedule is derived for every ``LANES`` with three
+       write edges: the last write is at edge ``28 + LANES``.
+     - bench run ``last_round_column`` and ``workload``
+       (``write_latency_cycles``); on the assembled netlist: open
+   * - 3
+     - A reset of one domain alone corrupts the register crossing: a stale
+       acknowledge completes the next request with old data.
+     - serious
+     - Level request and acknowledge (see case 9). Resets clear control bits
+       only. ``cfg_ack`` stays low until the ``clk`` side is idle and out of
+       reset.
+     - bench runs ``reset_clk`` and ``reset_sc``
+   * - 4
+     - In shift, a shifted 0 reaching a reset synchronizer's output resets a
+       domain, so no pattern can be loaded.
+     - serious
+     - Synchronized resets are forced inactive while ``scan_en`` is 1, the
+       synchronizer flip-flops stay out of the chains, and the reset pins are
+       held high in ``shift``.
+     - scan shift simulation through every chain: open
+   * - 5
+     - With a registered ``fit_req_ready`` and no holding stage, a request
+       that loses to a write is overwritten, and contended reads fail the
+       5-cycle figure.
+     - moderate
+     - A one-entry holding register, ready from its occupancy, responses in
+       order. Uncontended and contended latencies are separate figures (5 and
+       8 cycles).
+     - bench runs ``fit_contention`` and ``workload``
+   * - 6
+     - The calibration clamps at 0, so a neighbour at or below pedestal gives
+       ln 0 and pushes the offset to the pad edge.
+     - moderate
+     - The lanes clamp both neighbours at 1 before the log tables.
+     - bench run ``neighbour_pedestal``; model self-check
+   * - 7
+     - Write queues and read registers beside each bank did not fit the bank
+       channel at 52%, and the SRAM inputs need about 0.85 ns of hold.
+     - moderate
+     - Only the read-data register and one write register sit beside each
+       bank, with the hold delay. The record frame sits at the spine side.
+     - top placement with the floorplan checks: open
+   * - 8
+     - The fit outputs' 3.6 ns budget seemed to be eaten by the clock
+       insertion delay.
+     - moderate
+     - Port budgets count from the mean clock arrival at the port registers,
+       which must also lie within the port-skew window. See case 10.
+     - sign-off timing of ``spb_top``: open
+
+Second round
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 22 8 30 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 9
+     - With toggles, ``rst_n`` alone between a request and its echo makes the
+       toggles equal, so a lost write is acknowledged, and after an idle reset
+       an old write is repeated. Whether it shows depends on whether the number
+       of earlier accesses is odd or even.
+     - serious
+     - Level request and acknowledge. A new request starts only when the
+       synchronized acknowledge is low and the ``clk`` side reports idle and
+       out of reset. An access whose ``cfg_ack`` has not risen is carried out
+       after a ``clk`` reset.
+     - bench runs ``reset_clk`` and ``reset_sc``, after odd and even numbers
+       of writes
+   * - 10
+     - Balancing the port registers with row 3's flip-flops puts 2.7 ns or
+       more of insertion delay on the fit outputs and needs hold delay on
+       every ADC input.
+     - serious
+     - The port registers hang on an early branch of the clock tree, with an
+       insertion limit taken from the port budgets, and the skew between
+       that branch and the partitions is budgeted in the bus plan.
+     - sign-off timing of ``spb_top`` after the clock tree: open
+   * - 11
+     - If ``fit_event_ready`` is a pulse, a missed pulse loses a buffer. If it
+       is a level, it is still high in the cycle after ``fit_event_done``,
+       and the fit unit reads the next, unfinished event.
+     - moderate
+     - A level for the oldest closed and written event. After a taken done it
+       is low for at least two edges, a done while it is low is ignored, and
+       the fit unit waits to see it low.
+     - bench checks in every run; ``buffers_full``
+
+Found while deriving the specification
+--------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 22 8 30 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 12
+     - A lane starts a new round every four edges but needs six to finish, so
+       its quotient is overwritten by the next round before the last slot of
+       the point bus has taken it.
+     - moderate
+     - Each lane has a result register apart from the divider, and the point
+       bus takes lane ``i`` at edge ``13 + 4k + i``, one edge later than the
+       plan's table.
+     - bench run ``last_round_column``
+   * - 13
+     - Pads 1 to 16 hold at most eight maxima, so with ``LANES`` = 3 a row
+       can never resolve three clusters per lane in a bin, and the goal of 3
+       for ``clusters_per_lane_bin`` cannot be reached.
+     - serious
+     - ``LANES`` is chosen between 1 and 2 only, and 3 stays in the RTL's
+       range for integration studies.
+     - bench run ``workload``
+   * - 14
+     - A column can receive at most 96 records in an event (32 bins of three),
+       so the plan's counter of records past 96 could never count.
+     - minor
+     - The counter is not built. The specification states the bound.
+     - bench run ``full_column``
