@@ -1,0 +1,90 @@
+# Broach-SPB implementation flow
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+# every tool runs on this many threads
+THREADS ?= 6
+export THREADS
+
+BUILD := build
+KEY := flow/key.sh
+OPENROAD := openroad -no_init -exit
+
+PACKAGES := $(sort $(filter %_pkg.sv,$(wildcard rtl/*.sv)))
+RTL := $(PACKAGES) $(sort $(filter-out $(PACKAGES),$(wildcard rtl/*.sv)))
+CLOCK_PERIOD_PS := 7142
+SRAM := RM_IHPSG13_1P_256x32_c2_bm_bist
+SIGNOFF_SDC := /opt/signoff/sdc.tcl
+
+# spb_row: synthesis, floorplan, grid and placement
+ROW_DIR := $(BUILD)/spb_row
+ROW_PARAMS ?=
+ROW_SDC := constraints/spb_row_func.sdc
+ROW_SDC_FILES := $(ROW_SDC) constraints/spb_row_ports.sdc $(SIGNOFF_SDC)
+ROW_PLACE_DENSITY ?= 0.62
+ROW_ENV := DESIGN=spb_row SDC=$(ROW_SDC) SRAMS= TOP_LAYER=Metal4
+FLOW_COMMON := flow/kit.tcl
+
+.PHONY: FORCE synth-row floorplan-row pdn-row global-place-row place-row report-row ci-row clean-row
+FORCE:
+
+synth-row: $(ROW_DIR)/synth.v
+floorplan-row: $(ROW_DIR)/floorplan.odb
+pdn-row: $(ROW_DIR)/pdn.odb
+global-place-row: $(ROW_DIR)/global_place.odb
+place-row: $(ROW_DIR)/place.odb
+report-row: $(ROW_DIR)/place_report.txt
+
+$(ROW_DIR)/synth.key: FORCE
+	@$(KEY) $@ $(RTL) flow/synth.tcl -- "$(ROW_PARAMS)" $(CLOCK_PERIOD_PS)
+
+$(ROW_DIR)/synth.v: $(ROW_DIR)/synth.key
+	DESIGN=spb_row OUT=$(ROW_DIR) RTL="$(RTL)" PARAMS="$(ROW_PARAMS)" BLACKBOXES= SRAMS= \
+	  CLOCK_PERIOD_PS=$(CLOCK_PERIOD_PS) yosys -q -l $(ROW_DIR)/synth.log -c flow/synth.tcl
+	@cat $(ROW_DIR)/synth_report.txt
+
+$(ROW_DIR)/floorplan.key: $(ROW_DIR)/synth.v FORCE
+	@$(KEY) $@ $< flow/floorplan.tcl flow/pins.tcl flow/plan.tcl $(FLOW_COMMON) $(ROW_SDC_FILES)
+
+$(ROW_DIR)/floorplan.odb: $(ROW_DIR)/floorplan.key
+	$(ROW_ENV) NETLIST=$(ROW_DIR)/synth.v OUT=$@ $(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(ROW_DIR)/floorplan.log
+
+$(ROW_DIR)/pdn.key: $(ROW_DIR)/floorplan.odb FORCE
+	@$(KEY) $@ $< flow/pdn.tcl flow/plan.tcl $(FLOW_COMMON)
+
+$(ROW_DIR)/pdn.odb: $(ROW_DIR)/pdn.key
+	$(ROW_ENV) IN=$(ROW_DIR)/floorplan.odb OUT=$@ $(OPENROAD) flow/pdn.tcl 2>&1 | tee $(ROW_DIR)/pdn.log
+
+$(ROW_DIR)/global_place.key: $(ROW_DIR)/pdn.odb FORCE
+	@$(KEY) $@ $< flow/global_place.tcl $(FLOW_COMMON) $(ROW_SDC_FILES) -- $(ROW_PLACE_DENSITY)
+
+$(ROW_DIR)/global_place.odb: $(ROW_DIR)/global_place.key
+	$(ROW_ENV) IN=$(ROW_DIR)/pdn.odb OUT=$@ PLACE_DENSITY=$(ROW_PLACE_DENSITY) \
+	  $(OPENROAD) flow/global_place.tcl 2>&1 | tee $(ROW_DIR)/global_place.log
+
+$(ROW_DIR)/place.key: $(ROW_DIR)/global_place.odb FORCE
+	@$(KEY) $@ $< flow/detail_place.tcl $(FLOW_COMMON) $(ROW_SDC_FILES)
+
+$(ROW_DIR)/place.odb: $(ROW_DIR)/place.key
+	$(ROW_ENV) IN=$(ROW_DIR)/global_place.odb OUT=$@ $(OPENROAD) flow/detail_place.tcl 2>&1 | tee $(ROW_DIR)/place.log
+
+$(ROW_DIR)/place_report.txt: $(ROW_DIR)/place.odb flow/report.tcl
+	$(ROW_ENV) IN=$< OUT=$@ IMAGE=$(ROW_DIR)/place.png \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/report.tcl 2>&1 | tee $(ROW_DIR)/report.log
+	@head -12 $@
+
+# CI run of spb_row through global placement, with the checks in both modes
+ci-row: $(ROW_DIR)/global_place.odb
+	$(ROW_ENV) IN=$< MODE=func SDC=constraints/spb_row_func.sdc REPORT=$(ROW_DIR)/ci_func.txt \
+	  $(OPENROAD) flow/ci.tcl 2>&1 | tee $(ROW_DIR)/ci_func.log
+	$(ROW_ENV) IN=$< MODE=shift SDC=constraints/spb_row_shift.sdc REPORT=$(ROW_DIR)/ci_shift.txt \
+	  $(OPENROAD) flow/ci.tcl 2>&1 | tee $(ROW_DIR)/ci_shift.log
+	flow/scan_logs.sh $(ROW_DIR)/floorplan.log $(ROW_DIR)/global_place.log $(ROW_DIR)/ci_func.log $(ROW_DIR)/ci_shift.log
+
+clean-row:
+	rm -rf $(ROW_DIR)
+
+# spb_top: synthesis, the partition's views, floorplan, grid and placement
+include flow/top.mk
