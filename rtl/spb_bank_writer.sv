@@ -1,0 +1,71 @@
+// Column counts of both buffers and the write register beside each bank
+module spb_bank_writer (
+  input  logic              clk,
+  input  logic              rst_n,
+
+  input  logic              frame_last,
+  input  logic              frame_stored,
+  input  logic              frame_buffer,
+  input  logic [15:0]       record_valid,
+  input  logic [15:0][31:0] records,
+
+  input  logic              count_clear,
+  input  logic              count_clear_buffer,
+
+  output logic [15:0]       write_enable,
+  output logic [15:0][7:0]  write_address,
+  output logic [15:0][31:0] write_data,
+
+  output logic              written,
+  output logic              written_buffer,
+
+  output logic [111:0]      counts0,
+  output logic [111:0]      counts1
+);
+
+  logic [1:0][15:0][6:0] count;
+
+  for (genvar c = 0; c < 16; c++) begin : g_column
+    // counts
+    for (genvar b = 0; b < 2; b++) begin : g_buffer
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          count[b][c] <= 7'd0;
+        end else if (count_clear & (count_clear_buffer == b)) begin
+          count[b][c] <= 7'd0;
+        end else if (record_valid[c] & (frame_buffer == b)) begin
+          count[b][c] <= count[b][c] + 7'd1;
+        end
+      end
+    end
+
+    assign counts0[7*c+:7] = count[0][c];
+    assign counts1[7*c+:7] = count[1][c];
+
+    // write register
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        write_enable[c] <= 1'b0;
+      end else begin
+        write_enable[c] <= record_valid[c];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      write_address[c] <= {frame_buffer, frame_buffer ? count[1][c] : count[0][c]};
+      write_data[c] <= records[c];
+    end
+  end
+
+  // last write of a stored bin
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      written <= 1'b0;
+      written_buffer <= 1'b0;
+    end else begin
+      written <= frame_last & frame_stored;
+      written_buffer <= frame_buffer;
+    end
+  end
+
+endmodule
