@@ -162,3 +162,12 @@ Found while deriving the specification
      - minor
      - The counter is not built. The specification states the bound.
      - bench run ``full_column``
+   * - 15
+     - The timed reset reaches row 3 after 4.5 ns of its cycle, which leaves
+       too little for a reset tree to about 1,600 flip-flops: recovery slack
+       was 0.006 ns after placement and negative after global routing.
+     - moderate
+     - Each partition registers the timed reset once and resets its
+       flip-flops from that register, one edge after the top, still in the
+       same cycle in every row.
+     - placed timing of ``spb_row`` (run 002); bench run ``reset_clk``

@@ -234,10 +234,10 @@ Edge         Stage
 ===========  ===================================================================
 14 to D      each row's points registered at the top (one cycle of long bus)
 15 to D + 1  each point written into its row's column table
-D + 2        pair unit 0: partner choice and z
-D + 3        pair unit 0: tilt, charge and record; pair unit 1: partner and z
+D + 2        pair unit 0: partner choice, z and the charge sum
+D + 3        pair unit 0: tilt and record; pair unit 1: partner, z, charge
 D + 4        record frame of unit 0 in the bank write registers; unit 1
-             record; unit 2 partner and z
+             record; unit 2 partner, z, charge; the column tables are cleared
 D + 5        unit 0's records written; unit 1's frame loaded; unit 2 record
 D + 6        unit 1's records written; unit 2's frame loaded
 D + 7        unit 2's records written (the bin's last write)
@@ -325,7 +325,13 @@ from its timing views.
 
 ``rst_n`` is synchronized once at the top and sent to all partitions through
 the ``rst_n`` feedthroughs as a timed reset, so all rows leave reset in the
-same cycle. ``sc_rst_n`` resets only the register front end. Both synchronized
+same cycle. Each partition registers it once more, in a flip-flop that
+``rst_n`` clears asynchronously and that loads 1, and resets its own
+flip-flops from that register. The partitions therefore leave reset one edge
+after the top's logic, all in the same cycle. Nothing changes at the ports,
+because a strobe sampled at the first edge after the top's reset ends reaches a
+partition one edge later, and the register front end waits 15 cycles before its
+first access. ``sc_rst_n`` resets only the register front end. Both synchronized
 resets are forced inactive while ``scan_en`` is 1, inside the reset
 synchronizer, whose flip-flops stay out of the scan chains. In ``shift``
 ``rst_n`` and ``sc_rst_n`` are held high.

@@ -56,6 +56,24 @@ module spb_row #(
   // The scan chains are stitched after synthesis.
   assign scan_out = '0;
 
+  // The timed reset is registered once here, so that its tree to the row's
+  // flip-flops starts at a clock edge. Assertion stays asynchronous and the
+  // release comes one edge later, in the same cycle in every row. The register
+  // is forced inactive in scan shift like the top's synchronizer, so that a 0
+  // shifted through it cannot clear the chains.
+  logic reset_release;
+  logic row_rst_n;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_release <= 1'b0;
+    end else begin
+      reset_release <= 1'b1;
+    end
+  end
+
+  assign row_rst_n = reset_release | scan_en;
+
   // input register
   logic         sample_clk;
   logic [179:0] samples;
@@ -74,8 +92,8 @@ module spb_row #(
   // bin schedule, bit n set in the cycle after edge n of a bin
   logic [LAST_EDGE:2] bin_edge;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge row_rst_n) begin
+    if (!row_rst_n) begin
       bin_edge <= '0;
     end else begin
       bin_edge <= {bin_edge[LAST_EDGE-1:2], adc_in_strobe[0]};
@@ -90,7 +108,7 @@ module spb_row #(
 
   spb_row_regs #(.LANES(LANES)) u_regs (
     .clk                 (clk),
-    .rst_n               (rst_n),
+    .rst_n               (row_rst_n),
     .row_id              (row_id),
     .reg_in_valid        (reg_in_valid),
     .reg_in_we           (reg_in_we),
@@ -127,7 +145,7 @@ module spb_row #(
 
   spb_row_peak u_peak (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (row_rst_n),
     .load         (bin_edge[4]),
     .charges      (charges),
     .threshold    (threshold),
@@ -145,7 +163,7 @@ module spb_row #(
 
   spb_row_dispatch #(.LANES(LANES)) u_dispatch (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (row_rst_n),
     .round        (round),
     .maxima       (maxima),
     .charges      (held_charges),
@@ -167,7 +185,7 @@ module spb_row #(
   for (genvar i = 0; i < LANES; i++) begin : g_lane
     spb_row_lane u_lane (
       .clk          (clk),
-      .rst_n        (rst_n),
+      .rst_n        (row_rst_n),
       .load         (|round),
       .pick_valid   (pick_valid[i]),
       .pick_column  (pick_column[i]),
@@ -191,7 +209,7 @@ module spb_row #(
 
   spb_row_merge #(.LANES(LANES)) u_merge (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (row_rst_n),
     .slot        (slot),
     .last_slot   (bin_edge[LAST_EDGE]),
     .lane_valid  (lane_valid),

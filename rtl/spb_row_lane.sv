@@ -1,9 +1,9 @@
 // Position estimate of one cluster every four cycles.
 // The lane takes the charges of a maximum and its two neighbours, looks up
-// their logarithms and divides ln(Q+/Q-) by 2 ln(Q0^2/(Q+ Q-)) with a restoring
-// divider, two quotient bits per cycle. The two stages behind the load register
-// run free, so they repeat the loaded cluster until the next load, and the
-// divider reads its operands straight from the second of them.
+// their logarithms and divides ln(Q+/Q-) by 2 ln(Q0^2/(Q+ Q-)) with a radix-4
+// restoring divider, two quotient bits per cycle. The two stages behind the
+// load register run free, so they repeat the loaded cluster until the next
+// load, and the divider reads its operands straight from the second of them.
 module spb_row_lane (
   input  logic        clk,
   input  logic        rst_n,
@@ -90,7 +90,9 @@ module spb_row_lane (
   logic [3:0]  ratio_column;
   logic        negative;
   logic [9:0]  magnitude;
+  logic [11:0] divisor_next;
   logic [11:0] divisor;
+  logic [13:0] divisor_triple;
   logic [11:0] ratio_sum;
   logic [9:0]  sum_log;
 
@@ -107,43 +109,68 @@ module spb_row_lane (
     end
   end
 
+  assign divisor_next = {({1'b0, log_centre} << 1) - {1'b0, log_plus} - {1'b0, log_minus}, 1'b0};
+
   always_ff @(posedge clk) begin
     ratio_column <= logs_column;
     negative <= log_plus < log_minus;
     magnitude <= log_plus < log_minus ? log_minus - log_plus : log_plus - log_minus;
-    divisor <= {({1'b0, log_centre} << 1) - {1'b0, log_plus} - {1'b0, log_minus}, 1'b0};
+    divisor <= divisor_next;
+    divisor_triple <= 14'(divisor_next) + 14'({divisor_next, 1'b0});
     ratio_sum <= logs_sum;
     sum_log <= sum_log_next;
   end
 
-  // divider, two steps per cycle
+  // divider, one radix-4 step per cycle
   logic [11:0] partial_start;
-  logic        first_in;
-  logic [12:0] first_trial;
-  logic        first_fits;
-  logic [11:0] first_rest;
-  logic [12:0] second_trial;
-  logic        second_fits;
-  logic [11:0] second_rest;
+  logic [1:0]  bits_in;
+  logic [13:0] trial;
+  logic        fits_one;
+  logic        fits_two;
+  logic        fits_three;
+  logic [11:0] rest_one;
+  logic [11:0] rest_two;
+  logic [11:0] rest_three;
+  logic [1:0]  digit;
+  logic [11:0] rest;
   logic [11:0] partial;
   logic [4:0]  quotient;
 
   // The dividend is magnitude * 128 and only its last eight bits produce
-  // quotient bits, so the remainder starts at magnitude / 2 and takes
-  // magnitude[0] as the first bit shifted in.
+  // quotient bits, so the remainder starts at magnitude / 2 and the first two
+  // bits shifted in are magnitude[0] and a zero.
   assign partial_start = divide_first ? {3'd0, magnitude[9:1]} : partial;
-  assign first_in = divide_first & magnitude[0];
+  assign bits_in = {divide_first & magnitude[0], 1'b0};
 
-  assign first_trial = {partial_start, first_in};
-  assign first_fits = first_trial >= {1'b0, divisor};
-  assign first_rest = first_fits ? 12'(first_trial - {1'b0, divisor}) : first_trial[11:0];
-  assign second_trial = {first_rest, 1'b0};
-  assign second_fits = second_trial >= {1'b0, divisor};
-  assign second_rest = second_fits ? 12'(second_trial - {1'b0, divisor}) : second_trial[11:0];
+  // The remainder stays below the divisor, so the trial is below four divisors
+  // and the three subtractions decide the digit between them.
+  assign trial = {partial_start, bits_in};
+  assign fits_one = trial >= 14'(divisor);
+  assign fits_two = trial >= 14'({divisor, 1'b0});
+  assign fits_three = trial >= divisor_triple;
+  assign rest_one = 12'(trial - 14'(divisor));
+  assign rest_two = 12'(trial - 14'({divisor, 1'b0}));
+  assign rest_three = 12'(trial - divisor_triple);
+
+  always_comb begin
+    if (fits_three) begin
+      digit = 2'd3;
+      rest = rest_three;
+    end else if (fits_two) begin
+      digit = 2'd2;
+      rest = rest_two;
+    end else if (fits_one) begin
+      digit = 2'd1;
+      rest = rest_one;
+    end else begin
+      digit = 2'd0;
+      rest = trial[11:0];
+    end
+  end
 
   always_ff @(posedge clk) begin
-    partial <= second_rest;
-    quotient <= {quotient[2:0], first_fits, second_fits};
+    partial <= rest;
+    quotient <= {quotient[2:0], digit};
   end
 
   // result, held until the point bus has taken it
@@ -166,7 +193,7 @@ module spb_row_lane (
   always_ff @(posedge clk) begin
     if (divide_last) begin
       result_negative <= negative;
-      result_quotient <= divisor == 12'd0 ? 7'd0 : {quotient, first_fits, second_fits};
+      result_quotient <= divisor == 12'd0 ? 7'd0 : {quotient, digit};
       result_column <= ratio_column;
       result_sum <= ratio_sum;
       result_sum_log <= sum_log;

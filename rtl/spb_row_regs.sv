@@ -1,7 +1,8 @@
 // Row registers and this partition's stage of the register bus.
-// Every request is passed south one cycle later. A request for this row's block
-// is carried out on the next edge, which also puts the response on the way back
-// north. All other edges pass on the response of the rows further south.
+// Every request is passed south one cycle later, and the request register also
+// notes whether the request is for this row's block. Such a request is carried
+// out on the next edge, which also puts the response on the way back north. All
+// other edges pass on the response of the rows further south.
 module spb_row_regs #(
   parameter int LANES = 2
 ) (
@@ -43,10 +44,15 @@ module spb_row_regs #(
     end
   end
 
+  // The block compare is registered with the request, so that row_id, which
+  // arrives late like any other input, reaches one flip-flop only.
+  logic own_block;
+
   always_ff @(posedge clk) begin
     reg_out_we <= reg_in_we;
     reg_out_addr <= reg_in_addr;
     reg_out_wdata <= reg_in_wdata;
+    own_block <= reg_in_addr[11:8] == {2'b00, row_id} + 4'd1;
   end
 
   // own block decode
@@ -54,7 +60,7 @@ module spb_row_regs #(
   logic       own_write;
   logic [7:0] offset;
 
-  assign own_request = reg_out_valid && reg_out_addr[11:8] == {2'b00, row_id} + 4'd1;
+  assign own_request = reg_out_valid && own_block;
   assign own_write = own_request && reg_out_we;
   assign offset = reg_out_addr[7:0];
 
@@ -113,22 +119,12 @@ module spb_row_regs #(
   always_comb begin
     read_value = '0;
     for (int ch = 0; ch < 18; ch++) begin
-      if (offset == 8'(ch)) begin
-        read_value = {6'd0, pedestal[10*ch +: 10]};
-      end
-      if (offset == 8'(32 + ch)) begin
-        read_value = {8'd0, gain[8*ch +: 8]};
-      end
+      read_value |= {16{offset == 8'(ch)}} & 16'(pedestal[10*ch +: 10]);
+      read_value |= {16{offset == 8'(32 + ch)}} & 16'(gain[8*ch +: 8]);
     end
-    if (offset == THRESHOLD_OFFSET) begin
-      read_value = {6'd0, threshold};
-    end
-    if (offset == DROPPED_OFFSET) begin
-      read_value = dropped_clusters;
-    end
-    if (offset == LANES_OFFSET) begin
-      read_value = 16'(LANES);
-    end
+    read_value |= {16{offset == THRESHOLD_OFFSET}} & 16'(threshold);
+    read_value |= {16{offset == DROPPED_OFFSET}} & dropped_clusters;
+    read_value |= {16{offset == LANES_OFFSET}} & 16'(LANES);
   end
 
   // response towards the top
