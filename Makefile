@@ -86,5 +86,50 @@ ci-row: $(ROW_DIR)/global_place.odb
 clean-row:
 	rm -rf $(ROW_DIR)
 
+# spb_row after placement: scan chains, clock tree, routing, GDS and views
+include flow/row_back.mk
+
 # spb_top: synthesis, the partition's views, floorplan, grid and placement
 include flow/top.mk
+
+# the project's own checks beside the sign-off command
+include checks/checks.mk
+
+# Plan check: floorplan and scan targets of the placed row
+plan-row: $(ROW_DIR)/global_place.odb
+	$(ROW_ENV) IN=$< $(OPENROAD) flow/check_plan.tcl 2>&1 | tee $(ROW_DIR)/plan_check.log
+
+# The plan check must fail on a row whose pin was moved to the wrong edge.
+plan-check-selftest: $(ROW_DIR)/global_place.odb
+	IN=$< OUT=$(ROW_DIR)/plan_bad.odb $(OPENROAD) tests/cases/plan_bad_pin.tcl > $(ROW_DIR)/plan_bad.log 2>&1
+	! $(ROW_ENV) IN=$(ROW_DIR)/plan_bad.odb $(OPENROAD) flow/check_plan.tcl > $(ROW_DIR)/plan_bad_check.log 2>&1
+	grep -q 'pin adc_in_data\[0\] is on the south edge, not north' $(ROW_DIR)/plan_bad_check.log
+	@echo "plan check failed on the bad input, as it must"
+
+# CI: model, function checks, the row through global placement with its checks,
+# early sign-off of both levels
+SIGNOFF_OUT := $(BUILD)/signoff
+.PHONY: ci four-state-ci model-check function-row function-top early-row early-top plan-row plan-check-selftest
+
+model-check:
+	python3 model/test_model.py
+	python3 model/gen_cases.py --check
+
+function-top:
+	signoff run signoff/spb_top.toml -j $(THREADS) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci-top-function
+
+function-row:
+	signoff run signoff/spb_row.toml -j $(THREADS) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci-row-function
+
+early-row: $(ROW_DIR)/global_place.odb
+	signoff run signoff/spb_row.toml -j $(THREADS) --early $< --out $(SIGNOFF_OUT)/ci-row-early
+
+early-top: $(TOP_DIR)/synth.v
+	signoff run signoff/spb_top.toml -j $(THREADS) --early $< --out $(SIGNOFF_OUT)/ci-top-early
+
+four-state-ci: $(ROW_DIR)/synth.v $(TOP_DIR)/synth.v
+	$(MAKE) check-four-state FOUR_STATE_VIEW=rtl
+	$(MAKE) check-four-state FOUR_STATE_VIEW=synth
+	$(MAKE) selftest-four-state
+
+ci: model-check function-top function-row ci-row plan-row plan-check-selftest early-row early-top four-state-ci

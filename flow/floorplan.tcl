@@ -46,7 +46,7 @@ set die_width [expr {floor($top_core_width / $site_width) * $site_width}]
 set margin_x [expr {10 * $site_width}]
 set margin_y $row_height
 set core_width [expr {$die_width - 2 * $margin_x}]
-set rows [expr {int(ceil($cell_area / $row_utilization / $core_width / $row_height))}]
+set rows [expr {int(ceil($cell_area * $row_placement_growth / $row_utilization / $core_width / $row_height))}]
 set core_height [expr {$rows * $row_height}]
 set die_height [expr {$core_height + 2 * $margin_y}]
 puts [format "Cell area %.0f um2 at %.0f%%: core %.2f x %.2f um (%d rows), die %.2f x %.2f um" \

@@ -43,7 +43,9 @@ yosys rename -wire t:*DFF*
 dfflibmap -liberty $cell_lib -dont_use sg13g2_dfrbp_2
 opt
 
-# area-oriented mapping at the main clock
+# Area-oriented mapping at the main clock. The delay target goes into the script itself,
+# because abc's -D does not reach a custom script, and without it every path is mapped for
+# the depth of the deepest one.
 setundef -zero
 set constraints $out/abc.constr
 set handle [open $constraints w]
@@ -52,7 +54,7 @@ puts $handle "set_load 10.0"
 close $handle
 set abc_script $out/abc_area.script
 set handle [open $abc_script w]
-puts $handle "strash\ndch\nmap -B 0.9\ntopo\nstime -c\nbuffer -c\nupsize -c\ndnsize -c"
+puts $handle "strash\ndch\nmap -B 0.9 -D $::env(CLOCK_PERIOD_PS)\ntopo\nstime -c\nbuffer -c\nupsize -c\ndnsize -c"
 close $handle
 set dont_use {}
 foreach cell {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dlygate4sd1_1

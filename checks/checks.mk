@@ -1,0 +1,90 @@
+# Checks beside the sign-off command: four-state reset, scan shift and flat timing
+
+CHECKS_DIR := $(BUILD)/checks
+CHECK_THREADS ?= 2
+FLAT_THREADS ?= 4
+CHECK_ROW_DIR := $(BUILD)/spb_row
+CHECK_TOP_DIR := $(BUILD)/spb_top
+
+.PHONY: check-four-state check-scan-shift check-flat-timing checks-selftest
+.PHONY: selftest-four-state selftest-scan-shift selftest-flat-timing
+
+# four-state reset on the RTL, or on the synthesized or final netlists of both levels
+FOUR_STATE_VIEW ?= rtl
+FOUR_STATE_SOURCES_rtl := $(RTL)
+FOUR_STATE_SOURCES_synth := $(CHECK_TOP_DIR)/synth.v $(CHECK_ROW_DIR)/synth.v
+FOUR_STATE_SOURCES_final := $(CHECK_TOP_DIR)/final.v $(CHECK_ROW_DIR)/final.v
+
+check-four-state:
+	@test -n "$(FOUR_STATE_SOURCES_$(FOUR_STATE_VIEW))" || \
+	  { echo "FOUR-STATE FAIL: FOUR_STATE_VIEW must be rtl, synth or final"; exit 1; }
+	checks/four_state.sh $(CHECKS_DIR)/four_state_$(FOUR_STATE_VIEW) $(FOUR_STATE_SOURCES_$(FOUR_STATE_VIEW))
+
+# scan shift through the four chains of the routed row, or of the assembled top
+SCAN_LEVEL ?= row
+SCAN_ROW_NETLIST ?= $(CHECK_ROW_DIR)/final.v
+SCAN_ROW_CHAINS ?= $(CHECK_ROW_DIR)/scan_chains.txt
+SCAN_TOP_NETLIST ?= $(CHECK_TOP_DIR)/final.v
+SCAN_TOP_CHAINS ?= $(CHECK_TOP_DIR)/scan_chains.txt
+SCAN_ARGUMENTS_row := $(SCAN_ROW_NETLIST) $(SCAN_ROW_CHAINS)
+SCAN_ARGUMENTS_top := $(SCAN_ROW_NETLIST) $(SCAN_ROW_CHAINS) $(SCAN_TOP_NETLIST) $(SCAN_TOP_CHAINS)
+
+check-scan-shift:
+	@test -n "$(SCAN_ARGUMENTS_$(SCAN_LEVEL))" || { echo "SCAN SHIFT FAIL: SCAN_LEVEL must be row or top"; exit 1; }
+	THREADS=$(CHECK_THREADS) checks/scan_shift.sh $(CHECKS_DIR)/scan_$(SCAN_LEVEL) $(SCAN_ARGUMENTS_$(SCAN_LEVEL))
+
+# flat timing of both levels, every mode at the slow and fast corners; the trial
+# view reads the synthesized netlists with ideal clocks and no parasitics
+FLAT_VIEW ?= final
+FLAT_ENV_final := VIEW=final ROW_NETLIST=$(CHECK_ROW_DIR)/final.v TOP_NETLIST=$(CHECK_TOP_DIR)/final.v \
+  ROW_SPEF_STEM=$(CHECK_ROW_DIR)/final TOP_SPEF_STEM=$(CHECK_TOP_DIR)/final
+FLAT_ENV_trial := VIEW=trial ROW_NETLIST=$(CHECK_ROW_DIR)/synth.v TOP_NETLIST=$(CHECK_TOP_DIR)/synth.v
+
+check-flat-timing:
+	@test -n "$(FLAT_ENV_$(FLAT_VIEW))" || { echo "FLAT TIMING FAIL: FLAT_VIEW must be final or trial"; exit 1; }
+	$(FLAT_ENV_$(FLAT_VIEW)) THREADS=$(FLAT_THREADS) checks/flat_timing.sh $(CHECKS_DIR)/flat_$(FLAT_VIEW)
+
+# Each check must fail on its own bad input, with the message that names the fault.
+SELFTEST_DIR := $(CHECKS_DIR)/selftest
+
+checks-selftest: selftest-four-state selftest-scan-shift selftest-flat-timing
+
+selftest-four-state:
+	rm -rf $(SELFTEST_DIR)/four_state
+	mkdir -p $(SELFTEST_DIR)/four_state
+	cp -r rtl $(SELFTEST_DIR)/four_state/rtl
+	patch -p1 -s -d $(SELFTEST_DIR)/four_state < tests/cases/checks_four_state_no_reset.patch
+	! checks/four_state.sh $(SELFTEST_DIR)/four_state/run $(addprefix $(SELFTEST_DIR)/four_state/,$(RTL)) \
+	  > $(SELFTEST_DIR)/four_state.log 2>&1
+	grep -q '^fit_req_ready is unknown' $(SELFTEST_DIR)/four_state.log
+	grep -q '^FOUR-STATE FAIL' $(SELFTEST_DIR)/four_state.log
+	@echo "four-state check failed on the RTL without the holding register's reset, as it must"
+
+# The scan bad input bypasses one flip-flop in the middle of chain 2.
+selftest-scan-shift:
+	mkdir -p $(SELFTEST_DIR)/scan
+	python3 tests/cases/checks_break_chain.py $(SCAN_ROW_NETLIST) $(SCAN_ROW_CHAINS) $(SELFTEST_DIR)/scan/broken.v \
+	  | tee $(SELFTEST_DIR)/scan/broken.txt
+	! THREADS=$(CHECK_THREADS) checks/scan_shift.sh $(SELFTEST_DIR)/scan/run $(SELFTEST_DIR)/scan/broken.v \
+	  $(SCAN_ROW_CHAINS) > $(SELFTEST_DIR)/scan.log 2>&1
+	grep -q "^chain 2 is $$(grep -o '[0-9]* long$$' $(SELFTEST_DIR)/scan/broken.txt | cut -d' ' -f1) flip-flops long" \
+	  $(SELFTEST_DIR)/scan.log
+	grep -q '^SCAN SHIFT FAIL' $(SELFTEST_DIR)/scan.log
+	@echo "scan shift check failed on the netlist with a bypassed flip-flop, as it must"
+
+# The shift constraints with a period of 1 ns in place of 40 must fail setup, where the
+# same session with the true period does not.
+FLAT_SELFTEST_VIEW ?= trial
+
+selftest-flat-timing:
+	mkdir -p $(SELFTEST_DIR)/flat
+	sed 's/-period 40.0 /-period 1.0 /' constraints/spb_top_shift.sdc > $(SELFTEST_DIR)/flat/short_period.sdc
+	! cmp -s constraints/spb_top_shift.sdc $(SELFTEST_DIR)/flat/short_period.sdc
+	$(FLAT_ENV_$(FLAT_SELFTEST_VIEW)) THREADS=$(FLAT_THREADS) \
+	  checks/flat_timing.sh $(SELFTEST_DIR)/flat/true shift slow > $(SELFTEST_DIR)/flat_true.log 2>&1 || true
+	grep -q '^shift slow .*setup WNS' $(SELFTEST_DIR)/flat_true.log
+	! grep -q 'setup slack is negative' $(SELFTEST_DIR)/flat_true.log
+	! $(FLAT_ENV_$(FLAT_SELFTEST_VIEW)) SDC=$(SELFTEST_DIR)/flat/short_period.sdc THREADS=$(FLAT_THREADS) \
+	  checks/flat_timing.sh $(SELFTEST_DIR)/flat/short shift slow > $(SELFTEST_DIR)/flat_short.log 2>&1
+	grep -q '^FLAT TIMING FAIL shift slow: setup slack is negative' $(SELFTEST_DIR)/flat_short.log
+	@echo "flat timing check failed on the cut shift period, as it must"

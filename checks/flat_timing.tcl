@@ -1,0 +1,129 @@
+# Flat timing of spb_top with its four row partitions, one mode and one corner a session
+
+set view $::env(VIEW)
+set mode $::env(MODE)
+set corner $::env(CORNER)
+set label "$mode $corner"
+set report $::env(REPORT)
+
+set row_netlist $::env(ROW_NETLIST)
+set top_netlist $::env(TOP_NETLIST)
+set sdc [expr {[info exists ::env(SDC)] ? $::env(SDC) : "constraints/spb_top_$mode.sdc"}]
+set inputs [list $row_netlist $top_netlist $sdc]
+if {$view eq "final"} {
+  set spef $::env(SPEF)
+  lappend inputs $spef
+}
+
+set kit_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set sram RM_IHPSG13_1P_256x32_c2_bm_bist
+switch $corner {
+  slow {
+    set cell_lib $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+    set sram_lib $kit_dir/sg13g2_sram/lib/${sram}_slow_1p08V_125C.lib
+  }
+  fast {
+    set cell_lib $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+    set sram_lib $kit_dir/sg13g2_sram/lib/${sram}_fast_1p32V_m55C.lib
+  }
+  default {
+    puts "FLAT TIMING FAIL $label: no corner named $corner"
+    exit 1
+  }
+}
+lappend inputs $cell_lib $sram_lib
+
+# inputs first, so that a missing one stops the run before anything is read
+set missing {}
+foreach file $inputs {
+  if {![file exists $file]} {
+    lappend missing $file
+  }
+}
+if {[llength $missing]} {
+  puts "FLAT TIMING FAIL $label: missing [join $missing {, }]"
+  exit 1
+}
+
+read_liberty $cell_lib
+read_liberty $sram_lib
+read_verilog $row_netlist
+read_verilog $top_netlist
+link_design spb_top
+
+# The SPEF holds both levels, joined at the partition ports. Read per instance
+# with -path, the partition side of every port net was left out of the delays.
+if {$view eq "final"} {
+  read_spef $spef
+  set ::clock_tree_built 1
+}
+
+source $sdc
+if {$view eq "final"} {
+  set_propagated_clock [all_clocks]
+}
+
+# unannotated nets
+set unannotated 0
+if {$view eq "final"} {
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set annotation [sta::redirect_string_end]
+  set counted 0
+  foreach line [split $annotation "\n"] {
+    if {[regexp {Found (\d+) (partially )?unannotated drivers} $line -> count]} {
+      incr unannotated $count
+      incr counted
+    }
+  }
+  if {$counted != 2} {
+    puts "FLAT TIMING FAIL $label: the parasitic annotation report could not be read"
+    puts $annotation
+    exit 1
+  }
+  set annotation_file [open [file rootname $report]_unannotated.txt w]
+  puts $annotation_file $annotation
+  close $annotation_file
+}
+
+# slack figures in ns
+proc slack_ns {value} {
+  if {abs($value) > 1e10} {
+    return ""
+  }
+  return [format %.3f [sta::time_sta_ui $value]]
+}
+set setup_wns [slack_ns [sta::worst_slack_cmd max]]
+set setup_tns [slack_ns [sta::total_negative_slack_cmd max]]
+set hold_worst [slack_ns [sta::worst_slack_cmd min]]
+
+report_checks -path_delay max -group_path_count 5 -digits 3 > $report
+report_checks -path_delay min -group_path_count 5 -digits 3 >> $report
+
+if {$view eq "final"} {
+  puts "flat timing $label: final netlists with parasitics, propagated clocks"
+} else {
+  puts "flat timing $label: TRIAL on $top_netlist and $row_netlist with ideal clocks and no parasitics, not a sign-off figure"
+}
+puts [format "%-12s setup WNS %8s ns  TNS %9s ns  worst hold %8s ns  unannotated drivers %s" \
+  $label $setup_wns $setup_tns $hold_worst [expr {$view eq "final" ? $unannotated : "not checked"}]]
+
+set faults {}
+if {$setup_wns eq "" || $hold_worst eq ""} {
+  lappend faults "no timed path"
+} else {
+  if {$setup_wns < 0} {
+    lappend faults "setup slack is negative ($setup_wns ns)"
+  }
+  if {$hold_worst < 0} {
+    lappend faults "hold slack is negative ($hold_worst ns)"
+  }
+}
+if {$unannotated > 0} {
+  lappend faults "$unannotated drivers without parasitics"
+}
+if {[llength $faults]} {
+  puts "FLAT TIMING FAIL $label: [join $faults {, }]"
+  exit 1
+}
+puts "FLAT TIMING PASS $label"

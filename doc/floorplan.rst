@@ -1,0 +1,214 @@
+Broach-SPB top-level floorplan
+==============================
+
+The die of ``spb_top`` is 1,459.20 by 3,356.16 um, exactly 1:2.3 with north as
+the short edge. From north to south the core holds a north band with the port
+registers, pairing, event control, the fit port and the register front end;
+the bank field, with eight banks on each flank of a central spine; and the four
+row partitions ``u_row0`` to ``u_row3``, each as wide as the core, stacked with
+narrow channels between them. The pins are listed in the Broach-SPB pin
+specification.
+
+All figures below come from one run of the floorplan stage
+(``make floorplan-top``, whose log is ``build/spb_top/floorplan.log``) on the
+first synthesis of both levels, with the partition placed at the core width
+derived here.
+
+Core width
+----------
+
+The core must hold the four partitions at their outlines, and the top's own
+cells and the 16 banks at 52% over the rest of the core. The partition's
+outline comes from its own floorplan, which sizes its core at 54% of its
+placed cell area. The top's cells are counted as the floorplan stage has them:
+the synthesized netlist without ABC's buffers, with the scan flip-flops
+swapped in and one tie cell for each tied pin.
+
+==========================================  ==============
+Item                                        Area (um2)
+==========================================  ==============
+top cells (23,798 from synthesis, scan      585,451
+flip-flops, 7,523 tie cells)
+16 banks of 416.64 x 118.78 um              791,816
+top cells and banks at 52%                  2,648,590
+4 partitions of 1,449.60 x 370.44 um        2,147,959
+core needed                                 4,796,549
+==========================================  ==============
+
+A core of W by 2.3 W holds 4,796,549 um2 from W = 1,444.11 um. The partitions
+are as wide as the core, so this width is a shared number of both levels. It
+is set to 1,450 um, which the site grid of 0.48 um rounds to 1,449.60 um. The
+floorplan script repeats this sum on every run and stops when the partition
+has become too narrow for the measured areas.
+
+The die adds 10 sites (4.80 um) on the west and east sides, so it is
+1,459.20 um wide and 3,356.16 um tall. The core takes the 885 whole rows that
+fit with at least one row of margin at the south and north edges, so it is
+1,449.60 by 3,345.30 um (4,849,347 um2). Outside the partitions this leaves
+2,701,388 um2, which the top's cells and banks fill to 51.0% at the floorplan
+and to 53.5% once placement has added the port and repair buffers.
+
+Heights
+-------
+
+=====================  ===========  ===========  ============
+Band                   From y (um)  To y (um)    Height (um)
+=====================  ===========  ===========  ============
+south band, 4 rows     3.78         18.90        15.12
+``u_row3``             18.90        389.34       370.44
+channel, 7 rows        389.34       415.80       26.46
+``u_row2``             415.80       786.24       370.44
+channel                786.24       812.70       26.46
+``u_row1``             812.70       1,183.14     370.44
+channel                1,183.14     1,209.60     26.46
+``u_row0``             1,209.60     1,580.04     370.44
+channel                1,580.04     1,606.50     26.46
+bank field             1,606.50     2,838.78     1,232.28
+north band             2,838.78     3,349.08     510.30
+=====================  ===========  ===========  ============
+
+A channel is the largest whole number of rows within the 30 um that the
+specification allows. One row at each partition edge is kept free of cells, so
+that the partition pins stay reachable, and five rows remain. They hold the tie
+cells of the partition's unused inputs (the 180 data bits and the strobe of
+ADC slot 3), and later the clock buffer that drives the partition's ``clk``.
+The south band holds the buffers of the scan pins and the 120 tie cells of
+``u_row3``'s unused point inputs. The north band takes what the aspect ratio
+leaves over. At 510.30 um it is nearly three times the first estimate in the
+Broach-SPB specification (section Sizes and floorplan), because the partitions
+came out smaller than estimated there.
+
+Bank field
+----------
+
+Each flank holds four pairs of banks. In a pair, the upper bank is placed as
+drawn, with its pins on its south edge, and the lower bank is mirrored about
+the x axis, so that both pin edges face the channel between them. The west
+flank is flush with the core's west edge, and the east flank is its mirror
+image about the spine. Pairs stand back to back, two rows apart, and those two
+rows hold no cells. Every placement is on the row grid and on the
+manufacturing grid, and the script checks that every bank's pins face its
+channel.
+
+=====  ================  ================  =============  =============
+Pair   West, upper (R0)  West, lower (MX)  East, upper    East, lower
+                                           (MY)           (R180)
+=====  ================  ================  =============  =============
+0      bank 0            bank 1            bank 8         bank 9
+1      bank 2            bank 3            bank 10        bank 11
+2      bank 4            bank 5            bank 12        bank 13
+3      bank 6            bank 7            bank 14        bank 15
+=====  ================  ================  =============  =============
+
+The lower banks of the pairs start at y = 2,536.38, 2,226.42, 1,916.46 and
+1,606.50 um, and the upper ones 181.44 um higher.
+
+The pin channel holds each bank's read-data register, its write register
+(address, data and enable), the address multiplexer in front of its pins and
+the tie cells of its BIST port, plus one hold delay cell for each of the 43
+bank inputs that logic drives. The script finds these cells by their
+connections: every cell whose loads are all pins of one bank, and every
+register that only that bank's read data loads. For the fullest pair this is
+11,075 um2, which at 52% across a bank's width of 416.64 um needs 51.1 um, or
+14 rows. With a free row at each bank edge the channel is 16 rows, and
+62.66 um between the two banks' edges. A pair is then 80 rows (302.40 um) and
+the field 4 x 80 + 3 x 2 = 326 rows, or 1,232.28 um.
+
+The spine between the flanks is 616.32 um wide (x = 421.44 to 1,037.76 um).
+It carries every bus between the north band and ``u_row0``, and the placer
+spreads most of the pairing datapath along it, between the points coming up
+from ``u_row0`` and the banks.
+
+Feedthrough window
+------------------
+
+All signal pins of a partition lie in one window centred on its north and
+south edges (see the Broach-SPB bus plan, section Pin window): 943 positions at
+0.48 um with a gap of 13 pitches on each side of ``clk``, 464.16 um in all. In
+the top's coordinates the window runs from x = 497.76 to 961.92 um, with
+``clk`` at 729.60 um, the centre of the die. It lies inside the spine with
+76.32 um to the west flank and 75.84 um to the east flank, so the buses from
+the north band reach ``u_row0`` without passing the banks, and the south pins
+of each partition lie exactly under the north pins of the next.
+
+Port registers and bank cells
+-----------------------------
+
+The port registers are the first registers behind the clk-domain inputs of
+the north edge and the last ones before its outputs, 868 of them (the ADC
+station with its sample clock gate, and the fit port's pin and response
+registers). They must later hang on one early branch of the clock tree, so
+the floorplan script places each one under the pins it serves, nearest first,
+and fixes it. They fill the rows to 60% and end 75.60 um below the north
+edge, which leaves room beside them for the port buffers and their tie cells.
+
+The bank cells found above are placed the same way, each as near as it can
+get to the bank pin it serves, and also fixed. In the placed run every
+read-data register lies within 36.20 um of its bank's pin edge. Placement
+regions were tried first for both groups. Global placement ignores inclusive
+regions, and with exclusive fences around the channels it diverged
+(GPL-0307), so the script places these cells itself.
+
+Power grid
+----------
+
+=========  ===================================  ================================
+Layer      Straps                               Reason
+=========  ===================================  ================================
+TopMetal2  VDD and VSS pairs across the core,   power only; four pairs on each
+           4.00 um wide and 4.00 um apart,      partition, the first 20 um inside
+           pitch 99.225 um                      ``u_row3``, none on a partition
+                                                edge
+TopMetal1  pairs of 2.20 um, 2.00 um apart,     the partitions' own pattern, so
+           pitch 78.72 um, symmetric about the  the 24 um clock lane (x = 717.60
+           centre, not over the partitions      to 741.60 um) stays clear over
+                                                the whole height
+Metal5     1.60 um, 1.60 um apart, pitch        crosses the banks' upright
+           9.60 um, over each bank              Metal4 supply pins (VDD!,
+                                                VDDARRAY!, VSS!)
+Metal1     rails of 0.44 um on every row        the top's standard cells
+=========  ===================================  ================================
+
+The partitions' TopMetal1 supply pins are joined from TopMetal2 by a macro grid
+that only adds the vias. The TopMetal2 straps are the top's supply pins.
+
+Placed timing
+-------------
+
+These figures are estimates. They rest on the provisional abstract and timing
+models of the partition, written from its placed database (no clock tree, so
+the models leave out the clock tree path), at the slow corner with ideal
+clocks, 5% derates and 0.214 ns of setup uncertainty, on estimated wires
+(``make report-top``, report ``build/spb_top/place_report.txt``).
+
+=============================================  ============
+Path                                           Slack (ns)
+=============================================  ============
+worst of the design (pair unit select to the   -0.006
+z register of record 15)
+total negative slack                           -0.007
+ADC station to the strobe input of ``u_row3``  2.878
+ADC station to ``u_row0``                      3.795
+timed reset to ``u_row3``                      2.062
+points of ``u_row3`` back to the pair units    4.081
+bank enables, addresses and data               1.729
+bank read data to its register                 1.155
+fit outputs, against 3.6 ns                    1.743
+ADC pins to the station                        3.385
+register bus to ``u_row0``                     3.641
+=============================================  ============
+
+The worst paths all lie inside the pairing datapath, from the pair unit
+select register through partner choice and the z estimate, so they are a
+matter of logic depth, not of the floorplan. The long buses keep 2 to 4 ns of
+slack.
+
+Not checked yet
+---------------
+
+Hold, clock tree, routing and congestion are not judged at this stage. The
+power grid's connectivity check (``check_power_grid``) fails at the top with
+PSM-0069 on both VDD and VSS and lists every rail as unconnected, although
+each strap crossing carries its full via stack from Metal1 to TopMetal1 and
+the same construction passes in the partition. The cause is not found yet, so
+the grid's connectivity is unproven.

@@ -1,0 +1,23 @@
+# Top level global placement with design repair, legalized for the checks that follow
+
+source flow/top_kit.tcl
+read_top_checkpoint $::env(IN)
+
+# a buffer at every port that switches, placed with the rest
+buffer_ports -inputs -outputs
+
+# Padding of one site on each side of every cell leaves room for the pins on Metal1 and
+# Metal2. The port registers and bank cells stay where the floorplan fixed them.
+set_placement_padding -global -left 1 -right 1
+global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
+
+estimate_parasitics -placement
+repair_design
+
+set_placement_padding -global -left 0 -right 0
+detailed_placement
+check_placement -verbose
+
+global_connect
+report_design_area
+write_db $::env(OUT)
