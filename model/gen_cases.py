@@ -400,20 +400,26 @@ def build_neighbour_pedestal(b):
     b.write(model.EVENT_BINS, 3)
     b.write_tilts([-7, 100, -128])
 
-    # pad edges, clamps and one-count clusters in row 3 (threshold 0)
+    # Pad edges, clamps and one-count clusters in row 3 (threshold 0). The
+    # heavy clusters at pads 11 and 12 pair to sums above 4095, which sets the
+    # top bit of the record charge in columns 10 and 11.
     b.add([
-        b.exact_row(0, {1: (0, 300, 120), 8: (0, 250, 0), 16: (90, 280, 0)}),
-        b.exact_row(1, {1: (0, 180, 0), 8: (60, 240, 0), 16: (0, 200, 0)}),
-        b.exact_row(2, {2: (0, 150, 40), 9: (0, 330, 330), 15: (100, 220, 0)}),
-        b.exact_row(3, {1: (0, 1, 0), 8: (0, 90, 0), 16: (0, 1, 0)}),
+        b.exact_row(0, {1: (0, 300, 120), 8: (0, 250, 0), 11: (700, 900, 650),
+                        16: (90, 280, 0)}),
+        b.exact_row(1, {1: (0, 180, 0), 8: (60, 240, 0), 11: (600, 800, 700),
+                        16: (0, 200, 0)}),
+        b.exact_row(2, {2: (0, 150, 40), 9: (0, 330, 330), 12: (600, 850, 700),
+                        15: (100, 220, 0)}),
+        b.exact_row(3, {1: (0, 1, 0), 8: (0, 90, 0), 12: (600, 900, 650), 16: (0, 1, 0)}),
     ], event=True)
 
-    # equal logarithms, a partner tie, a heavier c+1 and a shared partner
+    # Equal logarithms, a partner tie, a heavier c+1 and a shared partner. The
+    # charge of 2 at pad 5 of row 3 is over the threshold of 0 by bit 1 alone.
     b.add([
         b.exact_row(0, {4: (200, 203, 203), 10: (0, 400, 0)}),
         b.exact_row(1, {4: (0, 120, 30), 9: (50, 300, 100), 11: (100, 300, 50)}),
         b.exact_row(2, {3: (0, 100, 20), 5: (20, 150, 0), 10: (80, 260, 80)}),
-        b.exact_row(3, {5: (0, 1, 1), 10: (0, 200, 0)}),
+        b.exact_row(3, {5: (0, 2, 0), 10: (0, 200, 0)}),
     ])
 
     # a saturated charge over a weak one and back, for both z clamps
@@ -424,7 +430,10 @@ def build_neighbour_pedestal(b):
         b.exact_row(3, {6: (10, 200, 30), 13: (0, 80, 0)}),
     ])
 
-    b.add([b.row(row, spaced(b.rng, 3), zero_share=0.6) for row in range(model.ROWS)])
+    # Row 0 has points in columns 0, 2, 4 and 6 and row 1 none before column
+    # 8, so the running unmatched count of unit 0 reaches 4 by column 6.
+    pads = [[1, 3, 5, 7], spaced(b.rng, 3, 9, 16)] + [spaced(b.rng, 3) for _ in range(2)]
+    b.add([b.row(row, pads[row], zero_share=0.6) for row in range(model.ROWS)])
     b.finish()
     b.release = default_release(run(b, 1))
 
@@ -432,6 +441,25 @@ def build_neighbour_pedestal(b):
 def check_neighbour_pedestal(b, outcome):
     require(len(outcome.events) == 1 and outcome.events[0].bins == 4,
             "neighbour_pedestal: one event of four bins")
+    columns = outcome.events[0].columns
+    for col in (10, 11):
+        require(any(model.unpack_record(word)[2] >= 256 for word in columns[col]),
+                "neighbour_pedestal: a record charge of 256 or more in column %d" % col)
+    second = model.process_bin(b.bins[1].rows, b.registers, b.lanes)
+    require(any(point.col == 4 and point.charge == 2 for point in second.points[3]),
+            "neighbour_pedestal: a point of charge 2 at pad 5 of row 3")
+    if 3 * b.lanes >= 4:
+        last = b.bins[-1]
+        result = model.process_bin(last.rows, b.registers, b.lanes)
+        require(early_unmatched(result.points[0], result.points[1]) >= 4,
+                "neighbour_pedestal: four unmatched points of row 0 in columns 0 to 6")
+
+
+def early_unmatched(points, partners, last_col=6):
+    """Points in columns 0 to last_col that find no partner."""
+    table = {point.col: point for point in partners}
+    return sum(1 for point in points
+               if point.col <= last_col and model.choose_partner(point, table) is None)
 
 
 def build_full_column(b):
@@ -684,6 +712,8 @@ def features(case, outcome):
                         found.add("neighbour below pedestal")
                     if ped[index] > 0 and samples[index] == ped[index]:
                         found.add("neighbour at pedestal")
+                if centre & ~2 <= registers.threshold(row):
+                    found.add("threshold passed by bit 1")
                 if (pad == 1 and left == 0) or (pad == 16 and right == 0):
                     found.add("clamp at a pad edge")
                 if den == 0:
@@ -701,6 +731,8 @@ def features(case, outcome):
 
         for unit in range(model.PAIR_UNITS):
             partners = {point.col: point for point in points[unit + 1]}
+            if early_unmatched(points[unit], points[unit + 1]) >= 4:
+                found.add("four unmatched by column 6")
             used = []
             for a in points[unit]:
                 b = model.choose_partner(a, partners)
@@ -714,6 +746,8 @@ def features(case, outcome):
                     found.add("partner tie" if left.charge == right.charge else "two candidates")
                 if b.col == a.col + 1:
                     found.add("partner at c+1")
+                if (a.charge + b.charge) >> 4 >= 256:
+                    found.add("record charge over 255")
                 raw = (a.logq - b.logq) >> 2
                 if raw > 31:
                     found.add("z clamp at 31")
@@ -733,7 +767,8 @@ REQUIRED_FEATURES = (
     "positive offset", "calibration clamp at 1023", "dropped clusters", "unmatched point",
     "partner tie", "two candidates", "partner at c+1", "shared partner", "z clamp at 31",
     "z clamp at -32", "negative tilt product", "close by length", "close by adc_event",
-    "dropped event", "discarded bin", "column of 96 records",
+    "dropped event", "discarded bin", "column of 96 records", "record charge over 255",
+    "four unmatched by column 6", "threshold passed by bit 1",
 )
 
 
@@ -827,9 +862,11 @@ def generate(lanes, output, check_only):
               % (name, len(case.bins), len(outcome.events), records, case.release,
                  len(case.writes), ("  " + note) if note else ""))
 
-    # with nine or more resolved maxima a row can drop none
+    # With nine or more resolved maxima a row can drop none, and with three a
+    # unit can leave no more than three points unmatched.
     required = [feature for feature in REQUIRED_FEATURES
-                if feature != "dropped clusters" or 3 * lanes < len(ODD_PADS)]
+                if (feature != "dropped clusters" or 3 * lanes < len(ODD_PADS))
+                and (feature != "four unmatched by column 6" or 3 * lanes >= 4)]
     missing = [feature for feature in required if feature not in coverage]
     for feature in required:
         if feature in coverage:
