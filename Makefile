@@ -109,7 +109,7 @@ plan-check-selftest: $(ROW_DIR)/global_place.odb
 # CI: model, function checks, the row through global placement with its checks,
 # early sign-off of both levels
 SIGNOFF_OUT := $(BUILD)/signoff
-.PHONY: ci four-state-ci model-check function-row function-top early-row early-top plan-row plan-check-selftest
+.PHONY: ci print-ci-steps four-state-ci model-check function-row function-top early-row early-top plan-row plan-check-selftest
 
 model-check:
 	python3 model/test_model.py
@@ -132,4 +132,9 @@ four-state-ci: $(ROW_DIR)/synth.v $(TOP_DIR)/synth.v
 	$(MAKE) check-four-state FOUR_STATE_VIEW=synth
 	$(MAKE) selftest-four-state
 
-ci: model-check function-top function-row ci-row plan-row plan-check-selftest early-row early-top four-state-ci
+CI_STEPS := model-check function-top function-row ci-row plan-row plan-check-selftest early-row early-top four-state-ci
+
+ci: $(CI_STEPS)
+
+print-ci-steps:
+	@echo $(CI_STEPS)
