@@ -5,12 +5,13 @@ read_checkpoint $::env(IN)
 estimate_parasitics -placement
 
 # Liberty allows a fanout of 8 on every net, clocks included, so the leaves are clusters of
-# at most 8 sinks. The clock keeps to Metal3 and Metal4 like the partition's signals.
+# at most 8 sinks. The clock is routed on Metal3 and Metal4, the highest layers that the
+# partition may use.
 set_routing_layers -signal Metal2-$::env(TOP_LAYER) -clock Metal3-$::env(TOP_LAYER)
 set_wire_rc -clock -layer Metal4
 clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8} \
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 50 \
-  -distance_between_buffers 100 -balance_levels -repair_clock_nets
+  -distance_between_buffers 100 -repair_clock_nets
 set_propagated_clock [all_clocks]
 report_cts
 

@@ -1,14 +1,56 @@
-# Antennas, fill, and the final database, DEF and netlist of the row partition
+# Timing repair on the routed wires, antennas, fill, and the final database, DEF and netlist
 
 set ::clock_tree_built 1
 source flow/kit.tcl
 read_checkpoint $::env(IN)
 set report_dir [file dirname $::env(OUT)]
+set block [ord::get_db_block]
+
+foreach corner {slow fast} {
+  read_spef -corner $corner $report_dir/route_$corner.spef
+}
+puts "routed, before repair:"
+report_worst_slack -max -digits 3
+report_tns -digits 3
+report_worst_slack -min -digits 3
+
+# Only resizing and hold buffers, so that every change shows as a new, resized or moved cell.
+# The nets of those cells lose their wires and are routed again.
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+global_route -start_incremental
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffering -skip_buffer_removal \
+  -skip_pin_swap -skip_gate_cloning
+repair_timing -hold -hold_margin 0.05 -skip_buffer_removal -skip_pin_swap -skip_gate_cloning
+detailed_placement
+set changed 0
+set nets {}
+foreach inst [$block getInsts] {
+  set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  if {[dict exists $before [$inst getName]] && [dict get $before [$inst getName]] eq $now} continue
+  incr changed
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+dict for {name net} $nets {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "repair changed $changed cells, [dict size $nets] nets are routed again"
+global_route -end_incremental -congestion_report_file $report_dir/congestion_finish.rpt
+detailed_route -output_drc $report_dir/repair_route_drc.rpt -verbose 1
 
 # Each round places diodes where the routed wires still break the rule and routes again.
 set rounds 0
 while {[check_antennas] > 0 && $rounds < 3} {
-  repair_antennas -iterations 3
+  repair_antennas
   check_placement -verbose
   detailed_route -output_drc $report_dir/antenna_route_drc.rpt -verbose 1
   incr rounds
@@ -25,15 +67,21 @@ write_def $::env(DEF)
 write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $::env(NETLIST)
 
 # Figures on extracted wires. The extraction runs last because it drops the router's patches
-# from the database, which is already written.
-set rules_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx
-foreach {corner rules} {slow max fast min} {
-  define_process_corner -ext_model_index 0 $corner
-  extract_parasitics -ext_model_file $rules_dir/ihp-sg13g2.$rules.magic.rules
-  write_spef $report_dir/final_$corner.spef
+# from the database, which is already written. The kit's reference rules are nominal, so the
+# slow and fast corners scale their capacitance by 1.12 and 0.88, the spread of the kit's
+# other rule sets.
+define_process_corner -ext_model_index 0 nominal
+extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+write_spef $report_dir/final_nominal.spef
+set handle [open $report_dir/final_nominal.spef]
+set nominal [read $handle]
+close $handle
+foreach {corner scale} {slow 1.12 fast 0.88} {
+  set handle [open $report_dir/final_$corner.spef w]
+  puts -nonewline $handle [regsub {\*C_UNIT 1 PF} $nominal "*C_UNIT $scale PF"]
+  close $handle
+  read_spef -corner $corner $report_dir/final_$corner.spef
 }
-read_spef -corner slow $report_dir/final_slow.spef
-read_spef -corner fast $report_dir/final_fast.spef
 
 set block [ord::get_db_block]
 set core [$block getCoreArea]
@@ -52,7 +100,7 @@ set core_area [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$c
 set slow [sta::find_scene slow]
 set fast [sta::find_scene fast]
 set report [open $::env(REPORT) w]
-puts $report "Routed $::env(DESIGN), extracted parasitics (kit rules, maximum at slow, minimum at fast)"
+puts $report "Routed $::env(DESIGN), extracted parasitics (kit reference rules, capacitance x1.12 at slow, x0.88 at fast)"
 puts $report ""
 puts $report [format "%-34s %d (%d antenna diodes)" "cells" $cells $diodes]
 puts $report [format "%-34s %.0f um2" "cell area" $cell_area]

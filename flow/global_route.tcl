@@ -7,9 +7,10 @@ set_routing_layers -signal Metal2-$::env(TOP_LAYER) -clock Metal3-$::env(TOP_LAY
 set report_dir [file dirname $::env(OUT)]
 
 # The pin window carries about 700 feedthroughs from the north edge straight to the south
-# edge besides its own logic, and with the kit's derating of Metal2 the router kept 89 gcells
-# of overflow there. Metal2 keeps that derating outside the window and gets window_metal2
-# inside it. A region's adjustment compounds with the layer's, so the layer's is cleared.
+# edge besides its own logic, and with the flow's derating of Metal2 (0.65) the router kept
+# 89 gcells of overflow there. Metal2 keeps that derating outside the window and gets
+# window_metal2 inside it. A region's adjustment compounds with the layer's, so the layer's
+# is cleared.
 set window_metal2 0.3
 set block [ord::get_db_block]
 set die [$block getDieArea]
@@ -46,8 +47,11 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/congestion_repair_design.rpt
 
+# The routed wires came out up to 0.9 ns slower than these estimates on the register read
+# paths, which cross the partition twice and were at +0.3 ns here. The margin covers that,
+# and buffering is allowed, since only a buffer mends a long wire behind a small gate.
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffering
+repair_timing -setup -setup_margin 0.3 -repair_tns 100
 repair_timing -hold -hold_margin 0.06
 global_route -start_incremental
 detailed_placement

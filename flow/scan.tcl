@@ -8,6 +8,16 @@ set core [$block getCoreArea]
 set row_height [ord::microns_to_dbu 3.78]
 set port_buffer [[ord::get_db] findMaster sg13g2_buf_2]
 
+# The feedthrough buffers are named after their ports, brackets and all. A SPEF reader takes
+# those brackets for a bus index and leaves the buffers' nets without parasitics, so they
+# are escaped here as in the netlist's own names.
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[string first "\[" $name] >= 0 && [string first "\\" $name] < 0} {
+    $inst rename [string map {"[" "\\[" "]" "\\]"} $name]
+  }
+}
+
 # The reset register stays out of the chains and loads its own constant 1 while shifting, so
 # the row's reset is released in every capture cycle whatever was shifted. Its output is
 # already forced inactive by scan_en during the shift itself.
@@ -34,7 +44,7 @@ set total [llength $flops]
 set by_x [lsort -integer -index 0 $flops]
 set centre [expr {([$core xMin] + [$core xMax]) / 2}]
 set order_file [open $::env(CHAINS) w]
-puts $order_file "# chain position instance (position 0 is next to scan_in)"
+puts $order_file "# chain position instance, as named in the netlist (position 0 is next to scan_in)"
 for {set chain 0} {$chain < $chains} {incr chain} {
   set first [expr {$chain * $total / $chains}]
   set last [expr {($chain + 1) * $total / $chains - 1}]
@@ -73,7 +83,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
       $output connect [odb::dbNet_create $block "[$inst getName]_scan"]
     }
     set previous [$output getNet]
-    puts $order_file "$chain $position [$inst getName]"
+    puts $order_file "$chain $position [string map {"\\" ""} [$inst getName]]"
     incr position
   }
 
