@@ -1,0 +1,28 @@
+Runs
+====
+
+One row for each run that decided something. Figures are at the slow corner
+for setup and at the fast corner for hold, in ns. Placement figures use ideal
+clocks and estimated wires, global-route figures the router's estimates, and
+sign-off figures the sign-off command's own extraction. A dash means the
+stage did not produce the figure. Each run has a record of its own in this
+folder, and ``signoff.csv`` holds the figures that the sign-off command
+recorded for ``spb_row``.
+
+=====  =======  ===================  =======  =======  =======  ========  =====  ============
+Run    Level    Stage reached        WNS      TNS      Hold     Overflow  DRC    Cell area
+                                                                                 (um2)
+=====  =======  ===================  =======  =======  =======  ========  =====  ============
+001    spb_row  synthesis            --       --       --       --        --     244,754
+002    spb_row  placement, first     -0.516   -7.522   --       --        --     280,198
+002    spb_row  placement, fixed     +0.301   0        --       --        --     285,957
+003    spb_top  placement            -0.068   -0.111   --       --        --     655,613
+005    spb_row  global route, first  -0.793   --       --       89        --     --
+005    spb_row  global route, fixed  -0.041   --       +0.041   0         --     --
+006    spb_row  sign-off, whole      -0.049   --       +0.029   0         0      299,540
+007    spb_row  sign-off, whole      +0.171   0        +0.025   0         0      299,801
+011    spb_top  power grid, placed   -0.037   -0.102   --       --        --     --
+=====  =======  ===================  =======  =======  =======  ========  =====  ============
+
+Run 007 gave SIGNOFF PASS for ``spb_row``. The top's area column counts the
+top's own cells only, without banks and partitions.
