@@ -92,6 +92,9 @@ include flow/row_back.mk
 # spb_top: synthesis, the partition's views, floorplan, grid and placement
 include flow/top.mk
 
+# spb_top after placement: scan, clock tree, routing and GDS
+include flow/top_back.mk
+
 # the project's own checks beside the sign-off command
 include checks/checks.mk
 

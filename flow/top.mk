@@ -24,16 +24,23 @@ TOP_PARAMS ?=
 TOP_SDC := constraints/spb_top_func.sdc
 TOP_SDC_FILES := $(TOP_SDC) constraints/spb_top_ports.sdc $(SIGNOFF_SDC)
 TOP_PLACE_DENSITY ?= 0.60
-ROW_VIEWS := $(ROW_DIR)/views
+# The top reads the routed partition's views, or with TOP_ROW_VIEWS=provisional the placed
+# partition's, which let the top start before the partition is routed.
+TOP_ROW_VIEWS ?= final
+ROW_PROVISIONAL_VIEWS := $(ROW_DIR)/views
+ROW_FINAL_VIEWS ?= $(ROW_DIR)/final_views
+ROW_VIEWS := $(if $(filter provisional,$(TOP_ROW_VIEWS)),$(ROW_PROVISIONAL_VIEWS),$(ROW_FINAL_VIEWS))
 ROW_VIEW_FILES := $(ROW_VIEWS)/spb_row.lef $(ROW_VIEWS)/spb_row_slow.lib $(ROW_VIEWS)/spb_row_typ.lib \
                   $(ROW_VIEWS)/spb_row_fast.lib
+ROW_PROVISIONAL_FILES := $(ROW_PROVISIONAL_VIEWS)/spb_row.lef $(ROW_PROVISIONAL_VIEWS)/spb_row_slow.lib \
+                         $(ROW_PROVISIONAL_VIEWS)/spb_row_typ.lib $(ROW_PROVISIONAL_VIEWS)/spb_row_fast.lib
 TOP_COMMON := flow/top_kit.tcl flow/kit.tcl flow/plan.tcl $(ROW_VIEW_FILES)
 TOP_ENV := DESIGN=spb_top SDC=$(TOP_SDC) SRAMS=$(SRAM) TOP_LAYER=TopMetal1 ROW_VIEWS=$(ROW_VIEWS)
 
 .PHONY: FORCE views-row synth-top floorplan-top pdn-top global-place-top place-top report-top clean-top
 FORCE:
 
-views-row: $(ROW_VIEW_FILES)
+views-row: $(ROW_PROVISIONAL_FILES)
 synth-top: $(TOP_DIR)/synth.v
 floorplan-top: $(TOP_DIR)/floorplan.odb
 pdn-top: $(TOP_DIR)/pdn.odb
@@ -42,15 +49,15 @@ place-top: $(TOP_DIR)/place.odb
 report-top: $(TOP_DIR)/place_report.txt
 
 # provisional views of the placed partition, one corner a session
-$(ROW_VIEWS)/views.key: $(ROW_DIR)/place.odb FORCE
+$(ROW_PROVISIONAL_VIEWS)/views.key: $(ROW_DIR)/place.odb FORCE
 	@$(KEY) $@ $< flow/top_views.tcl flow/kit.tcl -- $(CLOCK_PERIOD_PS)
 
-$(ROW_VIEWS)/spb_row.lef: $(ROW_VIEWS)/views.key
-	IN=$(ROW_DIR)/place.odb VIEW=lef OUT=$@ $(OPENROAD) flow/top_views.tcl 2>&1 | tee $(ROW_VIEWS)/lef.log
+$(ROW_PROVISIONAL_VIEWS)/spb_row.lef: $(ROW_PROVISIONAL_VIEWS)/views.key
+	IN=$(ROW_DIR)/place.odb VIEW=lef OUT=$@ $(OPENROAD) flow/top_views.tcl 2>&1 | tee $(ROW_PROVISIONAL_VIEWS)/lef.log
 
-$(ROW_VIEWS)/spb_row_%.lib: $(ROW_VIEWS)/views.key
+$(ROW_PROVISIONAL_VIEWS)/spb_row_%.lib: $(ROW_PROVISIONAL_VIEWS)/views.key
 	IN=$(ROW_DIR)/place.odb VIEW=$* OUT=$@ CLOCK_PERIOD_PS=$(CLOCK_PERIOD_PS) \
-	  $(OPENROAD) flow/top_views.tcl 2>&1 | tee $(ROW_VIEWS)/$*.log
+	  $(OPENROAD) flow/top_views.tcl 2>&1 | tee $(ROW_PROVISIONAL_VIEWS)/$*.log
 
 # synthesis, spb_row and the SRAMs as black boxes
 $(TOP_DIR)/synth.key: FORCE

@@ -63,6 +63,51 @@ add_pdn_connect -grid partitions -layers {TopMetal1 TopMetal2}
 
 pdngen
 
+# The top's TopMetal1 straps line up with the partitions' own and stop at each partition, so
+# without more the grid falls into pieces (the south band, each channel, the bank field) that
+# meet only through the partitions' metal. Every piece reaches a TopMetal2 pin, but
+# check_power_grid follows one connected piece from one start and fails the rest (PSM-0069).
+# Each strap is therefore carried across the partition on top of the partition's own strap
+# of the same net, which makes it one piece from the south band to the north edge.
+set top_metal1 [[ord::get_db_tech] findLayer TopMetal1]
+set partition_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "spb_row"} {
+    lappend partition_boxes [$inst getBBox]
+  }
+}
+set bridges 0
+foreach net_name {VDD VSS} {
+  set net [$block findNet $net_name]
+  set pieces {}
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [$box getTechLayer] ne $top_metal1} continue
+      dict lappend pieces [list [$box xMin] [$box xMax]] [list [$box yMin] [$box yMax]]
+    }
+  }
+  set swire [lindex [$net getSWires] 0]
+  dict for {span spans_y} $pieces {
+    lassign $span x1 x2
+    set spans_y [lsort -integer -index 0 $spans_y]
+    foreach lower [lrange $spans_y 0 end-1] upper [lrange $spans_y 1 end] {
+      set y1 [lindex $lower 1]
+      set y2 [lindex $upper 0]
+      foreach box $partition_boxes {
+        if {[$box yMin] > $y1 && [$box yMax] < $y2} {
+          odb::dbSBox_create $swire $top_metal1 $x1 $y1 $x2 $y2 STRIPE
+          incr bridges
+        }
+      }
+    }
+  }
+}
+puts "TopMetal1 straps carried across the partitions: $bridges"
+
+foreach net_name {VDD VSS} {
+  check_power_grid -net $net_name -floorplanning
+}
+
 # clock lane check
 set lane_left [expr {$centre - $clock_lane_width / 2}]
 set lane_right [expr {$centre + $clock_lane_width / 2}]

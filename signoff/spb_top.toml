@@ -17,17 +17,25 @@ sdc = ["constraints/spb_top_shift.sdc"]
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
+# the routed partition's own views
 [[macro]]
 name = "spb_row"
-lef = "build/spb_row/views/spb_row.lef"
+lef = "build/spb_row/final_views/spb_row.lef"
 gds = "build/spb_row/final.gds"
-lib = { slow = "build/spb_row/views/spb_row_slow.lib", typical = "build/spb_row/views/spb_row_typ.lib", fast = "build/spb_row/views/spb_row_fast.lib" }
+lib = { slow = "build/spb_row/final_views/spb_row_slow.lib", typical = "build/spb_row/final_views/spb_row_typ.lib", fast = "build/spb_row/final_views/spb_row_fast.lib" }
 
+# The top's segment of each chain runs from u_row0's scan_out to its scan_ret_in, which the
+# RTL joins directly.
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_in*", "scan_out*", "u_row0/scan_ret_in*"]
 stage = "layout"
-reason = "scan chains are stitched by the flow after placement"
+reason = "scan chains are stitched by the flow after placement, through the top's flip-flops between u_row0's scan_out and scan_ret_in"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_0"]
+reason = "lockup latch, open while clk is low, between the clk flip-flops of scan chain 0 and its sc_clk segment"
 
 # Budgets in the mode where the specification names none: scan ports in func
 # and the functional ports in shift keep their functional values.

@@ -1,0 +1,336 @@
+# Top level clock tree. A root buffer at the clk pin drives one head for each group of sinks
+# (port registers, the top's other registers, the clock gates, the banks) and a trunk down the
+# spine with one buffer in each channel for the partitions. After the trees are built, delay
+# buffers in front of the heads bring every group to the partitions' registers, whose clock
+# arrives at their pin plus the insertion delay that their timing view states.
+
+source flow/top_kit.tcl
+read_top_checkpoint $::env(IN)
+estimate_parasitics -placement
+
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set clock_port [$block findBTerm clk]
+set clock_net [$clock_port getNet]
+set row_height [ord::microns_to_dbu 3.78]
+set die_centre [expr {[[$block getDieArea] xMax] / 2}]
+
+proc place_at {inst x y} {
+  $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] $y
+  $inst setPlacementStatus PLACED
+}
+
+# a buffer from one net to a new one, which takes the name
+proc add_buffer {name master input x y} {
+  set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $master] "${name}_buffer"]
+  set output [odb::dbNet_create $::block $name]
+  $output setSigType CLOCK
+  [$inst findITerm A] connect $input
+  [$inst findITerm X] connect $output
+  place_at $inst $x $y
+  return $inst
+}
+
+proc output_of {inst} {
+  return [[$inst findITerm X] getNet]
+}
+
+# middle of the bounding box of points {x y ...}
+proc centre_of_points {points} {
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  return [list [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
+               [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]]
+}
+
+proc centre_of {iterms} {
+  return [centre_of_points [lmap iterm $iterms {lrange [$iterm getAvgXY] 1 2}]]
+}
+
+# Port registers, as the floorplan finds them: the first registers behind the clk-domain
+# inputs of the north edge and the last ones before its outputs. A clock gate belongs to the
+# ports when every register behind it is a port register.
+set north_inputs [get_ports {adc_* fit_req_valid fit_req_col* fit_req_index* fit_req_count fit_event_done}]
+set north_outputs [get_ports {fit_req_ready fit_rsp_* fit_event_ready}]
+set port_registers {}
+foreach cell [concat [get_fanout -flat -only_cells -endpoints_only -from $north_inputs] \
+                [get_fanin -flat -only_cells -startpoints_only -to $north_outputs]] {
+  dict set port_registers [sta::sta_to_db_inst $cell] 1
+}
+
+# Groups of sinks, each behind a head of its own. The registers behind a gate count for the
+# gate's group when the means are taken.
+set groups {}
+set members {}
+set partition_pins {}
+set gated_nets {}
+set port_gates 0
+foreach iterm [$clock_net getITerms] {
+  set inst [$iterm getInst]
+  set master [$inst getMaster]
+  if {[$master getName] eq "spb_row"} {
+    dict set partition_pins [$inst getName] $iterm
+    continue
+  }
+  if {[$master isBlock]} {
+    dict lappend groups clock_banks $iterm
+    continue
+  }
+  if {[$inst findITerm GCLK] eq "NULL"} {
+    set group [expr {[dict exists $port_registers $inst] ? "clock_port_registers" : "clock_registers"}]
+    dict lappend groups $group $iterm
+    dict set members $inst $group
+    continue
+  }
+  set gated [[$inst findITerm GCLK] getNet]
+  lappend gated_nets $gated
+  set loads {}
+  foreach load [$gated getITerms] {
+    if {[$load isInputSignal]} {
+      lappend loads [$load getInst]
+    }
+  }
+  set others 0
+  foreach load $loads {
+    if {![dict exists $port_registers $load]} {
+      incr others
+    }
+  }
+  if {$others == 0} {
+    set group "clock_port_gate_$port_gates"
+    incr port_gates
+  } else {
+    set group clock_gates
+  }
+  dict lappend groups $group $iterm
+  foreach load $loads {
+    dict set members $load $group
+  }
+}
+
+# Root at the pin, and a head for each group at the middle of its sinks
+lassign [$clock_port getFirstPinLocation] found pin_x pin_y
+set root [add_buffer clock_root sg13g2_buf_16 $clock_net $pin_x [expr {[$core yMax] - 2 * $row_height}]]
+set heads {}
+dict for {group iterms} $groups {
+  lassign [centre_of $iterms] x y
+  set head [add_buffer $group sg13g2_buf_8 [output_of $root] $x $y]
+  foreach iterm $iterms {
+    $iterm connect [output_of $head]
+  }
+  dict set heads $group $head
+  puts "[format %-24s $group] [llength $iterms] sinks"
+}
+
+# Trunk: one buffer where the spine meets the bank field, then one in each channel, just above
+# the partition's clk pin, which drives that pin and the next channel's buffer. The wires run
+# down the clock lane, which the grid keeps clear on TopMetal1 over the partitions.
+set partitions {}
+dict for {name pin} $partition_pins {
+  lappend partitions [list [[[$pin getInst] getBBox] yMin] $name]
+}
+set partitions [lmap entry [lsort -integer -decreasing -index 0 $partitions] {lindex $entry 1}]
+set field_top 0
+foreach iterm [dict get $groups clock_banks] {
+  set field_top [expr {max($field_top, [[[$iterm getInst] getBBox] yMax])}]
+}
+set trunk [add_buffer clock_trunk sg13g2_buf_16 [output_of $root] $die_centre $field_top]
+set previous $trunk
+foreach name $partitions {
+  set pin [dict get $partition_pins $name]
+  lassign [$pin getAvgXY] found x y
+  set channel_buffer [add_buffer "clock_trunk_$name" sg13g2_buf_16 [output_of $previous] $x \
+    [expr {[[[$pin getInst] getBBox] yMax] + 3 * $row_height}]]
+  $pin connect [output_of $channel_buffer]
+  set previous $channel_buffer
+}
+
+# Liberty allows a fanout of 8 on every net, clocks included, so the leaves are clusters of
+# at most 8 sinks. Trees are built below the heads and the gates; the root, the trunk and the
+# heads of single gates stay as placed. The names go as one plain string, since a Tcl list
+# would brace those with escaped brackets.
+set_routing_layers -signal Metal2-$::env(TOP_LAYER) -clock Metal3-$::env(TOP_LAYER)
+set_wire_rc -clock -layer Metal4
+set tree_nets [list [[$block findBTerm sc_clk] getNet] {*}$gated_nets]
+dict for {group iterms} $groups {
+  if {[llength $iterms] > 1} {
+    lappend tree_nets [output_of [dict get $heads $group]]
+  }
+}
+clock_tree_synthesis -clk_nets [join [lmap net $tree_nets {$net getName}]] \
+  -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8} \
+  -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 50 \
+  -distance_between_buffers 100 -repair_clock_nets
+set_propagated_clock [all_clocks]
+report_cts
+
+# The tree builder leaves a few of its small trees with more than 8 loads on one buffer. Their
+# loads are split into groups of 8 by location, each behind a buffer of its own.
+set splits 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" && ![string match clknet_* [$net getName]]} continue
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend loads [list $x $y [sta::find_pin [$iterm getName]]]
+    }
+  }
+  if {[llength $loads] <= 8} continue
+  set loads [lsort -integer -index 0 $loads]
+  for {set first 0} {$first < [llength $loads]} {incr first 8} {
+    set part [lrange $loads $first [expr {$first + 7}]]
+    lassign [centre_of_points $part] x y
+    incr splits
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [lmap load $part {lindex $load 2}] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name clock_split_$splits -net_name clock_split_$splits
+  }
+}
+puts "$splits buffers split clock nets with more than 8 loads"
+estimate_parasitics -placement
+
+# Mean latency at the slow corner of the registers of each group, and of the partitions'
+# registers
+proc slow_latency {pin} {
+  sta::worst_slack_cmd max
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  return [dict get $times clk slow]
+}
+
+proc group_means {} {
+  set sums {}
+  set counts {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {![dict exists $::members $inst]} continue
+    set group [dict get $::members $inst]
+    dict set sums $group [expr {([dict exists $sums $group] ? [dict get $sums $group] : 0.0) + [dict get $corners slow]}]
+    dict incr counts $group
+  }
+  set means {}
+  dict for {group sum} $sums {
+    dict set means $group [expr {$sum / [dict get $counts $group]}]
+  }
+  dict set means clock_trunk [partition_latency]
+  return $means
+}
+
+# The partition's view states its shortest and longest clock tree path. We take the midpoint,
+# as the port budgets do for the top's own registers.
+proc view_insertion {} {
+  set handle [open $::env(ROW_VIEWS)/spb_row_slow.lib]
+  set text [read $handle]
+  close $handle
+  set values {}
+  foreach kind {min max} {
+    set pattern [format {timing_type : %s_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $kind]
+    if {[regexp $pattern $text -> value]} {
+      lappend values $value
+    }
+  }
+  if {[llength $values] != 2} {
+    return ""
+  }
+  return [expr {([lindex $values 0] + [lindex $values 1]) / 2 * 1e-9}]
+}
+set insertion [view_insertion]
+if {$insertion eq ""} {
+  puts "The partition's timing view states no clock tree path, so the partitions are not balanced."
+  set insertion 0.0
+}
+
+proc partition_latency {} {
+  set sum 0.0
+  dict for {name pin} $::partition_pins {
+    set sum [expr {$sum + [slow_latency [sta::find_pin "$name/clk"]] + $::insertion}]
+  }
+  return [expr {$sum / [dict size $::partition_pins]}]
+}
+
+proc report_means {title} {
+  puts $title
+  dict for {group mean} [group_means] {
+    puts [format "  %-24s %.3f ns" $group [expr {$mean * 1e9}]]
+  }
+}
+report_means "mean latency at slow, before balancing:"
+
+# Delay buffers go in front of a head until its group reaches the target. The first one gives
+# the step, and the rest follow in batches, since each changes the load on the root.
+proc delay_group {group target} {
+  if {$group eq "clock_trunk"} {
+    set head $::trunk
+  } else {
+    set head [dict get $::heads $group]
+  }
+  set count 0
+  set step ""
+  while {$count < 40} {
+    set mean [dict get [group_means] $group]
+    set missing [expr {$target - $mean}]
+    if {$missing < 0.04e-9} break
+    set batch [expr {$step eq "" ? 1 : max(1, int($missing / $step))}]
+    for {set index 0} {$index < $batch} {incr index} {
+      incr count
+      lassign [$head getLocation] x y
+      set delay [add_buffer "${group}_delay_$count" sg13g2_buf_8 \
+        [[$head findITerm A] getNet] [expr {$x + [[$head getMaster] getWidth] / 2}] $y]
+      [$head findITerm A] disconnect
+      [$head findITerm A] connect [output_of $delay]
+    }
+    estimate_parasitics -placement
+    if {$step eq ""} {
+      set step [expr {max(0.02e-9, [dict get [group_means] $group] - $mean)}]
+    }
+  }
+  return $count
+}
+
+# Every group meets the latest one. The port registers stay a little ahead, within the port
+# skew window, which outputs gain from and inputs can afford.
+set means [group_means]
+set target [tcl::mathfunc::max {*}[dict values $means]]
+dict for {group mean} $means {
+  set goal [expr {[string match clock_port* $group] ? $target - 0.1e-9 : $target}]
+  puts "$group: [delay_group $group $goal] delay buffers"
+}
+report_means "mean latency at slow, after balancing:"
+dict for {name pin} $partition_pins {
+  puts [format "  %s clk pin %.3f ns" $name [expr {[slow_latency [sta::find_pin "$name/clk"]] * 1e9}]]
+}
+
+# The port budgets count from the mean clock arrival, which exists only now.
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+unset_case_analysis [get_ports scan_en]
+set_false_path -setup -from [get_ports scan_en]
+unset_case_analysis [get_pins u_row*/scan_en_thru]
+set_false_path -setup -through [get_pins u_row*/scan_en_thru]
+estimate_parasitics -placement
+
+# setup at slow, then hold at slow and fast
+report_worst_slack -max -digits 3
+report_tns -digits 3
+report_worst_slack -min -digits 3
+repair_design
+repair_timing -setup -setup_margin 0.05 -repair_tns 100
+repair_timing -hold -hold_margin 0.06
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+
+# figures after the tree
+puts [format "mean clock arrival: slow %.3f ns, fast %.3f ns" [mean_clock_arrival clk slow] [mean_clock_arrival clk fast]]
+report_means "mean latency at slow, after repair:"
+report_clock_latency -scenes slow -digits 3
+report_clock_latency -scenes fast -digits 3
+report_worst_slack -max -digits 3
+report_tns -digits 3
+report_worst_slack -min -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+global_connect
+report_design_area
+write_db $::env(OUT)

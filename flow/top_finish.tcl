@@ -1,0 +1,135 @@
+# Top level: timing repair on the routed wires where needed, antennas, fill, and the final
+# database, DEF, netlist and parasitics
+
+set ::clock_tree_built 1
+source flow/top_kit.tcl
+read_top_checkpoint $::env(IN)
+set_routing_layers -signal Metal2-$::env(TOP_LAYER) -clock Metal3-$::env(TOP_LAYER)
+set report_dir [file dirname $::env(OUT)]
+set block [ord::get_db_block]
+
+foreach corner {slow fast} {
+  read_spef -corner $corner $report_dir/route_$corner.spef
+}
+puts "routed, before repair:"
+report_worst_slack -max -digits 3
+report_tns -digits 3
+report_worst_slack -min -digits 3
+
+# A repair round costs another pass of the detailed router, so it runs only on a miss. It
+# resizes and adds hold buffers only, and the nets of every changed cell are routed again.
+set slow [sta::find_scene slow]
+set fast [sta::find_scene fast]
+set missed [expr {[sta::worst_slack_scene $slow max] < 0 || [sta::worst_slack_scene $slow min] < 0 \
+  || [sta::worst_slack_scene $fast min] < 0}]
+if {$missed} {
+  set before {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  global_route -start_incremental
+  repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffering -skip_buffer_removal \
+    -skip_pin_swap -skip_gate_cloning
+  repair_timing -hold -hold_margin 0.05 -skip_buffer_removal -skip_pin_swap -skip_gate_cloning
+  detailed_placement
+  set changed 0
+  set nets {}
+  foreach inst [$block getInsts] {
+    set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    if {[dict exists $before [$inst getName]] && [dict get $before [$inst getName]] eq $now} continue
+    incr changed
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "repair changed $changed cells, [dict size $nets] nets are routed again"
+  global_route -end_incremental -congestion_report_file $report_dir/congestion_finish.rpt
+  detailed_route -output_drc $report_dir/repair_route_drc.rpt -verbose 1
+}
+
+# Each round places diodes where the routed wires still break the rule and routes again.
+set rounds 0
+while {[check_antennas] > 0 && $rounds < 3} {
+  repair_antennas -iterations 3
+  check_placement -verbose
+  detailed_route -output_drc $report_dir/antenna_route_drc.rpt -verbose 1
+  incr rounds
+}
+check_antennas -report_file $report_dir/final_antennas.rpt
+
+# plain fill, since the kit's decap cells break M1.b
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+check_placement -verbose
+global_connect
+
+write_db $::env(OUT)
+write_def $::env(DEF)
+write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $::env(NETLIST)
+
+# Parasitics of every corner. The extraction runs last because it drops the router's patches
+# from the database, which is already written. The kit's reference rules are nominal, so the
+# typical corner takes them as they are, and the slow and fast corners scale their capacitance
+# by 1.12 and 0.88, the spread of the kit's other rule sets.
+define_process_corner -ext_model_index 0 nominal
+extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+write_spef $report_dir/final_typ.spef
+set handle [open $report_dir/final_typ.spef]
+set nominal [read $handle]
+close $handle
+foreach {corner scale} {slow 1.12 fast 0.88} {
+  set handle [open $report_dir/final_$corner.spef w]
+  puts -nonewline $handle [regsub {\*C_UNIT 1 PF} $nominal "*C_UNIT $scale PF"]
+  close $handle
+  read_spef -corner $corner $report_dir/final_$corner.spef
+}
+
+# figures: the top's cells and banks count over the core outside the partitions
+set core [$block getCoreArea]
+set cell_area 0.0
+set bank_area 0.0
+set partition_area 0.0
+set cells 0
+set diodes 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  if {[$master getName] eq "spb_row"} {
+    set partition_area [expr {$partition_area + $area}]
+  } elseif {[$master isBlock]} {
+    set bank_area [expr {$bank_area + $area}]
+  } elseif {![$master isFiller]} {
+    if {[$master getType] eq "CORE_ANTENNACELL"} { incr diodes }
+    incr cells
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set core_area [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]}]
+set top_area [expr {$core_area - $partition_area}]
+
+set report [open $::env(REPORT) w]
+puts $report "Routed $::env(DESIGN), extracted parasitics (kit reference rules, capacitance x1.12 at slow, x0.88 at fast)"
+puts $report ""
+puts $report [format "%-38s %d (%d antenna diodes)" "top cells" $cells $diodes]
+puts $report [format "%-38s %.0f um2" "top cell area" $cell_area]
+puts $report [format "%-38s %.1f%%" "top utilization (cells and banks" [expr {100 * ($cell_area + $bank_area) / $top_area}]]
+puts $report [format "%-38s" "  over the core outside the partitions)"]
+puts $report [format "%-38s %s ns" "worst setup slack, slow" [sta::format_time [sta::worst_slack_scene $slow max] 3]]
+puts $report [format "%-38s %s ns" "total negative setup slack, slow" [sta::format_time [sta::total_negative_slack_scene_cmd $slow max] 3]]
+puts $report [format "%-38s %s ns" "worst hold slack, slow" [sta::format_time [sta::worst_slack_scene $slow min] 3]]
+puts $report [format "%-38s %s ns" "worst hold slack, fast" [sta::format_time [sta::worst_slack_scene $fast min] 3]]
+puts $report [format "%-38s slow %.3f ns, fast %.3f ns" "mean clock arrival" [mean_clock_arrival clk slow] [mean_clock_arrival clk fast]]
+close $report
+report_clock_latency -scenes slow -digits 3 >> $::env(REPORT)
+report_clock_latency -scenes fast -digits 3 >> $::env(REPORT)
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $::env(REPORT)
+report_checks -path_delay max -scenes slow -group_path_count 3 -fields {slew capacitance fanout} -digits 3 >> $::env(REPORT)
+report_checks -path_delay min -scenes fast -group_path_count 3 -digits 3 >> $::env(REPORT)
+puts [exec head -14 $::env(REPORT)]

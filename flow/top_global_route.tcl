@@ -1,0 +1,126 @@
+# Top level global routing, with antenna diodes at the partitions' edges and repair on the
+# routed parasitics
+
+set ::clock_tree_built 1
+source flow/top_kit.tcl
+read_top_checkpoint $::env(IN)
+set_routing_layers -signal Metal2-$::env(TOP_LAYER) -clock Metal3-$::env(TOP_LAYER)
+set report_dir [file dirname $::env(OUT)]
+set block [ord::get_db_block]
+
+# The partition's abstract carries no antenna figures, so a net that crosses its edge can
+# break the rule in the GDS while check_antennas passes it. A diode therefore goes beside each
+# partition input that logic drives, and beside each gate that a partition output drives.
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set diodes 0
+proc add_diode {net iterm} {
+  incr ::diodes
+  set diode [odb::dbInst_create $::block $::diode_master "partition_antenna_$::diodes"]
+  [$diode findITerm A] connect $net
+  lassign [$iterm getAvgXY] found x y
+  $diode setLocation $x $y
+  $diode setPlacementStatus PLACED
+}
+
+proc tied {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "spb_row"} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    if {[$iterm isInputSignal]} {
+      if {![tied $net]} {
+        add_diode $net $iterm
+      }
+    } elseif {[$iterm isOutputSignal]} {
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]} {
+          add_diode $net $load
+        }
+      }
+    }
+  }
+}
+puts "$diodes antenna diodes at the partitions' edges"
+detailed_placement
+check_placement -verbose
+global_connect
+
+# Vertical tracks bind in the bank field. Every wide bus runs north and south through the
+# spine (the ADC samples, the points, the banks' read data on its way to the fit port), and
+# over the banks only TopMetal1 runs north. With the kit's derating the router kept over 3,000
+# gcells of overflow there, nearly all vertical. Metal2 therefore keeps the kit's derating
+# only outside the spine, whose width the banks set, and Metal4 and TopMetal1 get a small one.
+# A region's adjustment compounds with the layer's, so the layer's is cleared for Metal2.
+set spine_left 0
+set spine_right [[$block getDieArea] xMax]
+set centre [expr {$spine_right / 2}]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] || [$master getName] eq "spb_row"} continue
+  set box [$inst getBBox]
+  if {[$box xMax] < $centre} {
+    set spine_left [expr {max($spine_left, [$box xMax])}]
+  } else {
+    set spine_right [expr {min($spine_right, [$box xMin])}]
+  }
+}
+set left [ord::dbu_to_microns $spine_left]
+set right [ord::dbu_to_microns $spine_right]
+set width [ord::dbu_to_microns [[$block getDieArea] xMax]]
+set height [ord::dbu_to_microns [[$block getDieArea] yMax]]
+puts [format "Spine %.2f to %.2f um" $left $right]
+set_global_routing_layer_adjustment Metal2 0
+set_global_routing_region_adjustment [list 0 0 $left $height] -layer Metal2 -adjustment 0.65
+set_global_routing_region_adjustment [list $right 0 $width $height] -layer Metal2 -adjustment 0.65
+set_global_routing_region_adjustment [list $left 0 $right $height] -layer Metal2 -adjustment 0.3
+set_global_routing_layer_adjustment Metal4 0.05
+set_global_routing_layer_adjustment TopMetal1 0
+
+# Without -allow_congestion the router stops on any overflow that remains.
+pin_access
+global_route -congestion_iterations 50 -congestion_report_file $report_dir/congestion.rpt -verbose
+estimate_parasitics -global_routing
+
+puts "before repair:"
+report_worst_slack -max -digits 3
+report_tns -digits 3
+report_worst_slack -min -digits 3
+
+# repair, with the moved cells routed again
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/congestion_repair_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 0.05 -repair_tns 100
+repair_timing -hold -hold_margin 0.06
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/congestion_repair_timing.rpt
+
+# Diodes for the top's own nets are placed on the global routes now. Nets that the detailed
+# router lengthens are repaired again after it.
+repair_antennas -iterations 3
+check_placement -verbose
+check_antennas
+
+estimate_parasitics -global_routing
+puts "after repair:"
+report_worst_slack -max -digits 3
+report_tns -digits 3
+report_worst_slack -min -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+global_connect
+report_design_area
+write_db $::env(OUT)
