@@ -97,6 +97,8 @@ include flow/top_back.mk
 
 # the project's own checks beside the sign-off command
 include checks/checks.mk
+include checks/assembled.mk
+include checks/grid.mk
 
 # Plan check: floorplan and scan targets of the placed row
 plan-row: $(ROW_DIR)/global_place.odb
@@ -119,10 +121,10 @@ model-check:
 	python3 model/gen_cases.py --check
 
 function-top:
-	signoff run signoff/spb_top.toml -j $(THREADS) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci-top-function
+	signoff run signoff/spb_top.toml -j $(THREADS) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/ci-top-function
 
 function-row:
-	signoff run signoff/spb_row.toml -j $(THREADS) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci-row-function
+	signoff run signoff/spb_row.toml -j $(THREADS) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/ci-row-function
 
 early-row: $(ROW_DIR)/global_place.odb
 	signoff run signoff/spb_row.toml -j $(THREADS) --early $< --out $(SIGNOFF_OUT)/ci-row-early
@@ -141,3 +143,45 @@ ci: $(CI_STEPS)
 
 print-ci-steps:
 	@echo $(CI_STEPS)
+
+# Every level from the sources to GDS, the sign-off command on both levels and the project's
+# own checks. A step that fails does not stop the others, and the target fails at the end.
+SIGNOFF_STEPS := signoff-row views-row-final signoff-top \
+  check-flat-timing check-assembled-bench check-scan-shift,SCAN_LEVEL=row check-scan-shift,SCAN_LEVEL=top \
+  check-four-state,FOUR_STATE_VIEW=final check-bus-plan \
+  check-grid-current,GRID_LEVEL=spb_row check-grid-current,GRID_LEVEL=spb_top \
+  check-ir-budget,GRID_LEVEL=spb_row check-ir-budget,GRID_LEVEL=spb_top \
+  check-plan-final,GRID_LEVEL=spb_row check-plan-final,GRID_LEVEL=spb_top
+.PHONY: signoff handoff
+
+signoff:
+	@failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	  $(MAKE) $${step//,/ } || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: every step passed"
+
+# Hand-off to chip integration: layout, abstracts, timing views, netlists, parasitics and
+# constraints of both levels, from the last build.
+HANDOFF := $(BUILD)/handoff
+HANDOFF_FILES := $(ROW_DIR)/final.gds $(ROW_FINAL_VIEWS)/spb_row.lef \
+  $(foreach corner,$(ROW_CORNERS),$(ROW_FINAL_VIEWS)/spb_row_$(corner).lib) $(ROW_DIR)/final.v \
+  $(foreach corner,slow nominal fast,$(ROW_DIR)/final_$(corner).spef) \
+  $(TOP_DIR)/final.gds $(TOP_DIR)/final.v $(foreach corner,slow typ fast,$(TOP_DIR)/final_$(corner).spef)
+
+handoff: $(HANDOFF_FILES)
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/spb_row $(HANDOFF)/spb_top
+	cp $(ROW_DIR)/final.gds $(HANDOFF)/spb_row/spb_row.gds
+	cp $(ROW_DIR)/final.v $(HANDOFF)/spb_row/spb_row.v
+	cp $(ROW_FINAL_VIEWS)/spb_row.lef $(foreach corner,$(ROW_CORNERS),$(ROW_FINAL_VIEWS)/spb_row_$(corner).lib) \
+	  $(HANDOFF)/spb_row/
+	for corner in slow nominal fast; do cp $(ROW_DIR)/final_$$corner.spef $(HANDOFF)/spb_row/spb_row_$$corner.spef; done
+	cp constraints/spb_row_*.sdc $(HANDOFF)/spb_row/
+	cp $(TOP_DIR)/final.gds $(HANDOFF)/spb_top/spb_top.gds
+	cp $(TOP_DIR)/final.v $(HANDOFF)/spb_top/spb_top.v
+	for corner in slow typ fast; do cp $(TOP_DIR)/final_$$corner.spef $(HANDOFF)/spb_top/spb_top_$$corner.spef; done
+	cp constraints/spb_top_*.sdc $(HANDOFF)/spb_top/
+	cd $(HANDOFF) && sha256sum spb_row/* spb_top/* > SHA256SUMS
+	@echo "hand-off in $(HANDOFF)"

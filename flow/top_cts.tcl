@@ -122,9 +122,19 @@ dict for {group iterms} $groups {
   puts "[format %-24s $group] [llength $iterms] sinks"
 }
 
-# Trunk: one buffer where the spine meets the bank field, then one in each channel, just above
-# the partition's clk pin, which drives that pin and the next channel's buffer. The wires run
-# down the clock lane, which the grid keeps clear on TopMetal1 over the partitions.
+# Trunk: one buffer where the spine meets the bank field, then one in each channel above a
+# partition, which drives that partition's clk pin and the next channel's buffer. The wires
+# run down on TopMetal1 over the partitions, where the grid keeps the clock lane clear. The
+# channel buffers stand just east of the partitions' pin window. Inside it every Metal2 and
+# Metal4 track of the channel carries a feedthrough, and the router took the trunk around the
+# partitions rather than through the via stack of a buffer there.
+set window_east 0
+foreach iterm [[[lindex [dict values $partition_pins] 0] getInst] getITerms] {
+  if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+  lassign [$iterm getAvgXY] found x y
+  set window_east [expr {max($window_east, $x)}]
+}
+set trunk_x [expr {$window_east + [ord::microns_to_dbu 10.0]}]
 set partitions {}
 dict for {name pin} $partition_pins {
   lappend partitions [list [[[$pin getInst] getBBox] yMin] $name]
@@ -138,8 +148,7 @@ set trunk [add_buffer clock_trunk sg13g2_buf_16 [output_of $root] $die_centre $f
 set previous $trunk
 foreach name $partitions {
   set pin [dict get $partition_pins $name]
-  lassign [$pin getAvgXY] found x y
-  set channel_buffer [add_buffer "clock_trunk_$name" sg13g2_buf_16 [output_of $previous] $x \
+  set channel_buffer [add_buffer "clock_trunk_$name" sg13g2_buf_16 [output_of $previous] $trunk_x \
     [expr {[[[$pin getInst] getBBox] yMax] + 3 * $row_height}]]
   $pin connect [output_of $channel_buffer]
   set previous $channel_buffer

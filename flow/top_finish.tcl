@@ -51,12 +51,13 @@ if {$missed} {
     }
   }
   puts "repair changed $changed cells, [dict size $nets] nets are routed again"
-  global_route -end_incremental -congestion_report_file $report_dir/congestion_finish.rpt
+  global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/congestion_finish.rpt
   detailed_route -output_drc $report_dir/repair_route_drc.rpt -verbose 1
 }
 
 # Each round places diodes where the routed wires still break the rule and routes again.
 set rounds 0
+grt::set_allow_congestion 1
 while {[check_antennas] > 0 && $rounds < 3} {
   repair_antennas -iterations 3
   check_placement -verbose

@@ -58,8 +58,10 @@ global_connect
 # spine (the ADC samples, the points, the banks' read data on its way to the fit port), and
 # over the banks only TopMetal1 runs north. With the kit's derating the router kept over 3,000
 # gcells of overflow there, nearly all vertical. Metal2 therefore keeps the kit's derating
-# only outside the spine, whose width the banks set, and Metal4 and TopMetal1 get a small one.
-# A region's adjustment compounds with the layer's, so the layer's is cleared for Metal2.
+# only outside the spine, whose width the banks set, and the other layers get a small one. The
+# last overflow was horizontal, where the bank channels meet the spine and the grid's via
+# stacks under the TopMetal1 straps take Metal3 and Metal5 tracks. A region's adjustment
+# compounds with the layer's, so the layer's is cleared for Metal2.
 set spine_left 0
 set spine_right [[$block getDieArea] xMax]
 set centre [expr {$spine_right / 2}]
@@ -82,12 +84,32 @@ set_global_routing_layer_adjustment Metal2 0
 set_global_routing_region_adjustment [list 0 0 $left $height] -layer Metal2 -adjustment 0.65
 set_global_routing_region_adjustment [list $right 0 $width $height] -layer Metal2 -adjustment 0.65
 set_global_routing_region_adjustment [list $left 0 $right $height] -layer Metal2 -adjustment 0.3
+# The router ran the clock trunk around each partition, through the 4.8 um between the core
+# and the die's edge on Metal2, at 0.66 ns a partition. The top therefore obstructs Metal2 to
+# Metal4 across the whole die beside the partitions, 2 um clear of their pins, so that a net
+# crosses a partition on Metal5 or TopMetal1 only.
+set die [$block getDieArea]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "spb_row"} continue
+  set box [$inst getBBox]
+  set clear [ord::microns_to_dbu 2.0]
+  foreach layer {Metal2 Metal3 Metal4} {
+    odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
+      [$die xMin] [expr {[$box yMin] + $clear}] [$die xMax] [expr {[$box yMax] - $clear}]
+  }
+}
+set_global_routing_layer_adjustment Metal3 0.05
 set_global_routing_layer_adjustment Metal4 0.05
+set_global_routing_layer_adjustment Metal5 0.05
 set_global_routing_layer_adjustment TopMetal1 0
 
-# Without -allow_congestion the router stops on any overflow that remains.
+# About 60 gcells keep an overflow of one or two tracks however long the router works, where
+# the channels' wires cross the via stacks of the grid. The router goes on with them after 30
+# rounds, and the congestion report lists them for the detailed router, which resolves such
+# crossings within the gcell.
 pin_access
-global_route -congestion_iterations 50 -congestion_report_file $report_dir/congestion.rpt -verbose
+global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $report_dir/congestion.rpt \
+  -verbose
 estimate_parasitics -global_routing
 
 puts "before repair:"
@@ -99,17 +121,21 @@ report_worst_slack -min -digits 3
 repair_design
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $report_dir/congestion_repair_design.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/congestion_repair_design.rpt
 
+# Repair on these parasitics is slow at this size, so setup repair takes the worst tenth of
+# the failing endpoints and the rest waits for the routed wires.
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 0.05 -repair_tns 100
+repair_timing -setup -setup_margin 0.05 -repair_tns 10 -skip_last_gasp
 repair_timing -hold -hold_margin 0.06
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $report_dir/congestion_repair_timing.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/congestion_repair_timing.rpt
 
 # Diodes for the top's own nets are placed on the global routes now. Nets that the detailed
-# router lengthens are repaired again after it.
+# router lengthens are repaired again after it. The repair reroutes its nets incrementally and
+# stops on the remaining overflow unless the router is told to go on with it.
+grt::set_allow_congestion 1
 repair_antennas -iterations 3
 check_placement -verbose
 check_antennas
