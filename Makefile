@@ -99,6 +99,7 @@ include flow/top_back.mk
 include checks/checks.mk
 include checks/assembled.mk
 include checks/grid.mk
+include checks/bus_plan.mk
 
 # Plan check: floorplan and scan targets of the placed row
 plan-row: $(ROW_DIR)/global_place.odb

@@ -1,0 +1,1708 @@
+# Bus plan of spb_top against its routed database
+
+source flow/top_kit.tcl
+
+set top_path $::env(BUS_PLAN_DB)
+set row_path $::env(BUS_PLAN_ROW_DB)
+set plan_path $::env(BUS_PLAN_DOC)
+set report_dir $::env(OUT)
+set development [expr {[info exists ::env(BUS_PLAN_DEV)] && $::env(BUS_PLAN_DEV) eq "1"}]
+file mkdir $report_dir
+
+set layer_share_limit 0.80
+set slack_tolerance 0.10
+
+proc fail_now {message} {
+  puts "BUS PLAN FAIL: $message"
+  exit 1
+}
+
+foreach path [list $top_path $row_path $plan_path] {
+  if {![file exists $path]} {
+    fail_now "missing $path"
+  }
+}
+
+# Plan table
+
+# The table is read as reStructuredText reads a simple table: a line whose first column is
+# blank continues the row above. Text in a column margin makes docutils reject the table, and
+# a continuation with text in its first column starts a new row there, so both are faults of
+# the plan. Their text is still joined to the row above, so that the segments are measured.
+set plan_faults {}
+set handle [open $plan_path]
+set lines [split [read $handle] "\n"]
+close $handle
+set heading [lsearch -exact $lines "Buses and segments"]
+if {$heading < 0 || ![regexp {^-{3,}$} [lindex $lines [expr {$heading + 1}]]]} {
+  fail_now "$plan_path has no section Buses and segments"
+}
+set borders {}
+for {set index [expr {$heading + 2}]} {$index < [llength $lines] && [llength $borders] < 3} {incr index} {
+  set line [lindex $lines $index]
+  if {[regexp {^=+( +=+)+ *$} $line]} {
+    lappend borders $index
+  } elseif {[llength $borders] == 0 && [regexp {^[-~^]{3,}$} $line]} {
+    break
+  }
+}
+if {[llength $borders] != 3} {
+  fail_now "the section Buses and segments of $plan_path has no complete table"
+}
+set columns [regexp -all -inline -indices {=+} [lindex $lines [lindex $borders 0]]]
+if {[llength $columns] != 6} {
+  fail_now "the segment table has [llength $columns] columns, not 6"
+}
+
+proc cells_of {line number} {
+  set cells {}
+  set count [llength $::columns]
+  for {set column 0} {$column < $count} {incr column} {
+    lassign [lindex $::columns $column] start end
+    if {$column < $count - 1} {
+      set next [lindex [lindex $::columns [expr {$column + 1}]] 0]
+      set margin [string range $line [expr {$end + 1}] [expr {$next - 1}]]
+      if {[string trim $margin] ne ""} {
+        lappend ::plan_faults "plan line $number: text in the margin after column [expr {$column + 1}],\
+          which docutils rejects (Malformed table)"
+      }
+      lappend cells [string trim [string range $line $start [expr {$next - 1}]]]
+    } else {
+      lappend cells [string trim [string range $line $start end]]
+    }
+  }
+  return $cells
+}
+
+proc join_cells {row cells} {
+  set joined {}
+  foreach old $row new $cells {
+    lappend joined [string trim "$old $new"]
+  }
+  return $joined
+}
+
+set header {}
+for {set index [expr {[lindex $borders 0] + 1}]} {$index < [lindex $borders 1]} {incr index} {
+  set header [join_cells $header [cells_of [lindex $lines $index] [expr {$index + 1}]]]
+}
+set expected_header {Bus Segment Layer Feedthrough {Stations and repeaters} {Slack (ns)}}
+if {$header ne $expected_header} {
+  fail_now "the segment table's columns are {$header}, not {$expected_header}"
+}
+
+set rows {}
+for {set index [expr {[lindex $borders 1] + 1}]} {$index < [lindex $borders 2]} {incr index} {
+  set line [lindex $lines $index]
+  set number [expr {$index + 1}]
+  if {[string trim $line] eq ""} continue
+  set cells [cells_of $line $number]
+  if {[lindex $cells 0] eq "" && [llength $rows] > 0} {
+    lset rows end 1 [join_cells [lindex $rows end 1] $cells]
+  } elseif {[lindex $cells 2] eq "" && [lindex $cells 3] eq "" && [lindex $cells 5] eq "" && [llength $rows] > 0} {
+    lappend plan_faults "plan line $number: \"[lindex $cells 0]\" has text in the first column, so\
+      reStructuredText starts a new row with it, while it continues the row of line [lindex $rows end 0]"
+    lset rows end 1 [join_cells [lindex $rows end 1] $cells]
+  } else {
+    lappend rows [list $number $cells]
+  }
+}
+
+proc shown {text} {
+  return [regsub -all {\s+} [string map {`` ""} $text] " "]
+}
+
+proc plain {text} {
+  return [string tolower [shown $text]]
+}
+
+# measured segments, by bus and segment as the plan names them
+set segment_keys {
+  "adc samples|pins to adc station"                                  adc_pins
+  "adc samples|station to u_row0 through the spine"                  adc_spine
+  "adc samples|through u_rowk"                                       adc_through
+  "adc samples|channel between partitions"                           adc_channel
+  "adc samples|own slot to the input register of u_rowk"             adc_own
+  "points|own register to the north pins of u_rowk"                  points_own
+  "points|through u_rowk"                                            points_through
+  "points|u_row0 to the pair units through the spine"                points_spine
+  "timed reset|reset synchronizer to u_row3"                         reset
+  "register bus|master to u_row0, then row to row"                   register_bus
+  "register responses|row to row, then u_row0 to the master"         register_responses
+  "scan chains|south pins to u_row3, then north through the rows"    scan_chains
+  "scan enable|south pin to the top through every row"               scan_enable
+  "fit request, bank data to fit pins|north band to the banks and back" fit
+  "clock|trunk over the partitions"                                  clock
+}
+
+# Databases
+
+read_db $top_path
+set top_block [ord::get_db_block]
+set row_database [odb::dbDatabase_create]
+odb::read_db $row_database $row_path
+set row_block [[$row_database getChip] getBlock]
+if {[$row_block getName] ne "spb_row"} {
+  fail_now "$row_path holds [$row_block getName], not spb_row"
+}
+if {[$top_block getDbUnitsPerMicron] != [$row_block getDbUnitsPerMicron]} {
+  fail_now "the two databases have different units"
+}
+set dbu [$top_block getDbUnitsPerMicron]
+
+proc um {value} {
+  return [expr {double($value) / $::dbu}]
+}
+
+set partitions {}
+for {set row 0} {$row < 4} {incr row} {
+  set inst [$top_block findInst u_row$row]
+  if {$inst eq "NULL"} {
+    fail_now "$top_path has no u_row$row"
+  }
+  lappend partitions $inst
+}
+
+# Spine between the bank flanks, from u_row0 up to the north band
+set core [$top_block getCoreArea]
+set centre [expr {([$core xMin] + [$core xMax]) / 2}]
+set spine_west [$core xMin]
+set spine_east [$core xMax]
+set bank_south [$core yMax]
+set banks {}
+foreach inst [$top_block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] || [$master getName] eq "spb_row"} continue
+  lappend banks $inst
+  set box [$inst getBBox]
+  set bank_south [expr {min($bank_south, [$box yMin])}]
+  if {[$box xMax] < $centre} {
+    set spine_west [expr {max($spine_west, [$box xMax])}]
+  } else {
+    set spine_east [expr {min($spine_east, [$box xMin])}]
+  }
+}
+if {[llength $banks] != 16} {
+  fail_now "found [llength $banks] banks, not 16"
+}
+set spine_south [[[lindex $partitions 0] getBBox] yMax]
+set spine_north [$core yMin]
+foreach bank $banks {
+  set spine_north [expr {max($spine_north, [[$bank getBBox] yMax])}]
+}
+
+# channel north of u_rowk
+set channels {}
+for {set row 0} {$row < 4} {incr row} {
+  set south [[[lindex $partitions $row] getBBox] yMax]
+  set north [expr {$row == 0 ? $bank_south : [[[lindex $partitions [expr {$row - 1}]] getBBox] yMin]}]
+  lappend channels [list $south $north]
+}
+
+# Netlist tracing
+
+proc cell_kind {master} {
+  set name [$master getName]
+  if {$name eq "spb_row"} {
+    return partition
+  }
+  if {[$master isBlock]} {
+    return macro
+  }
+  switch -glob $name {
+    sg13g2_buf_* - sg13g2_inv_* - sg13g2_dlygate* { return repeater }
+    sg13g2_*df* - sg13g2_dll* - sg13g2_dlh* - sg13g2_*lgcp* { return register }
+    sg13g2_antenna* { return diode }
+    sg13g2_tie* { return tie }
+    default { return logic }
+  }
+}
+
+proc is_iterm {object} {
+  return [string match *dbITerm* $object]
+}
+
+proc pin_name {object} {
+  if {[is_iterm $object]} {
+    return "[[$object getInst] getName]/[[$object getMTerm] getName]"
+  }
+  return [$object getName]
+}
+
+proc kind_of {object} {
+  if {[is_iterm $object]} {
+    return [cell_kind [[$object getInst] getMaster]]
+  }
+  return port
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      return $bterm
+    }
+  }
+  return NULL
+}
+
+proc input_of {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc output_of {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# loads of a net, partition inputs and ports included, without antenna diodes
+proc loads_of {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [kind_of $iterm] ne "diode"} {
+      lappend loads $iterm
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "OUTPUT"} {
+      lappend loads $bterm
+    }
+  }
+  return $loads
+}
+
+# From a load back through repeaters to the driver that starts the wire
+proc trace_back {load} {
+  set repeaters {}
+  set nets {}
+  set net [$load getNet]
+  while {$net ne "NULL" && [llength $repeaters] < 100} {
+    lappend nets $net
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      return [dict create start NULL kind undriven repeaters $repeaters nets $nets]
+    }
+    set kind [kind_of $driver]
+    if {$kind ne "repeater"} {
+      return [dict create start $driver kind $kind repeaters $repeaters nets $nets]
+    }
+    set inst [$driver getInst]
+    lappend repeaters $inst
+    set net [[input_of $inst] getNet]
+  }
+  return [dict create start NULL kind open repeaters $repeaters nets $nets]
+}
+
+# From a net forward through repeaters to the loads that end the wire
+proc trace_forward {net} {
+  set ends {}
+  set nets {}
+  set pending [list [list $net {}]]
+  while {[llength $pending]} {
+    set pending [lassign $pending item]
+    lassign $item net repeaters
+    lappend nets $net
+    foreach load [loads_of $net] {
+      if {[kind_of $load] eq "repeater"} {
+        set inst [$load getInst]
+        set next [[output_of $inst] getNet]
+        if {$next ne "NULL"} {
+          lappend pending [list $next [concat $repeaters [list $inst]]]
+        }
+      } else {
+        lappend ends [list $load $repeaters]
+      }
+    }
+  }
+  return [dict create ends $ends nets $nets]
+}
+
+# Combinational cone forward from nets, to registers, macros, partitions and ports. Scan
+# inputs are left out, so that the cone follows the functional data.
+proc cone_forward {start_nets} {
+  set seen {}
+  set ends {}
+  set pending $start_nets
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    if {[dict exists $seen $net]} continue
+    dict set seen $net 1
+    foreach load [loads_of $net] {
+      if {[is_iterm $load] && [[$load getMTerm] getName] in {SCD SCE}} continue
+      set kind [kind_of $load]
+      if {$kind in {repeater logic}} {
+        set output [output_of [$load getInst]]
+        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+          lappend pending [$output getNet]
+        }
+      } else {
+        lappend ends $load
+      }
+    }
+  }
+  return [dict create ends $ends nets [dict keys $seen]]
+}
+
+# Combinational cone back from loads, to registers, macros, partitions, ports and ties
+proc cone_back {loads} {
+  set seen {}
+  set starts {}
+  set pending {}
+  foreach load $loads {
+    if {[$load getNet] ne "NULL"} {
+      lappend pending [$load getNet]
+    }
+  }
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    if {[dict exists $seen $net]} continue
+    dict set seen $net 1
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} continue
+    set kind [kind_of $driver]
+    if {$kind in {repeater logic}} {
+      foreach iterm [[$driver getInst] getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+          lappend pending [$iterm getNet]
+        }
+      }
+    } else {
+      lappend starts $driver
+    }
+  }
+  return [dict create starts $starts nets [dict keys $seen]]
+}
+
+proc bus_bits {block inst name} {
+  set bits {}
+  if {$inst ne ""} {
+    set master [$inst getMaster]
+    if {[$master findMTerm $name] ne "NULL"} {
+      return [list [$inst findITerm $name]]
+    }
+    for {set bit 0} {[$master findMTerm "$name\[$bit\]"] ne "NULL"} {incr bit} {
+      lappend bits [$inst findITerm "$name\[$bit\]"]
+    }
+  } else {
+    if {[$block findBTerm $name] ne "NULL"} {
+      return [list [$block findBTerm $name]]
+    }
+    for {set bit 0} {[$block findBTerm "$name\[$bit\]"] ne "NULL"} {incr bit} {
+      lappend bits [$block findBTerm "$name\[$bit\]"]
+    }
+  }
+  if {[llength $bits] == 0} {
+    error "no pin $name on [expr {$inst eq "" ? [$block getName] : [$inst getName]}]"
+  }
+  return $bits
+}
+
+proc row_port {name} {
+  set bterm [$::row_block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "spb_row has no port $name"
+  }
+  return $bterm
+}
+
+proc port_index {name} {
+  if {[regexp {^(\w+)\[(\d+)\]$} $name -> bus bit]} {
+    return [list $bus $bit]
+  }
+  return [list $name 0]
+}
+
+# Timing names of the leaf pins that a net reaches, in the flat design. A load inside a
+# partition is named through the instance, and a partition input stands for its own loads.
+proc leaf_loads {net {prefix ""}} {
+  set pins {}
+  foreach load [loads_of $net] {
+    if {![is_iterm $load]} {
+      if {$prefix eq ""} {
+        lappend pins [list port [$load getName]]
+      }
+      continue
+    }
+    if {[kind_of $load] eq "partition"} {
+      set inner [[row_port [[$load getMTerm] getName]] getNet]
+      if {$inner ne "NULL"} {
+        lappend pins {*}[leaf_loads $inner "[[$load getInst] getName]/"]
+      }
+    } else {
+      lappend pins [list pin "$prefix[pin_name $load]"]
+    }
+  }
+  return $pins
+}
+
+# leaf loads of a partition port in every copy
+proc copies_of_port {name} {
+  set pins {}
+  set net [[row_port $name] getNet]
+  if {$net eq "NULL"} {
+    return {}
+  }
+  foreach inst $::partitions {
+    lappend pins {*}[leaf_loads $net "[$inst getName]/"]
+  }
+  return $pins
+}
+
+proc location {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Wire length by layer
+
+proc add_length {lengths layer value} {
+  if {[dict exists $lengths $layer]} {
+    set value [expr {[dict get $lengths $layer] + $value}]
+  }
+  dict set lengths $layer $value
+  return $lengths
+}
+
+set wire_steps {}
+foreach step {PATH JUNCTION SHORT VWIRE POINT POINT_EXT VIA TECH_VIA END_DECODE} {
+  dict set wire_steps [set ::odb::dbWireDecoder_$step] $step
+}
+
+# Routed length per layer from the wire's paths, vias not counted. Without a wire, in a
+# development run only, the global route guides give an estimate.
+proc net_lengths {net} {
+  set wire [$net getWire]
+  set lengths {}
+  if {$wire ne "NULL"} {
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set layer ""
+    set previous {}
+    while {1} {
+      set opcode [$decoder next]
+      set step [expr {[dict exists $::wire_steps $opcode] ? [dict get $::wire_steps $opcode] : "OTHER"}]
+      switch -- $step {
+        PATH - JUNCTION - SHORT - VWIRE {
+          set layer [[$decoder getLayer] getName]
+          set previous {}
+        }
+        POINT - POINT_EXT {
+          set point [lrange [$decoder getPoint] 0 1]
+          if {[llength $previous]} {
+            set length [expr {abs([lindex $point 0] - [lindex $previous 0]) + abs([lindex $point 1] - [lindex $previous 1])}]
+            set lengths [add_length $lengths $layer [um $length]]
+          }
+          set previous $point
+        }
+        VIA - TECH_VIA {
+          set layer [[$decoder getLayer] getName]
+        }
+        END_DECODE {
+          break
+        }
+      }
+    }
+    return [list wire $lengths]
+  }
+  set guides [$net getGuides]
+  if {[llength $guides] && $::development} {
+    foreach guide $guides {
+      set box [$guide getBox]
+      set long [expr {max([$box dx], [$box dy])}]
+      set short [expr {min([$box dx], [$box dy])}]
+      set lengths [add_length $lengths [[$guide getLayer] getName] [um [expr {$long - $short}]]]
+    }
+    return [list guides $lengths]
+  }
+  return [list none {}]
+}
+
+# Segment measurements
+
+set measured {}
+
+proc note {key field value} {
+  dict set ::measured $key $field $value
+}
+
+proc append_note {key field args} {
+  set values {}
+  if {[dict exists $::measured $key $field]} {
+    set values [dict get $::measured $key $field]
+  }
+  dict set ::measured $key $field [concat $values $args]
+}
+
+proc unique {items} {
+  set seen {}
+  foreach item $items {
+    dict set seen $item 1
+  }
+  return [dict keys $seen]
+}
+
+# repeater record: name, master, x and y in um, level
+proc repeater_records {insts level} {
+  set records {}
+  foreach inst $insts {
+    lassign [location $inst] x y
+    lappend records [list [$inst getName] [[$inst getMaster] getName] [um $x] [um $y] $level]
+  }
+  return $records
+}
+
+# a wire between two partition pins, or a port and a partition pin, with nothing on it
+proc plain_hop {key load start_name} {
+  set trace [trace_back $load]
+  append_note $key top_nets {*}[dict get $trace nets]
+  append_note $key repeaters {*}[repeater_records [dict get $trace repeaters] top]
+  set start [dict get $trace start]
+  if {$start eq "NULL" || [pin_name $start] ne $start_name} {
+    append_note $key wrong_ends "[pin_name $load] is driven from [expr {$start eq "NULL" ? "nothing" : [pin_name $start]}],\
+      not $start_name"
+  }
+}
+
+# a partition arc from an input port back from its output port
+proc row_arc {key out_name} {
+  set trace [trace_back [row_port $out_name]]
+  append_note $key row_nets {*}[dict get $trace nets]
+  set repeaters [dict get $trace repeaters]
+  append_note $key repeaters {*}[repeater_records $repeaters partition]
+  set start [dict get $trace start]
+  set kind [dict get $trace kind]
+  set start_name [expr {$start eq "NULL" ? "" : [pin_name $start]}]
+  append_note $key arcs [list $start_name $out_name [llength $repeaters] $kind]
+  if {$kind eq "register"} {
+    append_note $key registers "$out_name is driven by register $start_name"
+  } elseif {$kind ne "port"} {
+    append_note $key logic "$out_name is driven by $kind $start_name"
+  }
+  return $start_name
+}
+
+# A feedthrough arc of u_rowk for flat timing, from the first loads inside to the first loads
+# past its output pin
+proc arc_timing {key in_name out_name from_row} {
+  set inner [[row_port $in_name] getNet]
+  set near [leaf_loads $inner "u_row$from_row/"]
+  set outside [[[lindex $::partitions $from_row] findITerm $out_name] getNet]
+  if {$outside eq "NULL"} {
+    return
+  }
+  set far {}
+  foreach load [leaf_loads $outside] {
+    if {![string match "u_row$from_row/*" [lindex $load 1]]} {
+      lappend far $load
+    }
+  }
+  if {[llength $near] && [llength $far]} {
+    append_note $key arc_pairs [list "u_row$from_row $in_name to $out_name" $near $far]
+  }
+}
+
+# a partition input that reaches an output through exactly one register
+proc registered_hop {key in_name out_name} {
+  set trace [trace_back [row_port $out_name]]
+  append_note $key row_nets {*}[dict get $trace nets]
+  append_note $key repeaters {*}[repeater_records [dict get $trace repeaters] partition]
+  if {[dict get $trace kind] ne "register"} {
+    append_note $key wrong_ends "$out_name is driven by [dict get $trace kind], not a register"
+    return
+  }
+  set register [[dict get $trace start] getInst]
+  set cone [cone_forward [list [[row_port $in_name] getNet]]]
+  append_note $key row_nets {*}[dict get $cone nets]
+  set reached 0
+  foreach end [dict get $cone ends] {
+    if {[kind_of $end] eq "port"} {
+      append_note $key wrong_ends "$in_name reaches [$end getName] without a register"
+      append_note $key through "$in_name to [$end getName]"
+    } elseif {[is_iterm $end] && [$end getInst] eq $register} {
+      set reached 1
+    }
+  }
+  if {$reached} {
+    dict incr ::hops $key
+  } else {
+    append_note $key wrong_ends "$in_name does not reach the register [$register getName] that drives $out_name"
+  }
+}
+
+# ADC pins to the station
+set key adc_pins
+set ports {}
+foreach name {adc_data0 adc_data1 adc_data2 adc_data3 adc_strobe adc_event} {
+  lappend ports {*}[bus_bits $top_block "" $name]
+}
+set stations {}
+set worst_distance 0.0
+set worst_station ""
+foreach port $ports {
+  set trace [trace_forward [$port getNet]]
+  append_note $key top_nets {*}[dict get $trace nets]
+  lassign [$port getFirstPinLocation] found port_x port_y
+  set count 0
+  foreach end [dict get $trace ends] {
+    lassign $end load repeaters
+    append_note $key repeaters {*}[repeater_records $repeaters top]
+    if {[kind_of $load] ne "register"} {
+      append_note $key logic "[$port getName] reaches [kind_of $load] [pin_name $load] before a register"
+      continue
+    }
+    incr count
+    dict set stations [$load getInst] 1
+    lappend slack_pins($key) [list pin [pin_name $load]]
+    lassign [$load getAvgXY] found x y
+    set distance [um [expr {abs($x - $port_x) + abs($y - $port_y)}]]
+    if {$distance > $worst_distance} {
+      set worst_distance $distance
+      set worst_station "[pin_name $load] from [$port getName]"
+    }
+  }
+  if {$count == 0} {
+    append_note $key wrong_ends "[$port getName] reaches no register"
+  }
+}
+note $key stations [dict size $stations]
+note $key station_distance $worst_distance
+note $key station_worst $worst_station
+note $key feedthrough none
+note $key mode func
+
+# ADC station to u_row0
+set key adc_spine
+set row0 [lindex $partitions 0]
+foreach iterm [concat [bus_bits $top_block $row0 adc_in_data] [bus_bits $top_block $row0 adc_in_strobe]] {
+  set trace [trace_back $iterm]
+  append_note $key top_nets {*}[dict get $trace nets]
+  append_note $key repeaters {*}[repeater_records [dict get $trace repeaters] top]
+  set start [dict get $trace start]
+  if {[dict get $trace kind] ne "register" || ![dict exists $stations [$start getInst]]} {
+    append_note $key wrong_ends "u_row0/[[$iterm getMTerm] getName] is driven by [dict get $trace kind]\
+      [expr {$start eq "NULL" ? "" : [pin_name $start]}], not a station register"
+  }
+}
+foreach pin [concat [bus_bits $row_block "" adc_in_data] [bus_bits $row_block "" adc_in_strobe]] {
+  if {[$pin getNet] ne "NULL"} {
+    foreach load [leaf_loads [$pin getNet] "u_row0/"] {
+      lappend slack_pins($key) $load
+    }
+  }
+}
+note $key feedthrough none
+note $key mode func
+
+# ADC feedthroughs: slot s in, slot s-1 out
+set key adc_through
+set shifted 0
+set other {}
+foreach {name width} {adc_out_data 180 adc_out_strobe 1} {
+  foreach out [bus_bits $row_block "" $name] {
+    set start_name [row_arc $key [$out getName]]
+    lassign [port_index [$out getName]] bus bit
+    set in_bus [string map {out in} $bus]
+    if {$start_name eq "$in_bus\[[expr {$bit + $width}]\]"} {
+      incr shifted
+    } else {
+      lappend other "[$out getName] from [expr {$start_name eq "" ? "nothing" : $start_name}]"
+    }
+  }
+}
+note $key feedthrough [expr {[llength $other] == 0 ? "slot s to s-1" : "slot s to s-1 on $shifted arcs, [llength $other] others ([lindex $other 0])"}]
+note $key mode func
+
+for {set row 0} {$row < 3} {incr row} {
+  for {set slot 1} {$slot < 4 - $row} {incr slot} {
+    for {set bit 0} {$bit < 180} {incr bit} {
+      arc_timing $key "adc_in_data\[[expr {180 * $slot + $bit}]\]" "adc_out_data\[[expr {180 * ($slot - 1) + $bit}]\]" $row
+    }
+    arc_timing $key "adc_in_strobe\[$slot\]" "adc_out_strobe\[[expr {$slot - 1}]\]" $row
+  }
+}
+for {set row 0} {$row < 3} {incr row} {
+  for {set slot 1} {$slot < 4 - $row} {incr slot} {
+    for {set bit 0} {$bit < 180} {incr bit} {
+      foreach load [leaf_loads [[row_port "adc_in_data\[[expr {180 * $slot + $bit}]\]"] getNet] "u_row$row/"] {
+        lappend slack_pins($key) $load
+      }
+    }
+  }
+}
+
+# ADC channels between partitions
+set key adc_channel
+for {set row 0} {$row < 3} {incr row} {
+  set south [lindex $partitions [expr {$row + 1}]]
+  foreach name {adc_out_data adc_out_strobe} {
+    foreach out [bus_bits $top_block [lindex $partitions $row] $name] {
+      set pin [[$out getMTerm] getName]
+      set in_pin [string map {out in} $pin]
+      plain_hop $key [$south findITerm $in_pin] "u_row$row/$pin"
+      foreach load [leaf_loads [[row_port $in_pin] getNet] "[$south getName]/"] {
+        lappend slack_pins($key) $load
+      }
+    }
+  }
+}
+note $key feedthrough none
+note $key mode func
+
+# ADC own slot to the input register, in the partition
+set key adc_own
+set registers {}
+foreach pin [concat [lrange [bus_bits $row_block "" adc_in_data] 0 179] [list [row_port {adc_in_strobe[0]}]]] {
+  set trace [trace_forward [$pin getNet]]
+  append_note $key row_nets {*}[dict get $trace nets]
+  set count 0
+  foreach end [dict get $trace ends] {
+    lassign $end load repeaters
+    append_note $key repeaters {*}[repeater_records $repeaters partition]
+    set kind [kind_of $load]
+    if {$kind eq "register"} {
+      incr count
+      dict set registers [$load getInst] 1
+      foreach inst $partitions {
+        lappend slack_pins($key) [list pin "[$inst getName]/[pin_name $load]"]
+      }
+    } elseif {$kind eq "port"} {
+      append_note $key wrong_ends "[$pin getName] reaches the port [$load getName] without a register"
+    } else {
+      append_note $key logic "[$pin getName] reaches $kind [pin_name $load]"
+    }
+  }
+  if {$count == 0} {
+    append_note $key wrong_ends "[$pin getName] reaches no register"
+  }
+}
+note $key stations [dict size $registers]
+note $key feedthrough none
+note $key mode func
+
+# Points from their own register to the north pins, in the partition
+set key points_own
+set registers {}
+foreach pin [concat [lrange [bus_bits $row_block "" pt_out_data] 0 37] [list [row_port {pt_out_valid[0]}] [row_port {pt_out_done[0]}]]] {
+  set trace [trace_back $pin]
+  append_note $key row_nets {*}[dict get $trace nets]
+  append_note $key repeaters {*}[repeater_records [dict get $trace repeaters] partition]
+  set start [dict get $trace start]
+  if {[dict get $trace kind] eq "register"} {
+    dict set registers [$start getInst] 1
+  } else {
+    append_note $key wrong_ends "[$pin getName] is driven by [dict get $trace kind]\
+      [expr {$start eq "NULL" ? "" : [pin_name $start]}], not a register"
+  }
+  foreach inst $partitions {
+    set net [[$inst findITerm [$pin getName]] getNet]
+    if {$net eq "NULL"} continue
+    foreach load [leaf_loads $net] {
+      if {![string match "[$inst getName]/*" [lindex $load 1]]} {
+        lappend slack_pins($key) $load
+      }
+    }
+  }
+}
+note $key stations [dict size $registers]
+note $key feedthrough none
+note $key mode func
+
+# Point feedthroughs: slot s in, slot s+1 out, and the channels between the partitions
+set key points_through
+set shifted 0
+set other {}
+foreach {name width} {pt_out_data 38 pt_out_valid 1 pt_out_done 1} {
+  foreach out [lrange [bus_bits $row_block "" $name] $width end] {
+    set start_name [row_arc $key [$out getName]]
+    lassign [port_index [$out getName]] bus bit
+    if {$start_name eq "[string map {out in} $bus]\[[expr {$bit - $width}]\]"} {
+      incr shifted
+    } else {
+      lappend other "[$out getName] from [expr {$start_name eq "" ? "nothing" : $start_name}]"
+    }
+  }
+}
+note $key feedthrough [expr {[llength $other] == 0 ? "slot s to s+1" : "slot s to s+1 on $shifted arcs, [llength $other] others ([lindex $other 0])"}]
+note $key mode func
+for {set row 0} {$row < 3} {incr row} {
+  set north [lindex $partitions $row]
+  foreach {name width} {pt_in_data 38 pt_in_valid 1 pt_in_done 1} {
+    foreach in [bus_bits $top_block $north $name] {
+      set pin [[$in getMTerm] getName]
+      lassign [port_index $pin] bus bit
+      set out_pin [string map {_in_ _out_} $pin]
+      plain_hop $key $in "u_row[expr {$row + 1}]/$out_pin"
+      set slot [expr {$bit / $width}]
+      if {$row + 1 + $slot <= 3} {
+        arc_timing $key $pin "[string map {_in_ _out_} $bus]\[[expr {$bit + $width}]\]" $row
+        foreach load [leaf_loads [[row_port $pin] getNet] "u_row$row/"] {
+          lappend slack_pins($key) $load
+        }
+      }
+    }
+  }
+}
+
+# Points from u_row0 to the pair units
+set key points_spine
+foreach out [concat [bus_bits $top_block $row0 pt_out_data] [bus_bits $top_block $row0 pt_out_valid] \
+               [bus_bits $top_block $row0 pt_out_done]] {
+  if {[$out getNet] eq "NULL"} {
+    append_note $key wrong_ends "u_row0/[[$out getMTerm] getName] is open"
+    continue
+  }
+  set trace [trace_forward [$out getNet]]
+  append_note $key top_nets {*}[dict get $trace nets]
+  set count 0
+  foreach end [dict get $trace ends] {
+    lassign $end load repeaters
+    append_note $key repeaters {*}[repeater_records $repeaters top]
+    set kind [kind_of $load]
+    if {$kind eq "register"} {
+      incr count
+      lappend slack_pins($key) [list pin [pin_name $load]]
+    } else {
+      append_note $key logic "u_row0/[[$out getMTerm] getName] reaches $kind [pin_name $load] before a register"
+    }
+  }
+  if {[llength [dict get $trace ends]] == 0} {
+    append_note $key unused "u_row0/[[$out getMTerm] getName]"
+  } elseif {$count == 0} {
+    append_note $key wrong_ends "u_row0/[[$out getMTerm] getName] reaches no register"
+  }
+}
+note $key feedthrough none
+note $key mode func
+
+# Timed reset
+set key reset
+set trace [trace_back [$row0 findITerm rst_n]]
+append_note $key top_nets {*}[dict get $trace nets]
+append_note $key repeaters {*}[repeater_records [dict get $trace repeaters] top]
+# The synchronizer's output is its last register, or the gate that holds it inactive in shift.
+set start [dict get $trace start]
+set synchronizer 0
+if {$start ne "NULL"} {
+  set starts [list $start]
+  if {[dict get $trace kind] eq "logic"} {
+    set starts [dict get [cone_back [lmap iterm [[$start getInst] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]] starts]
+  }
+  foreach driver $starts {
+    if {[kind_of $driver] eq "register" && [string match {u_reset_sync.*} [[$driver getInst] getName]]} {
+      set synchronizer 1
+    }
+  }
+}
+if {!$synchronizer} {
+  append_note $key wrong_ends "u_row0/rst_n is driven by [dict get $trace kind]\
+    [expr {$start eq "NULL" ? "" : [pin_name $start]}], not the reset synchronizer"
+}
+for {set row 1} {$row < 4} {incr row} {
+  set trace [trace_back [[lindex $partitions $row] findITerm rst_n]]
+  append_note $key top_nets {*}[dict get $trace nets]
+  append_note $key repeaters {*}[repeater_records [dict get $trace repeaters] top]
+  set start [dict get $trace start]
+  if {$start eq "NULL" || [pin_name $start] ne "u_row[expr {$row - 1}]/rst_thru_n"} {
+    append_note $key wrong_ends "u_row$row/rst_n is not driven from u_row[expr {$row - 1}]/rst_thru_n"
+  }
+  arc_timing $key rst_n rst_thru_n [expr {$row - 1}]
+}
+set start_name [row_arc $key rst_thru_n]
+note $key feedthrough [expr {$start_name eq "rst_n" ? "rst_n to rst_thru_n" : "rst_thru_n from [expr {$start_name eq "" ? "nothing" : $start_name}]"}]
+lappend slack_pins($key) {*}[copies_of_port rst_n]
+note $key mode func
+
+# Register bus and responses, registered once in every partition
+set hops {}
+set key register_bus
+foreach name {reg_in_valid reg_in_we reg_in_addr reg_in_wdata} {
+  foreach in [bus_bits $top_block $row0 $name] {
+    set pin [[$in getMTerm] getName]
+    set trace [trace_back $in]
+    append_note $key top_nets {*}[dict get $trace nets]
+    append_note $key repeaters {*}[repeater_records [dict get $trace repeaters] top]
+    if {[dict get $trace kind] ne "register"} {
+      append_note $key wrong_ends "u_row0/$pin is driven by [dict get $trace kind], not the master's register"
+    }
+    for {set row 1} {$row < 4} {incr row} {
+      plain_hop $key [[lindex $partitions $row] findITerm $pin] "u_row[expr {$row - 1}]/[string map {_in_ _out_} $pin]"
+    }
+    registered_hop $key $pin [string map {_in_ _out_} $pin]
+    lappend slack_pins($key) {*}[copies_of_port $pin]
+  }
+}
+note $key mode func
+
+set key register_responses
+foreach name {reg_rdata_out_valid reg_rdata_out_data} {
+  foreach out [bus_bits $top_block $row0 $name] {
+    set pin [[$out getMTerm] getName]
+    set in_pin [string map {_out_ _in_} $pin]
+    set trace [trace_forward [$out getNet]]
+    append_note $key top_nets {*}[dict get $trace nets]
+    foreach end [dict get $trace ends] {
+      lassign $end load repeaters
+      append_note $key repeaters {*}[repeater_records $repeaters top]
+      if {[kind_of $load] eq "register"} {
+        lappend slack_pins($key) [list pin [pin_name $load]]
+      } else {
+        append_note $key wrong_ends "u_row0/$pin reaches [kind_of $load] [pin_name $load], not the master's register"
+      }
+    }
+    for {set row 0} {$row < 3} {incr row} {
+      plain_hop $key [[lindex $partitions $row] findITerm $in_pin] "u_row[expr {$row + 1}]/$pin"
+      foreach load [leaf_loads [[row_port $in_pin] getNet] "u_row$row/"] {
+        lappend slack_pins($key) $load
+      }
+    }
+    registered_hop $key $in_pin $pin
+  }
+}
+note $key mode func
+foreach key {register_bus register_responses} {
+  if {[dict exists $measured $key through]} {
+    note $key feedthrough "[lindex [dict get $measured $key through] 0] and [expr {[llength [dict get $measured $key through]] - 1}] more"
+  } else {
+    note $key feedthrough none
+  }
+}
+
+# Scan chains: in at the south pins, north through the rows, back south through scan_ret
+set key scan_chains
+set returned 0
+for {set chain 0} {$chain < 4} {incr chain} {
+  set row3 [lindex $partitions 3]
+  plain_hop $key [$row3 findITerm "scan_in\[$chain\]"] "scan_in\[$chain\]"
+  plain_hop $key [$top_block findBTerm "scan_out\[$chain\]"] "u_row3/scan_ret_out\[$chain\]"
+  lappend slack_pins($key) [list port "scan_out\[$chain\]"]
+  for {set row 0} {$row < 3} {incr row} {
+    set north [lindex $partitions $row]
+    set south [lindex $partitions [expr {$row + 1}]]
+    plain_hop $key [$north findITerm "scan_in\[$chain\]"] "u_row[expr {$row + 1}]/scan_out\[$chain\]"
+    plain_hop $key [$south findITerm "scan_ret_in\[$chain\]"] "u_row$row/scan_ret_out\[$chain\]"
+  }
+  lappend slack_pins($key) {*}[copies_of_port "scan_in\[$chain\]"] {*}[copies_of_port "scan_ret_in\[$chain\]"]
+
+  # where the chains meet the top's own segment
+  set out [$row0 findITerm "scan_out\[$chain\]"]
+  set trace [trace_forward [$out getNet]]
+  append_note $key top_nets {*}[dict get $trace nets]
+  foreach end [dict get $trace ends] {
+    lassign $end load repeaters
+    append_note $key repeaters {*}[repeater_records $repeaters top]
+    if {[kind_of $load] ne "register"} {
+      append_note $key wrong_ends "u_row0/scan_out\[$chain\] reaches [kind_of $load] [pin_name $load], not the top's first register"
+    } else {
+      lappend slack_pins($key) [list pin [pin_name $load]]
+    }
+  }
+  set trace [trace_back [$row0 findITerm "scan_ret_in\[$chain\]"]]
+  append_note $key top_nets {*}[dict get $trace nets]
+  append_note $key repeaters {*}[repeater_records [dict get $trace repeaters] top]
+  if {[dict get $trace kind] ne "register"} {
+    append_note $key wrong_ends "u_row0/scan_ret_in\[$chain\] is driven by [dict get $trace kind], not the top's last register"
+  }
+
+  if {[row_arc $key "scan_ret_out\[$chain\]"] eq "scan_ret_in\[$chain\]"} {
+    incr returned
+  }
+}
+note $key feedthrough [expr {$returned == 4 ? "scan_ret to the south" : "scan_ret to the south in $returned of 4 chains"}]
+note $key mode shift
+
+# Scan enable, south to north through every row
+set key scan_enable
+plain_hop $key [[lindex $partitions 3] findITerm scan_en] scan_en
+for {set row 0} {$row < 3} {incr row} {
+  plain_hop $key [[lindex $partitions $row] findITerm scan_en] "u_row[expr {$row + 1}]/scan_en_thru"
+}
+set start_name [row_arc $key scan_en_thru]
+note $key feedthrough [expr {$start_name eq "scan_en" ? "scan_en to scan_en_thru" : "scan_en_thru from [expr {$start_name eq "" ? "nothing" : $start_name}]"}]
+lappend slack_pins($key) {*}[copies_of_port scan_en]
+note $key mode func
+
+# Fit requests to the banks and bank data back to the fit pins. The Broach-SPB specification
+# (section Fit read) registers the request at the pins, clocks the banks at the next edge and
+# registers the read data beside the bank, after the column select and at the pins.
+set key fit
+set request_registers_expected 1
+set read_registers_expected 3
+
+proc register_levels {nets targets} {
+  set all_nets {}
+  set first {}
+  for {set level 0} {$level <= 6} {incr level} {
+    set cone [cone_forward $nets]
+    lappend all_nets {*}[dict get $cone nets]
+    set registers {}
+    foreach end [dict get $cone ends] {
+      if {[dict exists $targets $end]} {
+        return [dict create levels $level first $first nets $all_nets]
+      }
+      if {[kind_of $end] eq "register"} {
+        dict set registers [$end getInst] 1
+      }
+    }
+    if {$level == 0} {
+      set first [dict keys $registers]
+    }
+    set nets {}
+    foreach inst [dict keys $registers] {
+      set output [output_of $inst]
+      if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+        lappend nets [$output getNet]
+      }
+    }
+    if {[llength $nets] == 0} break
+  }
+  return [dict create levels -1 first $first nets $all_nets]
+}
+
+set request_nets {}
+foreach name {fit_req_valid fit_req_col fit_req_index fit_req_count} {
+  foreach port [bus_bits $top_block "" $name] {
+    lappend request_nets [$port getNet]
+  }
+}
+set bank_inputs {}
+set bank_outputs {}
+foreach bank $banks {
+  foreach iterm [$bank getITerms] {
+    if {[$iterm getNet] eq "NULL"} continue
+    set name [[$iterm getMTerm] getName]
+    if {[regexp {^A_(ADDR|MEN|REN)} $name]} {
+      dict set bank_inputs $iterm 1
+      lappend slack_pins($key) [list pin [pin_name $iterm]]
+    } elseif {[string match {A_DOUT*} $name]} {
+      lappend bank_outputs $iterm
+    }
+  }
+}
+set request [register_levels $request_nets $bank_inputs]
+set back [cone_back [dict keys $bank_inputs]]
+set back_nets {}
+foreach net [dict get $back nets] {
+  dict set back_nets $net 1
+}
+foreach net [unique [dict get $request nets]] {
+  if {[dict exists $back_nets $net]} {
+    append_note $key top_nets $net
+  }
+}
+
+set response_ports {}
+foreach port [bus_bits $top_block "" fit_rsp_data] {
+  dict set response_ports $port 1
+  lappend slack_pins($key) [list port [$port getName]]
+}
+set read [register_levels [lmap iterm $bank_outputs {$iterm getNet}] $response_ports]
+append_note $key top_nets {*}[dict get $read nets]
+
+# The read data register belongs in the pin channel of its bank, the widest gap between two
+# banks on top of each other.
+set pin_channel 0
+foreach bank $banks {
+  set box [$bank getBBox]
+  set gap ""
+  foreach other $banks {
+    set other_box [$other getBBox]
+    if {[$other_box xMin] >= [$box xMax] || [$other_box xMax] <= [$box xMin] || [$other_box yMin] < [$box yMax]} continue
+    set distance [expr {[$other_box yMin] - [$box yMax]}]
+    if {$gap eq "" || $distance < $gap} {
+      set gap $distance
+    }
+  }
+  if {$gap ne ""} {
+    set pin_channel [expr {max($pin_channel, $gap)}]
+  }
+}
+set read_registers {}
+set worst_distance 0
+foreach iterm $bank_outputs {
+  set trace [trace_forward [$iterm getNet]]
+  set box [[$iterm getInst] getBBox]
+  foreach end [dict get $trace ends] {
+    lassign $end load repeaters
+    if {[kind_of $load] ne "register"} {
+      append_note $key wrong_ends "[pin_name $iterm] reaches [kind_of $load] [pin_name $load] before a register"
+      continue
+    }
+    dict set read_registers [$load getInst] 1
+    lappend slack_pins($key) [list pin [pin_name $load]]
+    lassign [location [$load getInst]] x y
+    set dx [expr {max(0, [$box xMin] - $x, $x - [$box xMax])}]
+    set dy [expr {max(0, [$box yMin] - $y, $y - [$box yMax])}]
+    set worst_distance [expr {max($worst_distance, $dx + $dy)}]
+  }
+}
+foreach port [dict keys $response_ports] {
+  set trace [trace_back $port]
+  append_note $key top_nets {*}[dict get $trace nets]
+  if {[dict get $trace kind] eq "register"} {
+    lappend slack_pins($key) [list pin "[[[dict get $trace start] getInst] getName]/D"]
+  }
+}
+# Inverters are left out here, since in the request and column select logic they are logic.
+set fit_repeaters {}
+foreach net [unique [dict get $measured $key top_nets]] {
+  set driver [driver_of $net]
+  if {$driver ne "NULL" && [kind_of $driver] eq "repeater" && ![string match {sg13g2_inv_*} [[[$driver getInst] getMaster] getName]]} {
+    lappend fit_repeaters [$driver getInst]
+  }
+}
+note $key repeaters [repeater_records $fit_repeaters top]
+note $key fit [dict create request_levels [dict get $request levels] request_expected $request_registers_expected \
+  pin_registers [llength [dict get $request first]] read_levels [dict get $read levels] \
+  read_expected $read_registers_expected read_registers [dict size $read_registers] \
+  read_distance [um $worst_distance] pin_channel [um $pin_channel]]
+note $key feedthrough none
+note $key mode func
+
+# Clock trunk, one buffer in the channel north of each partition
+set key clock
+set in_channel 0
+for {set row 0} {$row < 4} {incr row} {
+  set net [[[lindex $partitions $row] findITerm clk] getNet]
+  append_note $key top_nets $net
+  set driver [driver_of $net]
+  if {$driver eq "NULL" || [kind_of $driver] ne "repeater"} {
+    append_note $key wrong_ends "u_row$row/clk is not driven by a buffer"
+    continue
+  }
+  set inst [$driver getInst]
+  append_note $key repeaters {*}[repeater_records [list $inst] top]
+  lassign [location $inst] x y
+  lassign [lindex $channels $row] south north
+  if {$y > $south && $y < $north} {
+    incr in_channel
+  } else {
+    append_note $key wrong_ends [format "the buffer [$inst getName] of u_row$row/clk is at y = %.2f um, outside its\
+      channel (%.2f to %.2f um)" [um $y] [um $south] [um $north]]
+  }
+  if {$row > 0} {
+    set feed [[input_of $inst] getNet]
+    if {$feed ne [[[lindex $partitions [expr {$row - 1}]] findITerm clk] getNet]} {
+      append_note $key wrong_ends "the trunk from u_row[expr {$row - 1}] to u_row$row does not pass exactly one buffer"
+    }
+  }
+}
+note $key in_channel $in_channel
+note $key feedthrough none
+note $key mode none
+
+# Flat timing of the segments
+
+set slack_view $::env(SLACK_VIEW)
+set slack_missing [expr {[info exists ::env(SLACK_MISSING)] ? $::env(SLACK_MISSING) : ""}]
+set slack {}
+set slack_failures {}
+if {$slack_missing eq ""} {
+  foreach mode {func shift} {
+    set segments {}
+    dict for {key data} $measured {
+      if {[dict get $data mode] ne $mode} continue
+      set pins [expr {[info exists slack_pins($key)] ? [unique $slack_pins($key)] : {}}]
+      set arcs [expr {[dict exists $data arc_pairs] ? [dict get $data arc_pairs] : {}}]
+      lappend segments $key [dict create pins $pins arcs $arcs]
+    }
+    set segments_path $report_dir/slack_$mode.segments
+    set handle [open $segments_path w]
+    puts $handle [list set segments $segments]
+    close $handle
+    set result_path $report_dir/slack_$mode.txt
+    file delete $result_path
+    set log $report_dir/slack_$mode.log
+    puts "flat timing of the segments in $mode, view $slack_view, log $log"
+    set ::env(VIEW) $slack_view
+    set ::env(MODE) $mode
+    set ::env(SEGMENTS) $segments_path
+    set ::env(RESULT) $result_path
+    set status [catch {exec timeout 3600 sta -threads 2 -no_init -no_splash -exit checks/bus_plan_slack.tcl >& $log} message]
+    set text ""
+    if {[file exists $log]} {
+      set handle [open $log]
+      set text [read $handle]
+      close $handle
+    }
+    if {$status || ![regexp "BUS PLAN SLACK DONE $mode" $text] || ![file exists $result_path]} {
+      set reason [lindex [regexp -inline -line {^BUS PLAN SLACK FAIL.*$} $text] 0]
+      if {$reason eq ""} {
+        set reason "sta ended without results in $mode ([lindex [split $message "\n"] 0]), see $log"
+      }
+      lappend slack_failures $mode $reason
+      continue
+    }
+    set handle [open $result_path]
+    foreach line [split [string trim [read $handle]] "\n"] {
+      set line [string trim $line]
+      if {$line eq ""} continue
+      set rest [lassign $line key kind]
+      dict set slack $key $kind $rest
+    }
+    close $handle
+  }
+}
+
+# Verdicts
+
+set repeater_path $report_dir/bus_plan_repeaters.txt
+set repeater_file [open $repeater_path w]
+set failed {}
+set tech [ord::get_db_tech]
+set layer_note [format "the planned layers carry at least %.0f%%\
+  of the segment's routed length, vias not counted and partition wires once in each copy" [expr {100 * $layer_share_limit}]]
+set station_limit 100.0
+
+puts ""
+puts "Bus plan of $top_path against the Broach-SPB bus plan ($plan_path), section Buses and segments"
+puts "Partition wires and arcs from $row_path, the same in every copy"
+if {$development} {
+  puts "DEVELOPMENT RUN: nets without routed wires are measured on their global route guides, an estimate only"
+}
+puts ""
+puts "Rules"
+puts "  layer        $layer_note"
+puts "  feedthrough  the partition pins that the segment passes, in the plan's words"
+puts "  stations     registers and repeaters (buffers, inverters, delay cells) where the plan names them, none elsewhere"
+puts [format "               a station at the pins lies within %.0f um of its pin (the port register band is 75.6 um deep)" $station_limit]
+puts "               repeaters in the spine lie between the bank flanks, from u_row0 up to the north band"
+puts "               an arc runs from the first cell inside a partition to the first cell past its output pin"
+puts "  slack        worst setup or recovery slack through the segment at the slow corner, flat across both levels with"
+puts [format "               extracted parasitics (func, and shift for the scan chains), at least 0 and within %.2f ns of\
+  the plan's figure" $slack_tolerance]
+puts ""
+
+proc counted {number word} {
+  return "$number $word[expr {$number == 1 ? "" : "s"}]"
+}
+
+proc percent {part whole} {
+  return [expr {$whole > 0 ? round(100.0 * $part / $whole) : 0}]
+}
+
+proc print_item {item result planned measured} {
+  puts [format "  %-12s %-8s %-30s %s" $item $result $planned $measured]
+}
+
+proc print_problems {problems} {
+  foreach problem [lrange $problems 0 4] {
+    puts "      $problem"
+  }
+  if {[llength $problems] > 5} {
+    puts "      and [expr {[llength $problems] - 5}] more"
+  }
+}
+
+proc notes {key field} {
+  if {[dict exists $::measured $key $field]} {
+    return [dict get $::measured $key $field]
+  }
+  return {}
+}
+
+proc stations_rule {text} {
+  set text [plain $text]
+  if {[regexp {^one buffer per arc, ([0-9.]+) ns$} $text -> budget]} {
+    return [list one_buffer $budget]
+  }
+  if {[regexp {^buffers, ([0-9.]+) ns per arc$} $text -> budget]} {
+    return [list buffers $budget]
+  }
+  switch -- $text {
+    "station at the pins" { return station_at_pins }
+    "repeaters in the spine" { return spine }
+    "none" { return none }
+    "input register" { return input_register }
+    "one register per partition" { return register_per_partition }
+    "registers as in the fit budget" { return fit_budget }
+    "one buffer in each channel" { return buffer_per_channel }
+  }
+  return {}
+}
+
+proc arc_summary {key budget} {
+  if {![dict exists $::slack $key arcs]} {
+    return [list "" "no arc delays from flat timing"]
+  }
+  lassign [dict get $::slack $key arcs] total timed worst name lost_count lost
+  if {$lost_count > 0} {
+    return [list "" "$lost_count arc pins are not in the flat netlist ([lindex $lost 0])"]
+  }
+  if {$timed == 0 || $worst eq "none"} {
+    return [list "" "none of the $total arcs is timed"]
+  }
+  set text [format "worst arc %.3f ns ($name) of $timed timed in the copies" $worst]
+  if {$worst > $budget} {
+    return [list $text [format "the arc $name takes %.3f ns, over its %.2f ns" $worst $budget]]
+  }
+  return [list $text ""]
+}
+
+proc judge_stations {key rule} {
+  set problems [concat [notes $key wrong_ends] [notes $key logic] [notes $key registers]]
+  set repeaters [notes $key repeaters]
+  set count [llength [unique [lmap record $repeaters {lindex $record 0}]]]
+  lassign $rule name budget
+  set timing_note ""
+  switch -- $name {
+    none {
+      if {$count > 0} {
+        lappend problems "$count repeaters where the plan has none"
+      }
+      set text "[counted [llength [notes $key registers]] register], [counted $count repeater]"
+    }
+    station_at_pins {
+      if {![dict exists $::measured $key stations]} {
+        return [list FAIL "not measured on this segment" [list "the rule applies only to the pins to the station"]]
+      }
+      set distance [dict get $::measured $key station_distance]
+      if {$distance > $::station_limit} {
+        lappend problems [format "[dict get $::measured $key station_worst] is %.1f um away" $distance]
+      }
+      if {$count > 0} {
+        lappend problems "$count repeaters before the station, which the plan doesn't name"
+      }
+      set text [format "%s, farthest %.1f um from its pin, %s" \
+        [counted [dict get $::measured $key stations] register] $distance [counted $count repeater]]
+    }
+    spine {
+      set places {}
+      foreach record [lsort -unique $repeaters] {
+        lassign $record inst master x y level
+        if {$y > [um $::spine_north]} {
+          set place "the north band"
+        } elseif {$y < [um $::spine_south]} {
+          set place "the partitions' rows"
+        } elseif {$x >= [um $::spine_west] && $x <= [um $::spine_east]} {
+          set place "the spine"
+        } else {
+          set place "the bank flanks"
+        }
+        dict incr places $place
+        if {$place ne "the spine" && [dict get $places $place] <= 2} {
+          lappend problems [format "repeater $inst at (%.1f, %.1f) um is in $place" $x $y]
+        }
+      }
+      dict for {place number} $places {
+        if {$place ne "the spine" && $number > 2} {
+          lappend problems "[expr {$number - 2}] more repeaters in $place"
+        }
+      }
+      set where [join [lmap {place number} $places {expr {"$number in $place"}}] ", "]
+      set text "no register between the ends, [counted $count repeater][expr {$count ? " ($where)" : ""}]"
+    }
+    one_buffer - buffers {
+      set arcs [notes $key arcs]
+      if {[llength $arcs] == 0} {
+        return [list FAIL "no partition arcs on this segment" [list "the rule needs partition arcs"]]
+      }
+      set counts {}
+      foreach arc $arcs {
+        dict incr counts [lindex $arc 2]
+      }
+      set top_repeaters [llength [lsearch -all -index 4 $repeaters top]]
+      if {$name eq "one_buffer"} {
+        dict for {buffers arcs_with} $counts {
+          if {$buffers != 1} {
+            lappend problems "$arcs_with arcs have $buffers buffers"
+          }
+        }
+        if {$top_repeaters > 0} {
+          lappend problems "$top_repeaters repeaters outside the partitions"
+        }
+      }
+      lassign [arc_summary $key $budget] timing_note timing_problem
+      if {$timing_problem ne ""} {
+        lappend problems $timing_problem
+      }
+      if {[llength $arcs] == 1} {
+        set text "[counted [dict keys $counts] buffer] on the arc"
+      } elseif {[dict size $counts] == 1} {
+        set text "[counted [dict keys $counts] buffer] on each of [counted [llength $arcs] arc]"
+      } else {
+        set text "[counted [llength $arcs] arc], [join [lmap {buffers arcs_with} [lsort -stride 2 -integer -index 0 $counts] \
+          {expr {"$arcs_with with [counted $buffers buffer]"}}] ", "]"
+      }
+      append text ", [counted $top_repeaters repeater] at the top"
+      if {$timing_note ne ""} {
+        append text ", $timing_note"
+      }
+    }
+    input_register {
+      if {![dict exists $::measured $key stations]} {
+        return [list FAIL "not measured on this segment" [list "the rule applies only to the own slot"]]
+      }
+      if {$count > 0} {
+        lappend problems "$count repeaters before the input register, which the plan doesn't name"
+      }
+      set text "[counted [dict get $::measured $key stations] register], [counted $count repeater]"
+    }
+    register_per_partition {
+      set registered [expr {[dict exists $::hops $key] ? [dict get $::hops $key] : 0}]
+      if {$count > 0} {
+        lappend problems "$count repeaters, which the plan doesn't name"
+      }
+      set text "[counted $registered pin] registered once in the partition, [counted $count repeater]"
+    }
+    fit_budget {
+      if {![dict exists $::measured $key fit]} {
+        return [list FAIL "not measured on this segment" [list "the rule applies only to the fit port"]]
+      }
+      set fit [dict get $::measured $key fit]
+      dict with fit {
+        if {$request_levels != $request_expected} {
+          lappend problems "the request reaches the banks after $request_levels registers, not $request_expected"
+        }
+        if {$read_levels != $read_expected} {
+          lappend problems "bank data reaches the fit pins after $read_levels registers, not $read_expected"
+        }
+        if {$read_distance > $pin_channel} {
+          lappend problems [format "a read data register lies %.1f um from its bank, wider than the %.2f um pin channel" \
+            $read_distance $pin_channel]
+        }
+        set text [format "request %s (%d pin registers), read data %s, the first %.1f um from its bank at most" \
+          [counted $request_levels register] $pin_registers [counted $read_levels register] $read_distance]
+      }
+      if {$count > 0} {
+        lappend problems "$count repeaters, which the plan doesn't name"
+      }
+      append text ", [counted $count repeater]"
+    }
+    buffer_per_channel {
+      if {![dict exists $::measured $key in_channel]} {
+        return [list FAIL "not measured on this segment" [list "the rule applies only to the clock trunk"]]
+      }
+      set text "[dict get $::measured $key in_channel] of 4 partitions driven by a buffer in their channel"
+    }
+    default {
+      return [list FAIL "" [list "the plan's text is not understood"]]
+    }
+  }
+  set unused [llength [notes $key unused]]
+  if {$unused} {
+    append text ", [counted $unused pin] unused at the top"
+  }
+  return [list [expr {[llength $problems] ? "FAIL" : "PASS"}] $text $problems]
+}
+
+set number 0
+foreach row $rows {
+  lassign $row line cells
+  lassign $cells bus segment planned_layers planned_feedthrough planned_stations planned_slack
+  incr number
+  set name "[shown $bus], [shown $segment]"
+  puts "Segment $number (plan line $line): $name"
+  print_item item result planned measured
+  set index [lsearch -exact $segment_keys "[plain $bus]|[plain $segment]"]
+  if {$index < 0 || $index % 2 != 0} {
+    puts "  no measurement is known for this segment"
+    lappend failed "$name: not measured"
+    puts ""
+    continue
+  }
+  set key [lindex $segment_keys [expr {$index + 1}]]
+  set problems_of {}
+
+  # layers
+  set planned {}
+  set unknown {}
+  foreach word [split [regsub -all { and } $planned_layers ","] ","] {
+    set word [string trim $word]
+    if {$word eq ""} continue
+    if {[$tech findLayer $word] eq "NULL"} {
+      lappend unknown $word
+    } else {
+      lappend planned $word
+    }
+  }
+  set sources {wire 0 guides 0 none 0}
+  set totals {}
+  foreach {field copies} [list top_nets 1 row_nets [llength $partitions]] {
+    foreach net [unique [notes $key $field]] {
+      if {[$net getITermCount] + [$net getBTermCount] < 2} continue
+      lassign [net_lengths $net] source lengths
+      dict incr sources $source
+      dict for {layer length} $lengths {
+        set totals [add_length $totals $layer [expr {$copies * $length}]]
+      }
+    }
+  }
+  set total 0.0
+  set on_plan 0.0
+  dict for {layer length} $totals {
+    set total [expr {$total + $length}]
+    if {$layer in $planned} {
+      set on_plan [expr {$on_plan + $length}]
+    }
+  }
+  set shares {}
+  foreach {layer length} [lsort -stride 2 -index 1 -real -decreasing $totals] {
+    if {[percent $length $total] >= 1} {
+      lappend shares "$layer [percent $length $total]%"
+    }
+  }
+  set nets [expr {[dict get $sources wire] + [dict get $sources guides] + [dict get $sources none]}]
+  if {$total > 0} {
+    set measured_layers [format "%s of %.0f um on %d nets, %d%% planned" [join $shares ", "] $total $nets [percent $on_plan $total]]
+  } else {
+    set measured_layers "no wire on $nets nets"
+  }
+  set problems {}
+  if {[llength $unknown] || [llength $planned] == 0} {
+    lappend problems "the plan's layers \"$planned_layers\" are not layers of the kit"
+  }
+  if {$nets == 0} {
+    lappend problems "no nets found"
+  }
+  if {[dict get $sources none] > 0} {
+    lappend problems "[dict get $sources none] of $nets nets have no routed wires"
+  }
+  if {$total > 0 && $on_plan / $total < $layer_share_limit} {
+    lappend problems [format "the planned layers carry %d%% of the length" [percent $on_plan $total]]
+  }
+  set result [expr {[llength $problems] ? "FAIL" : "PASS"}]
+  if {[dict get $sources guides] > 0} {
+    set measured_layers "GUIDES [dict get $sources guides] nets: $measured_layers"
+    if {$result eq "PASS"} {
+      set result ESTIMATE
+    }
+  }
+  print_item layer $result [shown $planned_layers] $measured_layers
+  print_problems $problems
+  dict set problems_of layer [list $result $problems]
+
+  # feedthrough
+  set feedthrough [dict get $measured $key feedthrough]
+  set result [expr {[plain $planned_feedthrough] eq [plain $feedthrough] ? "PASS" : "FAIL"}]
+  print_item feedthrough $result [shown $planned_feedthrough] $feedthrough
+  dict set problems_of feedthrough [list $result {}]
+
+  # stations and repeaters
+  set rule [stations_rule $planned_stations]
+  lassign [judge_stations $key $rule] result text problems
+  print_item stations $result [shown $planned_stations] $text
+  print_problems $problems
+  dict set problems_of stations [list $result $problems]
+  set records [notes $key repeaters]
+  set names [unique [lmap record $records {lindex $record 0}]]
+  set masters {}
+  foreach record $records {
+    dict set masters [lindex $record 0] [lindex $record 1]
+  }
+  set by_master {}
+  dict for {inst master} $masters {
+    dict incr by_master $master
+  }
+  set listed [join [lmap {master count} $by_master {expr {"$count $master"}}] ", "]
+  print_item repeaters "" "" "[llength $names][expr {[llength $names] ? " ($listed): [join [lrange $names 0 3] { }][expr {[llength $names] > 4 ? " ..." : ""}]" : ""}]"
+  foreach record [lsort -unique $records] {
+    puts $repeater_file "$key [join $record { }]"
+  }
+
+  # slack
+  set mode [dict get $measured $key mode]
+  set problems {}
+  set planned_number [string is double -strict $planned_slack]
+  if {$mode eq "none"} {
+    set text "no data path"
+    if {$planned_number || [plain $planned_slack] eq "not yet"} {
+      lappend problems "the plan gives \"$planned_slack\" for a segment without data paths"
+    }
+  } elseif {$slack_missing ne ""} {
+    set text "no flat timing"
+    lappend problems $slack_missing
+  } elseif {[dict exists $slack_failures $mode]} {
+    set text "no flat timing"
+    lappend problems [dict get $slack_failures $mode]
+  } elseif {![dict exists $slack $key slack]} {
+    set text "no flat timing"
+    lappend problems "flat timing gave no figure for this segment"
+  } else {
+    lassign [dict get $slack $key slack] worst found unknown_count unknown
+    if {$unknown_count > 0} {
+      lappend problems "$unknown_count of [expr {$found + $unknown_count}] pins are not in the flat netlist ([lindex $unknown 0])"
+    }
+    if {$found == 0} {
+      set text "no pins"
+      lappend problems "no pin of the segment was found to time"
+    } elseif {$worst eq "none"} {
+      set text "no timed path through $found pins ($mode)"
+      if {[plain $planned_slack] ne "constant"} {
+        lappend problems "no path is timed through the segment"
+      }
+    } else {
+      set text [format "%.3f worst, $mode slow, $found pins" $worst]
+      if {$worst < 0} {
+        lappend problems [format "negative slack %.3f ns" $worst]
+      }
+      if {[plain $planned_slack] eq "not yet"} {
+        lappend problems "the plan gives no figure"
+      } elseif {!$planned_number} {
+        lappend problems "the plan's slack \"$planned_slack\" is neither a figure nor constant"
+      } elseif {abs($worst - $planned_slack) > $slack_tolerance} {
+        lappend problems [format "flat timing gives %.3f ns, the plan %.3f ns" $worst $planned_slack]
+      }
+    }
+    if {$slack_view ne "final"} {
+      set text "ESTIMATE on $slack_view netlists: $text"
+    }
+  }
+  set result [expr {[llength $problems] ? "FAIL" : ($slack_view eq "final" ? "PASS" : "ESTIMATE")}]
+  print_item "slack (ns)" $result [shown $planned_slack] $text
+  print_problems $problems
+  dict set problems_of slack [list $result $problems]
+
+  set bad [lmap {item verdict} $problems_of {expr {[lindex $verdict 0] eq "FAIL" ? $item : [continue]}}]
+  if {[llength $bad]} {
+    lappend failed "$name: [join $bad {, }]"
+  }
+  puts ""
+}
+close $repeater_file
+puts "Repeaters of every segment: $repeater_path"
+
+# Verdict
+foreach fault $plan_faults {
+  puts "PLAN TABLE: $fault"
+}
+set count [llength $rows]
+set reasons {}
+if {[llength $plan_faults]} {
+  lappend reasons "[llength $plan_faults] faults in the plan's table"
+}
+if {[llength $failed]} {
+  lappend reasons "[llength $failed] of $count segments disagree ([join $failed {; }])"
+}
+if {$development} {
+  lappend reasons "development run, global route guides in place of routed wires"
+}
+if {$slack_view eq "dev" && $slack_missing eq ""} {
+  lappend reasons "development run, slack on netlists without extracted parasitics"
+}
+set measured_keys [lmap row $rows {
+  set index [lsearch -exact $segment_keys "[plain [lindex $row 1 0]]|[plain [lindex $row 1 1]]"]
+  expr {$index >= 0 ? [lindex $segment_keys [expr {$index + 1}]] : [continue]}
+}]
+foreach {text key} $segment_keys {
+  if {$key ni $measured_keys} {
+    lappend reasons "the plan has no row for $text"
+  }
+}
+if {[llength $reasons]} {
+  puts "BUS PLAN FAIL: [join $reasons {; }]"
+  exit 1
+}
+puts "BUS PLAN PASS"

@@ -1,0 +1,157 @@
+# Worst slack and feedthrough arc delays of the bus plan's segments, flat across both levels
+
+set view $::env(VIEW)
+set mode $::env(MODE)
+set corner slow
+set result_path $::env(RESULT)
+
+set row_netlist $::env(ROW_NETLIST)
+set top_netlist $::env(TOP_NETLIST)
+set sdc constraints/spb_top_$mode.sdc
+set segments_path $::env(SEGMENTS)
+set inputs [list $row_netlist $top_netlist $sdc $segments_path]
+if {$view eq "final"} {
+  set spef $::env(SPEF)
+  lappend inputs $spef
+}
+
+set kit_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set sram RM_IHPSG13_1P_256x32_c2_bm_bist
+set cell_lib $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+set sram_lib $kit_dir/sg13g2_sram/lib/${sram}_slow_1p08V_125C.lib
+lappend inputs $cell_lib $sram_lib
+
+set missing {}
+foreach file $inputs {
+  if {![file exists $file]} {
+    lappend missing $file
+  }
+}
+if {[llength $missing]} {
+  puts "BUS PLAN SLACK FAIL $mode: missing [join $missing {, }]"
+  exit 1
+}
+
+read_liberty $cell_lib
+read_liberty $sram_lib
+read_verilog $row_netlist
+read_verilog $top_netlist
+link_design spb_top
+
+# one SPEF of both levels, joined at the partition ports as for flat timing
+if {$view eq "final"} {
+  read_spef $spef
+  set ::clock_tree_built 1
+}
+source $sdc
+if {$view eq "final"} {
+  set_propagated_clock [all_clocks]
+}
+
+# unannotated nets would time the buses without their wires
+if {$view eq "final"} {
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set annotation [sta::redirect_string_end]
+  set unannotated 0
+  set counted 0
+  foreach line [split $annotation "\n"] {
+    if {[regexp {Found (\d+) (partially )?unannotated drivers} $line -> count]} {
+      incr unannotated $count
+      incr counted
+    }
+  }
+  if {$counted != 2} {
+    puts "BUS PLAN SLACK FAIL $mode: the parasitic annotation report could not be read"
+    exit 1
+  }
+  if {$unannotated > 0} {
+    puts "BUS PLAN SLACK FAIL $mode: $unannotated drivers without parasitics"
+    exit 1
+  }
+}
+
+source $segments_path
+
+proc time_ns {value} {
+  if {$value eq "" || [string is double -strict $value] == 0 || abs($value) > 1e10} {
+    return ""
+  }
+  return $value
+}
+
+# pin objects by timing name, and the names that match nothing
+proc find_objects {items} {
+  set objects {}
+  set unknown {}
+  foreach item $items {
+    lassign $item type name
+    if {$type eq "port"} {
+      set object [get_ports -quiet $name]
+    } else {
+      set object [get_pins -quiet $name]
+    }
+    if {[llength $object] != 1} {
+      lappend unknown $name
+    } else {
+      lappend objects $object
+    }
+  }
+  return [list $objects $unknown]
+}
+
+proc worst_arrival {objects transition} {
+  set worst ""
+  foreach object $objects {
+    set arrival [time_ns [get_property $object arrival_max_$transition]]
+    if {$arrival ne "" && ($worst eq "" || $arrival > $worst)} {
+      set worst $arrival
+    }
+  }
+  return $worst
+}
+
+set result [open $result_path w]
+foreach {key spec} $segments {
+  lassign [find_objects [dict get $spec pins]] objects unknown
+  set worst ""
+  foreach object $objects {
+    set slack [time_ns [get_property $object slack_max]]
+    if {$slack ne "" && ($worst eq "" || $slack < $worst)} {
+      set worst $slack
+    }
+  }
+  puts $result [list $key slack [expr {$worst eq "" ? "none" : $worst}] [llength $objects] [llength $unknown] \
+    [lrange $unknown 0 4]]
+
+  # An arc runs from the first loads inside a partition to the first loads past its output
+  # pin, one partition and one channel, and takes the later of rise and fall.
+  set arcs 0
+  set worst_arc ""
+  set worst_name ""
+  set lost {}
+  foreach pair [dict get $spec arcs] {
+    lassign $pair name near far
+    lassign [find_objects $near] near_objects near_unknown
+    lassign [find_objects $far] far_objects far_unknown
+    lappend lost {*}$near_unknown {*}$far_unknown
+    set delay ""
+    foreach transition {rise fall} {
+      set start [worst_arrival $near_objects $transition]
+      set end [worst_arrival $far_objects $transition]
+      if {$start ne "" && $end ne "" && ($delay eq "" || $end - $start > $delay)} {
+        set delay [expr {$end - $start}]
+      }
+    }
+    if {$delay eq ""} continue
+    incr arcs
+    if {$worst_arc eq "" || $delay > $worst_arc} {
+      set worst_arc $delay
+      set worst_name $name
+    }
+  }
+  puts $result [list $key arcs [llength [dict get $spec arcs]] $arcs [expr {$worst_arc eq "" ? "none" : $worst_arc}] \
+    $worst_name [llength $lost] [lrange $lost 0 4]]
+}
+close $result
+puts "BUS PLAN SLACK DONE $mode"
