@@ -18,40 +18,40 @@ corner with ideal clocks, which is an estimate.
 Buses and segments
 ------------------
 
-=====================  ===========================  ===============  ===============  ==================  ==========
-Bus                    Segment                      Layer            Feedthrough      Stations and        Slack (ns)
-                                                                                      repeaters
-=====================  ===========================  ===============  ===============  ==================  ==========
-ADC samples            pins to ADC station          Metal2, Metal4   none             station at the      not yet
-                                                                                      pins
-ADC samples            station to ``u_row0``        Metal2, Metal4   none             repeaters in the    not yet
-                       through the spine                                              spine
-ADC samples            through ``u_rowk``           Metal2, Metal4   slot s to s-1    one buffer per      0.514
-                                                                                      arc, 0.8 ns
-ADC samples            channel between partitions   Metal2, Metal4   none             none                not yet
-ADC samples            own slot to the input        Metal2, Metal4   none             input register      1.628
+=====================  ===========================  ===============  =================  ==================  ==========
+Bus                    Segment                      Layer            Feedthrough        Stations and        Slack (ns)
+                                                                                        repeaters
+=====================  ===========================  ===============  =================  ==================  ==========
+ADC samples            pins to ADC station          Metal2, Metal4   none               station at the      not yet
+                                                                                        pins
+ADC samples            station to ``u_row0``        Metal2, Metal4   none               repeaters in the    not yet
+                       through the spine                                                spine
+ADC samples            through ``u_rowk``           Metal2, Metal4   slot s to s-1      one buffer per      0.514
+                                                                                        arc, 0.8 ns
+ADC samples            channel between partitions   Metal2, Metal4   none               none                not yet
+ADC samples            own slot to the input        Metal2, Metal4   none               input register      1.628
                        register of ``u_rowk``
-Points                 own register to the north    Metal2, Metal4   none             none                1.478
+Points                 own register to the north    Metal2, Metal4   none               none                1.478
                        pins of ``u_rowk``
-Points                 through ``u_rowk``           Metal2, Metal4   slot s to s+1    one buffer per      0.528
-                                                                                      arc, 0.8 ns
-Points                 ``u_row0`` to the pair       Metal2, Metal4   none             repeaters in the    not yet
-                       units through the spine                                        spine
-Timed reset            reset synchronizer to        Metal2, Metal4   ``rst_n`` to     buffers, 0.8 ns     0.288
-                       ``u_row3``                                    ``rst_thru_n``   per arc
-Register bus           master to ``u_row0``, then   Metal2, Metal4   none             one register per    2.361
-                       row to row                                                     partition
-Register responses     row to row, then             Metal2, Metal4   none             one register per    2.867
-                       ``u_row0`` to the master                                       partition
-Scan chains            south pins to ``u_row3``,    Metal2, Metal4   ``scan_ret``     none                0.518
+Points                 through ``u_rowk``           Metal2, Metal4   slot s to s+1      one buffer per      0.528
+                                                                                        arc, 0.8 ns
+Points                 ``u_row0`` to the pair       Metal2, Metal4   none               repeaters in the    not yet
+                       units through the spine                                          spine
+Timed reset            reset synchronizer to        Metal2, Metal4   ``rst_n`` to       buffers, 0.8 ns     0.288
+                       ``u_row3``                                    ``rst_thru_n``     per arc
+Register bus           master to ``u_row0``, then   Metal2, Metal4   none               one register per    2.361
+                       row to row                                                       partition
+Register responses     row to row, then             Metal2, Metal4   none               one register per    2.867
+                       ``u_row0`` to the master                                         partition
+Scan chains            south pins to ``u_row3``,    Metal2, Metal4   ``scan_ret``       none                0.518
                        then north through the rows                   to the south
-Scan enable            south pin to the top         Metal2, Metal4   ``scan_en`` to   none                constant
+Scan enable            south pin to the top         Metal2, Metal4   ``scan_en`` to     none                constant
                        through every row                             ``scan_en_thru``
-Fit request, bank      north band to the banks      Metal3, Metal5   none             registers as in     not yet
-data to fit pins       and back                                                       the fit budget
-Clock                  trunk over the partitions    TopMetal1        none             one buffer in       not yet
-                                                                                      each channel
-=====================  ===========================  ===============  ===============  ==================  ==========
+Fit request and bank   north band to the banks      Metal3, Metal5   none               registers as in     not yet
+                       and back to the fit pins                                         the fit budget
+Clock                  trunk over the partitions    TopMetal1        none               one buffer in       not yet
+                                                                                        each channel
+=====================  ===========================  ===============  =================  ==================  ==========
 
 The partition slacks come from the placed ``spb_row`` at the slow corner with
 ideal clocks and estimated wires. The reset recovery at the partition's own

@@ -16,8 +16,9 @@ report_worst_slack -max -digits 3
 report_tns -digits 3
 report_worst_slack -min -digits 3
 
-# A repair round costs another pass of the detailed router, so it runs only on a miss. It
-# resizes and adds hold buffers only, and the nets of every changed cell are routed again.
+# A repair round costs another pass of the detailed router, so it runs only on a miss. The
+# misses left at global route sit on long nets between the banks and the north band, so setup
+# repair may buffer as well as resize. The nets of every changed or new cell are routed again.
 set slow [sta::find_scene slow]
 set fast [sta::find_scene fast]
 set missed [expr {[sta::worst_slack_scene $slow max] < 0 || [sta::worst_slack_scene $slow min] < 0 \
@@ -28,8 +29,9 @@ if {$missed} {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
   }
   global_route -start_incremental
-  repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffering -skip_buffer_removal \
-    -skip_pin_swap -skip_gate_cloning
+  grt::set_congestion_iterations 3
+  repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal -skip_pin_swap \
+    -skip_gate_cloning
   repair_timing -hold -hold_margin 0.05 -skip_buffer_removal -skip_pin_swap -skip_gate_cloning
   detailed_placement
   set changed 0
@@ -56,10 +58,12 @@ if {$missed} {
 }
 
 # Each round places diodes where the routed wires still break the rule and routes again.
+# Jumpers are left out, because each one reroutes a long net through the gcells that kept their
+# overflow, and that incremental route did not end at global routing.
 set rounds 0
-grt::set_allow_congestion 1
+grt::set_congestion_iterations 3
 while {[check_antennas] > 0 && $rounds < 3} {
-  repair_antennas -iterations 3
+  repair_antennas -iterations 3 -diode_only -allow_congestion
   check_placement -verbose
   detailed_route -output_drc $report_dir/antenna_route_drc.rpt -verbose 1
   incr rounds

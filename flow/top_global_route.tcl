@@ -112,10 +112,16 @@ global_route -congestion_iterations 30 -allow_congestion -congestion_report_file
   -verbose
 estimate_parasitics -global_routing
 
+# Every incremental route after this one spends its rounds on the same few gcells again, single
+# threaded (over half an hour inside repair_antennas), so later rounds are cut to three.
+grt::set_congestion_iterations 3
+
 puts "before repair:"
 report_worst_slack -max -digits 3
 report_tns -digits 3
 report_worst_slack -min -digits 3
+report_checks -path_delay max -scenes slow -group_path_count 5 -endpoint_path_count 1 -unique_paths_to_endpoint \
+  -fields {slew capacitance fanout} -digits 3 > $report_dir/global_route_paths.txt
 
 # repair, with the moved cells routed again
 repair_design
@@ -132,12 +138,9 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/congestion_repair_timing.rpt
 
-# Diodes for the top's own nets are placed on the global routes now. Nets that the detailed
-# router lengthens are repaired again after it. The repair reroutes its nets incrementally and
-# stops on the remaining overflow unless the router is told to go on with it.
-grt::set_allow_congestion 1
-repair_antennas -iterations 3
-check_placement -verbose
+# Diodes for the top's own nets wait for the routed wires. Antenna repair reroutes its nets
+# incrementally, and with the last overflow left in the bank channels that took over half an
+# hour single threaded without an end, so the finish stage repairs on the routed wires.
 check_antennas
 
 estimate_parasitics -global_routing
