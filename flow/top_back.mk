@@ -65,3 +65,7 @@ $(TOP_DIR)/final.gds: $(TOP_DIR)/final.def $(ROW_DIR)/final.gds
 # the whole sign-off run of the top
 signoff-top: $(TOP_DIR)/final.odb $(TOP_DIR)/final.gds
 	signoff run signoff/spb_top.toml -j $(THREADS) --out $(TOP_SIGNOFF) 2>&1 | tee $(TOP_DIR)/signoff.log
+
+# picture of the routed top
+$(TOP_DIR)/final.png: $(TOP_DIR)/final.odb flow/top_picture.tcl
+	$(TOP_ENV) IN=$< IMAGE=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/top_picture.tcl 2>&1 | tee $(TOP_DIR)/picture.log

@@ -16,9 +16,10 @@ report_worst_slack -max -digits 3
 report_tns -digits 3
 report_worst_slack -min -digits 3
 
-# A repair round costs another pass of the detailed router, so it runs only on a miss. The
-# misses left at global route sit on long nets between the banks and the north band, so setup
-# repair may buffer as well as resize. The nets of every changed or new cell are routed again.
+# A repair round costs another pass of the detailed router, so it runs only on a miss. It
+# resizes and adds hold buffers only, because rebuffering builds its trees from global routes,
+# which a routed database read back no longer holds complete (RSZ-0074). The nets of every
+# changed or new cell are routed again.
 set slow [sta::find_scene slow]
 set fast [sta::find_scene fast]
 set missed [expr {[sta::worst_slack_scene $slow max] < 0 || [sta::worst_slack_scene $slow min] < 0 \
@@ -30,8 +31,8 @@ if {$missed} {
   }
   global_route -start_incremental
   grt::set_congestion_iterations 3
-  repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal -skip_pin_swap \
-    -skip_gate_cloning
+  repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffering -skip_buffer_removal \
+    -skip_pin_swap -skip_gate_cloning
   repair_timing -hold -hold_margin 0.05 -skip_buffer_removal -skip_pin_swap -skip_gate_cloning
   detailed_placement
   set changed 0

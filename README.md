@@ -85,8 +85,15 @@ synthesized netlists. `.ci/run` installs what it needs and calls it.
 |---|---|
 | `make place-row`, `make report-row` | `spb_row` from RTL through detailed placement, with its report |
 | `make place-top`, `make report-top` | `spb_top` through placement, against the partition's provisional views |
+| `make signoff-row`, `make signoff-top` | a level from RTL to GDS and its whole sign-off run |
+| `make signoff` | both levels from a clean checkout to GDS, both sign-off runs and every check below; a failing step does not stop the rest |
+| `make handoff` | GDS, LEF, Liberty, netlists, SPEF and SDC of both levels in `build/handoff/` |
 | `make ci` | the CI checks above |
-| `make check-four-state`, `check-scan-shift`, `check-flat-timing` | the project's own checks beside the sign-off command |
+| `make check-four-state`, `check-scan-shift`, `check-flat-timing` | four-state reset, scan shift through every chain, flat timing of both levels |
+| `make check-assembled-bench` | the testbench on the top's final netlist with the routed row in its four places, with both latency figures |
+| `make check-grid-current`, `check-ir-budget`, `check-plan-final` | DC current density of the grid, IR drop per level and in all, utilization, channels and aspect (`GRID_LEVEL=spb_row` or `spb_top`) |
+| `make check-bus-plan` | the bus plan against the routed top, with each segment's slack from flat timing |
+| `make selftest-…`, `checks-selftest`, `grid-selftest` | each check run once on a bad input, where it must fail |
 | `THREADS=N` | the thread count of every tool (default 6) |
 
 Stage outputs go to `build/`, one checkpoint per stage, and a stage is redone
