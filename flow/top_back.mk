@@ -55,12 +55,13 @@ $(TOP_DIR)/final.odb: $(TOP_DIR)/final.key
 
 $(TOP_DIR)/final.def $(TOP_DIR)/final.v: $(TOP_DIR)/final.odb
 
-# The partition and the banks come from their own GDS. The LEFs are named here, because
+# The partition and the banks come from their own GDS. The routing obstructions that global
+# routing keeps beside the partitions have no layer in the GDS and are left out by name. The LEFs are named here, because
 # KLayout looks for them beside the DEF otherwise and streams a layout without its vias.
 $(TOP_DIR)/final.gds: $(TOP_DIR)/final.def $(ROW_DIR)/final.gds
 	strm2gds $< $@ --lefdef-map $(TOP_GDS_MAP) --lefdef-no-implicit-lef --lefdef-lefs $(TOP_GDS_LEFS) \
 	  --lefdef-macro-resolution-mode 2 --lefdef-lef-layouts $(TOP_GDS_CELLS) 2>&1 | tee $(TOP_DIR)/gds.log
-	@! grep -i "warning\|error" $(TOP_DIR)/gds.log
+	@! grep -i "warning\|error" $(TOP_DIR)/gds.log | grep -v "purpose 'BLK' - layer is ignored"
 
 # the whole sign-off run of the top
 signoff-top: $(TOP_DIR)/final.odb $(TOP_DIR)/final.gds

@@ -61,3 +61,32 @@ name = "cfg_*"
 modes = ["shift"]
 input_pct = [0, 40]
 output_pct = [0, 40]
+
+# Crossings of the register front end and the resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_sync.stages"]
+reason = "main reset, asserted asynchronously and released through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["sc_rst_n"]
+to = ["u_cfg.u_sc.u_reset_sync.stages"]
+reason = "register clock reset, asserted asynchronously and released through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["u_cfg.request"]
+to = ["scan_out"]
+reason = "scan_out shows the last flip-flop of chain 0 in func mode too, and nothing reads it outside shift"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg.request", "u_cfg.ack", "u_cfg.idle"]
+reason = "level request and acknowledge of the register crossing, and the clk side's idle flag"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg.held_we", "u_cfg.held_wdata", "u_cfg.held_addr", "u_cfg.read_data"]
+reason = "held under the request and acknowledge handshake and taken only once the synchronized level has changed"

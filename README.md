@@ -7,15 +7,15 @@ four copies of a hardened row partition (`spb_row`), pairs points of adjacent
 rows at the top (`spb_top`), corrects them for the pad tilt and writes 32-bit
 records into 16 SRAM banks, which a fit unit reads four columns at a time.
 
-![Placed top level](doc/images/spb_top_place.png)
+![Routed top level](doc/images/spb_top_route.png)
 
 The design is **not signed off**. The row partition `spb_row` has passed a
-whole run of the sign-off command (SIGNOFF PASS, run 007). The top `spb_top` is
-placed at full size on its designed floorplan, and its clock tree, routing, GDS
-and sign-off run are open, so the chip as a whole is not signed off. The
-picture shows the placed top (run 011): the north band with the port registers
-and the pairing logic, the 16 banks on both flanks of the bus spine, and the
-four row partitions.
+whole run of the sign-off command (SIGNOFF PASS, run 007). The top `spb_top`
+is routed to GDS and has had its first whole sign-off run (run 015), which
+fails, mainly on setup timing in the fit port's column select. The picture
+shows the routed top (run 013): the north band with the port registers and the
+pairing logic, the 16 banks on both flanks of the bus spine, and the four row
+partitions with the routed channels between them.
 
 ## Targets and measured results
 
@@ -26,51 +26,75 @@ to `runs/`. "Sign-off" means the `signoff` command's own measurement.
 |---|---|---|---|
 | Main clock, setup at slow, `spb_row` | 7.142 ns, slack >= 0 | +0.171 ns func, +0.373 ns shift | sign-off, run 007 |
 | Hold at fast and slow, `spb_row` | slack >= 0 | +0.025 ns fast, +0.149 ns slow | sign-off, run 007 |
-| Main clock, `spb_top` | 7.142 ns | -0.037 ns placed (ideal clocks), routed: open | placement, run 011 |
-| Flat timing across both levels | slack >= 0 in every mode and corner | not run | open |
+| Main clock, setup at slow, `spb_top` | 7.142 ns, slack >= 0 | -0.604 ns func (165 endpoints); flow's own figure -0.811 ns | sign-off, run 015 |
+| Hold, `spb_top` | slack >= 0 | -0.002 ns func fast; -1.700 ns shift slow (register crossing timed in shift) | sign-off, run 015 |
+| Flat timing across both levels | slack >= 0 in every mode and corner | setup -0.811 ns func slow, hold -0.024 ns func fast, -1.740 ns shift slow | `check-flat-timing`, run 013 finals |
 | Write latency | at most 37 cycles | 30 cycles (RTL) | bench `workload` |
 | Fit read latency, no contention | at most 5 cycles | 5 cycles (RTL); 8 contended | bench `workload` |
 | Clusters per lane and bin | at least 3 | 3.0 (RTL) | bench `workload` |
-| Latencies on the assembled netlist | as above | not run | open |
+| Latencies on the assembled netlist | as above | 30 and 5 cycles, 3.0 clusters, all 12 runs pass | `check-assembled-bench`, run 013 finals |
 | Utilization, partition | 54% | 54.3% placed, 57.4% routed | runs 002 and 007 |
-| Utilization, top (cells and banks outside the partitions) | 52% | 53.6% placed | run 003 |
+| Utilization, top (cells and banks outside the partitions) | 52% | 53.6% placed, 57.6% routed | runs 003 and 013 |
 | Outline | 1:2.3, north short | 1,459.20 x 3,356.16 um (1:2.300) | run 003 |
 | Channels between partitions | at most 30 um | 26.46 um | run 003 |
 | Routing layers, partition | Metal1 to Metal4 | Metal1 to Metal4, supply pins on TopMetal1 | sign-off, run 007 |
 | Static IR drop, partition | 1% (of the 3% split) | 0.073% | sign-off, run 007 |
-| Static IR drop, top | 2% | not run | open |
+| Static IR drop, top | 2% | 0.18% VDD, 0.15% VSS | sign-off, run 015 |
+| Scan shift, four-state reset on the final netlists | pass | pass (chains of 3,012 to 3,017), no unknown output | own checks, run 013 finals |
+| DRC, LVS, `spb_top` | no marker | LVS clean (partition and banks as black boxes); DRC not judged, the deck had not ended when the run was stopped | run 015 |
 | DRC, LVS, antennas, `spb_row` | no marker | none | sign-off, run 007 |
 | Cells, `spb_row` | 36,000 planned | 20,985 synthesized, 23,435 placed | sign-off, run 007 |
-| Cells, `spb_top` own logic | 30,000 planned | 25,509 synthesized, 39,280 placed | run 003 |
+| Cells, `spb_top` own logic | 30,000 planned | 25,509 synthesized, 47,726 routed (4,478 antenna diodes) | runs 003 and 013 |
 | Coverage and mutants, `spb_row` | 90% lines and branches; 85% and 70% mutants | 100% and 99.1%; 96.7% and 100% | sign-off, run 007 |
+| Coverage and mutants, `spb_top` | as above | 100% and 99.3%; 100% and 95% | sign-off, run 015 |
 
 `LANES` is 2 (run 001).
 
 ## Status
 
+The RTL is frozen at commit `83196e5` (run 014). Later RTL changes need a
+reason from a report, a review or a failing test.
+
 Closed:
 - the specification, interface, register map, pin specification, floorplan,
-  first bus plan and design review (`doc/`);
+  bus plan and design review (`doc/`);
 - the reference model and the twelve-run self-checking testbench, passing on
   the RTL with every FIGURE goal met;
-- the RTL of both levels at full size, with `LANES` set from the first
-  synthesis;
+- the RTL of both levels at full size, frozen after the first full pass;
 - constraints by mode for both levels;
-- the flow of `spb_row` from RTL to GDS and views, and its whole sign-off run
-  (SIGNOFF PASS, run 007);
-- the flow of `spb_top` through placement, with its power grid in one piece;
-- CI (`make ci`) and the project's own plan, four-state, scan-shift and
-  flat-timing checks, each shown to fail on a bad input.
+- `spb_row` from RTL to GDS and views, with SIGNOFF PASS (run 007);
+- `spb_top` from RTL to GDS: scan segments, clock tree with its trunk, global
+  and detailed routing, antenna diodes, fill and GDS merged with the
+  partition's and the banks' layouts (runs 012 and 013), and its whole
+  sign-off run (run 015);
+- CI (`make ci`, with coverage since the freeze), `make signoff`,
+  `make handoff`, and the project's own checks, each shown to fail on a bad
+  input.
 
 Open (each is a row of `signoff/pending`):
-- the top's scan stitching, clock tree, routing, GDS and whole sign-off run;
-- flat timing across both levels, the bench on the assembled netlist, the scan
-  shift through the assembled chains, the four-state check on the final
-  netlists, the bus plan against the routed database and the current-density
-  check of the grid;
-- the partition's routed utilization of 57.4% against 54%;
-- the RTL freeze and the outline in the locked limits, which follow the top's
-  first full pass.
+- top setup at slow (-0.604 ns at sign-off), mostly the fit port's column
+  select, whose select registers drive 128 multiplexers across the bank field;
+  the RTL change that keeps them local waits for the next pass (runs 013 and
+  014);
+- top hold in shift on the register crossing, which the shift constraints time
+  between `sc_clk` and `clk`, and 2 ps of hold at fast;
+- slew and capacitance on long nets that were never buffered, and 3 clock pins
+  over 150 ps of slew at typical;
+- the `[[inserted]]` entry for `u_row0`'s rewired scan return, which keeps
+  the rtl and equiv checks from starting (the crossing entries that run 015
+  lacked now pass in a run of that check alone);
+- DRC of the top, whose deck had not ended when run 015 was stopped
+  before landing;
+- utilization of 57.4% (partition) and 57.6% (top) against 54% and 52%; the
+  outline that fits both is about 1,538.88 x 3,539.42 um;
+- the bus plan check and the grid current check on the routed top, and 767
+  drivers without parasitics in the joined SPEF of flat timing.
+
+Figures in this README come from the runs named in the table, at the commit
+that added their record, and from the checks run on run 013's final netlists.
+The top's build (run 013) and its sign-off run (run 015) were made with the
+flow of commit `129cd7e` and the GDS stream check of the commit that records
+them.
 
 ## Building and testing
 
