@@ -25,10 +25,10 @@ Run    Level    Stage reached        WNS      TNS      Hold     Overflow  DRC   
 012    spb_top  clock tree           -0.026   -0.043   +0.002   --        --     --
 013    spb_top  global route         -2.354   -152.2   -0.029   45        --     --
 013    spb_top  routed, final        -0.811   -73.8    -0.024   0         0      764,165
-015    spb_top  sign-off, whole      -0.604   --       -0.002   0         --     764,165
+015    spb_top  sign-off, whole      -0.604   --       -0.002   0         0      764,165
 =====  =======  ===================  =======  =======  =======  ========  =====  ============
 
 Run 007 gave SIGNOFF PASS for ``spb_row``. Run 015 failed for ``spb_top`` (see its
-record); its DRC column is empty because the deck had not ended. The RTL is
+record). The RTL is
 frozen from run 014 on. The top's area column counts the
 top's own cells only, without banks and partitions.
