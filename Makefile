@@ -14,6 +14,9 @@ OPENROAD := openroad -no_init -exit
 
 PACKAGES := $(sort $(filter %_pkg.sv,$(wildcard rtl/*.sv)))
 RTL := $(PACKAGES) $(sort $(filter-out $(PACKAGES),$(wildcard rtl/*.sv)))
+# The partition is synthesized from its own files only, so that a change in the top's RTL does
+# not rebuild it. A module missing from this list stops its elaboration.
+ROW_RTL := $(PACKAGES) $(sort rtl/spb_clock_gate.sv $(wildcard rtl/spb_row*.sv))
 CLOCK_PERIOD_PS := 7142
 SRAM := RM_IHPSG13_1P_256x32_c2_bm_bist
 SIGNOFF_SDC := /opt/signoff/sdc.tcl
@@ -38,10 +41,10 @@ place-row: $(ROW_DIR)/place.odb
 report-row: $(ROW_DIR)/place_report.txt
 
 $(ROW_DIR)/synth.key: FORCE
-	@$(KEY) $@ $(RTL) flow/synth.tcl -- "$(ROW_PARAMS)" $(CLOCK_PERIOD_PS)
+	@$(KEY) $@ $(ROW_RTL) flow/synth.tcl -- "$(ROW_PARAMS)" $(CLOCK_PERIOD_PS)
 
 $(ROW_DIR)/synth.v: $(ROW_DIR)/synth.key
-	DESIGN=spb_row OUT=$(ROW_DIR) RTL="$(RTL)" PARAMS="$(ROW_PARAMS)" BLACKBOXES= SRAMS= \
+	DESIGN=spb_row OUT=$(ROW_DIR) RTL="$(ROW_RTL)" PARAMS="$(ROW_PARAMS)" BLACKBOXES= SRAMS= \
 	  CLOCK_PERIOD_PS=$(CLOCK_PERIOD_PS) yosys -q -l $(ROW_DIR)/synth.log -c flow/synth.tcl
 	@cat $(ROW_DIR)/synth_report.txt
 

@@ -30,6 +30,11 @@ foreach assignment $::env(PARAMS) {
 read_slang -j $::env(THREADS) --top $top {*}$parameters {*}$files
 hierarchy -check -top $top
 
+# A register that the RTL declares (* keep *) is a deliberate copy, placed beside its loads.
+# Its flip-flops keep the attribute, since opt_merge would otherwise fold the copies into one.
+yosys proc
+setattr -set keep 1 a:keep {%ci1:+[Q]} {t:$*dff*} %i
+
 # generic synthesis
 synth -top $top -flatten -run :fine
 synth -top $top -run fine:check -noabc
