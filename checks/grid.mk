@@ -14,20 +14,20 @@ IR_TOTAL_PCT := 3.0
 .PHONY: grid-selftest selftest-grid-current selftest-ir-budget selftest-plan-final
 
 # current density of the level's own grid, from its sign-off run's ir step
-GRID_CURRENT_DIR = $(BUILD)/checks/grid_current_$(GRID_LEVEL)
-GRID_CURRENT_ARGUMENTS = --lef $(GRID_TECH_LEF) --shapes $(GRID_CURRENT_DIR)/shapes.tsv \
+GRID_OUT ?= $(BUILD)/checks/grid_current_$(GRID_LEVEL)
+GRID_CURRENT_ARGUMENTS = --lef $(GRID_TECH_LEF) --shapes $(GRID_OUT)/shapes.tsv \
   --report $(GRID_SIGNOFF)/$(GRID_LEVEL)/report.json --odb $(GRID_ODB)
 
 grid-shapes:
-	mkdir -p $(GRID_CURRENT_DIR)
+	mkdir -p $(GRID_OUT)
 	@test -f $(GRID_ODB) || { echo "GRID CURRENT FAIL: missing $(GRID_ODB)"; exit 1; }
-	IN=$(GRID_ODB) OUT=$(GRID_CURRENT_DIR)/shapes.tsv $(GRID_OPENROAD) checks/grid_shapes.tcl \
-	  > $(GRID_CURRENT_DIR)/shapes.log 2>&1 || \
-	  { echo "GRID CURRENT FAIL: the supply shapes of $(GRID_ODB) were not read, see $(GRID_CURRENT_DIR)/shapes.log"; exit 1; }
+	IN=$(GRID_ODB) OUT=$(GRID_OUT)/shapes.tsv $(GRID_OPENROAD) checks/grid_shapes.tcl \
+	  > $(GRID_OUT)/shapes.log 2>&1 || \
+	  { echo "GRID CURRENT FAIL: the supply shapes of $(GRID_ODB) were not read, see $(GRID_OUT)/shapes.log"; exit 1; }
 
 check-grid-current: grid-shapes
 	python3 checks/grid_current.py $(GRID_CURRENT_ARGUMENTS) --ir $(GRID_SIGNOFF)/$(GRID_LEVEL)/ir \
-	  --out $(GRID_CURRENT_DIR)/report.txt
+	  --out $(GRID_OUT)/report.txt
 
 # IR drop of the partition, and at the top also the top's own and that of both levels on each rail
 IR_BUDGET_ARGUMENTS = --level $(GRID_LEVEL) --row-limits signoff/spb_row.limits.toml \
@@ -55,6 +55,7 @@ selftest-grid-current: grid-shapes
 	  --out $(GRID_SELFTEST_DIR)/true_$(GRID_LEVEL).log > /dev/null || true
 	grep -q '^GRID CURRENT' $(GRID_SELFTEST_DIR)/true_$(GRID_LEVEL).log
 	! grep -q '^GRID CURRENT FAIL: VDD Metal1 ' $(GRID_SELFTEST_DIR)/true_$(GRID_LEVEL).log
+	! grep -q '^GRID CURRENT FAIL: .* could not be judged' $(GRID_SELFTEST_DIR)/true_$(GRID_LEVEL).log
 	python3 tests/cases/checks_grid_hot_segment.py $(GRID_SIGNOFF)/$(GRID_LEVEL)/ir $(GRID_SELFTEST_DIR)/hot_$(GRID_LEVEL) \
 	  --net VDD --layer Metal1 --factor 100 | tee $(GRID_SELFTEST_DIR)/hot_$(GRID_LEVEL).txt
 	! python3 checks/grid_current.py $(GRID_CURRENT_ARGUMENTS) --ir $(GRID_SELFTEST_DIR)/hot_$(GRID_LEVEL) \
@@ -62,6 +63,14 @@ selftest-grid-current: grid-shapes
 	location="$$(grep -o '([^)]*) to ([^)]*)' $(GRID_SELFTEST_DIR)/hot_$(GRID_LEVEL).txt)" && test -n "$$location" && \
 	  grep '^GRID CURRENT FAIL: VDD Metal1 ' $(GRID_SELFTEST_DIR)/hot_$(GRID_LEVEL).log | grep -qF "$$location"
 	@echo "grid current check failed on the segment with its current multiplied by 100, as it must"
+	python3 tests/cases/checks_grid_lost_via.py $(GRID_SIGNOFF)/$(GRID_LEVEL)/ir $(GRID_SELFTEST_DIR)/lost_via_$(GRID_LEVEL) \
+	  --net VSS --lower Metal5 --upper TopMetal1 | tee $(GRID_SELFTEST_DIR)/lost_via_$(GRID_LEVEL).txt
+	! python3 checks/grid_current.py $(GRID_CURRENT_ARGUMENTS) --ir $(GRID_SELFTEST_DIR)/lost_via_$(GRID_LEVEL) \
+	  --out $(GRID_SELFTEST_DIR)/lost_via_$(GRID_LEVEL).log > /dev/null
+	line="$$(grep -o 'line [0-9]*' $(GRID_SELFTEST_DIR)/lost_via_$(GRID_LEVEL).txt)" && test -n "$$line" && \
+	  grep -q "^GRID CURRENT FAIL: VSS: 1 of its segments could not be judged, the first because $$line: no TopVia1 via" \
+	  $(GRID_SELFTEST_DIR)/lost_via_$(GRID_LEVEL).log
+	@echo "grid current check failed on the via segment that lies at no via, as it must"
 
 IR_SELFTEST_PCT_spb_row := 1.5
 IR_SELFTEST_PCT_spb_top := 2.5

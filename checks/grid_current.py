@@ -63,6 +63,7 @@ class Shapes:
         self.port_layers = defaultdict(set)
         self.rects = defaultdict(lambda: defaultdict(list))
         self.vias = defaultdict(lambda: defaultdict(list))
+        self.via_counts = defaultdict(int)
         with open(path) as dump:
             for line in dump:
                 fields = line.rstrip("\n").split("\t")
@@ -78,6 +79,7 @@ class Shapes:
                 elif fields[0] == "via":
                     box = tuple(int(value) for value in fields[3:7])
                     self.add(self.vias[(fields[1], fields[2])], box, (box, int(fields[7]), fields[8]))
+                    self.via_counts[(fields[1], fields[2])] += 1
                 else:
                     raise CheckError(f"unread line in {path}: {line.strip()}")
         if self.dbu is None or not self.nets:
@@ -127,29 +129,75 @@ def inside(box, point):
     return box[0] <= point[0] <= box[2] and box[1] <= point[1] <= box[3]
 
 
-def via_of(shapes, net, cut_layer, first, second):
-    """Via that a cut segment stands for: the fewest cuts among those under both ends, else under one."""
+def overlap(one, other):
+    return one[0] < other[2] and other[0] < one[2] and one[1] < other[3] and other[1] < one[3]
+
+
+def distance(box, point):
+    dx = max(box[0] - point[0], 0, point[0] - box[2])
+    dy = max(box[1] - point[1], 0, point[1] - box[3])
+    return (dx * dx + dy * dy) ** 0.5
+
+
+def vias_between(shapes, net, layers, cut_layer, ends):
+    """Vias of a cut layer whose cuts join the conductor at the lower end to the one at the upper end.
+
+    The solver moves the node of a via to a node that already lies on the same
+    conductor, often microns away (a via stack beside it, or the source layer's
+    node pitch). So a via is found where the two conductors cross, not at the ends.
+    """
     index = shapes.vias.get((net, cut_layer), {})
-    under_first = list(Shapes.at(index, first))
-    under_second = list(Shapes.at(index, second))
-    both = [entry for entry in under_first if inside(entry[0], second)]
-    candidates = both or under_first + under_second
-    if not candidates:
-        return None
-    return min(candidates, key=lambda entry: entry[1])
+    lower = [entry[0] for entry in Shapes.at(shapes.rects.get((net, layers[0]), {}), ends[0])]
+    upper = [entry[0] for entry in Shapes.at(shapes.rects.get((net, layers[1]), {}), ends[1])]
+    found = {}
+    for low in lower:
+        for high in upper:
+            if not overlap(low, high):
+                continue
+            region = (max(low[0], high[0]), max(low[1], high[1]), min(low[2], high[2]), min(low[3], high[3]))
+            for i in range(region[0] // BUCKET, region[2] // BUCKET + 1):
+                for j in range(region[1] // BUCKET, region[3] // BUCKET + 1):
+                    for entry in index.get((i, j), ()):
+                        if id(entry) not in found and overlap(entry[0], region):
+                            found[id(entry)] = entry
+    return found
+
+
+def match_vias(shapes, net, cut_layer, segments):
+    """Pairs each cut segment with its own via, nearest pairs first.
+
+    The solver writes one resistor per via, so a via serves one segment only.
+    Among vias at the same distance the one with fewer cuts is taken first.
+    """
+    pairs = []
+    for index, segment in enumerate(segments):
+        for key, entry in vias_between(shapes, net, segment["layers"], cut_layer, segment["ends"]).items():
+            gaps = [distance(entry[0], end) for end in segment["ends"]]
+            pairs.append((sum(gaps), entry[1], index, key, entry, max(gaps)))
+    taken = set()
+    matched = {}
+    candidates = defaultdict(int)
+    for gap, cuts, index, key, entry, farthest in sorted(pairs, key=lambda pair: pair[:3]):
+        candidates[index] += 1
+        if index in matched or key in taken:
+            continue
+        taken.add(key)
+        matched[index] = (entry, farthest)
+    return matched, candidates, shapes.via_counts[(net, cut_layer)] - len(taken)
 
 
 def database_matches(report_path, database):
+    """The database must be one that the sign-off run read, wherever it is kept now."""
     report = json.loads(Path(report_path).read_text())
-    inputs = report.get("inputs", {})
-    if database not in inputs:
-        raise CheckError(f"{report_path} names no input {database}")
+    read = {name: value for name, value in report.get("inputs", {}).items() if name.endswith(".odb")}
+    if not read:
+        raise CheckError(f"{report_path} names no database among its inputs")
     digest = hashlib.sha256()
     with open(database, "rb") as data:
         for chunk in iter(lambda: data.read(1 << 22), b""):
             digest.update(chunk)
-    if digest.hexdigest() != inputs[database]:
-        raise CheckError(f"{database} is not the database that the sign-off run read")
+    if digest.hexdigest() not in read.values():
+        raise CheckError(f"{database} is not the database that the sign-off run read ({', '.join(sorted(read))})")
 
 
 def check_net(net, path, shapes, stack, kinds, limits):
@@ -159,7 +207,24 @@ def check_net(net, path, shapes, stack, kinds, limits):
     carrying = defaultdict(int)
     bridged = 0
     unresolved = []
+    cut_segments = defaultdict(list)
+    via_notes = []
     scale = shapes.dbu
+
+    def judge(number, layer, amperes, size, shape, first, second):
+        if layer not in limits:
+            unresolved.append((number, f"the LEF gives no DC current limit for {layer}"))
+            return
+        density = amperes * 1e3 / size
+        key = (layer, "pins" if shape.startswith("instance ") else "grid")
+        counts[key] += 1
+        if amperes > 0:
+            carrying[key] += 1
+        if key not in worst or density > worst[key]["density"]:
+            worst[key] = {"density": density, "amperes": amperes, "size": size, "shape": shape,
+                          "first": first, "second": second}
+
+    # wires per um of width
     with open(path, newline="") as table:
         reader = csv.reader(table)
         header = next(reader, None)
@@ -172,55 +237,64 @@ def check_net(net, path, shapes, stack, kinds, limits):
                 second = (round(float(row[4]) * scale), round(float(row[5]) * scale))
                 amperes = abs(float(row[6]))
             except (IndexError, ValueError):
-                unresolved.append(f"line {number} is not read: {','.join(row)}")
+                unresolved.append((number, f"it is not read: {','.join(row)}"))
                 continue
             if any(layer not in stack for layer in layers):
-                unresolved.append(f"line {number} names a layer that the LEF has no routing layer for")
+                unresolved.append((number, "it names a layer that the LEF has no routing layer for"))
                 continue
 
-            # wires per um of width, vias per cut
             if layers[0] == layers[1]:
                 layer = layers[0]
                 found = width_of(shapes, net, layer, first, second)
                 if found is None or found[0] <= 0:
-                    unresolved.append(f"line {number}: no {layer} shape of {net} holds the segment")
+                    unresolved.append((number, f"no {layer} shape of {net} holds the segment"))
                     continue
-                size = found[0] / scale
-                density = amperes * 1e3 / size
-                shape = found[1]
-                bridged += shape.endswith("between rectangles")
-            else:
-                low, high = sorted(stack.index(layer) for layer in layers)
-                if high - low != 2 or kinds[stack[low + 1]] != "CUT":
-                    unresolved.append(f"line {number} joins {layers[0]} and {layers[1]}, which are not adjacent")
-                    continue
-                layer = stack[low + 1]
-                found = via_of(shapes, net, layer, first, second)
-                if found is None or found[1] <= 0:
-                    unresolved.append(f"line {number}: no {layer} via of {net} lies at the segment")
-                    continue
-                size = found[1]
-                density = amperes * 1e3 / size
-                shape = found[2]
-
-            if layer not in limits:
-                unresolved.append(f"line {number}: the LEF gives no DC current limit for {layer}")
+                bridged += found[1].endswith("between rectangles")
+                judge(number, layer, amperes, found[0] / scale, found[1], first, second)
                 continue
-            key = (layer, "pins" if shape.startswith("instance ") else "grid")
-            counts[key] += 1
-            if amperes > 0:
-                carrying[key] += 1
-            if key not in worst or density > worst[key]["density"]:
-                worst[key] = {"density": density, "amperes": amperes, "size": size, "shape": shape,
-                                "first": first, "second": second}
-    return worst, counts, carrying, bridged, unresolved
+
+            low, high = sorted(stack.index(layer) for layer in layers)
+            if high - low != 2 or kinds[stack[low + 1]] != "CUT":
+                unresolved.append((number, f"it joins {layers[0]} and {layers[1]}, which are not adjacent"))
+                continue
+            ends = (first, second) if stack.index(layers[0]) == low else (second, first)
+            cut_segments[stack[low + 1]].append({"number": number, "layers": (stack[low], stack[high]),
+                                                 "ends": ends, "amperes": amperes, "first": first, "second": second})
+
+    # vias per cut
+    for layer in sorted(cut_segments, key=stack.index):
+        segments = cut_segments[layer]
+        matched, candidates, spare = match_vias(shapes, net, layer, segments)
+        farthest = 0
+        for index, segment in enumerate(segments):
+            if index not in matched:
+                lower, upper = segment["ends"]
+                reason = "each via there serves another segment" if candidates[index] else "there is none"
+                unresolved.append((segment["number"], f"no {layer} via of {net} joins its {segment['layers'][0]} at "
+                                   f"{point_text(lower, scale)} to its {segment['layers'][1]} at "
+                                   f"{point_text(upper, scale)}, as {reason}"))
+                continue
+            entry, gap = matched[index]
+            if entry[1] <= 0:
+                unresolved.append((segment["number"], f"the {layer} via {entry[2]} of {net} has no cut"))
+                continue
+            farthest = max(farthest, gap)
+            judge(segment["number"], layer, segment["amperes"], entry[1], entry[2], segment["first"], segment["second"])
+        via_notes.append((layer, len(matched), farthest / scale, spare))
+
+    unresolved.sort()
+    return worst, counts, carrying, bridged, [f"line {number}: {text}" for number, text in unresolved], via_notes
+
+
+def point_text(point, scale):
+    return "(%.3f, %.3f)" % (point[0] / scale, point[1] / scale)
 
 
 def where(record, scale):
-    first = "(%.3f, %.3f)" % (record["first"][0] / scale, record["first"][1] / scale)
+    first = point_text(record["first"], scale)
     if record["first"] == record["second"]:
         return first
-    return first + " to (%.3f, %.3f)" % (record["second"][0] / scale, record["second"][1] / scale)
+    return first + " to " + point_text(record["second"], scale)
 
 
 def main():
@@ -264,7 +338,7 @@ def main():
                 failures.append(f"missing {path}")
                 continue
             try:
-                worst, counts, carrying, bridged, unresolved = check_net(net, path, shapes, stack, kinds, limits)
+                worst, counts, carrying, bridged, unresolved, via_notes = check_net(net, path, shapes, stack, kinds, limits)
             except CheckError as error:
                 failures.append(str(error))
                 continue
@@ -288,16 +362,20 @@ def main():
                 if worst_use is None or use > worst_use[0]:
                     worst_use = (use, net, layer, where(record, shapes.dbu))
                 # The sign-off run feeds a net at its pins on their highest layer as ideal
-                # sources, so that layer carries no current here. Any other idle layer is a fault.
-                if carrying[key] == 0:
-                    if layer in shapes.port_layers[net]:
-                        say(f"      note: {layer} of {net} carries no current, as the net's pins on it are "
-                            f"its sources in the sign-off run, so it is not judged at this level")
-                    else:
-                        failures.append(f"{net} {layer} {part} carries no current in any of its {counts[key]} segments")
+                # sources, so that layer's figure leaves out the current from outside the level.
+                # Any other idle layer is a fault.
+                if layer in shapes.port_layers[net]:
+                    say(f"      note: {layer} of {net} holds the net's pins, which are its sources in the sign-off run, "
+                        f"so the current that reaches them from outside is not judged at this level")
+                elif carrying[key] == 0:
+                    failures.append(f"{net} {layer} {part} carries no current in any of its {counts[key]} segments")
             if bridged:
                 say(f"      note: {bridged} segments of {net} cross between two rectangles of one shape "
                     f"and are judged at the narrower one")
+            for layer, matched, farthest, spare in via_notes:
+                say(f"      note: {matched} {layer} segments of {net} are each judged at their own via, "
+                    f"which lies up to {farthest:.3f} um from either node"
+                    + (f", and {spare} of its {layer} vias {'carries' if spare == 1 else 'carry'} no segment" if spare else ""))
         say()
 
     if failures:
