@@ -10,6 +10,7 @@ set development [expr {[info exists ::env(BUS_PLAN_DEV)] && $::env(BUS_PLAN_DEV)
 file mkdir $report_dir
 
 set layer_share_limit 0.80
+set layer_use_limit 0.01
 set slack_tolerance 0.10
 
 proc fail_now {message} {
@@ -131,7 +132,7 @@ set segment_keys {
   "register responses|row to row, then u_row0 to the master"         register_responses
   "scan chains|south pins to u_row3, then north through the rows"    scan_chains
   "scan enable|south pin to the top through every row"               scan_enable
-  "fit request, bank data to fit pins|north band to the banks and back" fit
+  "fit request and bank data|fit pins to the banks and back"         fit
   "clock|trunk over the partitions"                                  clock
 }
 
@@ -554,12 +555,46 @@ proc unique {items} {
   return [dict keys $seen]
 }
 
-# repeater record: name, master, x and y in um, level
-proc repeater_records {insts level} {
+# A repeater is a hold cell (a delay cell), a port buffer (its input on an input port of its
+# own level, or its output on an output port, with nothing but hold cells between), or else a
+# repeater of the wire. Hold repair puts its cells on the port side of a port buffer.
+proc is_hold_cell {inst} {
+  return [string match sg13g2_dlygate* [[$inst getMaster] getName]]
+}
+
+proc repeater_role {inst} {
+  if {[is_hold_cell $inst]} {
+    return hold
+  }
+  set net [[input_of $inst] getNet]
+  while {$net ne "NULL"} {
+    if {[lsearch [lmap bterm [$net getBTerms] {$bterm getIoType}] INPUT] >= 0} {
+      return port
+    }
+    set driver [driver_of $net]
+    if {$driver eq "NULL" || ![is_iterm $driver] || ![is_hold_cell [$driver getInst]]} break
+    set net [[input_of [$driver getInst]] getNet]
+  }
+  set net [[output_of $inst] getNet]
+  while {$net ne "NULL"} {
+    if {[lsearch [lmap bterm [$net getBTerms] {$bterm getIoType}] OUTPUT] >= 0} {
+      return port
+    }
+    set loads [loads_of $net]
+    if {[llength $loads] != 1 || ![is_iterm [lindex $loads 0]] || ![is_hold_cell [[lindex $loads 0] getInst]]} break
+    set net [[output_of [[lindex $loads 0] getInst]] getNet]
+  }
+  return repeater
+}
+
+# repeater record: name, master, x and y in um, level, role. Every buffer of a partition arc
+# has the role arc, since the arc's rule counts them.
+proc repeater_records {insts level {role ""}} {
   set records {}
   foreach inst $insts {
     lassign [location $inst] x y
-    lappend records [list [$inst getName] [[$inst getMaster] getName] [um $x] [um $y] $level]
+    set kind [expr {$role eq "" ? [repeater_role $inst] : $role}]
+    lappend records [list [$inst getName] [[$inst getMaster] getName] [um $x] [um $y] $level $kind]
   }
   return $records
 }
@@ -581,7 +616,7 @@ proc row_arc {key out_name} {
   set trace [trace_back [row_port $out_name]]
   append_note $key row_nets {*}[dict get $trace nets]
   set repeaters [dict get $trace repeaters]
-  append_note $key repeaters {*}[repeater_records $repeaters partition]
+  append_note $key repeaters {*}[repeater_records $repeaters partition arc]
   set start [dict get $trace start]
   set kind [dict get $trace kind]
   set start_name [expr {$start eq "NULL" ? "" : [pin_name $start]}]
@@ -1183,7 +1218,7 @@ for {set row 0} {$row < 4} {incr row} {
     continue
   }
   set inst [$driver getInst]
-  append_note $key repeaters {*}[repeater_records [list $inst] top]
+  append_note $key repeaters {*}[repeater_records [list $inst] top trunk]
   lassign [location $inst] x y
   lassign [lindex $channels $row] south north
   if {$y > $south && $y < $north} {
@@ -1262,6 +1297,17 @@ set repeater_path $report_dir/bus_plan_repeaters.txt
 set repeater_file [open $repeater_path w]
 set failed {}
 set tech [ord::get_db_tech]
+set routing_layers {}
+foreach layer [$tech getLayers] {
+  if {[$layer getType] eq "ROUTING"} {
+    lappend routing_layers [$layer getName]
+  }
+}
+# Partitions signal on Metal1 to Metal4, the top adds Metal5 and TopMetal1, and TopMetal2
+# carries power only.
+set level_layers [dict create \
+  partition [lrange $routing_layers 0 [lsearch -exact $routing_layers Metal4]] \
+  top [lrange $routing_layers 0 [lsearch -exact $routing_layers TopMetal1]]]
 set layer_note [format "the planned layers carry at least %.0f%%\
   of the segment's routed length, vias not counted and partition wires once in each copy" [expr {100 * $layer_share_limit}]]
 set station_limit 100.0
@@ -1275,10 +1321,15 @@ if {$development} {
 puts ""
 puts "Rules"
 puts "  layer        $layer_note"
+puts [format "               every planned layer carries at least %.0f%% of it" [expr {100 * $layer_use_limit}]]
+puts "               partition wires on Metal1 to Metal4 and top wires on Metal1 to TopMetal1 only"
 puts "  feedthrough  the partition pins that the segment passes, in the plan's words"
 puts "  stations     registers and repeaters (buffers, inverters, delay cells) where the plan names them, none elsewhere"
+puts "               a port buffer sits on a port of its level, a hold cell is a delay cell, an arc buffer is in a partition arc"
 puts [format "               a station at the pins lies within %.0f um of its pin (the port register band is 75.6 um deep)" $station_limit]
-puts "               repeaters in the spine lie between the bank flanks, from u_row0 up to the north band"
+puts "               other repeaters lie in the places that the plan names: the north band, the spine between the bank"
+puts "               flanks from u_row0 up, the bank channels, the channels between the partitions, the south band"
+puts "               under u_row3, or the partitions"
 puts "               an arc runs from the first cell inside a partition to the first cell past its output pin"
 puts "  slack        worst setup or recovery slack through the segment at the slow corner, flat across both levels with"
 puts [format "               extracted parasitics (func, and shift for the scan chains), at least 0 and within %.2f ns of\
@@ -1313,24 +1364,75 @@ proc notes {key field} {
   return {}
 }
 
+# The stations column is a list of clauses separated by commas. A clause that names a kind of
+# cell (port buffers, hold cells, repeaters in some places) admits that kind and needs at least
+# one of it, and a kind that no clause names fails the segment.
+set places {"the north band" "the spine" "the bank channels" "the channels" "the south band" "the partitions"}
+
 proc stations_rule {text} {
-  set text [plain $text]
-  if {[regexp {^one buffer per arc, ([0-9.]+) ns$} $text -> budget]} {
-    return [list one_buffer $budget]
+  set clauses {}
+  foreach piece [split [regsub -all {,\s*} [plain $text] ","] ","] {
+    set piece [string trim $piece]
+    if {[llength $clauses] && [lindex $clauses end 0] eq "places" && [string match "the *" $piece]} {
+      set more [lmap place [split [regsub -all { and (the )} $piece {,\1}] ","] {string trim $place}]
+      if {[llength [lmap place $more {expr {$place in $::places ? [continue] : $place}}]] == 0} {
+        lset clauses end 1 [concat [lindex $clauses end 1] $more]
+        continue
+      }
+    }
+    if {[regexp {^(one buffer|buffers) per arc( within ([0-9.]+) ns)?$} $piece -> count -> budget]} {
+      lappend clauses [list [expr {$count eq "buffers" ? "buffers" : "one_buffer"}] $budget]
+      continue
+    }
+    if {[regexp {^repeaters in (.*)$} $piece -> list]} {
+      set named {}
+      foreach place [split [regsub -all { and (the )} $list {,\1}] ","] {
+        set place [string trim $place]
+        if {$place ni $::places} {
+          return [list [list unknown $piece]]
+        }
+        lappend named $place
+      }
+      lappend clauses [list places $named]
+      continue
+    }
+    switch -- $piece {
+      "none" { lappend clauses none }
+      "station at the pins" { lappend clauses station_at_pins }
+      "input register" { lappend clauses input_register }
+      "one register per partition" { lappend clauses register_per_partition }
+      "registers as in the fit budget" { lappend clauses fit_budget }
+      "one buffer in each channel" { lappend clauses buffer_per_channel }
+      "port buffers" { lappend clauses port }
+      "hold cells" { lappend clauses hold }
+      default { lappend clauses [list unknown $piece] }
+    }
   }
-  if {[regexp {^buffers, ([0-9.]+) ns per arc$} $text -> budget]} {
-    return [list buffers $budget]
+  return $clauses
+}
+
+# place of a repeater at the top, from its centre in um
+proc top_place {x y} {
+  set inside [expr {$x >= [um $::spine_west] && $x <= [um $::spine_east]}]
+  if {$y > [um $::spine_north]} {
+    return "the north band"
   }
-  switch -- $text {
-    "station at the pins" { return station_at_pins }
-    "repeaters in the spine" { return spine }
-    "none" { return none }
-    "input register" { return input_register }
-    "one register per partition" { return register_per_partition }
-    "registers as in the fit budget" { return fit_budget }
-    "one buffer in each channel" { return buffer_per_channel }
+  if {$y >= [um $::spine_south]} {
+    if {$inside} {
+      return "the spine"
+    }
+    return [expr {$y >= [um $::bank_south] ? "the bank channels" : "the channels"}]
   }
-  return {}
+  foreach channel $::channels {
+    lassign $channel south north
+    if {$y >= [um $south] && $y <= [um $north]} {
+      return "the channels"
+    }
+  }
+  if {$y < [um [[[lindex $::partitions end] getBBox] yMin]]} {
+    return "the south band"
+  }
+  return "beside the partitions"
 }
 
 proc arc_summary {key budget} {
@@ -1351,146 +1453,195 @@ proc arc_summary {key budget} {
   return [list $text ""]
 }
 
-proc judge_stations {key rule} {
+proc judge_stations {key clauses} {
   set problems [concat [notes $key wrong_ends] [notes $key logic] [notes $key registers]]
-  set repeaters [notes $key repeaters]
-  set count [llength [unique [lmap record $repeaters {lindex $record 0}]]]
-  lassign $rule name budget
-  set timing_note ""
-  switch -- $name {
-    none {
-      if {$count > 0} {
-        lappend problems "$count repeaters where the plan has none"
-      }
-      set text "[counted [llength [notes $key registers]] register], [counted $count repeater]"
-    }
-    station_at_pins {
-      if {![dict exists $::measured $key stations]} {
-        return [list FAIL "not measured on this segment" [list "the rule applies only to the pins to the station"]]
-      }
-      set distance [dict get $::measured $key station_distance]
-      if {$distance > $::station_limit} {
-        lappend problems [format "[dict get $::measured $key station_worst] is %.1f um away" $distance]
-      }
-      if {$count > 0} {
-        lappend problems "$count repeaters before the station, which the plan doesn't name"
-      }
-      set text [format "%s, farthest %.1f um from its pin, %s" \
-        [counted [dict get $::measured $key stations] register] $distance [counted $count repeater]]
-    }
-    spine {
-      set places {}
-      foreach record [lsort -unique $repeaters] {
-        lassign $record inst master x y level
-        if {$y > [um $::spine_north]} {
-          set place "the north band"
-        } elseif {$y < [um $::spine_south]} {
-          set place "the partitions' rows"
-        } elseif {$x >= [um $::spine_west] && $x <= [um $::spine_east]} {
-          set place "the spine"
-        } else {
-          set place "the bank flanks"
-        }
-        dict incr places $place
-        if {$place ne "the spine" && [dict get $places $place] <= 2} {
-          lappend problems [format "repeater $inst at (%.1f, %.1f) um is in $place" $x $y]
-        }
-      }
-      dict for {place number} $places {
-        if {$place ne "the spine" && $number > 2} {
-          lappend problems "[expr {$number - 2}] more repeaters in $place"
-        }
-      }
-      set where [join [lmap {place number} $places {expr {"$number in $place"}}] ", "]
-      set text "no register between the ends, [counted $count repeater][expr {$count ? " ($where)" : ""}]"
-    }
-    one_buffer - buffers {
-      set arcs [notes $key arcs]
-      if {[llength $arcs] == 0} {
-        return [list FAIL "no partition arcs on this segment" [list "the rule needs partition arcs"]]
-      }
-      set counts {}
-      foreach arc $arcs {
-        dict incr counts [lindex $arc 2]
-      }
-      set top_repeaters [llength [lsearch -all -index 4 $repeaters top]]
-      if {$name eq "one_buffer"} {
-        dict for {buffers arcs_with} $counts {
-          if {$buffers != 1} {
-            lappend problems "$arcs_with arcs have $buffers buffers"
-          }
-        }
-        if {$top_repeaters > 0} {
-          lappend problems "$top_repeaters repeaters outside the partitions"
-        }
-      }
-      lassign [arc_summary $key $budget] timing_note timing_problem
-      if {$timing_problem ne ""} {
-        lappend problems $timing_problem
-      }
-      if {[llength $arcs] == 1} {
-        set text "[counted [dict keys $counts] buffer] on the arc"
-      } elseif {[dict size $counts] == 1} {
-        set text "[counted [dict keys $counts] buffer] on each of [counted [llength $arcs] arc]"
-      } else {
-        set text "[counted [llength $arcs] arc], [join [lmap {buffers arcs_with} [lsort -stride 2 -integer -index 0 $counts] \
-          {expr {"$arcs_with with [counted $buffers buffer]"}}] ", "]"
-      }
-      append text ", [counted $top_repeaters repeater] at the top"
-      if {$timing_note ne ""} {
-        append text ", $timing_note"
-      }
-    }
-    input_register {
-      if {![dict exists $::measured $key stations]} {
-        return [list FAIL "not measured on this segment" [list "the rule applies only to the own slot"]]
-      }
-      if {$count > 0} {
-        lappend problems "$count repeaters before the input register, which the plan doesn't name"
-      }
-      set text "[counted [dict get $::measured $key stations] register], [counted $count repeater]"
-    }
-    register_per_partition {
-      set registered [expr {[dict exists $::hops $key] ? [dict get $::hops $key] : 0}]
-      if {$count > 0} {
-        lappend problems "$count repeaters, which the plan doesn't name"
-      }
-      set text "[counted $registered pin] registered once in the partition, [counted $count repeater]"
-    }
-    fit_budget {
-      if {![dict exists $::measured $key fit]} {
-        return [list FAIL "not measured on this segment" [list "the rule applies only to the fit port"]]
-      }
-      set fit [dict get $::measured $key fit]
-      dict with fit {
-        if {$request_levels != $request_expected} {
-          lappend problems "the request reaches the banks after $request_levels registers, not $request_expected"
-        }
-        if {$read_levels != $read_expected} {
-          lappend problems "bank data reaches the fit pins after $read_levels registers, not $read_expected"
-        }
-        if {$read_distance > $pin_channel} {
-          lappend problems [format "a read data register lies %.1f um from its bank, wider than the %.2f um pin channel" \
-            $read_distance $pin_channel]
-        }
-        set text [format "request %s (%d pin registers), read data %s, the first %.1f um from its bank at most" \
-          [counted $request_levels register] $pin_registers [counted $read_levels register] $read_distance]
-      }
-      if {$count > 0} {
-        lappend problems "$count repeaters, which the plan doesn't name"
-      }
-      append text ", [counted $count repeater]"
-    }
-    buffer_per_channel {
-      if {![dict exists $::measured $key in_channel]} {
-        return [list FAIL "not measured on this segment" [list "the rule applies only to the clock trunk"]]
-      }
-      set text "[dict get $::measured $key in_channel] of 4 partitions driven by a buffer in their channel"
-    }
-    default {
-      return [list FAIL "" [list "the plan's text is not understood"]]
+  if {[llength $clauses] == 0} {
+    return [list FAIL "" [list "the plan gives no stations"]]
+  }
+  if {"none" in $clauses && [llength $clauses] > 1} {
+    lappend problems "the plan's \"none\" goes with other clauses"
+  }
+
+  # repeaters by kind, each cell once
+  set kinds {}
+  set seen {}
+  set top_places {}
+  foreach record [lsort -unique [notes $key repeaters]] {
+    lassign $record inst master x y level role
+    if {[dict exists $seen $inst]} continue
+    dict set seen $inst 1
+    if {$role eq "repeater" && $level eq "top"} {
+      set place [top_place $x $y]
+      dict lappend top_places $place [list $inst $x $y]
+      dict lappend kinds "top $place" $inst
+    } elseif {$role eq "repeater"} {
+      dict lappend kinds "partition" $inst
+    } else {
+      dict lappend kinds $role $inst
     }
   }
+  set admitted {}
+  set texts {}
+  foreach clause $clauses {
+    lassign $clause name argument
+    switch -- $name {
+      none {
+        lappend texts "[counted [llength [notes $key registers]] register]"
+      }
+      port - hold {
+        lappend admitted $name
+        if {![dict exists $kinds $name]} {
+          lappend problems "no [expr {$name eq "port" ? "port buffer" : "hold cell"}], which the plan names"
+        }
+      }
+      places {
+        foreach place $argument {
+          set kind [expr {$place eq "the partitions" ? "partition" : "top $place"}]
+          lappend admitted $kind
+          if {![dict exists $kinds $kind]} {
+            lappend problems "no repeater in $place, which the plan names"
+          }
+        }
+      }
+      station_at_pins {
+        if {![dict exists $::measured $key stations] || ![dict exists $::measured $key station_distance]} {
+          lappend problems "a station at the pins is measured only from the ADC pins"
+          continue
+        }
+        set distance [dict get $::measured $key station_distance]
+        if {$distance > $::station_limit} {
+          lappend problems [format "[dict get $::measured $key station_worst] is %.1f um away" $distance]
+        }
+        lappend texts [format "%s, farthest %.1f um from its pin" \
+          [counted [dict get $::measured $key stations] register] $distance]
+      }
+      input_register {
+        if {![dict exists $::measured $key stations]} {
+          lappend problems "an input register is measured only on the own slot"
+          continue
+        }
+        lappend texts [counted [dict get $::measured $key stations] register]
+      }
+      register_per_partition {
+        set registered [expr {[dict exists $::hops $key] ? [dict get $::hops $key] : 0}]
+        if {$registered == 0} {
+          lappend problems "no pin is registered in the partition"
+        }
+        lappend texts "[counted $registered pin] registered once in the partition"
+      }
+      fit_budget {
+        if {![dict exists $::measured $key fit]} {
+          lappend problems "the fit budget is measured only on the fit port"
+          continue
+        }
+        set fit [dict get $::measured $key fit]
+        dict with fit {
+          if {$request_levels != $request_expected} {
+            lappend problems "the request reaches the banks after $request_levels registers, not $request_expected"
+          }
+          if {$read_levels != $read_expected} {
+            lappend problems "bank data reaches the fit pins after $read_levels registers, not $read_expected"
+          }
+          if {$read_distance > $pin_channel} {
+            lappend problems [format "a read data register lies %.1f um from its bank, wider than the %.2f um pin channel" \
+              $read_distance $pin_channel]
+          }
+          lappend texts [format "request %s (%d pin registers), read data %s, the first %.1f um from its bank at most" \
+            [counted $request_levels register] $pin_registers [counted $read_levels register] $read_distance]
+        }
+      }
+      buffer_per_channel {
+        if {![dict exists $::measured $key in_channel]} {
+          lappend problems "a buffer in each channel is measured only on the clock trunk"
+          continue
+        }
+        lappend admitted trunk
+        lappend texts "[dict get $::measured $key in_channel] of 4 partitions driven by a buffer in their channel"
+      }
+      one_buffer - buffers {
+        set arcs [notes $key arcs]
+        if {[llength $arcs] == 0} {
+          lappend problems "no partition arcs on this segment"
+          continue
+        }
+        lappend admitted arc
+        set counts {}
+        foreach arc $arcs {
+          dict incr counts [lindex $arc 2]
+        }
+        if {$name eq "one_buffer"} {
+          dict for {buffers arcs_with} $counts {
+            if {$buffers != 1} {
+              lappend problems "$arcs_with arcs have $buffers buffers"
+            }
+          }
+        } elseif {[dict exists $counts 0]} {
+          lappend problems "[dict get $counts 0] arcs have no buffer"
+        }
+        if {[llength $arcs] == 1} {
+          set text "[counted [dict keys $counts] buffer] on the arc"
+        } elseif {[dict size $counts] == 1} {
+          set text "[counted [dict keys $counts] buffer] on each of [counted [llength $arcs] arc]"
+        } else {
+          set text "[counted [llength $arcs] arc], [join [lmap {buffers arcs_with} [lsort -stride 2 -integer -index 0 $counts] \
+            {expr {"$arcs_with with [counted $buffers buffer]"}}] ", "]"
+        }
+        if {$argument ne ""} {
+          lassign [arc_summary $key $argument] timing_note timing_problem
+          if {$timing_problem ne ""} {
+            lappend problems $timing_problem
+          }
+          if {$timing_note ne ""} {
+            append text ", $timing_note"
+          }
+        }
+        lappend texts $text
+      }
+      unknown {
+        lappend problems "the plan's \"$argument\" is not understood"
+      }
+    }
+  }
+
+  # every kind of repeater on the segment must be named
+  set words {port "port buffer" hold "hold cell" arc "arc buffer" trunk "trunk buffer"}
+  set found {}
+  foreach kind [lsort [dict keys $kinds]] {
+    set count [llength [dict get $kinds $kind]]
+    if {[dict exists $words $kind]} {
+      set label [counted $count [dict get $words $kind]]
+    } elseif {$kind eq "partition"} {
+      set label "[counted $count repeater] in the partitions"
+    } else {
+      set place [string range $kind 4 end]
+      set label "[counted $count repeater] in $place"
+      if {$place eq "the bank channels"} {
+        set depth 0.0
+        foreach item [dict get $top_places $place] {
+          lassign $item inst x y
+          set depth [expr {max($depth, $x < [um $::centre] ? [um $::spine_west] - $x : $x - [um $::spine_east])}]
+        }
+        append label [format " (at most %.1f um from the spine)" $depth]
+      }
+    }
+    lappend found $label
+    if {$kind in $admitted} continue
+    if {[string match "top *" $kind]} {
+      foreach item [lrange [dict get $top_places $place] 0 1] {
+        lassign $item inst x y
+        lappend problems [format "repeater $inst at (%.1f, %.1f) um is in $place, which the plan doesn't name" $x $y]
+      }
+      if {$count > 2} {
+        lappend problems "[expr {$count - 2}] more repeaters in $place"
+      }
+    } else {
+      lappend problems "$label, which the plan doesn't name"
+    }
+  }
+  if {[llength $found] == 0} {
+    lappend found "no repeater"
+  }
+  set text [join [concat $texts $found] ", "]
   set unused [llength [notes $key unused]]
   if {$unused} {
     append text ", [counted $unused pin] unused at the top"
@@ -1522,21 +1673,35 @@ foreach row $rows {
   foreach word [split [regsub -all { and } $planned_layers ","] ","] {
     set word [string trim $word]
     if {$word eq ""} continue
-    if {[$tech findLayer $word] eq "NULL"} {
-      lappend unknown $word
-    } else {
+    if {[regexp {^(\w+) to (\w+)$} $word -> first last] && [lsearch -exact $routing_layers $first] >= 0
+        && [lsearch -exact $routing_layers $last] > [lsearch -exact $routing_layers $first]} {
+      lappend planned {*}[lrange $routing_layers [lsearch -exact $routing_layers $first] [lsearch -exact $routing_layers $last]]
+    } elseif {$word in $routing_layers} {
       lappend planned $word
+    } else {
+      lappend unknown $word
     }
   }
   set sources {wire 0 guides 0 none 0}
   set totals {}
-  foreach {field copies} [list top_nets 1 row_nets [llength $partitions]] {
+  set off_level {}
+  set longest 0.0
+  set longest_net ""
+  foreach {field copies level} [list top_nets 1 top row_nets [llength $partitions] partition] {
     foreach net [unique [notes $key $field]] {
       if {[$net getITermCount] + [$net getBTermCount] < 2} continue
       lassign [net_lengths $net] source lengths
       dict incr sources $source
+      set net_total [tcl::mathop::+ 0.0 {*}[dict values $lengths]]
+      if {$level eq "top" && $net_total > $longest} {
+        set longest $net_total
+        set longest_net [$net getName]
+      }
       dict for {layer length} $lengths {
         set totals [add_length $totals $layer [expr {$copies * $length}]]
+        if {$layer ni [dict get $level_layers $level]} {
+          set off_level [add_length $off_level "$level [$net getName] on $layer" $length]
+        }
       }
     }
   }
@@ -1557,6 +1722,9 @@ foreach row $rows {
   set nets [expr {[dict get $sources wire] + [dict get $sources guides] + [dict get $sources none]}]
   if {$total > 0} {
     set measured_layers [format "%s of %.0f um on %d nets, %d%% planned" [join $shares ", "] $total $nets [percent $on_plan $total]]
+    if {$longest_net ne ""} {
+      append measured_layers [format ", longest top net %.0f um (%s)" $longest $longest_net]
+    }
   } else {
     set measured_layers "no wire on $nets nets"
   }
@@ -1572,6 +1740,14 @@ foreach row $rows {
   }
   if {$total > 0 && $on_plan / $total < $layer_share_limit} {
     lappend problems [format "the planned layers carry %d%% of the length" [percent $on_plan $total]]
+  }
+  foreach layer [unique $planned] {
+    if {$total > 0 && (![dict exists $totals $layer] || [dict get $totals $layer] < $layer_use_limit * $total)} {
+      lappend problems [format "the planned layer $layer carries less than %.0f%% of the length" [expr {100 * $layer_use_limit}]]
+    }
+  }
+  dict for {what length} $off_level {
+    lappend problems [format "%s, %.1f um, outside the specification's layers for its level" $what $length]
   }
   set result [expr {[llength $problems] ? "FAIL" : "PASS"}]
   if {[dict get $sources guides] > 0} {
@@ -1618,7 +1794,7 @@ foreach row $rows {
   set planned_number [string is double -strict $planned_slack]
   if {$mode eq "none"} {
     set text "no data path"
-    if {$planned_number || [plain $planned_slack] eq "not yet"} {
+    if {[plain $planned_slack] ne "no data path"} {
       lappend problems "the plan gives \"$planned_slack\" for a segment without data paths"
     }
   } elseif {$slack_missing ne ""} {
@@ -1631,7 +1807,7 @@ foreach row $rows {
     set text "no flat timing"
     lappend problems "flat timing gave no figure for this segment"
   } else {
-    lassign [dict get $slack $key slack] worst found unknown_count unknown
+    lassign [dict get $slack $key slack] worst found unknown_count unknown worst_pin
     if {$unknown_count > 0} {
       lappend problems "$unknown_count of [expr {$found + $unknown_count}] pins are not in the flat netlist ([lindex $unknown 0])"
     }
@@ -1644,7 +1820,7 @@ foreach row $rows {
         lappend problems "no path is timed through the segment"
       }
     } else {
-      set text [format "%.3f worst, $mode slow, $found pins" $worst]
+      set text [format "%.3f worst, $mode slow, $found pins, worst through $worst_pin" $worst]
       if {$worst < 0} {
         lappend problems [format "negative slack %.3f ns" $worst]
       }

@@ -7,6 +7,7 @@ set result_path $::env(RESULT)
 
 set row_netlist $::env(ROW_NETLIST)
 set top_netlist $::env(TOP_NETLIST)
+source checks/annotation.tcl
 set sdc constraints/spb_top_$mode.sdc
 set segments_path $::env(SEGMENTS)
 set inputs [list $row_netlist $top_netlist $sdc $segments_path]
@@ -50,23 +51,14 @@ if {$view eq "final"} {
 
 # unannotated nets would time the buses without their wires
 if {$view eq "final"} {
-  sta::redirect_string_begin
-  report_parasitic_annotation -report_unannotated
-  set annotation [sta::redirect_string_end]
-  set unannotated 0
-  set counted 0
-  foreach line [split $annotation "\n"] {
-    if {[regexp {Found (\d+) (partially )?unannotated drivers} $line -> count]} {
-      incr unannotated $count
-      incr counted
-    }
-  }
-  if {$counted != 2} {
-    puts "BUS PLAN SLACK FAIL $mode: the parasitic annotation report could not be read"
+  if {[catch {unannotated_drivers} annotation]} {
+    puts "BUS PLAN SLACK FAIL $mode: $annotation"
     exit 1
   }
-  if {$unannotated > 0} {
-    puts "BUS PLAN SLACK FAIL $mode: $unannotated drivers without parasitics"
+  lassign $annotation announced dangling missing
+  puts "parasitics: $announced drivers unannotated, $dangling of them without a net"
+  if {[llength $missing] > 0} {
+    puts "BUS PLAN SLACK FAIL $mode: [llength $missing] drivers without parasitics ([lrange $missing 0 4])"
     exit 1
   }
 }
@@ -112,17 +104,25 @@ proc worst_arrival {objects transition} {
 }
 
 set result [open $result_path w]
+set arc_file [open [file rootname $result_path].arcs w]
 foreach {key spec} $segments {
   lassign [find_objects [dict get $spec pins]] objects unknown
   set worst ""
+  set worst_pin ""
   foreach object $objects {
     set slack [time_ns [get_property $object slack_max]]
     if {$slack ne "" && ($worst eq "" || $slack < $worst)} {
       set worst $slack
+      set worst_pin [get_full_name $object]
+      set worst_object $object
     }
   }
   puts $result [list $key slack [expr {$worst eq "" ? "none" : $worst}] [llength $objects] [llength $unknown] \
-    [lrange $unknown 0 4]]
+    [lrange $unknown 0 4] $worst_pin]
+  if {$worst_pin ne ""} {
+    puts "worst path of $key"
+    report_checks -path_delay max -through $worst_object -fields {input_pin slew} -digits 3
+  }
 
   # An arc runs from the first loads inside a partition to the first loads past its output
   # pin, one partition and one channel, and takes the later of rise and fall.
@@ -144,6 +144,7 @@ foreach {key spec} $segments {
       }
     }
     if {$delay eq ""} continue
+    puts $arc_file [format "%-20s %.3f  %s" $key $delay $name]
     incr arcs
     if {$worst_arc eq "" || $delay > $worst_arc} {
       set worst_arc $delay
@@ -154,4 +155,5 @@ foreach {key spec} $segments {
     $worst_name [llength $lost] [lrange $lost 0 4]]
 }
 close $result
+close $arc_file
 puts "BUS PLAN SLACK DONE $mode"

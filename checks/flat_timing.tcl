@@ -8,6 +8,7 @@ set report $::env(REPORT)
 
 set row_netlist $::env(ROW_NETLIST)
 set top_netlist $::env(TOP_NETLIST)
+source checks/annotation.tcl
 set sdc [expr {[info exists ::env(SDC)] ? $::env(SDC) : "constraints/spb_top_$mode.sdc"}]
 set inputs [list $row_netlist $top_netlist $sdc]
 if {$view eq "final"} {
@@ -66,23 +67,15 @@ if {$view eq "final"} {
 # unannotated nets
 set unannotated 0
 if {$view eq "final"} {
-  sta::redirect_string_begin
-  report_parasitic_annotation -report_unannotated
-  set annotation [sta::redirect_string_end]
-  set counted 0
-  foreach line [split $annotation "\n"] {
-    if {[regexp {Found (\d+) (partially )?unannotated drivers} $line -> count]} {
-      incr unannotated $count
-      incr counted
-    }
-  }
-  if {$counted != 2} {
-    puts "FLAT TIMING FAIL $label: the parasitic annotation report could not be read"
-    puts $annotation
+  if {[catch {unannotated_drivers} annotation]} {
+    puts "FLAT TIMING FAIL $label: $annotation"
     exit 1
   }
+  lassign $annotation announced dangling missing
+  set unannotated [llength $missing]
   set annotation_file [open [file rootname $report]_unannotated.txt w]
-  puts $annotation_file $annotation
+  puts $annotation_file "$announced drivers unannotated, $dangling of them without a net (dummy loads)"
+  puts $annotation_file [join $missing "\n"]
   close $annotation_file
 }
 

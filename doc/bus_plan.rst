@@ -10,54 +10,101 @@ exactly one edge each way, so this plan splits those two cycles between the top,
 the partitions and the channels, and the partition budgets below follow from the
 split.
 
-This is the first form of the plan. The slack column will be filled from flat
-timing on extracted parasitics across both levels once the top is placed and
-routed. Until then it holds the slack of the placed partition alone, at the slow
-corner with ideal clocks, which is an estimate.
+The table below describes the routed top of run 015 with the routed
+partition. Its slack column comes from flat timing of both levels' final
+netlists with their extracted parasitics joined at the partition ports. ``make
+check-bus-plan`` measures every column again on the routed database and fails
+on any difference.
 
 Buses and segments
 ------------------
 
-=====================  ===========================  ===============  =================  ==================  ==========
-Bus                    Segment                      Layer            Feedthrough        Stations and        Slack (ns)
-                                                                                        repeaters
-=====================  ===========================  ===============  =================  ==================  ==========
-ADC samples            pins to ADC station          Metal2, Metal4   none               station at the      not yet
-                                                                                        pins
-ADC samples            station to ``u_row0``        Metal2, Metal4   none               repeaters in the    not yet
-                       through the spine                                                spine
-ADC samples            through ``u_rowk``           Metal2, Metal4   slot s to s-1      one buffer per      0.514
-                                                                                        arc, 0.8 ns
-ADC samples            channel between partitions   Metal2, Metal4   none               none                not yet
-ADC samples            own slot to the input        Metal2, Metal4   none               input register      1.628
-                       register of ``u_rowk``
-Points                 own register to the north    Metal2, Metal4   none               none                1.478
-                       pins of ``u_rowk``
-Points                 through ``u_rowk``           Metal2, Metal4   slot s to s+1      one buffer per      0.528
-                                                                                        arc, 0.8 ns
-Points                 ``u_row0`` to the pair       Metal2, Metal4   none               repeaters in the    not yet
-                       units through the spine                                          spine
-Timed reset            reset synchronizer to        Metal2, Metal4   ``rst_n`` to       buffers, 0.8 ns     0.288
-                       ``u_row3``                                    ``rst_thru_n``     per arc
-Register bus           master to ``u_row0``, then   Metal2, Metal4   none               one register per    2.361
-                       row to row                                                       partition
-Register responses     row to row, then             Metal2, Metal4   none               one register per    2.867
-                       ``u_row0`` to the master                                         partition
-Scan chains            south pins to ``u_row3``,    Metal2, Metal4   ``scan_ret``       none                0.518
-                       then north through the rows                   to the south
-Scan enable            south pin to the top         Metal2, Metal4   ``scan_en`` to     none                constant
-                       through every row                             ``scan_en_thru``
-Fit request and bank   north band to the banks      Metal3, Metal5   none               registers as in     not yet
-                       and back to the fit pins                                         the fit budget
-Clock                  trunk over the partitions    TopMetal1        none               one buffer in       not yet
-                                                                                        each channel
-=====================  ===========================  ===============  =================  ==================  ==========
+=========================  ==============================  ==================  ==================  ================================  ============
+Bus                        Segment                         Layer               Feedthrough         Stations and repeaters            Slack (ns)
+=========================  ==============================  ==================  ==================  ================================  ============
+ADC samples                pins to ADC station             Metal2 to Metal4    none                station at the pins, port         0.861
+                                                                                                   buffers, hold cells
+ADC samples                station to ``u_row0`` through   Metal2 to Metal4    none                repeaters in the north band, the  0.995
+                           the spine                                                               spine and the bank channels
+ADC samples                through ``u_rowk``              Metal2, Metal4      slot s to s-1       one buffer per arc within 0.8 ns  0.995
+ADC samples                channel between partitions      Metal2 to Metal4    none                none                              0.995
+ADC samples                own slot to the input register  Metal2 to Metal4    none                input register, port buffers,     0.995
+                           of ``u_rowk``                                                           hold cells
+Points                     own register to the north pins  Metal2 to Metal4    none                port buffers                      3.560
+                           of ``u_rowk``
+Points                     through ``u_rowk``              Metal2, Metal4      slot s to s+1       one buffer per arc within 0.8 ns  3.560
+Points                     ``u_row0`` to the pair units    Metal2 to Metal4    none                repeaters in the spine            3.560
+                           through the spine
+Timed reset                reset synchronizer to           Metal2 to Metal4    ``rst_n`` to        buffers per arc within 0.8 ns,    1.991
+                           ``u_row3``                                          ``rst_thru_n``      repeaters in the spine
+Register bus               master to ``u_row0``, then row  Metal2 to Metal4    none                one register per partition, port  0.713
+                           to row                                                                  buffers, repeaters in the north
+                                                                                                   band, the spine and the
+                                                                                                   partitions
+Register responses         row to row, then ``u_row0`` to  Metal2 to Metal4    none                one register per partition, port  4.144
+                           the master                                                              buffers, repeaters in the spine
+Scan chains                south pins to ``u_row3``, then  Metal2 to Metal4    ``scan_ret`` to     one buffer per arc, port          15.867
+                           north through the rows                              the south           buffers, hold cells, repeaters
+                                                                                                   in the north band
+Scan enable                south pin to the top through    Metal2 to Metal4    ``scan_en`` to      buffers per arc, port buffers     constant
+                           every row                                           ``scan_en_thru``
+Fit request and bank data  fit pins to the banks and back  Metal2 to Metal5    none                registers as in the fit budget,   -0.065
+                                                                                                   port buffers, hold cells,
+                                                                                                   repeaters in the north band, the
+                                                                                                   spine and the bank channels
+Clock                      trunk over the partitions       TopMetal1, Metal5   none                one buffer in each channel        no data path
+=========================  ==============================  ==================  ==================  ================================  ============
 
-The partition slacks come from the placed ``spb_row`` at the slow corner with
-ideal clocks and estimated wires. The reset recovery at the partition's own
-registers has 0.006 ns at the same stage, so the timed reset is the tightest of
-these paths. ``scan_en`` is held constant in both modes, so its own paths are
-buffered but not timed.
+A layer range such as Metal2 to Metal4 includes the layers between. The
+feedthrough arcs keep at least 94% of their length on the vertical Metal2 and
+Metal4, as planned. Every other segment also takes Metal3, where it turns
+across the north band, a partition, a channel or a bank channel. The top
+obstructs Metal2 to Metal4 beside the partitions, so a top net crosses a
+partition only on Metal5 or TopMetal1. In the spine and on the register bus the
+router still puts up to 13% of the length on Metal5 and TopMetal1, which the
+table leaves out.
+
+The stations and repeaters column names the kinds of cell on a segment, and
+every kind that the database holds there is named. The terms are these:
+
+* A station is a register on the bus. The long buses have none, so the only
+  stations are the ADC registers at the pins, each row's input register, the
+  register bus's register in each partition and the registers of the fit
+  budget.
+* A port buffer is the buffer that the flow puts on every switching port of its
+  level, the top's pins or a partition's ports.
+* A hold cell is a delay cell from hold repair. Hold repair places it on the
+  port side of a port buffer, as on every ADC pin, every ``scan_in`` pin and
+  most inputs of each row's own slot.
+* An arc buffer is one of the cells that carry a feedthrough from a
+  partition's input to its output. The ADC, point and ``scan_ret`` arcs have
+  one buffer each. The ``rst_n`` arc has its port buffers and one repeater, and
+  the ``scan_en`` arc runs through the partition's buffer tree of ``scan_en``.
+* Any other repeater is named by where it stands: the north band, the spine
+  between the bank flanks, the bank channels, the channels between the
+  partitions, the south band under ``u_row3``, or inside the partitions.
+
+Five of the 729 repeaters between the station and ``u_row0`` stand in the
+mouth of a bank channel, at most 36 um from the spine. The fit port's read
+data starts in the bank channels, so its repeaters stand there as well.
+
+The slack of a segment is the worst setup or recovery slack of any path
+through its pins, at the slow corner, in ``func`` (``shift`` for the scan
+chains). Segments of one bus therefore share the figure of the bus's worst
+path. The ADC path from the station to row 3's input register gives 0.995 ns
+to every segment after the pins, and the points give 3.560 ns. The timed reset
+ends at the register that each partition puts on ``rst_n`` (see the design
+review, case 15), and its slack is the recovery check there. ``scan_en`` is
+held constant in both modes, so its own paths are buffered but not timed.
+
+Two rows do not hold. The worst ADC arc takes 0.817 ns, from
+``adc_in_data[355]`` to ``adc_out_data[175]`` in ``u_row0``, against its
+0.8 ns. No arc of ``u_row1`` or ``u_row2`` takes more than 0.46 ns, so the
+cause is the slow transition that the spine's last repeaters hand to
+``u_row0``'s inputs. The fit segment has -0.065 ns, on the request path from
+the fit port's holding register to the enable of bank 2, where the bank's
+clock arrives 1.57 ns before the register's. Both are real misses of the
+routed top. The check fails on them, and they stay open.
 
 Outbound cycle
 --------------
@@ -68,22 +115,36 @@ passes three partitions on the way. We give the outside of a partition 4.5 ns,
 counted from the station's clock pin to row 3's north pins, which leaves row 3
 the rest of the cycle for its own input register.
 
-=====================================================  ============
-Part of the cycle                                      Budget (ns)
-=====================================================  ============
-station clock to output                                0.5
-spine, about 1.3 mm from the station to ``u_row0``     0.6
-three feedthrough arcs (``u_row0`` to ``u_row2``)      2.4
-three channels of at most 30 um                        0.1
+=====================================================  ===========  ===========
+Part of the cycle                                      Budget (ns)  Routed (ns)
+=====================================================  ===========  ===========
+station clock to output                                0.5          1.310
+spine, from the station to ``u_row0``                  0.6          2.046
+three feedthrough arcs (``u_row0`` to ``u_row2``)      2.4          1.337
+three channels of at most 30 um                        0.1          in the arcs
 margin                                                 0.9
-row 3's own slot at its north pins                     4.5
-inside row 3, with 0.214 ns of uncertainty             2.428
-=====================================================  ============
+row 3's own slot at its north pins                     4.5          4.693
+inside row 3, with 0.214 ns of uncertainty             2.428        1.367
+=====================================================  ===========  ===========
 
-The spine figure assumes repeaters every 300 to 400 um on Metal4, which drive
-such a segment in about 0.16 ns at the slow corner. A feedthrough arc is one
-partition height, about 340 um, with one buffer. It measured 0.29 ns of its
-0.8 ns in the placed partition.
+The budget assumed a spine of about 1.3 mm with repeaters every 300 to 400 um
+on Metal4, which drive such a segment in about 0.16 ns at the slow corner. A
+feedthrough arc is one partition height, about 370 um, with one buffer.
+
+The routed column is the worst outbound path of flat timing, from
+``row_adc_data[676]`` to ``u_row3/samples[136]`` (slack 0.995 ns), and row 3's
+figures are taken at its first cell. The routed top spends the cycle differently
+from the budget. Its north band is about 510 um deep, so the station lies about
+1.7 mm north of ``u_row0``. The station's flip-flops (``sg13g2_sdfrbpq_1``)
+drive the spine directly, and the spine has about one repeater per bit (729 for
+722 bits), not one every 300 to 400 um. Its longest net has 3.0 mm of wire.
+The transition reaches 2.1 ns at ``u_row0``'s input, and station and
+spine take 3.36 ns against their 1.1 ns. The arcs and channels take 1.34 ns of
+their 2.5 ns. Counted from row 3's own clock, which arrives 0.105 ns after the
+station's, the samples reach row 3's first cell at 4.59 ns, just over the 4.5 ns
+that the partition was signed off with. Row 3's own path takes 1.367 ns of its
+2.428 ns, so the cycle still closes. The check does not time this split, and the
+spine's repeaters and slew stay open.
 
 Return cycle
 ------------
@@ -162,12 +223,24 @@ reset, scan and ``row_id``         931 onwards           12
 Pins alternate between Metal2 and Metal4, and each keeps a free track beside it
 on its own layer, so a position takes one track pitch of 0.48 um. The 943
 positions and a gap of 13 pitches on either side of ``clk`` give a window of
-464.16 um, centred at x = 722.40 um on a partition of 1,444.80 um. The
-partition is as wide as the top's core, rounded down to the site grid, so these
-figures follow the top's plan. ``clk`` sits at the centre of the north edge on
-Metal4, under the top's clock trunk.
+464.16 um (x = 492.96 to 957.12 um), centred on a partition of 1,449.60 um.
+The partition is as wide as the top's core, rounded down to the site grid, so
+these figures follow the top's plan. ``clk`` sits at the centre of the north
+edge on Metal4.
 
 The partition's power grid keeps TopMetal1 clear in a lane of 24 um around the
-centre for that trunk. Its strap pairs are placed symmetrically about the
-centre at a pitch of 78.72 um, so the lane falls in the middle of a 72 um gap
-between two pairs.
+centre. Its strap pairs are placed symmetrically about the centre at a pitch of
+78.72 um, so the lane falls in the middle of a 72 um gap between two pairs.
+
+Clock trunk
+-----------
+
+The trunk leaves one ``sg13g2_buf_16`` where the spine meets the bank field and
+has one more ``sg13g2_buf_16`` in the channel north of each partition, which
+drives that partition's ``clk`` and the next channel's buffer. Inside the pin
+window every Metal2 and Metal4 track of a channel carries a feedthrough, so the
+channel buffers stand about 10 um east of the window (x = 970 um). The trunk
+therefore runs south on TopMetal1 over each partition there, beside the lane,
+and reaches ``clk`` at the centre of the edge through about 240 um of Metal5
+along the partition's north edge (Metal3 at ``u_row3``). TopMetal1 and Metal5 carry 86% of
+its length.
