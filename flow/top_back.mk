@@ -61,7 +61,7 @@ $(TOP_DIR)/final.def $(TOP_DIR)/final.v: $(TOP_DIR)/final.odb
 $(TOP_DIR)/final.gds: $(TOP_DIR)/final.def $(ROW_DIR)/final.gds
 	strm2gds $< $@ --lefdef-map $(TOP_GDS_MAP) --lefdef-no-implicit-lef --lefdef-lefs $(TOP_GDS_LEFS) \
 	  --lefdef-macro-resolution-mode 2 --lefdef-lef-layouts $(TOP_GDS_CELLS) 2>&1 | tee $(TOP_DIR)/gds.log
-	@! grep -i "warning\|error" $(TOP_DIR)/gds.log | grep -v "purpose 'BLK' - layer is ignored"
+	@! grep -i "warning\|error" $(TOP_DIR)/gds.log
 
 # the whole sign-off run of the top
 signoff-top: $(TOP_DIR)/final.odb $(TOP_DIR)/final.gds

@@ -197,6 +197,38 @@ foreach net [$block getNets] {
   }
 }
 puts "$splits buffers split clock nets with more than 8 loads"
+
+# The builder also hangs a few flip-flops on its upper nets, up to 300 um from the driver.
+# Routed, one such flip-flop saw 244 ps of slew at typical, over the 150 ps that clocks are
+# allowed. Flip-flops more than 100 um from their driver therefore get a buffer of their own
+# at their centre. The tree's own buffers stay as built, since a buffer in front of them moved
+# whole branches 0.5 ns later.
+set far_limit [ord::microns_to_dbu 100]
+set stretched 0
+foreach net [$block getNets] {
+  if {![string match clknet_* [$net getName]] && ![string match clock_split_* [$net getName]]} continue
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver $iterm }
+  }
+  if {$driver eq ""} continue
+  lassign [$driver getAvgXY] found driver_x driver_y
+  set far {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || ![string match sg13g2_*df* [[[$iterm getInst] getMaster] getName]]} continue
+    lassign [$iterm getAvgXY] found x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) > $far_limit} {
+      lappend far [list $x $y [sta::find_pin [$iterm getName]]]
+    }
+  }
+  if {[llength $far] == 0} continue
+  lassign [centre_of_points $far] x y
+  incr stretched
+  insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [lmap load $far {lindex $load 2}] \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name clock_reach_$stretched -net_name clock_reach_$stretched
+}
+puts "$stretched buffers drive flip-flops more than 100 um from their clock driver"
 estimate_parasitics -placement
 
 # Mean latency at the slow corner of the registers of each group, and of the partitions'
@@ -322,7 +354,7 @@ estimate_parasitics -placement
 report_worst_slack -max -digits 3
 report_tns -digits 3
 report_worst_slack -min -digits 3
-repair_design
+repair_design -slew_margin 50 -cap_margin 30
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
 repair_timing -hold -hold_margin 0.06
 detailed_placement

@@ -16,14 +16,71 @@ report_worst_slack -max -digits 3
 report_tns -digits 3
 report_worst_slack -min -digits 3
 
-# A repair round costs another pass of the detailed router, so it runs only on a miss. It
-# resizes and adds hold buffers only, because rebuffering builds its trees from global routes,
-# which a routed database read back no longer holds complete (RSZ-0074). The nets of every
-# changed or new cell are routed again.
+# pins over a Liberty limit at slow, from report_check_types
+proc violating_pins {kind} {
+  sta::redirect_string_begin
+  report_check_types -$kind -violators -scenes slow
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+proc nets_over_limits {} {
+  set nets {}
+  foreach kind {max_slew max_capacitance} {
+    foreach name [violating_pins $kind] {
+      set net [get_nets -quiet -of_objects [get_pins -quiet $name]]
+      if {[llength $net] == 1} {
+        dict set nets [get_full_name $net] $net
+      }
+    }
+  }
+  return [dict values $nets]
+}
+
+# the next drive strength of the same function, or "" where the kit has none
+proc stronger_master {master} {
+  if {![regexp {^(sg13g2_.*)_(\d+)$} [$master getName] -> function strength]} {
+    return ""
+  }
+  set best ""
+  foreach lib [[ord::get_db] getLibs] {
+    foreach candidate [$lib getMasters] {
+      if {![regexp {^(sg13g2_.*)_(\d+)$} [$candidate getName] -> other other_strength]} continue
+      if {$other ne $function || $other_strength <= $strength} continue
+      if {[lsearch -exact $::dont_use_cells [$candidate getName]] >= 0} continue
+      if {$best eq "" || $other_strength < $best_strength} {
+        set best $candidate
+        set best_strength $other_strength
+      }
+    }
+  }
+  return $best
+}
+
+proc net_driver {net} {
+  set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+  if {[llength $drivers] != 1} {
+    return ""
+  }
+  return $drivers
+}
+
+# A repair round costs another pass of the detailed router, so it runs only on a miss. The
+# resizer works by sizes and hold buffers alone, because rebuffering builds its trees from
+# global routes, which a routed database read back no longer holds complete (RSZ-0074). Nets
+# over the slew or capacitance limit, most of them long detours around the banks, first get a
+# stronger driver, and where the kit has no stronger size of that function, a buffer beside the
+# driver that takes over its loads. The nets of every changed or new cell are routed again.
 set slow [sta::find_scene slow]
 set fast [sta::find_scene fast]
 set missed [expr {[sta::worst_slack_scene $slow max] < 0 || [sta::worst_slack_scene $slow min] < 0 \
-  || [sta::worst_slack_scene $fast min] < 0}]
+  || [sta::worst_slack_scene $fast min] < 0 || [llength [nets_over_limits]] > 0}]
 if {$missed} {
   set before {}
   foreach inst [$block getInsts] {
@@ -31,6 +88,39 @@ if {$missed} {
   }
   global_route -start_incremental
   grt::set_congestion_iterations 3
+
+  set upsized 0
+  for {set round 0} {$round < 3} {incr round} {
+    set changed_round 0
+    foreach net [nets_over_limits] {
+      set driver [net_driver $net]
+      if {$driver eq ""} continue
+      set inst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
+      if {$inst eq "NULL" || [[$inst getMaster] isBlock]} continue
+      set stronger [stronger_master [$inst getMaster]]
+      if {$stronger eq ""} continue
+      replace_cell [get_cells [$inst getName]] [$stronger getName]
+      incr changed_round
+    }
+    incr upsized $changed_round
+    if {$changed_round == 0} break
+  }
+  set buffered 0
+  foreach net [nets_over_limits] {
+    set driver [net_driver $net]
+    if {$driver eq ""} continue
+    set inst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
+    if {$inst eq "NULL" || [[$inst getMaster] isBlock]} continue
+    set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+    if {[llength $loads] == 0} continue
+    lassign [[$inst findITerm [get_property $driver lib_pin_name]] getAvgXY] found x y
+    incr buffered
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $loads \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name limit_buffer_$buffered -net_name limit_net_$buffered
+  }
+  puts "nets over the slew or capacitance limit: $upsized drivers upsized, $buffered buffered"
+
   repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffering -skip_buffer_removal \
     -skip_pin_swap -skip_gate_cloning
   repair_timing -hold -hold_margin 0.05 -skip_buffer_removal -skip_pin_swap -skip_gate_cloning
@@ -75,6 +165,19 @@ check_antennas -report_file $report_dir/final_antennas.rpt
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 check_placement -verbose
 global_connect
+
+# The obstructions beside the partitions steered routing only. They have no layer in the GDS,
+# so they leave the database before it is written.
+set die [$block getDieArea]
+set obstructions 0
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[$box xMin] == [$die xMin] && [$box xMax] == [$die xMax]} {
+    odb::dbObstruction_destroy $obstruction
+    incr obstructions
+  }
+}
+puts "$obstructions routing obstructions removed"
 
 write_db $::env(OUT)
 write_def $::env(DEF)

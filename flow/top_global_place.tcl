@@ -11,8 +11,11 @@ buffer_ports -inputs -outputs
 set_placement_padding -global -left 1 -right 1
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
 
+# Routed, the top's wires came out up to twice as long as placed, where they detour around the
+# crowded spine, and a long net then broke the slew limit. Repair therefore works to half the
+# Liberty slew and two thirds of its capacitance.
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin 50 -cap_margin 30
 
 set_placement_padding -global -left 0 -right 0
 detailed_placement

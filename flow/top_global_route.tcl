@@ -124,7 +124,7 @@ report_checks -path_delay max -scenes slow -group_path_count 5 -endpoint_path_co
   -fields {slew capacitance fanout} -digits 3 > $report_dir/global_route_paths.txt
 
 # repair, with the moved cells routed again
-repair_design
+repair_design -slew_margin 50 -cap_margin 30
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/congestion_repair_design.rpt
