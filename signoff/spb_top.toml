@@ -25,10 +25,12 @@ gds = "build/spb_row/final.gds"
 lib = { slow = "build/spb_row/final_views/spb_row_slow.lib", typical = "build/spb_row/final_views/spb_row_typ.lib", fast = "build/spb_row/final_views/spb_row_fast.lib" }
 
 # The top's segment of each chain runs from u_row0's scan_out to its scan_ret_in, which the
-# RTL joins directly.
+# RTL joins directly. The top's scan flip-flops take their enable from u_row0's scan_en_thru,
+# which the comparison can neither follow through the partition's Liberty view nor hold, so
+# their SCE pins are held directly.
 [[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*", "u_row0/scan_ret_in*"]
+hold = { scan_en = 0, "sg13g2_sdfrbpq*/SCE" = 0 }
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by the flow after placement, through the top's flip-flops between u_row0's scan_out and scan_ret_in"
 
