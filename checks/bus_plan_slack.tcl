@@ -7,46 +7,13 @@ set result_path $::env(RESULT)
 
 set row_netlist $::env(ROW_NETLIST)
 set top_netlist $::env(TOP_NETLIST)
-source checks/annotation.tcl
+source checks/flat_design.tcl
 set sdc constraints/spb_top_$mode.sdc
 set segments_path $::env(SEGMENTS)
-set inputs [list $row_netlist $top_netlist $sdc $segments_path]
-if {$view eq "final"} {
-  set spef $::env(SPEF)
-  lappend inputs $spef
-}
-
-set kit_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set sram RM_IHPSG13_1P_256x32_c2_bm_bist
-set cell_lib $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-set sram_lib $kit_dir/sg13g2_sram/lib/${sram}_slow_1p08V_125C.lib
-lappend inputs $cell_lib $sram_lib
-
-set missing {}
-foreach file $inputs {
-  if {![file exists $file]} {
-    lappend missing $file
-  }
-}
-if {[llength $missing]} {
-  puts "BUS PLAN SLACK FAIL $mode: missing [join $missing {, }]"
+set spef [expr {$view eq "final" ? $::env(SPEF) : ""}]
+if {[catch {load_flat_design $corner $row_netlist $top_netlist $sdc $spef [list $segments_path]} message]} {
+  puts "BUS PLAN SLACK FAIL $mode: $message"
   exit 1
-}
-
-read_liberty $cell_lib
-read_liberty $sram_lib
-read_verilog $row_netlist
-read_verilog $top_netlist
-link_design spb_top
-
-# one SPEF of both levels, joined at the partition ports as for flat timing
-if {$view eq "final"} {
-  read_spef $spef
-  set ::clock_tree_built 1
-}
-source $sdc
-if {$view eq "final"} {
-  set_propagated_clock [all_clocks]
 }
 
 # unannotated nets would time the buses without their wires

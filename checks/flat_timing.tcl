@@ -8,60 +8,12 @@ set report $::env(REPORT)
 
 set row_netlist $::env(ROW_NETLIST)
 set top_netlist $::env(TOP_NETLIST)
-source checks/annotation.tcl
+source checks/flat_design.tcl
 set sdc [expr {[info exists ::env(SDC)] ? $::env(SDC) : "constraints/spb_top_$mode.sdc"}]
-set inputs [list $row_netlist $top_netlist $sdc]
-if {$view eq "final"} {
-  set spef $::env(SPEF)
-  lappend inputs $spef
-}
-
-set kit_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set sram RM_IHPSG13_1P_256x32_c2_bm_bist
-switch $corner {
-  slow {
-    set cell_lib $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-    set sram_lib $kit_dir/sg13g2_sram/lib/${sram}_slow_1p08V_125C.lib
-  }
-  fast {
-    set cell_lib $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
-    set sram_lib $kit_dir/sg13g2_sram/lib/${sram}_fast_1p32V_m55C.lib
-  }
-  default {
-    puts "FLAT TIMING FAIL $label: no corner named $corner"
-    exit 1
-  }
-}
-lappend inputs $cell_lib $sram_lib
-
-# inputs first, so that a missing one stops the run before anything is read
-set missing {}
-foreach file $inputs {
-  if {![file exists $file]} {
-    lappend missing $file
-  }
-}
-if {[llength $missing]} {
-  puts "FLAT TIMING FAIL $label: missing [join $missing {, }]"
+set spef [expr {$view eq "final" ? $::env(SPEF) : ""}]
+if {[catch {load_flat_design $corner $row_netlist $top_netlist $sdc $spef {}} message]} {
+  puts "FLAT TIMING FAIL $label: $message"
   exit 1
-}
-
-read_liberty $cell_lib
-read_liberty $sram_lib
-read_verilog $row_netlist
-read_verilog $top_netlist
-link_design spb_top
-
-# The SPEF holds both levels, joined at the partition ports. Read per instance
-# with -path, the partition side of every port net was left out of the delays.
-if {$view eq "final"} {
-  read_spef $spef
-  set ::clock_tree_built 1
-}
-
-source $sdc
-if {$view eq "final"} {
-  set_propagated_clock [all_clocks]
 }
 
 # unannotated nets
