@@ -30,13 +30,14 @@ set_output_delay {*}$main -min 0.0 [get_ports scan_out*]
 # register crossing
 set main_data [get_pins -of_objects [all_registers -edge_triggered -clock clk] -filter "lib_pin_name == D"]
 set control_data [get_pins -of_objects [all_registers -edge_triggered -clock sc_clk] -filter "lib_pin_name == D"]
-set request_stage [get_pins u_cfg.u_clk.u_request_sync.stage1*/SCD]
-set acknowledge_stages [get_pins {u_cfg.u_sc.u_ack_sync.stage1*/SCD u_cfg.u_sc.u_idle_sync.stage1*/SCD}]
+set request_stage [get_pins -of_objects [get_cells u_cfg.u_clk.u_request_sync.stage1*] -filter "lib_pin_name == SCD"]
+set acknowledge_stages [get_pins -of_objects [get_cells {u_cfg.u_sc.u_ack_sync.stage1* u_cfg.u_sc.u_idle_sync.stage1*}] \
+  -filter "lib_pin_name == SCD"]
 
 # The register crossing is still timed between the two clocks here, but with scan_en asserted
 # every capture register loads its scan input and the crossing's data inputs carry nothing, so
 # their hold checks are dropped. The synchronizers' first stages are kept off the chains with
-# SCD tied to D, so that pin goes with D. Chain 0 crosses the clocks only through scan_lockup_0
+# SCD tied to D, so that pin goes with D; before scan insertion they have none. Chain 0 crosses the clocks only through scan_lockup_0
 # and out at scan_out, which end on SCD or a port and keep their hold checks.
 set_false_path -hold -from [get_clocks sc_clk] -to [concat $main_data $request_stage]
 set_false_path -hold -from [get_clocks clk] -to [concat $control_data $acknowledge_stages]
