@@ -130,10 +130,10 @@ module spb_pair (
   // words. Each column and side keeps its own copy of the decoded select, loaded with the
   // value that unit takes on the next edge, so that the select starts beside its column
   // rather than at the end of one register's buffer tree. The copies are declared keep, since
-  // synthesis would otherwise merge them back into one. a_select[c] and b_select[c] are
-  // {unit == 2, unit == 1} at every edge.
-  (* keep *) logic [15:0][1:0] a_select;
-  (* keep *) logic [15:0][1:0] b_select;
+  // synthesis would otherwise merge them back into one. Bits 2c and 2c + 1 of a_select and
+  // b_select are unit == 1 and unit == 2 for column c at every edge.
+  (* keep *) logic [31:0] a_select;
+  (* keep *) logic [31:0] b_select;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -141,28 +141,28 @@ module spb_pair (
       b_select <= '0;
     end else begin
       for (int c = 0; c < 16; c++) begin
-        a_select[c] <= {phase[1] & ~phase[0], ~phase[1] & phase[0]};
-        b_select[c] <= {phase[1] & ~phase[0], ~phase[1] & phase[0]};
+        a_select[2*c+:2] <= {phase[1] & ~phase[0], ~phase[1] & phase[0]};
+        b_select[2*c+:2] <= {phase[1] & ~phase[0], ~phase[1] & phase[0]};
       end
     end
   end
 
   always_comb begin
     for (int c = 0; c < 16; c++) begin
-      if (a_select[c][0]) begin
+      if (a_select[2*c]) begin
         a_valid[c] = table_valid[1][c];
         a_point[c] = table_point[1][c];
-      end else if (a_select[c][1]) begin
+      end else if (a_select[2*c+1]) begin
         a_valid[c] = table_valid[2][c];
         a_point[c] = table_point[2][c];
       end else begin
         a_valid[c] = table_valid[0][c];
         a_point[c] = table_point[0][c];
       end
-      if (b_select[c][0]) begin
+      if (b_select[2*c]) begin
         b_valid[c] = table_valid[2][c];
         b_point[c] = table_point[2][c];
-      end else if (b_select[c][1]) begin
+      end else if (b_select[2*c+1]) begin
         b_valid[c] = table_valid[3][c];
         b_point[c] = table_point[3][c];
       end else begin
