@@ -26,9 +26,12 @@ Run    Level    Stage reached        WNS      TNS      Hold     Overflow  DRC   
 013    spb_top  global route         -2.354   -152.2   -0.029   45        --     --
 013    spb_top  routed, final        -0.811   -73.8    -0.024   0         0      764,165
 015    spb_top  sign-off, whole      -0.604   --       -0.002   0         0      764,165
+016    spb_top  clock tree           -0.015   -0.015   -0.010   --        --     --
+016    spb_top  global route         -1.520   -50.1    -0.094   71        --     --
+016    spb_top  routed, first        -3.196   -117.8   -0.039   --        0      --
 =====  =======  ===================  =======  =======  =======  ========  =====  ============
 
 Run 007 gave SIGNOFF PASS for ``spb_row``. Run 015 failed for ``spb_top`` (see its
-record). The RTL is
-frozen from run 014 on. The top's area column counts the
+record), and run 016 rebuilds the top with the fixes it called for. The RTL is
+frozen from run 014 on, with one change since for a report (run 016). The top's area column counts the
 top's own cells only, without banks and partitions.
