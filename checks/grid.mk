@@ -56,14 +56,14 @@ selftest-grid-current: grid-shapes
 	grep -q '^GRID CURRENT' $(GRID_SELFTEST_DIR)/true_$(GRID_LEVEL).log
 	! grep -q '^GRID CURRENT FAIL: VDD Metal1 ' $(GRID_SELFTEST_DIR)/true_$(GRID_LEVEL).log
 	! grep -q '^GRID CURRENT FAIL: .* could not be judged' $(GRID_SELFTEST_DIR)/true_$(GRID_LEVEL).log
-	python3 tests/cases/checks_grid_hot_segment.py $(GRID_SIGNOFF)/$(GRID_LEVEL)/ir $(GRID_SELFTEST_DIR)/hot_$(GRID_LEVEL) \
-	  --net VDD --layer Metal1 --factor 100 | tee $(GRID_SELFTEST_DIR)/hot_$(GRID_LEVEL).txt
+	python3 tests/cases/checks_grid_bad_current.py hot $(GRID_SIGNOFF)/$(GRID_LEVEL)/ir $(GRID_SELFTEST_DIR)/hot_$(GRID_LEVEL) \
+	  --net VDD --lower Metal1 --upper Metal1 --factor 100 | tee $(GRID_SELFTEST_DIR)/hot_$(GRID_LEVEL).txt
 	! python3 checks/grid_current.py $(GRID_CURRENT_ARGUMENTS) --ir $(GRID_SELFTEST_DIR)/hot_$(GRID_LEVEL) \
 	  --out $(GRID_SELFTEST_DIR)/hot_$(GRID_LEVEL).log > /dev/null
 	location="$$(grep -o '([^)]*) to ([^)]*)' $(GRID_SELFTEST_DIR)/hot_$(GRID_LEVEL).txt)" && test -n "$$location" && \
 	  grep '^GRID CURRENT FAIL: VDD Metal1 ' $(GRID_SELFTEST_DIR)/hot_$(GRID_LEVEL).log | grep -qF "$$location"
 	@echo "grid current check failed on the segment with its current multiplied by 100, as it must"
-	python3 tests/cases/checks_grid_lost_via.py $(GRID_SIGNOFF)/$(GRID_LEVEL)/ir $(GRID_SELFTEST_DIR)/lost_via_$(GRID_LEVEL) \
+	python3 tests/cases/checks_grid_bad_current.py lost $(GRID_SIGNOFF)/$(GRID_LEVEL)/ir $(GRID_SELFTEST_DIR)/lost_via_$(GRID_LEVEL) \
 	  --net VSS --lower Metal5 --upper TopMetal1 | tee $(GRID_SELFTEST_DIR)/lost_via_$(GRID_LEVEL).txt
 	! python3 checks/grid_current.py $(GRID_CURRENT_ARGUMENTS) --ir $(GRID_SELFTEST_DIR)/lost_via_$(GRID_LEVEL) \
 	  --out $(GRID_SELFTEST_DIR)/lost_via_$(GRID_LEVEL).log > /dev/null

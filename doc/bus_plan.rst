@@ -10,7 +10,7 @@ exactly one edge each way, so this plan splits those two cycles between the top,
 the partitions and the channels, and the partition budgets below follow from the
 split.
 
-The table below describes the routed top of run 015 with the routed
+The table below describes the routed top of run 013, signed in run 015, with the routed
 partition. Its slack column comes from flat timing of both levels' final
 netlists with their extracted parasitics joined at the partition ports. ``make
 check-bus-plan`` measures every column again on the routed database and fails
