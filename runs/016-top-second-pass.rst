@@ -159,4 +159,7 @@ Next fixes, in order:
   the same rebuild.
 * The east banks' channels, where global routing keeps its overflow and the
   detailed router spends most of its time, get more room or fewer crossing
-  buses.
+  buses. The congestion report puts the overflow at x = 1,044 to 1,087 um,
+  just east of the spine, on horizontal tracks shared by the registered read
+  data of the east banks (``u_fit_port.bank_data_q``), their write data
+  (``records``) and the tree's upper clock nets.
