@@ -5,7 +5,7 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 
 # every tool runs on this many threads
-THREADS ?= 6
+THREADS ?= 8
 export THREADS
 
 BUILD := build
@@ -28,7 +28,7 @@ ROW_SDC := constraints/spb_row_func.sdc
 ROW_SDC_FILES := $(ROW_SDC) constraints/spb_row_ports.sdc $(SIGNOFF_SDC)
 ROW_PLACE_DENSITY ?= 0.62
 ROW_ENV := DESIGN=spb_row SDC=$(ROW_SDC) SRAMS= TOP_LAYER=Metal4
-FLOW_COMMON := flow/kit.tcl
+FLOW_COMMON := flow/kit.tcl flow/procs.tcl
 
 .PHONY: FORCE synth-row floorplan-row pdn-row global-place-row place-row report-row ci-row clean-row
 FORCE:
@@ -166,26 +166,5 @@ signoff:
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every step passed"
 
-# Hand-off to chip integration: layout, abstracts, timing views, netlists, parasitics and
-# constraints of both levels, from the last build.
-HANDOFF := $(BUILD)/handoff
-HANDOFF_FILES := $(ROW_DIR)/final.gds $(ROW_FINAL_VIEWS)/spb_row.lef \
-  $(foreach corner,$(ROW_CORNERS),$(ROW_FINAL_VIEWS)/spb_row_$(corner).lib) $(ROW_DIR)/final.v \
-  $(foreach corner,slow nominal fast,$(ROW_DIR)/final_$(corner).spef) \
-  $(TOP_DIR)/final.gds $(TOP_DIR)/final.v $(foreach corner,slow typ fast,$(TOP_DIR)/final_$(corner).spef)
-
-handoff: $(HANDOFF_FILES)
-	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)/spb_row $(HANDOFF)/spb_top
-	cp $(ROW_DIR)/final.gds $(HANDOFF)/spb_row/spb_row.gds
-	cp $(ROW_DIR)/final.v $(HANDOFF)/spb_row/spb_row.v
-	cp $(ROW_FINAL_VIEWS)/spb_row.lef $(foreach corner,$(ROW_CORNERS),$(ROW_FINAL_VIEWS)/spb_row_$(corner).lib) \
-	  $(HANDOFF)/spb_row/
-	for corner in slow nominal fast; do cp $(ROW_DIR)/final_$$corner.spef $(HANDOFF)/spb_row/spb_row_$$corner.spef; done
-	cp constraints/spb_row_*.sdc $(HANDOFF)/spb_row/
-	cp $(TOP_DIR)/final.gds $(HANDOFF)/spb_top/spb_top.gds
-	cp $(TOP_DIR)/final.v $(HANDOFF)/spb_top/spb_top.v
-	for corner in slow typ fast; do cp $(TOP_DIR)/final_$$corner.spef $(HANDOFF)/spb_top/spb_top_$$corner.spef; done
-	cp constraints/spb_top_*.sdc $(HANDOFF)/spb_top/
-	cd $(HANDOFF) && sha256sum spb_row/* spb_top/* > SHA256SUMS
-	@echo "hand-off in $(HANDOFF)"
+# hand-off views of both levels
+include flow/handoff.mk

@@ -25,9 +25,7 @@ unset_case_analysis [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]
 
 # setup at slow, then hold at slow and fast
-report_worst_slack -max -digits 3
-report_tns -digits 3
-report_worst_slack -min -digits 3
+report_slacks "before repair:"
 repair_design
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffering
 repair_timing -hold -hold_margin 0.06
@@ -37,14 +35,5 @@ check_placement -verbose
 estimate_parasitics -placement
 
 # figures after the tree
-puts [format "mean clock arrival: slow %.3f ns, fast %.3f ns" [mean_clock_arrival clk slow] [mean_clock_arrival clk fast]]
-report_clock_latency -scenes slow -digits 3
-report_clock_latency -scenes fast -digits 3
-report_worst_slack -max -digits 3
-report_tns -digits 3
-report_worst_slack -min -digits 3
-report_check_types -max_slew -max_capacitance -max_fanout -violators
-
-global_connect
-report_design_area
-write_db $::env(OUT)
+report_after_tree
+save_stage

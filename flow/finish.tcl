@@ -9,79 +9,27 @@ set block [ord::get_db_block]
 foreach corner {slow fast} {
   read_spef -corner $corner $report_dir/route_$corner.spef
 }
-puts "routed, before repair:"
-report_worst_slack -max -digits 3
-report_tns -digits 3
-report_worst_slack -min -digits 3
+report_slacks "routed, before repair:"
 
 # Only resizing and hold buffers, so that every change shows as a new, resized or moved cell.
 # The nets of those cells lose their wires and are routed again.
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-}
+set before [cell_states $block]
 global_route -start_incremental
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffering -skip_buffer_removal \
   -skip_pin_swap -skip_gate_cloning
 repair_timing -hold -hold_margin 0.05 -skip_buffer_removal -skip_pin_swap -skip_gate_cloning
 detailed_placement
-set changed 0
-set nets {}
-foreach inst [$block getInsts] {
-  set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-  if {[dict exists $before [$inst getName]] && [dict get $before [$inst getName]] eq $now} continue
-  incr changed
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set nets [$net getName] $net
-    }
-  }
-}
-dict for {name net} $nets {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-puts "repair changed $changed cells, [dict size $nets] nets are routed again"
+unroute_changed $block $before
 global_route -end_incremental -congestion_report_file $report_dir/congestion_finish.rpt
 detailed_route -output_drc $report_dir/repair_route_drc.rpt -verbose 1
 
-# Each round places diodes where the routed wires still break the rule and routes again.
-set rounds 0
-while {[check_antennas] > 0 && $rounds < 3} {
-  repair_antennas
-  check_placement -verbose
-  detailed_route -output_drc $report_dir/antenna_route_drc.rpt -verbose 1
-  incr rounds
-}
-check_antennas -report_file $report_dir/final_antennas.rpt
-
-# plain fill, since the kit's decap cells break M1.b
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-check_placement -verbose
-global_connect
-
-write_db $::env(OUT)
-write_def $::env(DEF)
-write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $::env(NETLIST)
+antenna_rounds $report_dir
+fill_rows
+write_finals
 
 # Figures on extracted wires. The extraction runs last because it drops the router's patches
-# from the database, which is already written. The kit's reference rules are nominal, so the
-# slow and fast corners scale their capacitance by 1.12 and 0.88, the spread of the kit's
-# other rule sets.
-define_process_corner -ext_model_index 0 nominal
-extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-write_spef $report_dir/final_nominal.spef
-set handle [open $report_dir/final_nominal.spef]
-set nominal [read $handle]
-close $handle
-foreach {corner scale} {slow 1.12 fast 0.88} {
-  set handle [open $report_dir/final_$corner.spef w]
-  puts -nonewline $handle [regsub {\*C_UNIT 1 PF} $nominal "*C_UNIT $scale PF"]
-  close $handle
-  read_spef -corner $corner $report_dir/final_$corner.spef
-}
+# from the database, which is already written.
+write_corner_spefs $report_dir/final nominal 1
 
 set block [ord::get_db_block]
 set core [$block getCoreArea]
@@ -111,9 +59,5 @@ puts $report [format "%-34s %s ns" "worst hold slack, slow" [sta::format_time [s
 puts $report [format "%-34s %s ns" "worst hold slack, fast" [sta::format_time [sta::worst_slack_scene $fast min] 3]]
 puts $report [format "%-34s slow %.3f ns, fast %.3f ns" "mean clock arrival" [mean_clock_arrival clk slow] [mean_clock_arrival clk fast]]
 close $report
-report_clock_latency -scenes slow -digits 3 >> $::env(REPORT)
-report_clock_latency -scenes fast -digits 3 >> $::env(REPORT)
-report_check_types -max_slew -max_capacitance -max_fanout -violators >> $::env(REPORT)
-report_checks -path_delay max -scenes slow -group_path_count 3 -fields {slew capacitance fanout} -digits 3 >> $::env(REPORT)
-report_checks -path_delay min -scenes fast -group_path_count 3 -digits 3 >> $::env(REPORT)
+report_final_paths $::env(REPORT)
 puts [exec head -12 $::env(REPORT)]

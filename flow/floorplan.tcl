@@ -3,35 +3,10 @@
 source flow/kit.tcl
 source flow/plan.tcl
 
-read_verilog $::env(NETLIST)
-link_design $::env(DESIGN)
-set_wire_models
-set_dont_use $dont_use_cells
-read_sdc $::env(SDC)
-
-# ABC's buffers go now, and repair puts back only what the placed wires need.
-set buffers_before [llength [get_cells -filter "ref_name =~ sg13g2_buf_*" *]]
-remove_buffers
-set buffers_after [llength [get_cells -filter "ref_name =~ sg13g2_buf_*" *]]
-puts "Removed [expr {$buffers_before - $buffers_after}] of $buffers_before buffers from synthesis"
-
-# IHP's scan_replace crashes once the power grid is in, so the scan flip-flops are swapped in here.
-# Every scan enable joins scan_en now. The scan data pins stay open until the chains are
-# stitched after placement.
-scan_replace
+read_netlist $::env(NETLIST) $::env(DESIGN)
 set block [ord::get_db_block]
-set scan_enable [[$block findBTerm scan_en] getNet]
-foreach inst [$block getInsts] {
-  set enable [$inst findITerm SCE]
-  if {$enable ne "NULL" && [$enable getNet] eq "NULL"} {
-    $enable connect $scan_enable
-  }
-}
-
-# one tie cell for each load, placed later beside it
-set cell_library [get_name [get_property [lindex [get_lib_cells sg13g2_tielo] 0] library]]
-repair_tie_fanout -separation 2 $cell_library/sg13g2_tielo/L_LO
-repair_tie_fanout -separation 2 $cell_library/sg13g2_tiehi/L_HI
+replace_scan_cells [[$block findBTerm scan_en] getNet]
+split_ties
 
 # core from the measured cell area
 set site_width 0.48
@@ -56,13 +31,7 @@ initialize_floorplan -site CoreSite \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin_x $margin_y [expr {$die_width - $margin_x}] [expr {$die_height - $margin_y}]]
 
-# Tracks follow the cells' grid of 0.48 um across and 0.42 um along on Metal1 to Metal5, and
-# the kit's own pitches above. The tech LEF's defaults miss the cell pins and slow the router.
-foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
-  make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
-}
-make_tracks TopMetal1 -x_offset 1.64 -x_pitch 3.28 -y_offset 1.64 -y_pitch 3.28
-make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+make_cell_tracks
 
 source flow/pins.tcl
 

@@ -45,6 +45,4 @@ set_placement_padding -global -left 0 -right 0
 detailed_placement
 check_placement -verbose
 
-global_connect
-report_design_area
-write_db $::env(OUT)
+save_stage

@@ -36,10 +36,7 @@ pin_access
 global_route -congestion_iterations 50 -congestion_report_file $report_dir/congestion.rpt -verbose
 estimate_parasitics -global_routing
 
-puts "before repair:"
-report_worst_slack -max -digits 3
-report_tns -digits 3
-report_worst_slack -min -digits 3
+report_slacks "before repair:"
 
 # repair, with the moved cells routed again
 repair_design
@@ -64,12 +61,5 @@ check_placement -verbose
 check_antennas
 
 estimate_parasitics -global_routing
-puts "after repair:"
-report_worst_slack -max -digits 3
-report_tns -digits 3
-report_worst_slack -min -digits 3
-report_check_types -max_slew -max_capacitance -max_fanout -violators
-
-global_connect
-report_design_area
-write_db $::env(OUT)
+report_repaired
+save_stage

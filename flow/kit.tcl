@@ -68,3 +68,5 @@ proc read_checkpoint {odb} {
   unset_case_analysis [get_ports scan_en]
   set_false_path -setup -from [get_ports scan_en]
 }
+
+source flow/procs.tcl

@@ -1,15 +1,16 @@
 # Floorplan numbers shared by the top and the row partitions
 
-# top core width, also the partitions' outline width: the smallest round width whose outline
-# holds the measured areas of both levels
-set top_core_width 1450.0
+# top core width, also the partitions' outline width: 3,186 sites, which with 10 sites at each
+# side makes the frozen die of 1,538.88 um
+set top_core_width 1529.28
 
 # partition cores are sized to this utilization (cells over core)
 set row_utilization 0.54
 
-# Placement adds repair and feedthrough buffers to the netlist that the floorplan measures,
-# about 7% in the placed runs so far, so the core is sized for the placed cell area.
-set row_placement_growth 1.07
+# The floorplan measures the synthesized netlist. Placement repair and feedthrough buffers, the
+# clock tree, hold buffers and antenna diodes made the routed partition 13.7% larger than
+# that (run 007), and utilization is counted on the routed partition.
+set row_placement_growth 1.14
 
 # clock trunk over the partitions, centred on the spine
 set clock_lane_width 24.0

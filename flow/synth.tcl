@@ -30,10 +30,17 @@ foreach assignment $::env(PARAMS) {
 read_slang -j $::env(THREADS) --top $top {*}$parameters {*}$files
 hierarchy -check -top $top
 
-# A register that the RTL declares (* keep *) is a deliberate copy, placed beside its loads.
-# Its flip-flops keep the attribute, since opt_merge would otherwise fold the copies into one.
 yosys proc
-setattr -set keep 1 a:keep {%ci1:+[Q]} {t:$*dff*} %i
+
+# The RTL's arrays become flip-flops before generic synthesis. As memories, memory_share and
+# opt_mem_widen would pack their words into wider ones, and the flip-flops would lose the
+# element names. ROMs from case statements have internal names and stay memories.
+memory_map {m:*} {m:$*} %d
+
+# Every flip-flop is kept until cell mapping, since opt_merge would otherwise fold registers
+# with the same next state into one (the copies beside each bank, or a (* keep *) copy), and
+# the comparison with the RTL matches registers by name.
+setattr -set keep 1 t:$*dff*
 
 # generic synthesis
 synth -top $top -flatten -run :fine
@@ -46,6 +53,10 @@ splitnets
 yosys rename -wire t:*DFF*
 
 dfflibmap -liberty $cell_lib -dont_use sg13g2_dfrbp_2
+
+# opt_merge leaves mapped cells alone, so the keep is lifted here and opt removes the
+# flip-flops that nothing reads. Those of a (* keep *) register stay kept.
+setattr -unset keep t:sg13g2_*df* w:* a:keep %i {%ci1:+[Q]} %d
 opt
 
 # Area-oriented mapping at the main clock. The delay target goes into the script itself,

@@ -5,7 +5,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
 
-THREADS ?= 4
+THREADS ?= 8
 export THREADS
 
 BUILD ?= build
@@ -16,7 +16,7 @@ RTL ?= $(PACKAGES) $(sort $(filter-out $(PACKAGES),$(wildcard rtl/*.sv)))
 CLOCK_PERIOD_PS ?= 7142
 SRAM ?= RM_IHPSG13_1P_256x32_c2_bm_bist
 SIGNOFF_SDC ?= /opt/signoff/sdc.tcl
-FLOW_COMMON ?= flow/kit.tcl
+FLOW_COMMON ?= flow/kit.tcl flow/procs.tcl
 ROW_DIR ?= $(BUILD)/spb_row
 
 TOP_DIR := $(BUILD)/spb_top
@@ -34,7 +34,7 @@ ROW_VIEW_FILES := $(ROW_VIEWS)/spb_row.lef $(ROW_VIEWS)/spb_row_slow.lib $(ROW_V
                   $(ROW_VIEWS)/spb_row_fast.lib
 ROW_PROVISIONAL_FILES := $(ROW_PROVISIONAL_VIEWS)/spb_row.lef $(ROW_PROVISIONAL_VIEWS)/spb_row_slow.lib \
                          $(ROW_PROVISIONAL_VIEWS)/spb_row_typ.lib $(ROW_PROVISIONAL_VIEWS)/spb_row_fast.lib
-TOP_COMMON := flow/top_kit.tcl flow/kit.tcl flow/plan.tcl $(ROW_VIEW_FILES)
+TOP_COMMON := flow/top_kit.tcl flow/kit.tcl flow/procs.tcl flow/plan.tcl $(ROW_VIEW_FILES)
 TOP_ENV := DESIGN=spb_top SDC=$(TOP_SDC) SRAMS=$(SRAM) TOP_LAYER=TopMetal1 ROW_VIEWS=$(ROW_VIEWS)
 
 .PHONY: FORCE views-row synth-top floorplan-top pdn-top global-place-top place-top report-top clean-top

@@ -20,3 +20,9 @@ name = "clk"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.214]
+
+# Outline at RTL freeze: the top's core width, sized for 54% (about 1,529 x 373 um,
+# with room for a whole row of sites)
+[[goal]]
+figure = "die_area_um2"
+max = 575000

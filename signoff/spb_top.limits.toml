@@ -68,3 +68,9 @@ max = 5
 [[goal]]
 figure = "bench_clusters_per_lane_bin"
 min = 3
+
+# Outline at RTL freeze: 1:2.3 with the north edge short, sized for 52% at the
+# top and 54% in the partitions (about 1,538.9 x 3,539.4 um)
+[[goal]]
+figure = "die_area_um2"
+max = 5460000
