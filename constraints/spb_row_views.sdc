@@ -5,7 +5,7 @@ set_propagated_clock [get_clocks clk]
 
 set_case_analysis 0 [get_ports scan_en]
 
-# The clock port gets no driving cell, because write_timing_model would add that cell's delay
-# to every arc. The top times its own driver of clk.
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs -no_clocks]
+# No input gets a driving cell, because write_timing_model would add that cell's delay to
+# every arc, which hides hold misses at the top. The model's tables take the top's own
+# transition at each pin.
 set_load 0.010 [all_outputs]
