@@ -150,7 +150,7 @@ print-ci-steps:
 
 # Every level from the sources to GDS, the sign-off command on both levels and the project's
 # own checks. A step that fails does not stop the others, and the target fails at the end.
-SIGNOFF_STEPS := signoff-row views-row-final signoff-top \
+SIGNOFF_STEPS := signoff-row views-row-final signoff-top handoff \
   check-flat-timing check-assembled-bench check-scan-shift,SCAN_LEVEL=row check-scan-shift,SCAN_LEVEL=top \
   check-four-state,FOUR_STATE_VIEW=final check-bus-plan \
   check-grid-current,GRID_LEVEL=spb_row check-grid-current,GRID_LEVEL=spb_top \

@@ -63,6 +63,22 @@ $(TOP_DIR)/final.gds: $(TOP_DIR)/final.def $(ROW_DIR)/final.gds
 	  --lefdef-macro-resolution-mode 2 --lefdef-lef-layouts $(TOP_GDS_CELLS) 2>&1 | tee $(TOP_DIR)/gds.log
 	@! grep -i "warning\|error" $(TOP_DIR)/gds.log
 
+# The top's layout for integration, with spb_row left as an empty cell of that name, which
+# integration fills from the partition's own GDS. It is keyed on final.def and not made from
+# its rule, so that the hand-off never starts a build of the top.
+TOP_ABSTRACT_GDS_CELLS := $(TOP_KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds,$(TOP_KIT_REF)/sg13g2_sram/gds/$(SRAM).gds
+
+.PHONY: gds-top-abstract
+gds-top-abstract: $(TOP_DIR)/final_abstract.gds
+
+$(TOP_DIR)/final_abstract.key: FORCE
+	@$(KEY) $@ $(TOP_DIR)/final.def $(ROW_VIEWS)/spb_row.lef -- "$(TOP_GDS_LEFS)" "$(TOP_ABSTRACT_GDS_CELLS)"
+
+$(TOP_DIR)/final_abstract.gds: $(TOP_DIR)/final_abstract.key
+	strm2gds $(TOP_DIR)/final.def $@ --lefdef-map $(TOP_GDS_MAP) --lefdef-no-implicit-lef --lefdef-lefs $(TOP_GDS_LEFS) \
+	  --lefdef-macro-resolution-mode 2 --lefdef-lef-layouts $(TOP_ABSTRACT_GDS_CELLS) 2>&1 | tee $(TOP_DIR)/gds_abstract.log
+	@! grep -i "warning\|error" $(TOP_DIR)/gds_abstract.log
+
 # the whole sign-off run of the top
 signoff-top: $(TOP_DIR)/final.odb $(TOP_DIR)/final.gds
 	signoff run signoff/spb_top.toml -j $(THREADS) --out $(TOP_SIGNOFF) 2>&1 | tee $(TOP_DIR)/signoff.log
