@@ -6,8 +6,8 @@ FLAT_THREADS ?= 4
 CHECK_ROW_DIR := $(BUILD)/spb_row
 CHECK_TOP_DIR := $(BUILD)/spb_top
 
-.PHONY: check-four-state check-scan-shift check-flat-timing checks-selftest
-.PHONY: selftest-four-state selftest-scan-shift selftest-flat-timing
+.PHONY: check-four-state check-scan-shift check-flat-timing checks-selftest size-top
+.PHONY: selftest-four-state selftest-scan-shift selftest-flat-timing selftest-plan-pins
 
 # four-state reset on the RTL, or on the synthesized or final netlists of both levels
 FOUR_STATE_VIEW ?= rtl
@@ -44,10 +44,29 @@ check-flat-timing:
 	@test -n "$(FLAT_ENV_$(FLAT_VIEW))" || { echo "FLAT TIMING FAIL: FLAT_VIEW must be final or trial"; exit 1; }
 	$(FLAT_ENV_$(FLAT_VIEW)) THREADS=$(FLAT_THREADS) checks/flat_timing.sh $(CHECKS_DIR)/flat_$(FLAT_VIEW)
 
+# cells and area of each unit of the top, synthesized with its hierarchy kept
+size-top:
+	mkdir -p $(CHECKS_DIR)/top_size
+	OUT=$(CHECKS_DIR)/top_size RTL="$(RTL)" SRAMS=$(SRAM) CLOCK_PERIOD_PS=$(CLOCK_PERIOD_PS) THREADS=$(CHECK_THREADS) \
+	  yosys -q -l $(CHECKS_DIR)/top_size/size.log -c checks/top_size.tcl
+	@cat $(CHECKS_DIR)/top_size/top_size.txt
+
+# Nets across the spine and each bank channel against the free tracks of each layer, on a
+# floorplan or a placed or globally routed top
+TRACK_DB ?= $(CHECK_TOP_DIR)/global_route.odb
+TRACK_DIR := $(CHECKS_DIR)/track_budget
+
+.PHONY: check-track-budget selftest-track-budget
+
+check-track-budget:
+	@test -f $(TRACK_DB) || { echo "TRACK BUDGET FAIL: no database $(TRACK_DB)"; exit 1; }
+	mkdir -p $(TRACK_DIR)
+	TRACK_DB=$(TRACK_DB) openroad -no_init -threads $(CHECK_THREADS) -exit checks/track_budget.tcl 2>&1 | tee $(TRACK_DIR)/report.txt
+
 # Each check must fail on its own bad input, with the message that names the fault.
 SELFTEST_DIR := $(CHECKS_DIR)/selftest
 
-checks-selftest: selftest-four-state selftest-scan-shift selftest-flat-timing
+checks-selftest: selftest-four-state selftest-scan-shift selftest-flat-timing selftest-plan-pins
 
 selftest-four-state:
 	rm -rf $(SELFTEST_DIR)/four_state
@@ -88,3 +107,42 @@ selftest-flat-timing:
 	  checks/flat_timing.sh $(SELFTEST_DIR)/flat/short shift slow > $(SELFTEST_DIR)/flat_short.log 2>&1
 	grep -q '^FLAT TIMING FAIL shift slow: setup slack is negative' $(SELFTEST_DIR)/flat_short.log
 	@echo "flat timing check failed on the cut shift period, as it must"
+
+# The pin bad input swaps fit_req_valid with clk on the north edge and moves cfg_req to the
+# south edge. The final plan check must pass the pins of the true database and give exactly
+# these three pin lines on the copy.
+PLAN_PINS_SELFTEST_ODB ?= $(BUILD)/spb_top/final.odb
+PLAN_PINS_DIR := $(SELFTEST_DIR)/plan_pins
+PLAN_OPENROAD := openroad -no_init -no_splash -threads $(CHECK_THREADS) -exit
+
+selftest-plan-pins:
+	mkdir -p $(PLAN_PINS_DIR)
+	@test -f $(PLAN_PINS_SELFTEST_ODB) || { echo "PLAN FINAL FAIL: missing $(PLAN_PINS_SELFTEST_ODB)"; exit 1; }
+	IN=$(PLAN_PINS_SELFTEST_ODB) DESIGN=spb_top OUT=$(PLAN_PINS_DIR)/true.txt \
+	  $(PLAN_OPENROAD) checks/plan_final.tcl > $(PLAN_PINS_DIR)/true.log 2>&1 || true
+	grep -q '^PLAN FINAL PASS: .* pins on their edges in the order of the pin specification$$' $(PLAN_PINS_DIR)/true.txt
+	IN=$(PLAN_PINS_SELFTEST_ODB) OUT=$(PLAN_PINS_DIR)/bad.odb \
+	  $(PLAN_OPENROAD) tests/cases/checks_plan_pin_order.tcl > $(PLAN_PINS_DIR)/bad.log 2>&1
+	! IN=$(PLAN_PINS_DIR)/bad.odb DESIGN=spb_top OUT=$(PLAN_PINS_DIR)/bad.txt \
+	  $(PLAN_OPENROAD) checks/plan_final.tcl > $(PLAN_PINS_DIR)/bad_check.log 2>&1
+	grep -q '^PLAN FINAL FAIL: north pin clk (position [0-9]*) lies west of fit_req_ready ' $(PLAN_PINS_DIR)/bad.txt
+	grep -q '^PLAN FINAL FAIL: north pin fit_event_done (position [0-9]*) lies west of fit_req_valid ' $(PLAN_PINS_DIR)/bad.txt
+	grep -q '^PLAN FINAL FAIL: pin cfg_req is on the south edge, not west$$' $(PLAN_PINS_DIR)/bad.txt
+	test "$$(grep -c '^PLAN FINAL FAIL: .*pin' $(PLAN_PINS_DIR)/bad.txt)" -eq 3
+	@echo "final plan check failed on the top with two north pins swapped and cfg_req on the south edge, as it must"
+
+# The southern west bank channel, which passes on the true database, must fail once a routing
+# obstruction narrows it to a fifth of its height beside its mouth.
+checks-selftest: selftest-track-budget
+
+selftest-track-budget:
+	@test -f $(TRACK_DB) || { echo "TRACK BUDGET FAIL: no database $(TRACK_DB)"; exit 1; }
+	mkdir -p $(SELFTEST_DIR)/track_budget
+	TRACK_DB=$(TRACK_DB) openroad -no_init -threads $(CHECK_THREADS) -exit checks/track_budget.tcl > $(SELFTEST_DIR)/track_budget/true.log 2>&1 || true
+	grep -q '^W3, banks 6, 7 .* pass$$' $(SELFTEST_DIR)/track_budget/true.log
+	IN=$(TRACK_DB) OUT=$(SELFTEST_DIR)/track_budget/narrow.odb \
+	  openroad -no_init -threads $(CHECK_THREADS) -exit tests/cases/checks_track_budget_narrow_channel.tcl > $(SELFTEST_DIR)/track_budget/edit.log 2>&1
+	! TRACK_DB=$(SELFTEST_DIR)/track_budget/narrow.odb openroad -no_init -threads $(CHECK_THREADS) -exit checks/track_budget.tcl \
+	  > $(SELFTEST_DIR)/track_budget/narrow.log 2>&1
+	grep -q '^TRACK BUDGET FAIL: W3, banks 6, 7 needs' $(SELFTEST_DIR)/track_budget/narrow.log
+	@echo "track budget failed on the narrowed bank channel, as it must"

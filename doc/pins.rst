@@ -10,7 +10,11 @@ are in the Broach-SPB interface specification, section Top-level ports, and
 the outline is derived in the Broach-SPB top-level floorplan.
 
 The floorplan script places every pin from this order, so a change to the
-order is made here first and then in the script.
+order is made here first and then in the script. The final plan check of the
+top (``make check-plan-final GRID_LEVEL=spb_top``) reads the order from the
+three tables below and from the rule for the ADC bits. It reports every pin
+that lies on another edge or out of this order, and it fails when a table or
+the rule can no longer be read, so both must keep their present form.
 
 North edge
 ----------
