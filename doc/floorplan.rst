@@ -48,6 +48,52 @@ fit with at least one row of margin at the south and north edges, so it is
 2,701,388 um2, which the top's cells and banks fill to 51.0% at the floorplan
 and to 53.5% once placement has added the port and repair buffers.
 
+Tie cells
+---------
+
+Synthesis leaves one ``sg13g2_tiehi`` and one ``sg13g2_tielo`` for the whole
+level. The floorplan stage then gives every tied pin a tie cell of its own
+(``repair_tie_fanout`` in ``flow/top_floorplan.tcl`` and
+``flow/floorplan.tcl``), which placement puts beside that pin. Run 016's placed
+database holds 5,607 ``sg13g2_tiehi`` and 1,916 ``sg13g2_tielo`` at the top,
+each with exactly one load. The partition's synthesized netlist ties 1,185
+pins high and 4 low. The pins they hold:
+
+======================================================  ======  ============  ============  ===========
+Pin                                                     Tie     Top, run 016  Top, current  Partition
+                                                                              synthesis
+======================================================  ======  ============  ============  ===========
+``RESET_B`` of flip-flops without a reset               high    5,073         5,238         1,184
+``D`` of the first stage of a reset synchronizer        high    2             2             1
+bank write mask ``A_BM``, 32 per bank                   high    512           512
+bank ``A_DLY``                                          high    16            16
+bank BIST port (``A_BIST_*``), 77 per bank              low     1,232         1,232
+unused ADC slot of ``u_row1`` to ``u_row3``             low     543           543
+point slots and register response of ``u_row3``         low     137           137
+``row_id`` of the four partitions                       both    8             8
+``scan_out`` until the chains are stitched              low                                 4
+all                                                             7,523         7,688         1,189
+======================================================  ======  ============  ============  ===========
+
+Two thirds of the ties hold the reset pins of registers that the RTL leaves
+without a reset, because a valid bit or the schedule qualifies their contents. The kit
+has no flip-flop without a reset pin, so each of them needs a tie. In the
+current synthesis, which keeps every RTL register, these are the pairing
+unit's column tables (1,984), records (512), pair position and charge (336),
+point register (140) and z and tilt (104), the ADC station's samples (720),
+the fit port's read-data registers (512), column select (128) and request
+fields (42), the bank writer's write data (512) and addresses (128), the
+register front end's holding registers (106) and the bin tag FIFO (14). In
+the partition they are its sample, calibration, charge and lane registers and
+the data of its outgoing point and register buses. The partition also ties the
+``D`` input of the register that loads its timed reset. No gate input is tied,
+since synthesis folds constants into the gates.
+
+The bank pins take 1,760 ties in the bank channels and the partitions' unused
+inputs 688 in the channels and the south band. All 7,523 tie cells cover
+54,600 um2, 9.3% of the top's cell area at the floorplan. A floorplan of the
+current synthesis will place 7,688.
+
 Heights
 -------
 

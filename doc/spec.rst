@@ -284,8 +284,8 @@ Sizes and floorplan
 
 The first estimates are 18,000 cells for a partition and 15,000 for the top's
 own logic, 87,000 in all. ``LANES`` is set after the first synthesis so that
-``spb_row`` comes nearest 18,000 cells. Measured counts and the outline that
-follows from them are kept in the run records.
+``spb_row`` comes nearest 18,000 cells. The measured counts below replace the
+estimates, and the run records keep how they were reached.
 
 The outline is a rectangle of 1:2.3 with north as the short edge. From the
 first estimate: a partition of 18,000 cells at about 19 um2 is 340,000 um2 of
@@ -310,6 +310,62 @@ leaves on the south edge as slot ``s - 1``. Points flow back the other way.
 Bit ``b`` of slot ``s`` sits at position ``4b + s`` on the edge, so a
 feedthrough moves by one pin pitch and a partition's south pins lie exactly
 under the north pins of the partition below.
+
+Measured sizes
+~~~~~~~~~~~~~~
+
+The counts in this subsection are measured, not normative. With ``LANES`` = 2
+a partition synthesizes to 20,985 cells (run 007), the count nearest 18,000 in
+the accepted range. The top's own logic synthesizes to
+27,115 cells and 487,690 um2, against 15,000 cells and 285,000 um2 in the first
+estimate. The planned size of the top is therefore the measured one, about
+27,000 cells, or about 111,000 cells with the four partitions. Nothing is added
+or removed to meet the estimate, and the cell ceilings in the specification's
+limits stay at twice the first estimates (36,000 and 30,000).
+
+=========================================  ==================================  ======  ==========  ==========
+Unit (instance)                            RTL modules                         Cells   Flip-flops  Area (um2)
+=========================================  ==================================  ======  ==========  ==========
+pairing, z, tilt and records (``u_pair``)  ``spb_pair``, 64 clock gates        19,810  3,276       313,575
+fit port (``u_fit_port``)                  ``spb_fit_port``, 1 clock gate      2,883   817         57,336
+bank writer (``u_bank_writer``)            ``spb_bank_writer``                 2,059   882         53,891
+ADC station (``u_adc_station``)            ``spb_adc_station``, 1 clock gate   724     722         35,408
+register front end (``u_cfg``)             ``spb_cfg``, ``spb_cfg_clk``,       343     128         9,114
+                                           ``spb_cfg_sc``, 3 ``spb_sync``,
+                                           1 ``spb_reset_sync``
+top counters (in ``u_regs``)               3 ``spb_top_counter``               474     48          6,652
+top registers (``u_regs``)                 ``spb_top_regs``                    219     29          3,132
+event control (``u_event_ctrl``)           ``spb_event_ctrl``                  153     32          2,620
+bin tag FIFO (``u_tag_fifo``)              ``spb_tag_fifo``                    76      18          1,493
+main reset synchronizer                    ``spb_reset_sync``                  4       2           114
+bank wrappers (``g_bank[*].u_bank``)       16 ``spb_bank``                     48      0           406
+bank address multiplexer and enables       ``spb_top``                         322     0           3,948
+all                                                                            27,115  5,954       487,690
+=========================================  ==================================  ======  ==========  ==========
+
+The table comes from ``make size-top``, which runs the steps of the flow's
+synthesis on the current RTL with the hierarchy kept and sums the standard
+cells of each module from the kit's slow Liberty. Of these cells, 1,488 are
+buffers that ABC adds. The flow's own synthesis of the same RTL is flat and
+gives 27,104 standard cells and 484,187 um2, 0.7% less, because it can
+optimize across module boundaries. Neither count includes the partitions or
+the banks.
+
+The estimate assumed about 19 um2 per cell, but 5,954 of the top's cells are
+flip-flops of 49 um2 each, which take 60% of its area. Most of them hold data
+for a whole bin: the pairing unit's column tables (1,984 flip-flops for four
+rows of 16 columns) and its record frame (512), the ADC station's sample
+registers (720), the write register beside each bank (656, in the bank writer)
+and the read-data register beside each bank (512, in the fit port). The pairing
+unit is also the largest block of logic. Its one 16-column datapath chooses the
+partners, estimates z and corrects the tilt for the three pair units in turn,
+which with its table multiplexers takes about 16,500 cells.
+
+The floorplan stage removes ABC's buffers and gives every tied pin its own tie
+cell, about 7,500 at the top (see the Broach-SPB top-level floorplan, section
+Tie cells). The outline locked at RTL freeze is sized from the routed
+utilization of both levels: a die of 1,538.88 by 3,539.42 um for ``spb_top``
+with a core 1,529.28 um wide, and partitions of 1,529.28 by about 374 um.
 
 Clocks, resets and scan
 -----------------------

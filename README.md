@@ -28,10 +28,10 @@ to `runs/`. "Sign-off" means the `signoff` command's own measurement.
 |---|---|---|---|
 | Main clock, setup at slow, `spb_row` | 7.142 ns, slack >= 0 | +0.171 ns func, +0.373 ns shift | sign-off, run 007 |
 | Hold at fast and slow, `spb_row` | slack >= 0 | +0.025 ns fast, +0.149 ns slow | sign-off, run 007 |
-| Main clock, setup at slow, `spb_top` | 7.142 ns, slack >= 0 | -0.604 ns func (165 endpoints); flow's own figure -0.811 ns | sign-off, run 015 |
-| Hold, `spb_top` | slack >= 0 | -0.002 ns func fast; -1.700 ns shift slow (register crossing timed in shift) | sign-off, run 015 |
-| Hold in shift, `spb_top`, with the crossing's exceptions | slack >= 0 | +0.231 ns slow; -0.002 ns fast (the func path above) | sign-off `--only slack`, run 013 finals |
-| Setup at global route, `spb_top` | before routing | -1.520 ns after repair (TNS -50.1 ns), against -2.354 ns in run 013 | flow, run 016 |
+| Main clock, setup at slow, `spb_top` | 7.142 ns, slack >= 0 | -0.604 ns func (165 endpoints); flow's own figure -0.811 ns (estimates) | sign-off, run 015 |
+| Hold, `spb_top` | slack >= 0 | -0.002 ns func fast; -1.700 ns shift slow (register crossing timed in shift) (estimates) | sign-off, run 015 |
+| Hold in shift, `spb_top`, with the crossing's exceptions | slack >= 0 | +0.231 ns slow; -0.002 ns fast (the func path above) (estimates) | sign-off `--only slack`, run 013 finals |
+| Setup at global route, `spb_top` | before routing | -1.520 ns after repair (TNS -50.1 ns), against -2.354 ns in run 013 (estimates) | flow, run 016 |
 | Flat timing across both levels | slack >= 0 in every mode and corner | setup -0.811 ns func slow, hold -0.024 ns func fast; shift slow passes with the crossing's exceptions (hold +0.200 ns); no driver with a net lacks parasitics | `check-flat-timing`, run 013 finals |
 | Write latency | at most 37 cycles | 30 cycles (RTL) | bench `workload` |
 | Fit read latency, no contention | at most 5 cycles | 5 cycles (RTL); 8 contended | bench `workload` |
@@ -43,18 +43,21 @@ to `runs/`. "Sign-off" means the `signoff` command's own measurement.
 | Channels between partitions | at most 30 um | 26.46 um | run 003 |
 | Routing layers, partition | Metal1 to Metal4 | Metal1 to Metal4, supply pins on TopMetal1 | sign-off, run 007 |
 | Static IR drop, partition | 1% (of the 3% split) | 0.073% | sign-off, run 007 |
-| Static IR drop, top | 2% | 0.18% VDD, 0.15% VSS | sign-off, run 015 |
-| Grid current density | LEF DC limits | 32.2% of the limit at worst (top, Metal1), 19.0% (partition) | `check-grid-current`, runs 015 and 007 |
+| Static IR drop, top | 2% | 0.18% VDD, 0.15% VSS (estimate) | sign-off, run 015 |
+| Grid current density | LEF DC limits | 32.2% of the limit at worst (top, Metal1, estimate), 19.0% (partition) | `check-grid-current`, runs 015 and 007 |
 | Bus plan against the routed top | every segment as planned | 13 of 15 segments agree; the ADC arc through `u_row0` (0.817 ns against 0.8 ns) and the fit segment (-0.065 ns) do not | `check-bus-plan`, run 013 finals |
 | Scan shift, four-state reset on the final netlists | pass | pass (chains of 3,012 to 3,017), no unknown output | own checks, run 013 finals |
-| DRC, LVS, `spb_top` | no marker | no DRC or LVS marker (partition and banks as black boxes, each clean in its own run) | sign-off, run 015 |
+| DRC, LVS, `spb_top` | no marker | no DRC or LVS marker (partition and banks as black boxes, each clean in its own run, so an estimate for the assembled layout) | sign-off, run 015 |
 | DRC, LVS, antennas, `spb_row` | no marker | none | sign-off, run 007 |
 | Cells, `spb_row` | 36,000 planned | 20,985 synthesized, 23,435 placed | sign-off, run 007 |
 | Cells, `spb_top` own logic | 30,000 planned | 27,029 synthesized (run 016), 47,726 routed with 4,478 antenna diodes (run 013) | runs 013 and 016 |
 | Coverage and mutants, `spb_row` | 90% lines and branches; 85% and 70% mutants | 100% and 99.1%; 96.7% and 100% | sign-off, run 007 |
 | Coverage and mutants, `spb_top` | as above | 100% and 99.3%; 100% and 90% | sign-off, `make function-top` at `dbc7aca` |
 
-`LANES` is 2 (run 001).
+`LANES` is 2 (run 001). Figures marked as estimates rest on the partition's
+abstract or timing views at the top. The kit gives the SRAM's Liberty at the
+slow, typical and fast corners, so no figure rests on a typical-only memory
+model.
 
 ## Status
 
