@@ -99,9 +99,11 @@ class Builder:
         self.release = None
         self.release_margin = model.RELEASE_MARGIN
         self.idle = IDLE
+        self.settings = []
 
+    # A write made after some bins goes in the gap before the next one.
     def write(self, address, data):
-        self.writes.append((address, data & 0xFFFF))
+        self.writes.append((len(self.bins), address, data & 0xFFFF))
         self.registers.write(address, data)
 
     def write_tilts(self, tilts):
@@ -302,20 +304,101 @@ def build_event_pause(b):
     for event in range(2):
         for number in range(4):
             b.add(b.track_bin(b.rng.randint(2, 3 * b.lanes + 1)), event=number == 0)
-        if event == 0:
+        b.finish(255)
+
+    # Event C takes new tilts, then new calibration, then an EVENT_BINS below
+    # its bin count, each written in a pause while it is open.
+    b.write(model.EVENT_BINS, 7)
+    settings = []
+    for number in range(5):
+        if number == 2:
+            b.write_tilts([b.rng.randint(60, 120), -b.rng.randint(60, 120), b.rng.randint(60, 120)])
+            settings.append(len(b.bins))
+        elif number == 3:
+            b.write(model.row_base(1) + model.GAIN_OFFSET + 6, 80)
+            b.write(model.row_base(2) + model.PED_OFFSET + 9, 60)
+            b.write(model.row_base(3) + model.THRESHOLD_OFFSET, 150)
+            settings.append(len(b.bins))
+        elif number == 4:
+            b.write(model.EVENT_BINS, 2)
+        b.add(b.track_bin(b.rng.randint(3, 3 * b.lanes + 1)), event=number == 0)
+        if number < 4:
             b.finish(255)
+
+    # The bin after C is discarded. Events D and E have two bins each. The
+    # adc_event of E comes during the writes of D's last bin, on the edge at
+    # which C is released, and the adc_event of F after all writes of E and
+    # after D is released.
+    b.add(b.track_bin(b.rng.randint(2, 3 * b.lanes + 1)))
+    for number in range(7):
+        b.add(b.track_bin(b.rng.randint(2, 3 * b.lanes + 1)), event=number in (0, 2, 4))
     b.finish()
     b.release = default_release(run(b, 1))
+    b.release_margin = 0
+    b.settings = settings
+
+    latency = model.write_edge(b.lanes)
+    first_d = len(b.bins) - 7
+    outcome = timing_run(b, b.release)
+    gap = outcome.events[2].release - (latency - 2) - outcome.strobes[first_d]
+    require(STROBE_GAP <= gap <= 255, "event_pause: no gap of %d cycles for event D" % gap)
+    b.bins[first_d] = b.bins[first_d]._replace(gap=gap)
+    b.bins[first_d + 1] = b.bins[first_d + 1]._replace(gap=latency - 2)
+
+    outcome = timing_run(b, b.release)
+    last_e = outcome.strobes[first_d + 3]
+    gap = max(latency + 8, outcome.events[3].release_latest + model.RELEASE_MARGIN - last_e)
+    require(gap <= 255, "event_pause: no gap of %d cycles for event F" % gap)
+    b.bins[first_d + 3] = b.bins[first_d + 3]._replace(gap=gap)
 
 
 def check_event_pause(b, outcome):
-    require(len(outcome.events) == 2, "event_pause: two events expected")
-    first, second = outcome.events
-    start = outcome.strobes[4]
+    require(len(outcome.events) == 6, "event_pause: six events expected")
+    first, second, third, fourth, fifth, sixth = outcome.events
     require(first.closed_by == "length" and second.closed_by == "length",
-            "event_pause: both events close by length")
-    require(first.release + model.RELEASE_MARGIN <= start,
+            "event_pause: the first two events close by length")
+    require(first.release + model.RELEASE_MARGIN <= outcome.strobes[4],
             "event_pause: the first event must be offered and released in the pause")
+    require((third.bins, third.closed_by) == (5, "length"),
+            "event_pause: event C closes with its next bin once EVENT_BINS is below its count")
+    discarded = third.first_bin + third.bins
+    require(outcome.counters[1:3] == [0, 1] and outcome.status[discarded] is None,
+            "event_pause: only the bin after event C is discarded")
+
+    # each setting changes the records of the first bin that uses it
+    before = model.Registers()
+    for bin_index, address, data in b.writes:
+        if bin_index < b.settings[0]:
+            before.write(address, data)
+    for index in b.settings:
+        changed = model.Registers()
+        for bin_index, address, data in b.writes:
+            if bin_index <= index:
+                changed.write(address, data)
+        old = model.process_bin(b.bins[index].rows, before, b.lanes)
+        new = model.process_bin(b.bins[index].rows, changed, b.lanes)
+        require(old.writes != new.writes, "event_pause: the writes before bin %d change nothing" % index)
+        before = changed
+
+    last = outcome.strobes[fourth.first_bin + 1]
+    closing = outcome.strobes[fifth.first_bin]
+    latency = model.write_edge(b.lanes)
+    require((fourth.bins, fourth.closed_by) == (2, "event"), "event_pause: event D of two bins")
+    require(last + latency - 3 <= closing <= last + latency - 1,
+            "event_pause: the adc_event of E must come during the writes of D's last bin")
+    require(closing == third.release and fifth.buffer == third.buffer,
+            "event_pause: E takes the buffer that C frees on the same edge")
+    last = outcome.strobes[fifth.first_bin + 1]
+    closing = outcome.strobes[sixth.first_bin]
+    require((fifth.bins, fifth.closed_by) == (2, "event") and closing > last + latency,
+            "event_pause: event E of two bins, closed after its last write")
+    require((sixth.bins, sixth.closed_by, sixth.buffer) == (3, "length", fourth.buffer),
+            "event_pause: event F of three bins in the buffer that D frees")
+    others = [outcome.strobes[index] for index, current in enumerate(b.bins)
+              if current.event and index != fifth.first_bin]
+    require(all(abs(strobe - event.release) >= model.RELEASE_MARGIN
+                for strobe in others for event in outcome.events),
+            "event_pause: adc_event strobes near a release")
 
 
 def build_event_long(b):
@@ -645,9 +728,9 @@ def build_registers(b):
 
 
 def check_registers(b, outcome):
-    written = {address for address, _ in b.writes}
+    written = {address for _, address, _ in b.writes}
     require(written == set(model.WRITABLE), "registers: every writable register once")
-    for address, data in b.writes:
+    for _, address, data in b.writes:
         require(data & model.WRITABLE[address][1] == data, "registers: value wider than its field")
     require(outcome.counters == [b.registers.values[address] for address in model.COUNTERS],
             "registers: counters keep the written values")
@@ -674,8 +757,9 @@ CASES = (
 def features(case, outcome):
     found = set()
     registers = model.Registers()
-    for address, data in case.writes:
-        registers.write(address, data)
+    for bin_index, address, data in case.writes:
+        if bin_index == 0:
+            registers.write(address, data)
     for event in outcome.events:
         found.add("close by " + ("length" if event.closed_by == "length" else "adc_event"))
         if max(event.counts()) == model.MAX_RECORDS:
@@ -686,7 +770,10 @@ def features(case, outcome):
     if outcome.counters[2] > initial[2]:
         found.add("discarded bin")
 
-    for current, status in zip(case.bins, outcome.status):
+    for index, (current, status) in enumerate(zip(case.bins, outcome.status)):
+        for bin_index, address, data in case.writes:
+            if bin_index == index and index > 0:
+                registers.write(address, data)
         points = []
         for row in range(model.ROWS):
             ped = registers.ped(row)
@@ -779,7 +866,7 @@ def case_files(case, outcome):
             case.release, case.idle]
     files = {
         "meta.hex": ["%08x" % value for value in meta],
-        "regs.hex": ["%03x%04x" % (address, data) for address, data in case.writes],
+        "regs.hex": ["%04x%03x%04x" % write for write in case.writes],
         "bins.hex": [model.encode_bin(current) for current in case.bins],
         "events.hex": [line for event in outcome.events for line in model.event_lines(event)],
         "counters.hex": ["%04x" % value for value in outcome.counters],
@@ -799,7 +886,7 @@ def verify_folder(folder, case, outcome):
     expected, counters = model.read_expected(folder)
     problems.extend(model.compare(again, expected, counters))
 
-    widths = {"regs.hex": 7, "bins.hex": 184, "counters.hex": 4, "meta.hex": 8}
+    widths = {"regs.hex": 11, "bins.hex": 184, "counters.hex": 4, "meta.hex": 8}
     for name, width in widths.items():
         with open(os.path.join(folder, name)) as handle:
             if any(len(line.rstrip("\n")) != width for line in handle):

@@ -280,8 +280,10 @@ class Event:
         self.close = None
         self.closed_by = None
         self.ready = None
+        self.ready_latest = None
         self.offer = None
         self.release = None
+        self.release_latest = None
         self.index = None
         self.columns = [[] for _ in range(COLUMNS)]
 
@@ -292,41 +294,58 @@ class Event:
 Outcome = namedtuple("Outcome", "events open_event counters strobes status warnings")
 
 # Cases keep adc_event strobes this far from a release, so that an offer a
-# few edges late shows as a latency failure and not as a dropped event. A close
-# by adc_event must also come this far ahead of the last write, because the
-# interface fixes the offer edge only when the close is known by then.
+# few edges late shows as a latency failure and not as a dropped event. The
+# interface fixes the offer edge of an event closed by adc_event only when that
+# strobe comes this far ahead of the last bin's offer edge. A later one gives
+# an offer window that ends 37 cycles after the closing strobe.
 RELEASE_MARGIN = 4
 CLOSE_MARGIN = 4
+OFFER_BOUND = 37
 
 
-def simulate(bins, registers, lanes, release_delay, release_margin=RELEASE_MARGIN):
-    """Runs bins through the event control. The registers object is updated."""
+def simulate(bins, registers, lanes, release_delay, release_margin=RELEASE_MARGIN, later=()):
+    """Runs bins through the event control. The registers object is updated.
+
+    later holds (bin, address, data) register writes made in the gap before
+    that bin's strobe, with no bin in flight.
+    """
     latency = write_edge(lanes)
     events = []
     held = [None, None]
     next_buffer = 0
     open_event = None
     last_done = None
+    last_done_latest = None
     strobes = []
     status = []
     warnings = []
     previous = None
     edge = 0
 
-    def close(event, close_edge, reason):
-        nonlocal last_done
+    def close(event, close_edge, reason, closing=None):
+        nonlocal last_done, last_done_latest
         event.close = close_edge
         event.closed_by = reason
         event.ready = close_edge + latency
+        event.ready_latest = event.ready
+        if closing is not None and closing + CLOSE_MARGIN > event.ready:
+            event.ready = max(event.ready, closing + 1)
+            event.ready_latest = closing + OFFER_BOUND
         if last_done is not None:
             event.ready = max(event.ready, last_done + 3)
+            event.ready_latest = max(event.ready_latest, last_done_latest + 3)
         event.offer = event.ready + 1
         event.release = event.offer + release_delay
+        event.release_latest = event.ready_latest + 1 + release_delay
         last_done = event.release
+        last_done_latest = event.release_latest
         events.append(event)
 
     for index, current in enumerate(bins):
         strobes.append(edge)
+        for bin_index, address, data in later:
+            if bin_index == index:
+                registers.write(address, data)
         for buffer in range(2):
             if held[buffer] is not None and held[buffer].release is not None \
                     and held[buffer].release <= edge:
@@ -334,10 +353,7 @@ def simulate(bins, registers, lanes, release_delay, release_margin=RELEASE_MARGI
 
         if current.event:
             if open_event is not None:
-                if edge - previous > latency - CLOSE_MARGIN:
-                    warnings.append("bin %d: close by adc_event %d cycles after the last bin"
-                                    % (index, edge - previous))
-                close(open_event, previous, "event")
+                close(open_event, previous, "event", edge)
                 open_event = None
             if held[next_buffer] is None:
                 open_event = Event(next_buffer, index, edge)
@@ -361,8 +377,9 @@ def simulate(bins, registers, lanes, release_delay, release_margin=RELEASE_MARGI
                 open_event.columns[col].append(word)
                 if len(open_event.columns[col]) > MAX_RECORDS:
                     raise AssertionError("column %d past %d records" % (col, MAX_RECORDS))
+            # A lowered EVENT_BINS closes the open event with its next bin.
             open_event.bins += 1
-            if open_event.bins == registers.event_bins() + 1:
+            if open_event.bins >= registers.event_bins() + 1:
                 close(open_event, edge, "length")
                 open_event = None
 
@@ -377,7 +394,7 @@ def simulate(bins, registers, lanes, release_delay, release_margin=RELEASE_MARGI
         if not current.event:
             continue
         for event in events:
-            if abs(strobes[index] - event.release) < release_margin:
+            if event.release - release_margin < strobes[index] < event.release_latest + release_margin:
                 warnings.append("bin %d: adc_event at edge %d, release of event %d at edge %d"
                                 % (index, strobes[index], event.index, event.release))
     return Outcome(events, open_event, registers.counters(), strobes, status, warnings)
@@ -429,7 +446,7 @@ def read_case(folder):
     writes = []
     for line in _lines(os.path.join(folder, "regs.hex")):
         word = int(line, 16)
-        writes.append((word >> 16, word & 0xFFFF))
+        writes.append((word >> 28, (word >> 16) & 0xFFF, word & 0xFFFF))
     bins = [decode_bin(line) for line in _lines(os.path.join(folder, "bins.hex"))]
     if len(writes) != write_count or len(bins) != bin_count:
         raise ValueError("%s: meta.hex does not match regs.hex or bins.hex" % folder)
@@ -463,9 +480,11 @@ def event_lines(event):
 
 def run_case(case, release_margin=RELEASE_MARGIN):
     registers = Registers()
-    for address, data in case.writes:
-        registers.write(address, data)
-    return simulate(case.bins, registers, case.lanes, case.release, release_margin)
+    for bin_index, address, data in case.writes:
+        if bin_index == 0:
+            registers.write(address, data)
+    later = [write for write in case.writes if write[0] > 0]
+    return simulate(case.bins, registers, case.lanes, case.release, release_margin, later)
 
 
 def compare(outcome, expected, counters):
@@ -501,6 +520,9 @@ def show_case(folder, check):
               % (event.index, event.buffer, event.first_bin, event.first_bin + event.bins - 1,
                  event.closed_by, event.close, event.offer, event.release,
                  sum(event.counts())))
+        if event.release_latest != event.release:
+            print("  offered at %d at the latest, released by %d"
+                  % (event.ready_latest + 1, event.release_latest))
         print("  counts %s" % " ".join(str(count) for count in event.counts()))
     if outcome.open_event is not None:
         print("event from bin %d is still open" % outcome.open_event.first_bin)

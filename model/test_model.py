@@ -201,6 +201,42 @@ def test_close_by_next_event():
     assert outcome.counters[:3] == [0, 0, 0]
 
 
+def test_lowered_event_bins():
+    # EVENT_BINS = 1 written before the fourth bin, when the event holds three
+    registers = model.Registers()
+    bins = simple_bins([(True, 14), (False, 14), (False, 14), (False, 14), (False, 14)])
+    outcome = model.simulate(bins, registers, 2, 50, later=[(3, model.EVENT_BINS, 1)])
+    event = outcome.events[0]
+    assert (event.bins, event.closed_by, event.close) == (4, "length", 42)
+    assert outcome.counters[:3] == [0, 0, 1]
+
+
+def test_late_close():
+    # the closing strobe 40 cycles after the last bin, past its last write
+    registers = model.Registers()
+    bins = simple_bins([(True, 14), (False, 40), (True, 14)])
+    outcome = model.simulate(bins, registers, 2, 50)
+    event = outcome.events[0]
+    assert (event.bins, event.closed_by, event.close) == (2, "event", 14)
+    assert (event.ready, event.ready_latest) == (55, 91)
+    assert (event.release, event.release_latest) == (106, 142)
+    assert not outcome.warnings
+
+    # a close known 4 edges before the offer edge keeps it exact
+    outcome = model.simulate(simple_bins([(True, 14), (False, 26), (True, 14)]), registers, 2, 50)
+    assert outcome.events[0].ready == outcome.events[0].ready_latest == 44
+
+
+def test_release_window():
+    # The first event may be released from edge 106 to 142, so an adc_event
+    # at 114 that needs its buffer is reported.
+    registers = model.Registers()
+    bins = simple_bins([(True, 14), (False, 40), (True, 60), (True, 14)])
+    outcome = model.simulate(bins, registers, 2, 50)
+    assert (outcome.events[0].release, outcome.events[0].release_latest) == (106, 142)
+    assert any("bin 3: adc_event at edge 114" in warning for warning in outcome.warnings)
+
+
 def test_dropped_event():
     # event 0 is released at 131, so event 1 is offered at 131 + 4 = 135
     def run(last_start):

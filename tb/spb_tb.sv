@@ -65,7 +65,7 @@ module spb_tb;
   real   period_ns = 7.142;
 
   logic [31:0]  meta [0:5];
-  logic [27:0]  reg_writes [0:MAX_REGS-1];
+  logic [43:0]  reg_writes [0:MAX_REGS-1];
   logic [735:0] bin_words [0:MAX_BINS-1];
   logic [31:0]  event_words [0:MAX_EVENTS*EVENT_WORDS-1];
   logic [15:0]  counters [0:6];
@@ -79,6 +79,9 @@ module spb_tb;
   int idle_cycles = 0;
   int last_write = 0;
   int cycle_budget = 0;
+  int writes_applied = 0;
+  int strobe_edges [0:MAX_BINS-1];
+  int strobes_driven = 0;
 
   // edge numbering
   //
@@ -124,6 +127,10 @@ module spb_tb;
   // register map and shadow copy
 
   logic [15:0] shadow [0:4095];
+  int ack_edge = 0;
+  realtime sc_release_time = 0;
+  realtime first_request_time = 0;
+  bit first_request_pending = 1'b0;
   int accesses_since_sc_reset = 0;
   int accesses_since_clk_reset = 0;
   int register_accesses = 0;
@@ -213,6 +220,10 @@ module spb_tb;
     cfg_addr = address;
     cfg_wdata = data;
     cfg_req = 1'b1;
+    if (first_request_pending) begin
+      first_request_time = $realtime;
+      first_request_pending = 1'b0;
+    end
     waited = 0;
     do begin
       @(negedge sc_clk);
@@ -230,6 +241,7 @@ module spb_tb;
       status = ACCESS_TIMEOUT;
       return;
     end
+    ack_edge = edge_count;
     read_data = cfg_rdata;
 
     // Scramble the request fields once cfg_ack is up, so that a late sample
@@ -351,6 +363,16 @@ module spb_tb;
     repeat (sc_cycles) @(posedge sc_clk);
     #5;
     sc_rst_n = 1'b1;
+    sc_release_time = $realtime;
+    first_request_pending = 1'b1;
+  endtask
+
+  // The access that follows a cut must go out in the first sc_clk cycle
+  // after sc_rst_n rose, which is the case the interface names.
+  task automatic check_first_request();
+    if (first_request_pending || first_request_time - sc_release_time > 25.0) begin
+      fail("the first register request after sc_rst_n was not raised in the first sc_clk cycle");
+    end
   endtask
 
   // fit port checks
@@ -363,6 +385,7 @@ module spb_tb;
     int          event_index;
     logic [127:0] expected;
     logic [127:0] mask;
+    int          latency;
   } fit_request_t;
 
   fit_request_t pending [$];
@@ -397,6 +420,11 @@ module spb_tb;
     contended = (!request.count_read && is_write_edge(request.taken + 1))
                 || (last_response_edge >= request.taken + FIT_LATENCY);
     last_response_edge = response_edge;
+
+    if (request.latency > 0 && latency != request.latency) begin
+      fail($sformatf("request taken at edge %0d answered after %0d cycles, expected exactly %0d",
+                     request.taken, latency, request.latency));
+    end
 
     if (contended) begin
       contended_requests++;
@@ -528,6 +556,7 @@ module spb_tb;
   bit closed_by_length [0:MAX_EVENTS];
   int release_edges [0:MAX_EVENTS];
   int release_count = 0;
+  int early_done_edge = 0;
 
   function automatic void store_bin(input int k, input int strobe_edge);
     int bin;
@@ -537,9 +566,10 @@ module spb_tb;
     if (k >= event_count || bins_with_records[k][bin]) begin
       mark_writes(strobe_edge);
     end
-    if (event_bins[k] == event_bins_setting + 1) begin
+    if (event_bins[k] >= event_bins_setting + 1) begin
       closed_by_length[k] = 1'b1;
       event_open = 1'b0;
+      if (k == 0 && test_name == "event_pause") early_done_edge = strobe_edge + last_write - 1;
     end
   endfunction
 
@@ -583,9 +613,26 @@ module spb_tb;
     adc_event = 1'b0;
   endtask
 
+  // Register writes that the case puts before a later bin are made in the
+  // gap before it, once the previous bin's last write is done.
+  task automatic gap_writes(input int b, input int strobe_edge, input int next_strobe);
+    if (writes_applied >= reg_count || int'(reg_writes[writes_applied][43:28]) != b + 1) return;
+    while (next_edge() <= strobe_edge + last_write) @(negedge clk);
+    while (writes_applied < reg_count && int'(reg_writes[writes_applied][43:28]) == b + 1) begin
+      cfg_write(reg_writes[writes_applied][27:16], reg_writes[writes_applied][15:0]);
+      writes_applied++;
+    end
+    event_bins_setting = int'(shadow[12'h001]);
+    if (next_edge() > next_strobe) begin
+      fail($sformatf("the writes before bin %0d ended at edge %0d, after its strobe at edge %0d",
+                     b + 1, next_edge(), next_strobe));
+    end
+  endtask
+
   task automatic drive_bins();
     logic [735:0] word;
     int gap;
+    int strobe_edge;
     @(negedge clk);
     for (int b = 0; b < bin_count; b++) begin
       word = bin_words[b];
@@ -593,10 +640,14 @@ module spb_tb;
       if (b < bin_count - 1 && gap < MIN_GAP) begin
         fail($sformatf("case bin %0d: gap of %0d cycles, at least %0d needed", b, gap, MIN_GAP));
       end
-      if (b == 0) first_strobe_edge = next_edge();
-      track_strobe(next_edge(), word[720]);
+      strobe_edge = next_edge();
+      if (b == 0) first_strobe_edge = strobe_edge;
+      strobe_edges[b] = strobe_edge;
+      strobes_driven = b + 1;
+      track_strobe(strobe_edge, word[720]);
       put_bin(word, word[720]);
-      repeat (gap > 1 ? gap - 1 : 0) @(negedge clk);
+      gap_writes(b, strobe_edge, strobe_edge + gap);
+      while (next_edge() < strobe_edge + gap) @(negedge clk);
     end
   endtask
 
@@ -641,7 +692,7 @@ module spb_tb;
   // could not be taken by the deadline.
   task automatic send_request(input bit count_read, input int column, input int index, input int event_index,
                            input logic [127:0] expected, input logic [127:0] mask, input int deadline,
-                           output bit ok, output int taken);
+                           output bit ok, output int taken, input int latency = 0);
     ok = 1'b0;
     taken = 0;
     fit_req_valid = 1'b1;
@@ -656,7 +707,7 @@ module spb_tb;
       @(negedge clk);
     end
     taken = next_edge();
-    pending.push_back('{taken, count_read, column, index, event_index, expected, mask});
+    pending.push_back('{taken, count_read, column, index, event_index, expected, mask, latency});
     @(negedge clk);
     ok = 1'b1;
   endtask
@@ -719,6 +770,10 @@ module spb_tb;
       fail($sformatf("event %0d offered, but the bench has seen only %0d stored events", k, stored_events));
       return;
     end
+    if (seen_edge < reference + last_write + 1) begin
+      fail($sformatf("event %0d offered at edge %0d, before the last write of its bin at edge %0d",
+                     k, seen_edge, reference));
+    end
     if (!closed_by_length[k]) begin
       if (close_strobe[k] == 0) begin
         fail($sformatf("event %0d offered at edge %0d before it was closed", k, seen_edge));
@@ -727,6 +782,10 @@ module spb_tb;
       if (close_strobe[k] + 4 > reference + last_write) begin
         reference = close_strobe[k];
         in_figure = 1'b0;
+        if (seen_edge < reference + 2) begin
+          fail($sformatf("event %0d offered at edge %0d, before the strobe at edge %0d closed it",
+                         k, seen_edge, reference));
+        end
       end
     end
 
@@ -746,6 +805,72 @@ module spb_tb;
                        k, seen_edge, reference + last_write + 1, reference, last_write));
       end
     end
+  endtask
+
+  // Reads of the open event in last_round_column, where all three pair units
+  // write one column in every bin. A read of that column at the index that
+  // unit 0 writes meets three write edges and returns the new record after 8
+  // cycles, and so does the read taken behind it.
+  function automatic int bin_of(input int column, input int index);
+    return int'(expected_record(0, column, index) & 32'h1F);
+  endfunction
+
+  task automatic read_into_writes(input int b);
+    int column;
+    int index;
+    int first;
+    int taken;
+    int edge_at;
+    int found;
+    bit ok;
+    logic [127:0] expected;
+    logic [127:0] mask;
+
+    column = -1;
+    index = 0;
+    for (int c = 0; c < COLUMNS && column < 0; c++) begin
+      found = 0;
+      index = -1;
+      for (int i = 0; i < expected_count(0, c); i++) begin
+        if (bin_of(c, i) == b) begin
+          found++;
+          if (index < 0) index = i;
+        end
+      end
+      if (found == 3) column = c;
+    end
+    if (column < 0) begin
+      fail($sformatf("bin %0d writes no column three times", b));
+      return;
+    end
+
+    wait (strobes_driven > b);
+    edge_at = strobe_edges[b] + last_write - 4;
+    while (next_edge() < edge_at) @(negedge clk);
+    if (next_edge() != edge_at) fail($sformatf("bin %0d: too late for the read at edge %0d", b, edge_at));
+
+    if (b == 1) begin
+      send_request(1'b1, 0, 0, 0, '0, '0, edge_at + 1, ok, taken, FIT_LATENCY);
+      fit_req_valid = 1'b0;
+      return;
+    end
+
+    for (int request = 0; request < 2; request++) begin
+      first = request == 0 ? column : (column + COLUMNS - 3) % COLUMNS;
+      expected = '0;
+      mask = '0;
+      for (int lane = 0; lane < 4; lane++) begin
+        if (index < expected_count(0, (first + lane) % COLUMNS) && bin_of((first + lane) % COLUMNS, index) <= b) begin
+          expected[32*lane +: 32] = expected_record(0, (first + lane) % COLUMNS, index);
+          mask[32*lane +: 32] = '1;
+        end
+      end
+      send_request(1'b0, first, index, 0, expected, mask, edge_at + request, ok, taken, CONTENDED_MAX);
+      if (taken != edge_at + request) begin
+        fail($sformatf("bin %0d: read %0d taken at edge %0d, expected %0d", b, request, taken, edge_at + request));
+      end
+    end
+    fit_req_valid = 1'b0;
   endtask
 
   task automatic read_event();
@@ -808,11 +933,23 @@ module spb_tb;
     end
   endtask
 
+  // A done sampled one edge before fit_event_ready rises must be ignored, and
+  // the event is then offered on time.
+  task automatic done_before_offer();
+    early_done_edge = 0;
+    if (fit_event_ready) fail("fit_event_ready high before the last write of the closing bin");
+    fit_event_done = 1'b1;
+    @(negedge clk);
+    fit_event_done = 1'b0;
+  endtask
+
   initial begin : fit_unit
     forever begin
       @(negedge clk);
       if (fit_unit_on && rst_n && fit_event_ready) begin
         read_event();
+      end else if (early_done_edge > 0 && next_edge() == early_done_edge) begin
+        done_before_offer();
       end else if (done_probe_pending && first_strobe_edge > 0 && next_edge() >= first_strobe_edge + 5) begin
         probe_ignored_done();
       end
@@ -911,8 +1048,10 @@ module spb_tb;
   endtask
 
   task automatic apply_case_registers();
-    for (int r = 0; r < reg_count; r++) begin
-      cfg_write(reg_writes[r][27:16], reg_writes[r][15:0]);
+    writes_applied = 0;
+    while (writes_applied < reg_count && reg_writes[writes_applied][43:28] == 16'd0) begin
+      cfg_write(reg_writes[writes_applied][27:16], reg_writes[writes_applied][15:0]);
+      writes_applied++;
     end
     event_bins_setting = int'(shadow[12'h001]);
   endtask
@@ -956,9 +1095,109 @@ module spb_tb;
     foreach (mapped_list[i]) cfg_check_shadow(12'(mapped_list[i]));
   endtask
 
+  // Eight maxima in every row, with every register at its reset value
+  function automatic logic [735:0] peak_bin();
+    logic [735:0] word;
+    word = '0;
+    for (int row = 0; row < 4; row++) begin
+      for (int ch = 1; ch < 16; ch += 2) word[180*row + 10*ch +: 10] = 10'd500;
+    end
+    return word;
+  endfunction
+
+  function automatic int dropped_per_peak_bin();
+    return 8 > 3 * lanes ? 8 - 3 * lanes : 0;
+  endfunction
+
+  // A strobe sampled at edge number edge_after counted from the first edge
+  // after rst_n rose
+  task automatic strobe_after_reset(input int edge_after);
+    repeat (edge_after - 1) @(posedge clk);
+    @(negedge clk);
+    if (next_edge() != reset_end_edge + edge_after - 1) fail("strobe after the reset on the wrong edge");
+    put_bin(peak_bin(), 1'b0);
+  endtask
+
+  // Counter writes that meet increments. The port cannot place a write on a
+  // chosen clk edge, so the write starts at 18 successive offsets against
+  // strobes 14 cycles apart, and at some offset an increment falls on its
+  // edge. Every strobe sampled after cfg_ack rose must count on top of the
+  // written value.
+  localparam int SWEEP_STROBES = 8;
+  localparam int SWEEP_OFFSETS = 18;
+
+  task automatic counter_sweep(input logic [11:0] address, input int step, input logic [735:0] word,
+                               input bit saturate);
+    int strobe_at [SWEEP_STROBES];
+    int write_ack;
+    int after;
+    int added;
+    int lowest;
+    int highest;
+    bit matched;
+    bit train_done;
+    logic [15:0] value;
+    logic [15:0] seen;
+
+    lowest = SWEEP_STROBES + 1;
+    highest = -1;
+    for (int offset = 0; offset < SWEEP_OFFSETS; offset++) begin
+      value = saturate ? 16'hFFFF - 16'(offset % 2) : 16'h4000 + 16'(offset * 256);
+      phase = $sformatf("write of 0x%03h at offset %0d against increments", address, offset);
+      train_done = 1'b0;
+      @(negedge clk);
+      fork
+        begin
+          for (int strobe = 0; strobe < SWEEP_STROBES; strobe++) begin
+            strobe_at[strobe] = next_edge();
+            put_bin(word, 1'b0);
+            repeat (MIN_GAP - 1) @(negedge clk);
+          end
+          train_done = 1'b1;
+        end
+      join_none
+      repeat (MIN_GAP + offset) @(negedge clk);
+      cfg_write(address, value);
+      write_ack = ack_edge;
+      wait (train_done);
+      repeat (2 * last_write) @(negedge clk);
+      cfg_read(address, seen);
+
+      after = 0;
+      for (int strobe = 0; strobe < SWEEP_STROBES; strobe++) begin
+        if (strobe_at[strobe] > write_ack) after++;
+      end
+      matched = 1'b0;
+      for (int count = after; count <= SWEEP_STROBES; count++) begin
+        if (seen == 16'(int'(value) + count * step > 65535 ? 65535 : int'(value) + count * step)) begin
+          matched = 1'b1;
+          added = count;
+        end
+      end
+      if (!matched) begin
+        fail($sformatf("0x%03h written with 0x%04h: read 0x%04h, expected it plus %0d to %0d increments of %0d",
+                       address, value, seen, after, SWEEP_STROBES, step));
+      end else if (!saturate) begin
+        if (added < lowest) lowest = added;
+        if (added > highest) highest = added;
+      end
+    end
+    if (!saturate && lowest == highest) begin
+      fail($sformatf("0x%03h: the sweep never moved the write past an increment", address));
+    end
+    shadow_write(address, seen);
+  endtask
+
+  task automatic counter_sweeps();
+    for (int pass = 0; pass < 2; pass++) begin
+      counter_sweep(12'h012, 1, '0, pass[0]);
+      if (dropped_per_peak_bin() > 0) counter_sweep(12'h441, dropped_per_peak_bin(), peak_bin(), pass[0]);
+    end
+  endtask
+
   // The reset catches a fit request one edge after it was taken, or in the
   // cycle its response is on the port, which the reset must clear.
-  task automatic clk_reset_cut(input int request_edges);
+  task automatic clk_reset_cut(input int request_edges, input int strobe_edge);
     int taken;
     bit ok;
     wait (cfg_req);
@@ -978,6 +1217,11 @@ module spb_tb;
     background_stop = 1'b1;
     repeat (10) @(posedge clk);
     clk_reset_release();
+    fork
+      begin
+        strobe_after_reset(strobe_edge);
+      end
+    join_none
     @(negedge clk);
     send_request(1'b1, 0, 0, -1, '0, '0, next_edge() + 10, ok, taken);
     fit_req_valid = 1'b0;
@@ -1037,7 +1281,7 @@ module spb_tb;
     cut_finished = 1'b0;
     fork
       begin
-        clk_reset_cut(number == 0 ? 1 : FIT_LATENCY - 1);
+        clk_reset_cut(number == 0 ? 1 : FIT_LATENCY - 1, number == 0 ? READY_EDGE - 1 : READY_EDGE);
       end
     join_none
     if (number == 0) begin
@@ -1054,6 +1298,13 @@ module spb_tb;
     cfg_check_shadow(first_address);
     cfg_check_shadow(12'h001);
     cfg_check(12'h013, 16'h0000);
+
+    // The strobe at the second edge after rst_n rose is ignored, the one at
+    // the third is discarded and counted like any other, in the rows too.
+    cfg_check(12'h012, number == 0 ? 16'd0 : 16'd1);
+    for (int row = 0; row < 4; row++) begin
+      cfg_check(12'h141 + 12'(row * 256), number == 0 ? 16'd0 : 16'(dropped_per_peak_bin()));
+    end
 
     // leave the map as the case expects it
     cfg_write(second_address, shadow_reset_value(second_address));
@@ -1093,6 +1344,7 @@ module spb_tb;
     cfg_access(1'b0, 12'h000, 16'h0000, value, status);
     wait (cut_finished);
     cfg_check_shadow(12'h001);
+    check_first_request();
 
     phase = "sc_rst_n cut 1 in traffic";
     while (!fit_busy && events_read < event_count) @(negedge clk);
@@ -1105,6 +1357,7 @@ module spb_tb;
     cfg_access(1'b1, 12'h420, shadow[12'h420], value, status);
     wait (cut_finished);
     cfg_check_shadow(12'h340);
+    check_first_request();
     cfg_check_shadow(12'h003);
     cfg_check_shadow(12'h420);
     cfg_check_shadow(12'h002);
@@ -1148,6 +1401,7 @@ module spb_tb;
     if (status == ACCESS_CUT) accesses_since_clk_reset++;
 
     cfg_write(second_address, second_value);
+    check_first_request();
     cfg_check_shadow(second_address);
     cfg_read(first_address, value);
     if (value !== first_value && value !== cut_value) begin
@@ -1179,6 +1433,13 @@ module spb_tb;
       join_none
     end
     wait (traffic_go);
+    if (test_name == "last_round_column") begin
+      fork
+        begin
+          for (int b = 0; b < 3 && b < bin_count - 1; b++) read_into_writes(b);
+        end
+      join_none
+    end
     drive_bins();
     wait (cuts_finished);
 
@@ -1289,6 +1550,7 @@ module spb_tb;
 
     if (test_name == "registers") begin
       register_test();
+      counter_sweeps();
     end else if (test_name == "reset_clk") begin
       clk_reset_phase(0);
       clk_reset_phase(1);
