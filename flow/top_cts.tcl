@@ -35,6 +35,15 @@ proc output_of {inst} {
   return [[$inst findITerm X] getNet]
 }
 
+# a delay buffer in front of a clock buffer, beside it
+proc delay_in_front {inst name} {
+  lassign [$inst getLocation] x y
+  set delay [add_buffer $name sg13g2_buf_8 [[$inst findITerm A] getNet] \
+    [expr {$x + [[$inst getMaster] getWidth] / 2}] $y]
+  [$inst findITerm A] disconnect
+  [$inst findITerm A] connect [output_of $delay]
+}
+
 # middle of the bounding box of points {x y ...}
 proc centre_of_points {points} {
   set xs [lmap point $points {lindex $point 0}]
@@ -74,6 +83,7 @@ foreach iterm [$clock_net getITerms] {
   }
   if {[$master isBlock]} {
     dict lappend groups clock_banks $iterm
+    dict set members $inst clock_banks
     continue
   }
   if {[$inst findITerm GCLK] eq "NULL"} {
@@ -146,11 +156,15 @@ foreach iterm [dict get $groups clock_banks] {
 }
 set trunk [add_buffer clock_trunk sg13g2_buf_16 [output_of $root] $die_centre $field_top]
 set previous $trunk
+set pin_drivers {}
 foreach name $partitions {
   set pin [dict get $partition_pins $name]
   set channel_buffer [add_buffer "clock_trunk_$name" sg13g2_buf_16 [output_of $previous] $trunk_x \
     [expr {[[[$pin getInst] getBBox] yMax] + 3 * $row_height}]]
-  $pin connect [output_of $channel_buffer]
+  set pin_driver [add_buffer "clock_${name}_pin" sg13g2_buf_16 [output_of $channel_buffer] \
+    [expr {$trunk_x - [ord::microns_to_dbu 8.0]}] [expr {[[[$pin getInst] getBBox] yMax] + 3 * $row_height}]]
+  $pin connect [output_of $pin_driver]
+  dict set pin_drivers $name $pin_driver
   set previous $channel_buffer
 }
 
@@ -297,6 +311,35 @@ proc report_means {title} {
 }
 report_means "mean latency at slow, before balancing:"
 
+# Each partition's clk pin is brought to the latest one by delay buffers in front of its pin
+# driver, since the trunk passes the partitions one after another and reached u_row3 0.63 ns
+# after u_row0 (run 016).
+proc partition_pin_latencies {} {
+  set latencies {}
+  dict for {name pin} $::partition_pins {
+    dict set latencies $name [slow_latency [sta::find_pin "$name/clk"]]
+  }
+  return $latencies
+}
+
+proc delay_partition_pin {name target} {
+  set count 0
+  while {$count < 30} {
+    set missing [expr {$target - [dict get [partition_pin_latencies] $name]}]
+    if {$missing < 0.03e-9} break
+    incr count
+    delay_in_front [dict get $::pin_drivers $name] "clock_${name}_delay_$count"
+    estimate_parasitics -placement
+  }
+  return $count
+}
+
+set pin_latencies [partition_pin_latencies]
+set latest [tcl::mathfunc::max {*}[dict values $pin_latencies]]
+dict for {name latency} $pin_latencies {
+  puts "$name clk pin: [delay_partition_pin $name $latest] delay buffers"
+}
+
 # Delay buffers go in front of a head until its group reaches the target. The first one gives
 # the step, and the rest follow in batches, since each changes the load on the root.
 proc delay_group {group target} {
@@ -314,11 +357,7 @@ proc delay_group {group target} {
     set batch [expr {$step eq "" ? 1 : max(1, int($missing / $step))}]
     for {set index 0} {$index < $batch} {incr index} {
       incr count
-      lassign [$head getLocation] x y
-      set delay [add_buffer "${group}_delay_$count" sg13g2_buf_8 \
-        [[$head findITerm A] getNet] [expr {$x + [[$head getMaster] getWidth] / 2}] $y]
-      [$head findITerm A] disconnect
-      [$head findITerm A] connect [output_of $delay]
+      delay_in_front $head "${group}_delay_$count"
     }
     estimate_parasitics -placement
     if {$step eq ""} {
@@ -331,8 +370,8 @@ proc delay_group {group target} {
 # Every group meets the latest one. The port registers stay a little ahead, within the port
 # skew window, which outputs gain from and inputs can afford.
 set means [group_means]
-set target [tcl::mathfunc::max {*}[dict values $means]]
-dict for {group mean} $means {
+set target [tcl::mathfunc::max {*}[dict values [dict remove $means clock_banks]]]
+dict for {group mean} [dict remove $means clock_banks] {
   set goal [expr {[string match clock_port* $group] ? $target - 0.1e-9 : $target}]
   puts "$group: [delay_group $group $goal] delay buffers"
 }
@@ -350,11 +389,51 @@ unset_case_analysis [get_pins u_row*/scan_en_thru]
 set_false_path -setup -through [get_pins u_row*/scan_en_thru]
 estimate_parasitics -placement
 
+# The banks' clock is left early on purpose: a bank's read data leaves it late, and the early
+# clock gives that path the time, at the cost of the requests into the bank. Delay buffers go in
+# front of the banks' head while the requests have less slack than the read data, so that
+# the advance splits the margin between the two (the fit request missed by 0.065 ns with the
+# clock 1.57 ns early in run 016).
+set bank_inputs {}
+set bank_outputs {}
+foreach clock_pin [dict get $groups clock_banks] {
+  foreach iterm [[$clock_pin getInst] getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [[$iterm getMTerm] getName] eq "A_CLK"} continue
+    if {[$iterm isInputSignal]} {
+      lappend bank_inputs [sta::find_pin [$iterm getName]]
+    } elseif {[$iterm isOutputSignal]} {
+      lappend bank_outputs [sta::find_pin [$iterm getName]]
+    }
+  }
+}
+
+# in ns
+proc worst_path_slack {args} {
+  set paths [find_timing_paths {*}$args -path_delay max -group_path_count 1 -sort_by_slack]
+  if {[llength $paths] == 0} {
+    return 1.0
+  }
+  return [get_property [lindex $paths 0] slack]
+}
+
+set bank_head [dict get $heads clock_banks]
+set bank_delays 0
+while {$bank_delays < 40} {
+  set request [worst_path_slack -to $bank_inputs]
+  set read [worst_path_slack -through $bank_outputs]
+  puts [format "bank requests %.3f ns, read data %.3f ns" $request $read]
+  if {$read - $request < 0.15} break
+  incr bank_delays
+  delay_in_front $bank_head "clock_banks_delay_$bank_delays"
+  estimate_parasitics -placement
+}
+puts "clock_banks: $bank_delays delay buffers for the requests"
+report_means "mean latency at slow, with the banks' advance:"
+
 # setup at slow, then hold at slow and fast
-report_worst_slack -max -digits 3
-report_tns -digits 3
-report_worst_slack -min -digits 3
-repair_design -slew_margin 50 -cap_margin 30
+report_slacks "before repair:"
+repair_with_repeaters
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
 repair_timing -hold -hold_margin 0.06
 detailed_placement
@@ -363,15 +442,6 @@ check_placement -verbose
 estimate_parasitics -placement
 
 # figures after the tree
-puts [format "mean clock arrival: slow %.3f ns, fast %.3f ns" [mean_clock_arrival clk slow] [mean_clock_arrival clk fast]]
 report_means "mean latency at slow, after repair:"
-report_clock_latency -scenes slow -digits 3
-report_clock_latency -scenes fast -digits 3
-report_worst_slack -max -digits 3
-report_tns -digits 3
-report_worst_slack -min -digits 3
-report_check_types -max_slew -max_capacitance -max_fanout -violators
-
-global_connect
-report_design_area
-write_db $::env(OUT)
+report_after_tree
+save_stage

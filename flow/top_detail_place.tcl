@@ -9,6 +9,4 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 
-global_connect
-report_design_area
-write_db $::env(OUT)
+save_stage

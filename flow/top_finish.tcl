@@ -11,10 +11,7 @@ set block [ord::get_db_block]
 foreach corner {slow fast} {
   read_spef -corner $corner $report_dir/route_$corner.spef
 }
-puts "routed, before repair:"
-report_worst_slack -max -digits 3
-report_tns -digits 3
-report_worst_slack -min -digits 3
+report_slacks "routed, before repair:"
 
 # pins over a Liberty limit at slow, from report_check_types
 proc violating_pins {kind} {
@@ -71,6 +68,19 @@ proc net_driver {net} {
   return $drivers
 }
 
+# the standard cell that drives a net, or NULL
+proc driver_instance {block net} {
+  set driver [net_driver $net]
+  if {$driver eq ""} {
+    return NULL
+  }
+  set inst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
+  if {$inst eq "NULL" || [[$inst getMaster] isBlock]} {
+    return NULL
+  }
+  return $inst
+}
+
 # A repair round costs another pass of the detailed router, so it runs only on a miss. The
 # resizer works by sizes and hold buffers alone, because rebuffering builds its trees from
 # global routes, which a routed database read back no longer holds complete (RSZ-0074). Nets
@@ -82,10 +92,7 @@ set fast [sta::find_scene fast]
 set missed [expr {[sta::worst_slack_scene $slow max] < 0 || [sta::worst_slack_scene $slow min] < 0 \
   || [sta::worst_slack_scene $fast min] < 0 || [llength [nets_over_limits]] > 0}]
 if {$missed} {
-  set before {}
-  foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-  }
+  set before [cell_states $block]
   global_route -start_incremental
   grt::set_congestion_iterations 3
 
@@ -93,10 +100,8 @@ if {$missed} {
   for {set round 0} {$round < 3} {incr round} {
     set changed_round 0
     foreach net [nets_over_limits] {
-      set driver [net_driver $net]
-      if {$driver eq ""} continue
-      set inst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
-      if {$inst eq "NULL" || [[$inst getMaster] isBlock]} continue
+      set inst [driver_instance $block $net]
+      if {$inst eq "NULL"} continue
       set stronger [stronger_master [$inst getMaster]]
       if {$stronger eq ""} continue
       replace_cell [get_cells [$inst getName]] [$stronger getName]
@@ -107,10 +112,9 @@ if {$missed} {
   }
   set buffered 0
   foreach net [nets_over_limits] {
+    set inst [driver_instance $block $net]
+    if {$inst eq "NULL"} continue
     set driver [net_driver $net]
-    if {$driver eq ""} continue
-    set inst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
-    if {$inst eq "NULL" || [[$inst getMaster] isBlock]} continue
     set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
     if {[llength $loads] == 0} continue
     lassign [[$inst findITerm [get_property $driver lib_pin_name]] getAvgXY] found x y
@@ -125,25 +129,7 @@ if {$missed} {
     -skip_pin_swap -skip_gate_cloning
   repair_timing -hold -hold_margin 0.05 -skip_buffer_removal -skip_pin_swap -skip_gate_cloning
   detailed_placement
-  set changed 0
-  set nets {}
-  foreach inst [$block getInsts] {
-    set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-    if {[dict exists $before [$inst getName]] && [dict get $before [$inst getName]] eq $now} continue
-    incr changed
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-        dict set nets [$net getName] $net
-      }
-    }
-  }
-  dict for {name net} $nets {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  puts "repair changed $changed cells, [dict size $nets] nets are routed again"
+  unroute_changed $block $before
   global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/congestion_finish.rpt
   detailed_route -output_drc $report_dir/repair_route_drc.rpt -verbose 1
 }
@@ -151,20 +137,9 @@ if {$missed} {
 # Each round places diodes where the routed wires still break the rule and routes again.
 # Jumpers are left out, because each one reroutes a long net through the gcells that kept their
 # overflow, and that incremental route did not end at global routing.
-set rounds 0
 grt::set_congestion_iterations 3
-while {[check_antennas] > 0 && $rounds < 3} {
-  repair_antennas -iterations 3 -diode_only -allow_congestion
-  check_placement -verbose
-  detailed_route -output_drc $report_dir/antenna_route_drc.rpt -verbose 1
-  incr rounds
-}
-check_antennas -report_file $report_dir/final_antennas.rpt
-
-# plain fill, since the kit's decap cells break M1.b
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-check_placement -verbose
-global_connect
+antenna_rounds $report_dir -iterations 3 -diode_only -allow_congestion
+fill_rows
 
 # The obstructions beside the partitions steered routing only. They have no layer in the GDS,
 # so they leave the database before it is written.
@@ -179,26 +154,12 @@ foreach obstruction [$block getObstructions] {
 }
 puts "$obstructions routing obstructions removed"
 
-write_db $::env(OUT)
-write_def $::env(DEF)
-write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $::env(NETLIST)
+write_finals
 
-# Parasitics of every corner. The extraction runs last because it drops the router's patches
-# from the database, which is already written. The kit's reference rules are nominal, so the
-# typical corner takes them as they are, and the slow and fast corners scale their capacitance
-# by 1.12 and 0.88, the spread of the kit's other rule sets.
-define_process_corner -ext_model_index 0 nominal
-extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-write_spef $report_dir/final_typ.spef
-set handle [open $report_dir/final_typ.spef]
-set nominal [read $handle]
-close $handle
-foreach {corner scale} {slow 1.12 fast 0.88} {
-  set handle [open $report_dir/final_$corner.spef w]
-  puts -nonewline $handle [regsub {\*C_UNIT 1 PF} $nominal "*C_UNIT $scale PF"]
-  close $handle
-  read_spef -corner $corner $report_dir/final_$corner.spef
-}
+# Parasitics of every corner, the typical one at the reference rules' nominal values. The
+# extraction runs last because it drops the router's patches from the database, which is
+# already written.
+write_corner_spefs $report_dir/final typ 1
 
 # figures: the top's cells and banks count over the core outside the partitions
 set core [$block getCoreArea]
@@ -236,9 +197,5 @@ puts $report [format "%-38s %s ns" "worst hold slack, slow" [sta::format_time [s
 puts $report [format "%-38s %s ns" "worst hold slack, fast" [sta::format_time [sta::worst_slack_scene $fast min] 3]]
 puts $report [format "%-38s slow %.3f ns, fast %.3f ns" "mean clock arrival" [mean_clock_arrival clk slow] [mean_clock_arrival clk fast]]
 close $report
-report_clock_latency -scenes slow -digits 3 >> $::env(REPORT)
-report_clock_latency -scenes fast -digits 3 >> $::env(REPORT)
-report_check_types -max_slew -max_capacitance -max_fanout -violators >> $::env(REPORT)
-report_checks -path_delay max -scenes slow -group_path_count 3 -fields {slew capacitance fanout} -digits 3 >> $::env(REPORT)
-report_checks -path_delay min -scenes fast -group_path_count 3 -digits 3 >> $::env(REPORT)
+report_final_paths $::env(REPORT)
 puts [exec head -14 $::env(REPORT)]

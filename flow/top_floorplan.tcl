@@ -2,35 +2,12 @@
 
 source flow/top_kit.tcl
 
-read_verilog $::env(NETLIST)
-link_design $::env(DESIGN)
-set_wire_models
-set_dont_use $dont_use_cells
-read_sdc $::env(SDC)
+read_netlist $::env(NETLIST) $::env(DESIGN)
 
-# ABC's buffers go now, and repair puts back only what the placed wires need.
-set buffers_before [llength [get_cells -filter "ref_name =~ sg13g2_buf_*" *]]
-remove_buffers
-set buffers_after [llength [get_cells -filter "ref_name =~ sg13g2_buf_*" *]]
-puts "Removed [expr {$buffers_before - $buffers_after}] of $buffers_before buffers from synthesis"
-
-# IHP's scan_replace crashes once the power grid is in, so the scan flip-flops are swapped in
-# here. The top's scan enable comes back out of u_row0, where the chains enter the top, and
-# every scan enable of the top joins it.
-scan_replace
+# The top's scan enable comes back out of u_row0, where the chains enter the top.
 set block [ord::get_db_block]
-set scan_enable [[[$block findInst u_row0] findITerm scan_en_thru] getNet]
-foreach inst [$block getInsts] {
-  set enable [$inst findITerm SCE]
-  if {$enable ne "NULL" && [$enable getNet] eq "NULL"} {
-    $enable connect $scan_enable
-  }
-}
-
-# one tie cell for each load, placed later beside it
-set cell_library [get_name [get_property [lindex [get_lib_cells sg13g2_tielo] 0] library]]
-repair_tie_fanout -separation 2 $cell_library/sg13g2_tielo/L_LO
-repair_tie_fanout -separation 2 $cell_library/sg13g2_tiehi/L_HI
+replace_scan_cells [[[$block findInst u_row0] findITerm scan_en_thru] getNet]
+split_ties
 
 # measured areas
 set cell_area 0.0
@@ -90,13 +67,7 @@ initialize_floorplan -site CoreSite \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
 
-# Tracks on the cells' grid: 0.48 across and 0.42 along on Metal1 to Metal5, the kit's own
-# pitches above. The tech LEF's defaults miss the cell pins and slow the router.
-foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
-  make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
-}
-make_tracks TopMetal1 -x_offset 1.64 -x_pitch 3.28 -y_offset 1.64 -y_pitch 3.28
-make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+make_cell_tracks
 
 source flow/top_macros.tcl
 source flow/top_pins.tcl

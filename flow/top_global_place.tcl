@@ -11,16 +11,24 @@ buffer_ports -inputs -outputs
 set_placement_padding -global -left 1 -right 1
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
 
+# The floorplan gave every tied pin its own tie cell, 7,523 of them, which crowd the bank
+# channels. Placed pins within 20 um now share one, up to the kit's fanout of 8.
+share_ties 8 20
+
 # Routed, the top's wires came out up to twice as long as placed, where they detour around the
 # crowded spine, and a long net then broke the slew limit. Repair therefore works to half the
-# Liberty slew and two thirds of its capacitance.
+# Liberty slew and two thirds of its capacitance, with a repeater every 400 um at most, as the
+# bus plan has it for the spine.
 estimate_parasitics -placement
-repair_design -slew_margin 50 -cap_margin 30
+repair_with_repeaters
+
+# The partition was signed off with a 4x buffer at each input. A net that comes from farther
+# than a row's reach gets one beside the partition's pin, so the partition sees the
+# transition that it was timed with.
+buffer_partition_inputs
 
 set_placement_padding -global -left 0 -right 0
 detailed_placement
 check_placement -verbose
 
-global_connect
-report_design_area
-write_db $::env(OUT)
+save_stage

@@ -116,15 +116,12 @@ estimate_parasitics -global_routing
 # threaded (over half an hour inside repair_antennas), so later rounds are cut to three.
 grt::set_congestion_iterations 3
 
-puts "before repair:"
-report_worst_slack -max -digits 3
-report_tns -digits 3
-report_worst_slack -min -digits 3
+report_slacks "before repair:"
 report_checks -path_delay max -scenes slow -group_path_count 5 -endpoint_path_count 1 -unique_paths_to_endpoint \
   -fields {slew capacitance fanout} -digits 3 > $report_dir/global_route_paths.txt
 
 # repair, with the moved cells routed again
-repair_design -slew_margin 50 -cap_margin 30
+repair_with_repeaters
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/congestion_repair_design.rpt
@@ -144,12 +141,5 @@ global_route -end_incremental -allow_congestion -congestion_report_file $report_
 check_antennas
 
 estimate_parasitics -global_routing
-puts "after repair:"
-report_worst_slack -max -digits 3
-report_tns -digits 3
-report_worst_slack -min -digits 3
-report_check_types -max_slew -max_capacitance -max_fanout -violators
-
-global_connect
-report_design_area
-write_db $::env(OUT)
+report_repaired
+save_stage

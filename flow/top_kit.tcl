@@ -3,6 +3,9 @@
 source flow/kit.tcl
 source flow/plan.tcl
 
+# the spine's repeater spacing in the bus plan
+set spine_repeater_spacing 400
+
 read_lef $::env(ROW_VIEWS)/spb_row.lef
 read_liberty -corner slow $::env(ROW_VIEWS)/spb_row_slow.lib
 read_liberty -corner fast $::env(ROW_VIEWS)/spb_row_fast.lib
@@ -13,4 +16,150 @@ proc read_top_checkpoint {odb} {
   read_checkpoint $odb
   unset_case_analysis [get_pins u_row*/scan_en_thru]
   set_false_path -setup -through [get_pins u_row*/scan_en_thru]
+}
+
+# A buffer beside each partition input whose net comes from more than 40 um away. It drives
+# only that pin and sits on the pin's side of the partition edge.
+proc buffer_partition_inputs {} {
+  set block [ord::get_db_block]
+  set reach [ord::microns_to_dbu 40]
+  set offset [ord::microns_to_dbu 8]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "spb_row"} continue
+    set box [$inst getBBox]
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+      set driver ""
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} { set driver $other }
+      }
+      if {$driver eq "" || [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} continue
+      lassign [$iterm getAvgXY] found x y
+      lassign [$driver getAvgXY] found driver_x driver_y
+      if {abs($x - $driver_x) + abs($y - $driver_y) <= $reach} continue
+      set y [expr {$y >= [$box yMax] ? $y + $offset : $y - $offset}]
+      incr count
+      insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [sta::find_pin [$iterm getName]] \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name partition_input_$count -net_name partition_input_$count
+    }
+  }
+  puts "$count partition inputs get a buffer beside their pin"
+}
+
+proc tie_net {tie} {
+  foreach iterm [$tie getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  error "tie cell [$tie getName] has no output"
+}
+
+# After placement, one tie cell serves up to max_loads placed pins of the same value within a
+# square of side um, the kit's fanout limit of 8 at most. The other tie cells go.
+proc share_ties {max_loads side} {
+  set block [ord::get_db_block]
+  set size [ord::microns_to_dbu $side]
+  set buckets {}
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![string match sg13g2_tie* $master]} continue
+    lassign [$inst getLocation] x y
+    dict lappend buckets [list $master [expr {$x / $size}] [expr {$y / $size}]] $inst
+  }
+  set removed 0
+  dict for {key ties} $buckets {
+    set loads {}
+    foreach tie $ties {
+      foreach iterm [[tie_net $tie] getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend loads $iterm
+        }
+      }
+    }
+    for {set first 0} {$first < [llength $loads]} {incr first $max_loads} {
+      set group [lrange $loads $first [expr {$first + $max_loads - 1}]]
+      set keeper_net [tie_net [lindex $ties [expr {min($first / $max_loads, [llength $ties] - 1)}]]]
+      foreach load $group {
+        if {[$load getNet] ne $keeper_net} {
+          $load disconnect
+          $load connect $keeper_net
+        }
+      }
+    }
+    set kept [expr {([llength $loads] + $max_loads - 1) / $max_loads}]
+    foreach tie [lrange $ties $kept end] {
+      foreach iterm [$tie getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set net [$iterm getNet]
+          $iterm disconnect
+          if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+            odb::dbNet_destroy $net
+          }
+        }
+      }
+      odb::dbInst_destroy $tie
+      incr removed
+    }
+  }
+  puts "$removed tie cells removed, their pins share a neighbouring tie cell"
+}
+
+# Nets with a pin on a bank or on a cell beside one. The bank flanks leave only TopMetal1 for
+# vertical wires, so repeaters on these nets, legalized into the channels of other banks, drew
+# their routes straight over the banks (run 018: 1,253 gcells of overflow over the east flank).
+proc bank_nets {} {
+  set block [ord::get_db_block]
+  set banks {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] && [$master getName] ne "spb_row"} {
+      lappend banks $inst
+    }
+  }
+  set west_edge [[$block getDieArea] xMax]
+  set east_edge 0
+  set bottom [[$block getDieArea] yMax]
+  set top 0
+  foreach bank $banks {
+    set box [$bank getBBox]
+    set bottom [expr {min($bottom, [$box yMin])}]
+    set top [expr {max($top, [$box yMax])}]
+  }
+  set centre [expr {[[$block getDieArea] xMax] / 2}]
+  foreach bank $banks {
+    set box [$bank getBBox]
+    if {[$box xMax] < $centre} {
+      set spine_left [expr {max([info exists spine_left] ? $spine_left : 0, [$box xMax])}]
+    } else {
+      set spine_right [expr {min([info exists spine_right] ? $spine_right : $west_edge, [$box xMin])}]
+    }
+  }
+  set nets {}
+  foreach inst [$block getInsts] {
+    lassign [$inst getLocation] x y
+    set beside [expr {($x < $spine_left || $x >= $spine_right) && $y >= $bottom && $y < $top}]
+    if {!$beside} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+        dict set nets [$net getName] 1
+      }
+    }
+  }
+  return [get_nets [dict keys $nets]]
+}
+
+# Design repair with the bus plan's repeater spacing on every net but the banks' own, which
+# repair to the slew and capacitance margins alone.
+proc repair_with_repeaters {} {
+  set nets [bank_nets]
+  set_dont_touch $nets
+  repair_design -slew_margin 50 -cap_margin 30 -max_wire_length $::spine_repeater_spacing
+  unset_dont_touch $nets
+  repair_design -slew_margin 50 -cap_margin 30
 }

@@ -108,21 +108,6 @@ foreach net_name {VDD VSS} {
   check_power_grid -net $net_name -floorplanning
 }
 
-# clock lane check
-set lane_left [expr {$centre - $clock_lane_width / 2}]
-set lane_right [expr {$centre + $clock_lane_width / 2}]
-foreach net_name {VDD VSS} {
-  foreach swire [[$block findNet $net_name] getSWires] {
-    foreach box [$swire getWires] {
-      if {[$box isVia] || [[$box getTechLayer] getName] ne "TopMetal1"} continue
-      set left [ord::dbu_to_microns [$box xMin]]
-      set right [ord::dbu_to_microns [$box xMax]]
-      if {$left < $lane_right && $right > $lane_left} {
-        error "power grid: a $net_name strap at $left to $right um lies in the clock lane ($lane_left to $lane_right um)"
-      }
-    }
-  }
-}
-puts [format "Clock lane %.2f to %.2f um is clear of TopMetal1" $lane_left $lane_right]
+check_clock_lane $block $centre
 
 write_db $::env(OUT)
