@@ -218,6 +218,222 @@ Metal1     rails of 0.44 um on every row        the top's standard cells
 The partitions' TopMetal1 supply pins are joined from TopMetal2 by a macro grid
 that only adds the vias. The TopMetal2 straps are the top's supply pins.
 
+Track budget
+------------
+
+Global routing of the top kept 45 gcells of overflow in run 013 and 71 in run
+016, all at x = 1,044 to 1,094 um in the channels of the two northern east bank
+pairs, and the detailed router spent most of its time there. We therefore keep
+a budget of the bank field. ``make check-track-budget`` runs
+``checks/track_budget.tcl`` on a top database from the floorplan on
+(``TRACK_DB``, by default ``build/spb_top/global_route.odb``). It counts the
+nets that must cross each cut and the tracks that each layer leaves free there,
+and it fails where a cut needs more tracks than it may use. Its bad input,
+``tests/cases/checks_track_budget_narrow_channel.tcl``, narrows the southern
+west channel to a fifth of its height beside the mouth, and
+``make selftest-track-budget`` shows that this channel then fails.
+
+The check knows two kinds of cut, each one gcell (7.2 um) across:
+
+* A field cut runs across the core at the middle of a bank row. A net crosses
+  it when it has placed pins both north and south of it. Metal2, Metal4 and
+  TopMetal1 cross it in the spine. Over the banks only TopMetal1 does, because
+  the banks' obstructions and upright supply pins close Metal2 and Metal4.
+* A pair cut runs north to south through a bank pair, that is both banks and
+  the channel between them. The check moves it from the mouth at the spine to
+  the far end of the pair and reports the position with the highest ratio. A
+  net crosses it when it has a pin in the pair beyond the cut and a pin in
+  front of it, and a pin outside the pair counts as in front. Metal3 and
+  Metal5 cross it in the channel, and Metal5 between the bank straps.
+
+A track is free when no supply wire or via, bank obstruction, bank supply pin
+or routing obstruction within the cut comes closer to it than the layer's
+spacing. On a floorplan the pins of unplaced cells count as outside every pair
+and are left out of the field cuts, and tie cells, which still wait outside the
+core, are left out. The usable supply is the free tracks times the share of
+each layer, times a fill limit of 0.85.
+
+=========================  =====  ==================================================
+Tracks                     Share  Reason
+=========================  =====  ==================================================
+Metal2                     0.70   derated by 0.3 in the spine at global route
+Metal3, Metal4, Metal5     0.95   derated by 0.05 at global route
+TopMetal1                  1.00   not derated
+Metal5 over the banks      0.15   the router's own capacity there (see below)
+=========================  =====  ==================================================
+
+Over the banks the router finds far less room on Metal5 than the grid leaves.
+Its congestion report of run 016 gives 0 to 3 tracks for gcells over bank 8,
+where the bank straps leave 5 to 11 free, and its guides there carry 1 to 5
+nets a gcell against 16 a layer in the channel. We removed the bank grid's
+13,888 Metal4 to Metal5 via arrays from a copy of run 016's clock-tree
+database and routed it again with the settings of
+``flow/top_global_route.tcl``. The derated Metal5 resource rose by 0.1% and
+the overflow went from 65 to 63 gcells (65 without the diodes at the
+partitions' edges, against 71 in run 016), so those vias are not the cause, and
+the cause is not known. The fill limit also comes from run 016. The router
+overflowed at a pair cut that used 0.90 of its derated tracks (E1) and not at
+one that used 0.89 (W0), so a cut may use 0.85 of them.
+
+Supply
+~~~~~~
+
+Pairs are named by flank and counted from the north, so E0 holds banks 8 and
+9. The TopMetal1 straps cross every channel five times, and at each crossing
+the via stacks down to the Metal1 rails take 15 Metal3 and 45 Metal5 tracks.
+These strap columns are the narrowest points of the channels. The free tracks
+of one cut, from the check on run 016's global-route database and on the
+power-grid database of the widened floorplan (``make pdn-top`` with the
+present ``flow/plan.tcl``, before placement):
+
+=========================  ==========  ======  ======  ======  ======  =========  ===========  ======
+Cut                        Outline     Metal2  Metal3  Metal4  Metal5  TopMetal1  over banks   usable
+=========================  ==========  ======  ======  ======  ======  =========  ===========  ======
+field                      run 016     1,204   --      1,204   --      164        224          2,018
+field                      widened     1,370   --      1,370   --      189        218          2,267
+pair, clear of straps      run 016     --      149     --      149     --         313          280
+pair, at a strap column    run 016     --      134     --      104     --         302          230
+pair, at a strap column    widened     --      142     --      110     --         302          241
+=========================  ==========  ======  ======  ======  ======  =========  ===========  ======
+
+The over banks column holds TopMetal1 for a field cut and Metal5 for a pair
+cut.
+
+Budget of run 016
+~~~~~~~~~~~~~~~~~
+
+From the check on run 016's global-route database, with the overflow from
+that run's congestion report:
+
+==================  ======  ======  =====  ======  ===========================
+Cut                 Nets    Usable  Ratio  Check   Overflow (gcells, run 016)
+==================  ======  ======  =====  ======  ===========================
+field, banks 0, 8   1,708   2,018   0.85   pass    0
+field, banks 2, 10  1,793   2,018   0.89   pass    0
+field, banks 7, 15  967     2,018   0.48   pass    0
+W0, banks 0, 1      240     230     1.04   FAIL    0
+W1, banks 2, 3      201     230     0.87   pass    0
+W2, banks 4, 5      194     230     0.84   pass    0
+W3, banks 6, 7      185     230     0.80   pass    0
+E0, banks 8, 9      346     230     1.50   FAIL    53
+E1, banks 10, 11    244     230     1.06   FAIL    10
+E2, banks 12, 13    224     230     0.97   pass    0
+E3, banks 14, 15    198     230     0.86   pass    0
+==================  ======  ======  =====  ======  ===========================
+
+The other field cuts lie between 0.71 and 0.88. The spine has room. At its
+fullest cut (banks 2 and 10) the 1,793 nets are 703 ADC samples on their way
+to ``u_row0``, 792 nets of the pairing and fit-port logic that placement
+spreads along the spine, 128 read-data and 74 write-data nets, 34 clock nets,
+30 of the register bus, 25 of scan and reset and 7 others.
+
+The channels are where the budget is short. What crosses the pair cuts, found
+by the pins beyond each cut (a net through buffers counts once for each
+segment):
+
+======================================  ============  ============  ==============
+Nets                                    E0, run 016   W0, run 016   E0, widened
+                                                                    floorplan
+======================================  ============  ============  ==============
+write data                              45            54            64
+registered read data                    30            55            64
+addresses                               14            14            15
+enables and other bank registers        24            30            30
+ties of bank pins placed in front       31            10            0
+clock, scan chain and scan enable       12            5             2
+buffers and hold cells                  54            46            0
+logic of other units in the channel     136           26            12
+all                                     346           240           187
+======================================  ============  ============  ==============
+
+The first two columns are taken 43 um from the mouth, the third at the second
+strap column, 79 um in. A pair needs about 185 tracks for its own banks. In
+run 016 the placer filled the channels' free rows (about half of each row) with
+the fit port's column select and the bank writer, which sit under the fit port
+pins at the east end of the north edge, and with repair buffers and ties, and
+E0 came to 346.
+
+The widened outline
+~~~~~~~~~~~~~~~~~~~
+
+The die grows to 1,538.88 by 3,539.42 um. The spine becomes 696.00 um wide
+(x = 421.44 to 1,117.44 um), which adds 166 tracks each on Metal2 and Metal4 and
+raises a field cut's usable supply by 12% to 2,267. The channels keep their
+height of 17 rows (66.44 um) and their supply, 241 usable at a strap column.
+The strap pattern is centred on the die, so the first strap column now lies 3
+to 9 um inside every mouth, where the demand is highest.
+
+On the power-grid database of the widened floorplan the check gives 168 to 170
+nets for the west pairs and 186 to 188 for the east ones, 0.70 to 0.78 of the
+usable supply, and 735 nets at most on the field cuts (every cell of the spine
+is still unplaced there). We ran the global placement of
+``flow/top_global_place.tcl`` on that database by hand, as it stands and with
+three changes, and ran the check on each result:
+
+=============================================  ====  ====  ====  ====  ====  ====  ====  ====  ==========
+Trial placement                                W0    W1    W2    W3    E0    E1    E2    E3    field max
+=============================================  ====  ====  ====  ====  ====  ====  ====  ====  ==========
+present flow                                   268   224   196   168   480   459   339   187   1,760
+bank cells packed into 5 rows at each pin      231   233   218   215   421   485   421   280   1,774
+edge, middle 5 rows blocked
+the same with 6 rows, middle 3 rows blocked    222   226   205   149   374   396   348   195   1,729
+north pins at two tracks from 20 um, fit       492   413   265   175   332   337   258   187   1,791
+port over the spine
+=============================================  ====  ====  ====  ====  ====  ====  ====  ====  ==========
+
+Usable supply is 241 to 267 on every pair cut and 2,267 on the field cuts.
+Blocking the channels' middle rows did not keep the
+logic out, because the fanout trees of reset and scan enable and the repeaters
+of passing nets are built into the rows that remain. Moving the fit port to
+the centre moved the load to the west pairs. The pairs nearest to the fit port
+take its logic whichever flank they are on. A hard blockage over the whole
+channel, and a partial one of 60%, both stopped detailed placement
+(``DPL-0036``), because the ties of the bank pins then have no place.
+
+We also routed run 016's clock-tree database again with Metal3 and Metal5 not
+derated (adjustment 0 in place of 0.05). The overflow fell from 65 to 38
+gcells, 30 of them in E0.
+
+Recommendations
+~~~~~~~~~~~~~~~
+
+None of these was tried on a full run, and no trial reached zero overflow. The
+effects below are estimates from the budget.
+
+=====================================  ==========================  ====================================  ====================================
+Change                                 Script                      Effect on the budget                  Cost
+=====================================  ==========================  ====================================  ====================================
+no derating of Metal3 and Metal5       ``flow/top_global_route``   usable supply of a pair cut +5%       none found, but the detailed router
+                                       ``.tcl``                    (241 to 252), and 65 to 38 gcells     must fit the last track
+                                                                   in the trial route
+channels of 23 rows in place of 17,    ``flow/top_macros.tcl``     11.7 usable tracks a row at a strap   the field grows by 90.72 um, taken
+the 6 new rows free of cells                                       column, 241 to 311                    from the north band (667 um), and
+                                                                                                         the upper banks move that far from
+                                                                                                         the fit port
+every cell that does not serve its     ``flow/top_macros.tcl``,    about 185 nets a pair again, 0.70     a region or fence for the fit port,
+bank kept out of the channel           ``flow/top_registers.tcl``  to 0.78 of today's supply             the bank writer and the reset and
+                                                                                                         scan-enable trees, which diverged
+                                                                                                         once (GPL-0307)
+ties of the bank pins placed and       ``flow/top_registers.tcl``  up to 31 nets less a pair             none
+fixed beside their pins
+fit port pins over the spine           ``flow/top_pins.tcl``       moves the load from east to west,     ADC pins at two tracks
+                                                                   no gain
+bank order                             none                        each pair carries its own two banks,  none
+                                                                   so the order does not change the
+                                                                   demand
+=====================================  ==========================  ====================================  ====================================
+
+With the first two changes a pair cut offers 326 usable tracks on the widened
+outline. That holds every pair of the present flow's trial placement except E0
+(480), E1 (459) and E2 (339). Zero overflow therefore needs the third change as
+well, which brings a pair back to about 185 nets, 0.57 of that supply. We keep
+the bank order, with banks 0 to 7 on the west flank from the north and 8 to 15
+on the east flank.
+
+The budget counts a net once per cut and ignores detours, so a cut that passes
+can still overflow locally. The shares and the fill limit rest on one routed
+run (016). The power grid's IR drop was not rechecked for any of these changes.
+
 Placed timing
 -------------
 
