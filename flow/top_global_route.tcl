@@ -126,10 +126,10 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/congestion_repair_design.rpt
 
-# Repair on these parasitics is slow at this size, so setup repair takes the worst tenth of
-# the failing endpoints and the rest waits for the routed wires.
+# Every failing endpoint is repaired here. With only the worst tenth, 134 endpoints were left
+# at -0.301 ns (run 019), and the routed database can only be resized.
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 0.05 -repair_tns 10 -skip_last_gasp
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_last_gasp
 repair_timing -hold -hold_margin 0.06
 global_route -start_incremental
 detailed_placement

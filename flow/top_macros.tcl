@@ -116,7 +116,12 @@ foreach bank $banks {
   set channel_content [expr {max($channel_content, 2 * $area)}]
 }
 set channel_core_rows [to_rows [expr {$channel_content / $top_utilization / $bank_width}]]
-set bank_channel_rows [expr {$channel_core_rows + 2}]
+# Every net of a bank channel leaves it through its mouth at the spine, on Metal3 and Metal5.
+# The track budget (check-track-budget, run 019) found up to 398 nets at the mouth of a 17-row
+# channel, against 267 usable tracks, about 15.7 a row. A band of 9 rows in the middle of each
+# channel therefore holds no cells, only wires, which makes 26 rows and about 408 tracks.
+set route_rows 9
+set bank_channel_rows [expr {$channel_core_rows + 2 + $route_rows}]
 puts [format "Bank channel: %.0f um2 for two banks, %d rows at %.0f%% and a halo row at each bank" \
   $channel_content $channel_core_rows [expr {100 * $top_utilization}]]
 
@@ -144,6 +149,8 @@ for {set pair 0} {$pair < 4} {incr pair} {
   fix_macro [dict get $bank_by_column [expr {8 + 2 * $pair}]] $east_x $upper_y MY
   fix_macro [dict get $bank_by_column [expr {8 + 2 * $pair + 1}]] $east_x $lower_y R180
   dict set channels $pair [list [expr {$lower_y + $bank_height}] $upper_y]
+  set band_bottom [expr {$lower_y + ($bank_rows + 1 + $channel_core_rows / 2) * $row_height}]
+  dict set route_bands $pair [list $band_bottom [expr {$band_bottom + $route_rows * $row_height}]]
   foreach column [list [expr {2 * $pair}] [expr {8 + 2 * $pair}]] {
     dict set pin_edges $column $upper_y
   }
@@ -171,3 +178,26 @@ dict for {column bank} $bank_by_column {
 
 # rows under macros and their halos go
 cut_rows -halo_width_x $halo_x -halo_width_y $halo_y
+
+# The routing bands keep their rows in the spine only.
+set site_dbu [ord::microns_to_dbu $site_width]
+set spine_low [ord::microns_to_dbu $spine_left]
+set spine_high [ord::microns_to_dbu $spine_right]
+set band_rows 0
+dict for {pair band} $route_bands {
+  lassign $band low high
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] < [ord::microns_to_dbu [expr {$low - 0.01}]] || [$box yMax] > [ord::microns_to_dbu [expr {$high + 0.01}]]} continue
+    set site [$row getSite]
+    set orient [$row getOrient]
+    set name [$row getName]
+    lassign [$row getOrigin] x0 y0
+    set start [expr {$x0 + (($spine_low - $x0 + $site_dbu - 1) / $site_dbu) * $site_dbu}]
+    set count [expr {($spine_high - $start) / $site_dbu}]
+    odb::dbRow_destroy $row
+    odb::dbRow_create $block $name $site $start $y0 $orient HORIZONTAL $count $site_dbu
+    incr band_rows
+  }
+}
+puts "Bank channels: $band_rows rows of routing bands kept in the spine only"
