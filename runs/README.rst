@@ -29,9 +29,18 @@ Run    Level    Stage reached        WNS      TNS      Hold     Overflow  DRC   
 016    spb_top  clock tree           -0.015   -0.015   -0.010   --        --     --
 016    spb_top  global route         -1.520   -50.1    -0.094   71        --     --
 016    spb_top  routed, first        -3.196   -117.8   -0.039   --        0      --
+017    spb_row  sign-off, whole      +0.170   0        +0.026   0         0      296,072
+018    spb_top  clock tree           -0.215   -0.750   -0.064   --        --     --
+018    spb_top  before GR repair     -2.204   -135.7   -0.122   1,253     --     --
+019    spb_top  clock tree           -0.062   -0.086   -0.035   --        --     --
+019    spb_top  global route         -0.301   -17.6    +0.060   114       --     871,888
+020    spb_top  clock tree           -0.315   -1.906   -0.054   --        --     --
+020    spb_top  before GR repair     -0.851   -120.5   -0.136   116       --     --
 =====  =======  ===================  =======  =======  =======  ========  =====  ============
 
-Run 007 gave SIGNOFF PASS for ``spb_row``. Run 015 failed for ``spb_top`` (see its
-record), and run 016 rebuilds the top with the fixes it called for. The RTL is
+Run 007 gave SIGNOFF PASS for ``spb_row``, and run 017 again at the frozen outline.
+Run 015 failed for ``spb_top`` (see its record), and runs 016 to 021 rebuild the top
+with the fixes it called for. Run 018 used the partition's provisional views, runs 019
+on its final views. Global-route figures are after repair, except in the rows "before GR repair". The RTL is
 frozen from run 014 on, with one change since for a report (run 016). The top's area column counts the
 top's own cells only, without banks and partitions.
