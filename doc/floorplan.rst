@@ -9,6 +9,50 @@ row partitions ``u_row0`` to ``u_row3``, each as wide as the core, stacked with
 narrow channels between them. The pins are listed in the Broach-SPB pin
 specification.
 
+Frozen outline
+--------------
+
+At RTL freeze the outline became a limit of the specification: at most
+5,460,000 um2 for ``spb_top`` and 575,000 um2 for ``spb_row``. The floorplan
+stage of run 021 gives:
+
+===============================  ==================================
+Item                             Value
+===============================  ==================================
+die                              1,538.88 x 3,539.43 um (1:2.300),
+                                 5,446,750 um2
+core                             1,529.28 x 3,530.52 um (934 rows)
+partition                        1,529.28 x 374.22 um (97 rows),
+                                 572,290 um2
+channels between partitions      26.46 um (7 rows)
+bank field                       1,383.48 um, from y = 1,621.62 um
+spine                            696.00 um (x = 421.44 to 1,117.44)
+north band                       529.20 um
+bank channel                     15 rows for cells at 52%, a halo
+                                 row at each bank and a routing
+                                 band of 9 rows
+===============================  ==================================
+
+Utilization is counted on the routed database, in the partition as cells over
+the core and at the top as cells and banks over the core outside the
+partitions. The routed figure is the one that the detailed router and the
+power grid see, and it includes the clock tree, the hold buffers and the
+antenna diodes, which in run 007 made the routed partition 13.7% larger than
+the synthesized netlist that the floorplan measures. The partition's core is
+therefore sized for 1.14 times the synthesized cell area at 54% (run 017 came
+out at 53.1% routed), and the placed check in CI holds a placed partition to
+54% / 1.054, the share that the later stages left in run 017.
+
+Each bank channel's mouth at the spine must carry every net of its two banks'
+cells, and the track budget below found up to 398 of them against 267 usable
+tracks in run 019. The routing band in the middle of each channel keeps its
+rows in the spine only, so it holds wires and no cells, and adds about 140
+tracks at the mouth.
+
+The sections below derive the first outline, of 1,459.20 x 3,356.16 um, from
+the first synthesis of both levels. The frozen outline follows the same rules
+with the core width of 1,529.28 um (3,186 sites) that the limits allow.
+
 All figures below come from one run of the floorplan stage
 (``make floorplan-top``, whose log is ``build/spb_top/floorplan.log``) on the
 first synthesis of both levels, with the partition placed at the core width

@@ -21,7 +21,10 @@ if {$level eq "spb_row"} {
     north {adc_in_* pt_out_* reg_in_* reg_rdata_out_* rst_n scan_out* scan_en_thru scan_ret_in* row_id* clk}
     south {adc_out_* pt_in_* reg_out_* reg_rdata_in_* rst_thru_n scan_in* scan_en scan_ret_out*}
   }
-  set utilization_target 54.0
+  # The 54% target counts the routed partition. The clock tree, hold buffers and antenna
+  # diodes still to come added 5.4% to the placed cell area in run 017, so a placed
+  # partition is held to 54% / 1.054.
+  set utilization_target [expr {54.0 / 1.054}]
   set signal_top_layer Metal4
   set supply_layer TopMetal1
 } else {
@@ -53,9 +56,9 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
 set utilization [expr {100.0 * $cell_area / $core_area}]
-puts [format "utilization %.1f%% (target %.0f%%)" $utilization $utilization_target]
+puts [format "utilization %.1f%% (target %.1f%%)" $utilization $utilization_target]
 if {abs($utilization - $utilization_target) > $utilization_tolerance} {
-  lappend failures [format "utilization %.1f%% is more than %.0f points from %.0f%%" \
+  lappend failures [format "utilization %.1f%% is more than %.0f points from %.1f%%" \
     $utilization $utilization_tolerance $utilization_target]
 }
 

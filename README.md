@@ -41,7 +41,7 @@ no figure rests on a typical-only memory model.
 | Fit read latency, no contention | at most 5 cycles | 5 cycles (RTL); 8 contended | bench `workload`, run 017 |
 | Clusters per lane and bin | at least 3 | 3.0 (RTL) | bench `workload`, run 017 |
 | Latencies on the assembled netlist | as above | not measured at the frozen outline; 30 and 5 cycles, 3.0 clusters on run 013's finals | `check-assembled-bench` |
-| Outline, `spb_top` | at most 5,460,000 um2, 1:2.3, north short | 1,538.88 x 3,539.43 um, 5,446,808 um2 (1:2.300) | floorplan, run 019 |
+| Outline, `spb_top` | at most 5,460,000 um2, 1:2.3, north short | 1,538.88 x 3,539.43 um, 5,446,750 um2 (1:2.300) | floorplan, run 019 |
 | Outline, `spb_row` | at most 575,000 um2 | 1,529.28 x 374.22 um, 572,290 um2 | sign-off, run 017 |
 | Utilization, partition | 54% | 53.1% routed | `check-plan-final`, run 017 |
 | Utilization, top (cells and banks outside the partitions) | 52% | 53.5% before detailed routing (run 019); 57.6% routed on the old outline (run 013) | flow, run 019 |
