@@ -67,6 +67,27 @@ foreach cell [concat [get_fanout -flat -only_cells -endpoints_only -from $north_
   dict set port_registers [sta::sta_to_db_inst $cell] 1
 }
 
+# Write registers beside the banks: flip-flops in the bank channels whose data does not come
+# from a bank. Their data comes from the pairing unit in the spine, and in run 021 these paths
+# held the worst setup slack (-0.659 ns), with 1 ns of wire and the register clocked 0.39 ns
+# before its start point, while the requests from them into the banks had 1.0 ns to spare.
+set field [bank_field]
+proc bank_write_register {inst} {
+  if {![beside_banks $inst $::field] || [$inst findITerm D] eq "NULL"} {
+    return 0
+  }
+  set net [[$inst findITerm D] getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
+      return 0
+    }
+  }
+  return 1
+}
+
 # Groups of sinks, each behind a head of its own. The registers behind a gate count for the
 # gate's group when the means are taken.
 set groups {}
@@ -87,7 +108,13 @@ foreach iterm [$clock_net getITerms] {
     continue
   }
   if {[$inst findITerm GCLK] eq "NULL"} {
-    set group [expr {[dict exists $port_registers $inst] ? "clock_port_registers" : "clock_registers"}]
+    if {[dict exists $port_registers $inst]} {
+      set group clock_port_registers
+    } elseif {[bank_write_register $inst]} {
+      set group clock_bank_writes
+    } else {
+      set group clock_registers
+    }
     dict lappend groups $group $iterm
     dict set members $inst $group
     continue
@@ -371,8 +398,18 @@ proc delay_group {group target} {
 # skew window, which outputs gain from and inputs can afford.
 set means [group_means]
 set target [tcl::mathfunc::max {*}[dict values [dict remove $means clock_banks]]]
+# The bank write registers take their clock later than the rest by the margin that their
+# requests into the banks can give, and the banks' advance below then shares what is left
+# between the requests and the read data.
+set bank_write_lag 0.4e-9
 dict for {group mean} [dict remove $means clock_banks] {
-  set goal [expr {[string match clock_port* $group] ? $target - 0.1e-9 : $target}]
+  if {[string match clock_port* $group]} {
+    set goal [expr {$target - 0.1e-9}]
+  } elseif {$group eq "clock_bank_writes"} {
+    set goal [expr {$target + $bank_write_lag}]
+  } else {
+    set goal $target
+  }
   puts "$group: [delay_group $group $goal] delay buffers"
 }
 report_means "mean latency at slow, after balancing:"

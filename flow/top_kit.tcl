@@ -109,41 +109,46 @@ proc share_ties {max_loads side} {
   puts "$removed tie cells removed, their pins share a neighbouring tie cell"
 }
 
+# spine edges and the bank field's height, in database units
+proc bank_field {} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set centre [expr {[$die xMax] / 2}]
+  set spine_left 0
+  set spine_right [$die xMax]
+  set bottom [$die yMax]
+  set top 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] || [$master getName] eq "spb_row"} continue
+    set box [$inst getBBox]
+    set bottom [expr {min($bottom, [$box yMin])}]
+    set top [expr {max($top, [$box yMax])}]
+    if {[$box xMax] < $centre} {
+      set spine_left [expr {max($spine_left, [$box xMax])}]
+    } else {
+      set spine_right [expr {min($spine_right, [$box xMin])}]
+    }
+  }
+  return [list $spine_left $spine_right $bottom $top]
+}
+
+# whether a cell stands beside the banks, outside the spine
+proc beside_banks {inst field} {
+  lassign $field spine_left spine_right bottom top
+  lassign [$inst getLocation] x y
+  return [expr {($x < $spine_left || $x >= $spine_right) && $y >= $bottom && $y < $top}]
+}
+
 # Nets with a pin on a bank or on a cell beside one. The bank flanks leave only TopMetal1 for
 # vertical wires, so repeaters on these nets, legalized into the channels of other banks, drew
 # their routes straight over the banks (run 018: 1,253 gcells of overflow over the east flank).
 proc bank_nets {} {
   set block [ord::get_db_block]
-  set banks {}
-  foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock] && [$master getName] ne "spb_row"} {
-      lappend banks $inst
-    }
-  }
-  set west_edge [[$block getDieArea] xMax]
-  set east_edge 0
-  set bottom [[$block getDieArea] yMax]
-  set top 0
-  foreach bank $banks {
-    set box [$bank getBBox]
-    set bottom [expr {min($bottom, [$box yMin])}]
-    set top [expr {max($top, [$box yMax])}]
-  }
-  set centre [expr {[[$block getDieArea] xMax] / 2}]
-  foreach bank $banks {
-    set box [$bank getBBox]
-    if {[$box xMax] < $centre} {
-      set spine_left [expr {max([info exists spine_left] ? $spine_left : 0, [$box xMax])}]
-    } else {
-      set spine_right [expr {min([info exists spine_right] ? $spine_right : $west_edge, [$box xMin])}]
-    }
-  }
+  set field [bank_field]
   set nets {}
   foreach inst [$block getInsts] {
-    lassign [$inst getLocation] x y
-    set beside [expr {($x < $spine_left || $x >= $spine_right) && $y >= $bottom && $y < $top}]
-    if {!$beside} continue
+    if {![beside_banks $inst $field]} continue
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {

@@ -36,10 +36,12 @@ Run    Level    Stage reached        WNS      TNS      Hold     Overflow  DRC   
 019    spb_top  global route         -0.301   -17.6    +0.060   114       --     871,888
 020    spb_top  clock tree           -0.315   -1.906   -0.054   --        --     --
 020    spb_top  before GR repair     -0.851   -120.5   -0.136   116       --     --
+021    spb_top  clock tree           -0.131   -0.345   +0.023   --        --     --
+021    spb_top  global route         -0.658   -6.5     +0.019   0         --     876,069
 =====  =======  ===================  =======  =======  =======  ========  =====  ============
 
 Run 007 gave SIGNOFF PASS for ``spb_row``, and run 017 again at the frozen outline.
-Run 015 failed for ``spb_top`` (see its record), and runs 016 to 021 rebuild the top
+Run 015 failed for ``spb_top`` (see its record), and runs 016 to 022 rebuild the top
 with the fixes it called for. Run 018 used the partition's provisional views, runs 019
 on its final views. Global-route figures are after repair, except in the rows "before GR repair". The RTL is
 frozen from run 014 on, with one change since for a report (run 016). The top's area column counts the
