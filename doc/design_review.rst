@@ -37,7 +37,9 @@ Plan review
      - No stations. The schedule is derived for every ``LANES`` with three
        write edges: the last write is at edge ``28 + LANES``.
      - bench run ``last_round_column`` and ``workload``
-       (``write_latency_cycles``); on the assembled netlist: open
+       (``write_latency_cycles``); on the assembled netlist,
+       ``check-assembled-bench`` on run 013's finals (30 cycles); at the
+       frozen outline: open, since the top is not routed
    * - 3
      - A reset of one domain alone corrupts the register crossing: a stale
        acknowledge completes the next request with old data.
@@ -53,7 +55,8 @@ Plan review
      - Synchronized resets are forced inactive while ``scan_en`` is 1, the
        synchronizer flip-flops stay out of the chains, and the reset pins are
        held high in ``shift``.
-     - scan shift simulation through every chain: open
+     - ``check-scan-shift`` through the four chains of the routed partition
+       (run 017) and of run 013's assembled top
    * - 5
      - With a registered ``fit_req_ready`` and no holding stage, a request
        that loses to a write is overwritten, and contended reads fail the
@@ -75,14 +78,16 @@ Plan review
      - moderate
      - Only the read-data register and one write register sit beside each
        bank, with the hold delay. The record frame sits at the spine side.
-     - top placement with the floorplan checks: open
+     - ``check-plan-final`` on the placed top (run 016) and
+       ``check-track-budget`` on the globally routed top (run 021)
    * - 8
      - The fit outputs' 3.6 ns budget seemed to be eaten by the clock
        insertion delay.
      - moderate
      - Port budgets count from the mean clock arrival at the port registers,
        which must also lie within the port-skew window. See case 10.
-     - sign-off timing of ``spb_top``: open
+     - sign-off timing of ``spb_top``: open (run 015 on the old outline
+       failed on setup; the top at the frozen outline is not routed)
 
 Second round
 ------------
@@ -116,7 +121,9 @@ Second round
      - The port registers hang on an early branch of the clock tree, with an
        insertion limit taken from the port budgets, and the skew between
        that branch and the partitions is budgeted in the bus plan.
-     - sign-off timing of ``spb_top`` after the clock tree: open
+     - sign-off timing of ``spb_top`` after the clock tree: open (the top at
+       the frozen outline is not routed; its tree balances each partition's
+       ``clk`` pin within 0.051 ns, run 019)
    * - 11
      - If ``fit_event_ready`` is a pulse, a missed pulse loses a buffer. If it
        is a level, it is still high in the cycle after ``fit_event_done``,
