@@ -38,6 +38,8 @@ Run    Level    Stage reached        WNS      TNS      Hold     Overflow  DRC   
 020    spb_top  before GR repair     -0.851   -120.5   -0.136   116       --     --
 021    spb_top  clock tree           -0.131   -0.345   +0.023   --        --     --
 021    spb_top  global route         -0.658   -6.5     +0.019   0         --     876,069
+022    spb_top  clock tree           -0.192   -0.591   -0.026   --        --     --
+022    spb_top  global route         -0.249   -4.2     +0.018   0         --     878,824
 =====  =======  ===================  =======  =======  =======  ========  =====  ============
 
 Run 007 gave SIGNOFF PASS for ``spb_row``, and run 017 again at the frozen outline.

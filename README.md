@@ -33,8 +33,8 @@ no figure rests on a typical-only memory model.
 |---|---|---|---|
 | Main clock, setup at slow, `spb_row` | 7.142 ns, slack >= 0 | +0.170 ns func, +0.379 ns shift | sign-off, run 017 |
 | Hold at fast and slow, `spb_row` | slack >= 0 | +0.026 ns fast, +0.150 ns slow | sign-off, run 017 |
-| Main clock, setup at slow, `spb_top` | 7.142 ns, slack >= 0 | not routed at the frozen outline; -0.658 ns after the global-route repair (TNS -6.5 ns, estimates, run 021); -0.604 ns at sign-off on the old outline (run 015) | flow, run 021; sign-off, run 015 |
-| Hold, `spb_top` | slack >= 0 | +0.019 ns at slow after the global-route repair (estimate, run 021); -0.002 ns func fast at sign-off (run 015) | flow, run 021; sign-off, run 015 |
+| Main clock, setup at slow, `spb_top` | 7.142 ns, slack >= 0 | not routed at the frozen outline; -0.249 ns after the global-route repair (TNS -4.2 ns, estimates, run 022); -0.604 ns at sign-off on the old outline (run 015) | flow, run 022; sign-off, run 015 |
+| Hold, `spb_top` | slack >= 0 | +0.018 ns at slow after the global-route repair (estimate, run 022); -0.002 ns func fast at sign-off (run 015) | flow, run 022; sign-off, run 015 |
 | Clock pins of the four partitions | balanced | within 0.051 ns at slow (0.630 ns in run 016) | flow, run 019 |
 | Flat timing across both levels | slack >= 0 in every mode and corner | not measured at the frozen outline; setup -0.811 ns, hold -0.024 ns on run 013's finals | `check-flat-timing` |
 | Write latency | at most 37 cycles | 30 cycles (RTL) | bench `workload`, run 017 |
@@ -44,7 +44,7 @@ no figure rests on a typical-only memory model.
 | Outline, `spb_top` | at most 5,460,000 um2, 1:2.3, north short | 1,538.88 x 3,539.43 um, 5,446,750 um2 (1:2.300) | floorplan, run 019 |
 | Outline, `spb_row` | at most 575,000 um2 | 1,529.28 x 374.22 um, 572,290 um2 | sign-off, run 017 |
 | Utilization, partition | 54% | 53.1% routed | `check-plan-final`, run 017 |
-| Utilization, top (cells and banks outside the partitions) | 52% | 53.6% before detailed routing (run 021); 57.6% routed on the old outline (run 013) | flow, run 021 |
+| Utilization, top (cells and banks outside the partitions) | 52% | 53.7% before detailed routing (run 022); 57.6% routed on the old outline (run 013) | flow, run 022 |
 | Channels between partitions | at most 30 um | 26.46 um | floorplan, run 019 |
 | Bank channel mouths | nets within the usable tracks | at most 0.90 of the usable tracks (E1, 332 nets against 369) with the routing bands (run 021); 1.49 in run 019 | `check-track-budget`, run 021 |
 | Global-route overflow, `spb_top` | none before detailed routing | none (run 021), after 114 and 116 gcells in runs 019 and 020 | flow, run 021 |
@@ -91,14 +91,16 @@ Closed:
 Open (each is a row of `signoff/pending`):
 - `spb_top` at the frozen outline is not routed. Global routing is free of
   overflow since the bank channels got routing bands from the track budget
-  (run 021), and setup after the global-route repair is -0.658 ns (run 021,
-  41 of 43 endpoints at the banks' write records); run 022 clocks those
-  registers later;
+  (run 021), and with the banks' write registers clocked 0.4 ns later, setup
+  after the global-route repair is -0.249 ns (TNS -4.2 ns, run 022), 3.5% of the
+  period against the 2% that detailed routing waits for. Detailed routing,
+  finish, GDS and sign-off of that database were started in the background
+  when this was written, and their results are not in this README;
 - the top's whole sign-off run, flat timing, the assembled bench, the top's
   scan shift and four-state checks, grid current, IR budget and the bus plan,
   all waiting for the routed top;
 - the equiv and rtl checks on `u_row0`'s four scan return pins (a `tool:` row);
-- the top's utilization, 53.6% before detailed routing against 52%.
+- the top's utilization, 53.7% before detailed routing against 52%.
 
 Figures in this README come from the runs named in the table, at the commit
 that added their record. Runs 017 to 022 were made with `THREADS=8`, the count
