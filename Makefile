@@ -103,6 +103,7 @@ include checks/checks.mk
 include checks/assembled.mk
 include checks/grid.mk
 include checks/bus_plan.mk
+include checks/mutants.mk
 
 # Plan check: floorplan and scan targets of the placed row
 plan-row: $(ROW_DIR)/global_place.odb
