@@ -223,7 +223,8 @@ reset, scan and ``row_id``         931 onwards           12
 Pins alternate between Metal2 and Metal4, and each keeps a free track beside it
 on its own layer, so a position takes one track pitch of 0.48 um. The 943
 positions and a gap of 13 pitches on either side of ``clk`` give a window of
-464.16 um (x = 492.96 to 957.12 um), centred on a partition of 1,449.60 um.
+464.16 um (x = 532.80 to 996.96 um in the partition of run 017), centred on a
+partition of 1,529.28 um.
 The partition is as wide as the top's core, rounded down to the site grid, so
 these figures follow the top's plan. ``clk`` sits at the centre of the north
 edge on Metal4.
@@ -239,7 +240,7 @@ The trunk leaves one ``sg13g2_buf_16`` where the spine meets the bank field and
 has one more ``sg13g2_buf_16`` in the channel north of each partition, which
 drives that partition's ``clk`` and the next channel's buffer. Inside the pin
 window every Metal2 and Metal4 track of a channel carries a feedthrough, so the
-channel buffers stand about 10 um east of the window (x = 970 um). The trunk
+channel buffers stand about 10 um east of the window. The trunk
 therefore runs south on TopMetal1 over each partition there, beside the lane,
 and reaches ``clk`` at the centre of the edge through about 240 um of Metal5
 along the partition's north edge (Metal3 at ``u_row3``). TopMetal1 and Metal5 carry 86% of

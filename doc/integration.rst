@@ -9,11 +9,13 @@ outside. This page collects what is needed to place and connect the block. The
 port functions are in the Broach-SPB interface specification, and the pin order
 in the Broach-SPB pin specification.
 
-The block is not signed off (see Open limits below). The outline below is the
-one of the current rebuild. Figures that come from earlier runs are marked with
-their run and will be replaced by those of the closing run. A figure that rests
-on the partition's abstract or timing views at the top is marked as an
-estimate.
+The block is not signed off (see Open limits below). The outline is frozen,
+and every position and size here is measured on the databases of run 022,
+which took the top at that outline through global routing. The routed top of
+this outline is not finished yet, so timing and power figures come from the
+run records and carry their run. Those of runs 013 and 015 belong to the old
+outline of 1,459.20 x 3,356.16 um. A figure that rests on the partition's
+abstract or timing views at the top is marked as an estimate.
 
 Outline
 -------
@@ -21,12 +23,17 @@ Outline
 ==========================  ====================================================
 Item                        Value
 ==========================  ====================================================
-die of ``spb_top``          1,538.88 x 3,539.42 um (1:2.3), north edge short
-core of ``spb_top``         1,529.28 um wide (3,186 sites), 10 sites of margin
-                            on the west and east sides
-``spb_row``                 1,529.28 um wide, about 374 um tall, four copies
-                            stacked in the south part of the core
-channels between rows       at most 30 um
+die of ``spb_top``          1,538.88 x 3,539.43 um (1:2.3), north edge short,
+                            origin at the south-west corner
+core of ``spb_top``         1,529.28 x 3,530.52 um, from (4.80, 3.78) um
+``spb_row``                 1,529.28 x 374.22 um, four copies at x = 4.80 um,
+                            from the south ``u_row3`` at y = 18.90 um,
+                            ``u_row2`` at 419.58 um, ``u_row1`` at 820.26 um
+                            and ``u_row0`` at 1,220.94 um
+channels between rows       26.46 um (at most 30 um)
+bank field                  y = 1,621.62 to 3,005.10 um, eight banks on each
+                            flank of a spine from x = 421.44 to 1,117.44 um
+north band                  y = 3,005.10 um to the core's north edge
 ==========================  ====================================================
 
 The north edge must face the ADC bank and the fit unit, because every wide
@@ -58,13 +65,12 @@ south    ``scan_in[3:0]``, ``scan_en``,      Metal2  0.48 um, each under the
                                              Metal4
 =======  ==================================  ======  ============================
 
-The position of every pin is listed in the Broach-SPB pin specification,
-section North edge, and ``flow/top_pins.tcl`` places them from that order. The
-positions listed there come from the floorplan of the old outline (1,459.20 um
-wide). On the new die the same rule keeps the pitch at 1.44 um and centres the
-869 north pins from x = 144.48 um (``adc_data0[0]``) to 1,394.40 um
-(``rst_n``), with ``clk`` at 1,392.96 um. These positions are derived from the
-script's rule and will be taken from the closing run's floorplan.
+The order of every pin is listed in the Broach-SPB pin specification, and
+``flow/top_pins.tcl`` places them from that order. In the floorplan of run 022
+the 869 north pins run from x = 144.48 um (``adc_data0[0]``) to 1,394.40 um
+(``rst_n``), with ``clk`` at 1,392.96 um. The west pins run from
+y = 3,414.18 um (``sc_clk``) down to 3,353.70 um (``cfg_rdata[15]``), and the
+scan pins lie at x = 996.96 to 1,000.80 um.
 
 Every pin is 0.20 um wide and reaches 1.00 um into the die. Each north pin has
 two free Metal4 tracks beside it, so the chip's wires can drop to Metal3 at the
@@ -79,35 +85,30 @@ clocks everything except the request side of the register port. ``sc_clk``
 (54 flip-flops beside the west pins). The two clocks may come from unrelated
 sources.
 
-The table gives the insertion delay from each clock pin to its sinks. We
-measured it for these notes with OpenSTA on run 013's routed top (the database
-that run 015 signed), with its extracted parasitics, propagated clocks and no
-OCV derate. The partitions enter as their final timing views, so every figure
-is an estimate until the closing run measures it again.
+A root buffer at the ``clk`` pin drives one head for each group of sinks (the
+port registers, the other registers, the banks' write registers, the clock
+gates and the banks) and a trunk down the spine. The trunk runs on TopMetal1
+in a lane at the centre of the die and has a buffer in each channel, which
+drives the next channel and, through a pin driver, the ``clk`` pin of the
+partition below it. Delay buffers bring every partition pin to the latest one
+and every group to the partitions' registers. Three groups are set apart on
+purpose:
 
-=====================================  ============================  ============================
-Sinks                                  slow, min / mean / max (ns)   fast, min / mean / max (ns)
-=====================================  ============================  ============================
-top flip-flops on ``clk`` (5,669)      2.592 / 2.891 / 3.687         1.060 / 1.273 / 1.613
-port registers (867)                   2.592 / 2.638 / 2.820         1.060 / 1.093 / 1.252
-bank clocks (16)                       1.486 / 1.607 / 1.733         0.672 / 0.748 / 0.823
-partition ``clk`` pins, rows 0 to 3    1.221, 1.385, 1.551, 1.705    0.614, 0.682, 0.753, 0.817
-``sc_clk`` flip-flops (54)             0.498 / 0.514 / 0.526         0.205 / 0.211 / 0.217
-=====================================  ============================  ============================
+* The port registers stay 0.1 ns ahead, within the port skew window.
+* The banks' write registers are clocked 0.4 ns later, because their data
+  comes a long way from the pairing unit and their requests into the banks
+  have time to spare (run 022).
+* The banks themselves are clocked early, by an advance that shares the slack
+  between the requests into the banks and their read data.
 
-Inside each partition its own tree adds a mean of 1.445 ns at slow and
-0.603 ns at fast (run 007), so the rows' registers are clocked about 2.67 to
-3.15 ns after the pin at slow. Run 013's final report gives a mean clock
-arrival of 2.866 ns at slow and 1.256 ns at fast. The port registers hang on
-their own branches and lie within 0.23 ns of each other at slow. The banks are
-clocked about 1.3 ns before the other registers on purpose, because that
-helps the read path. The trunk is a chain through the channels, so the
-partitions' pins are clocked about 0.16 ns apart, one after the other.
-
-The skew of ``sc_clk`` is 28 ps at slow and 12 ps at fast. The skew of ``clk``
-is dominated by the early banks, and we give no single figure for it. Paths
-inside the block are the block's own concern, so the chip needs only the
-insertion delay at the pins.
+The flow's figures after the tree are at slow with placement wires, so they
+are estimates. In run 019 the four partitions' ``clk`` pins lay within
+0.051 ns of each other (1.544 to 1.595 ns), and register latency ran from
+2.40 ns (the banks) to 3.48 ns (the pairing tables behind their clock gates).
+In run 022 the banks' write registers have a mean latency of 3.348 ns. The
+insertion delays of the routed top at this outline, and the skew of ``sc_clk``,
+are not measured yet. Paths inside the block are the block's own concern, so
+the chip needs only the insertion delay at the pins.
 
 Resets
 ------
@@ -171,10 +172,11 @@ There are four chains. Chain ``i`` enters at ``scan_in[i]``, passes ``u_row3``
 to ``u_row0``, then the top's own flip-flops, and returns south through the
 partitions to ``scan_out[i]``. Chain 0 ends with the 48 ``sc_clk`` flip-flops
 behind a lockup latch that is open while ``clk`` is low. The ten synchronizer
-flip-flops are not in any chain. In run 013 the chains held 3,012, 3,016,
-3,012 and 3,017 flip-flops, and the rebuild will change these counts. In
-``func`` the ``scan_out`` pins show the last flip-flop of each chain and
-toggle, and ``scan_in`` is ignored.
+flip-flops are not in any chain. Each partition holds 397 flip-flops of every
+chain (run 017), and the top's own segment of every chain holds 1,486, the 48
+``sc_clk`` flip-flops included in chain 0 (run 022). A chain is therefore
+3,074 flip-flops long. In ``func`` the ``scan_out`` pins show the last
+flip-flop of each chain and toggle, and ``scan_in`` is ignored.
 
 Power
 -----
@@ -182,10 +184,13 @@ Power
 The block has one supply pair, ``VDD`` and ``VSS`` (1.2 V nominal). The banks'
 ``VDD!`` and ``VDDARRAY!`` are joined to ``VDD`` inside the block. The supply
 pins are the block's TopMetal2 straps, VDD and VSS pairs of 4.00 um width and
-4.00 um spacing that run east to west across the whole core. Their pitch is a
-quarter of the partition pitch (99.225 um on the old outline, about 100 um on
-the new one), and the first pair lies 20 um inside ``u_row3``. The chip's grid
-joins these straps on TopMetal2.
+4.00 um spacing that run east to west across the whole core
+(x = 4.80 to 1,534.08 um). Their pitch is 100.17 um, a quarter of the
+partition pitch, and the first VDD strap is centred 20 um inside ``u_row3``
+(y = 38.90 um). One more pair lies in the south band and in each channel
+between partitions, with VDD from y = 4.00, 400.00, 800.00 and 1,200.00 um.
+That makes 39 straps of each net (run 022). The chip's grid joins these straps
+on TopMetal2.
 
 =============  ======================================  ==============================
 Layer          Straps inside the block                 Purpose
@@ -203,19 +208,20 @@ block's TopMetal2 pins and shared between the levels, 2% for the top and 1%
 for a partition, because their drops add. The chip's grid down to the straps is
 outside this share.
 
-===============  ===========  ============================================  ===========
+===============  ===========  ============================================  ======================
 Level            Share        Measured                                      Source
-===============  ===========  ============================================  ===========
-``spb_top``      2%           0.18% on VDD, 0.15% on VSS (estimate, the     run 015
+===============  ===========  ============================================  ======================
+``spb_top``      2%           0.18% on VDD, 0.15% on VSS (estimate, the     run 015, old outline
                               partitions enter as their abstracts)
-``spb_row``      1%           0.073%                                        run 007
-===============  ===========  ============================================  ===========
+``spb_row``      1%           0.06% on the worst rail                       run 017
+===============  ===========  ============================================  ======================
 
-Sign-off gave 96.4 mW for the top (run 015, an estimate for the same reason)
-and 13.88 mW for one partition (run 007). Whether the top's figure includes
-the partitions' own power has not been checked. The grid's DC current density
-stays at or below 32.2% of the LEF's limit at the top (run 015, estimate) and
-19.0% in the partition (run 007).
+Sign-off gave 96.4 mW for the top (run 015 on the old outline, an estimate for
+the same reason) and 14.00 mW for one partition (run 017). Whether the top's
+figure includes the partitions' own power has not been checked. The grid's DC
+current density stayed at or below 32.2% of the LEF's limit at the top (run
+015, estimate), and the partition passes the same check (run 017). The top's
+grid at the frozen outline has not been measured for either yet.
 
 Routing layers and keep-outs
 ----------------------------
@@ -230,37 +236,44 @@ Layer               Use inside the block
 Metal1              cell pins and rails
 Metal2 to Metal4    top signals and pins, and the partitions' own signals, which
                     the partition's abstract obstructs over its whole core
-Metal5              top signals, the bank straps, the trunk along each partition's
-                    north edge
+Metal5              top signals and the bank straps
 TopMetal1           top signals, straps, and the clock trunk in a lane of 24 um at
-                    the centre of the die (x = 757.44 to 781.44 um on the new die)
+                    the centre of the die (x = 757.44 to 781.44 um)
 TopMetal2           supply straps only
 ==================  ================================================================
 
 The block carries fill cells. Metal fill and the kit's density rules have not
 been judged for the partition (run 007), and the chip's own fill over the
-block must not touch the TopMetal2 straps.
+block must not touch the TopMetal2 straps. At global routing the top also
+obstructs Metal2 to Metal4 across the whole die width over each partition,
+2 um clear of its pin edges, so that nets cross a partition on Metal5 or
+TopMetal1 only (run 022). The finish stage removes these obstructions, so the
+hand-off views do not carry them.
 
 Timing views and corners
 ------------------------
 
-``make handoff`` copies the views of both levels into ``build/handoff/`` with a
-checksum of each file.
+``make handoff`` writes the views of both levels from their final databases
+into ``build/handoff/``, with a manifest that names the database and command
+behind each file and a checksum of each file. The top's final database of the
+frozen outline does not exist yet, so this hand-off has not been built.
 
 ==============  ======================================  ===============================
 View            ``spb_top``                             ``spb_row``
 ==============  ======================================  ===============================
-layout          GDS with the partitions' and banks'     GDS
-                layouts merged
-abstract        not built yet                           LEF, Metal1 to Metal4
+layout          GDS with ``spb_row`` as an empty        GDS
+                cell, and GDS with the partitions'
+                and banks' layouts merged
+abstract        LEF (``write_abstract_lef``)            LEF, Metal1 to Metal4
                                                         obstructed over the core
-timing          not built yet                           Liberty at slow, typical and
-                                                        fast, from the routed database
+timing          Liberty at slow, typical and fast       Liberty at slow, typical and
+                (``write_timing_model``)                fast, from the routed database
 netlist         final Verilog                           final Verilog
-parasitics      SPEF at slow, typical and fast          SPEF at slow, nominal and fast
+parasitics      SPEF at slow, typical and fast          SPEF at slow, typical and fast
 constraints     ``spb_top_func.sdc``,                   ``spb_row_func.sdc``,
-                ``spb_top_shift.sdc``,                  ``spb_row_shift.sdc``,
-                ``spb_top_ports.sdc``                   ``spb_row_ports.sdc``
+                ``spb_top_shift.sdc``, with the port    ``spb_row_shift.sdc``, with the
+                budgets taken from the layout's clock   port budgets taken from the
+                arrival                                 layout's clock arrival
 ==============  ======================================  ===============================
 
 =========  ====================  =======================  ===========  ==================
@@ -292,10 +305,11 @@ Port budgets
 Every budget counts from the mean clock arrival at the block's port registers,
 not from the ``clk`` pin. The chip's tree must therefore deliver ``clk`` to the
 block's pin earlier than to the ADC bank and the fit unit by the port
-registers' insertion delay (2.638 ns at slow and 1.093 ns at fast in run 013,
-estimates), or the budgets below move by the difference. Every input is
-modelled as driven by ``sg13g2_buf_4`` and every output loads 10 fF. Minimum
-delays are 0.
+registers' insertion delay, or the budgets below move by the difference. That
+delay is not measured on the routed top of the frozen outline yet. On the old
+outline it was 2.638 ns at slow and 1.093 ns at fast (run 013, estimates).
+Every input is modelled as driven by ``sg13g2_buf_4`` and every output loads
+10 fF. Minimum delays are 0.
 
 =====================  ===========  ===========  ===================================
 Ports                  Input delay  Output       Mode
@@ -322,24 +336,32 @@ Open limits
 The block is not signed off. These items stay open for integration, and each
 is a row of ``signoff/pending`` unless noted.
 
-* Setup at slow misses by 0.604 ns on 165 endpoints of the pairing unit and
-  the fit port's column select, and hold at fast by 2 ps (sign-off, run 015,
-  estimates). Flat timing on the same database gives -0.811 ns of setup and
-  -0.024 ns of hold.
-* Slew and capacitance exceed the Liberty limits on some long nets, and three
-  clock pins see more than 150 ps of slew at typical (run 015).
-* Two segments of the bus plan miss their figures: the ADC arc through
-  ``u_row0`` (0.817 ns against 0.8 ns) and the fit segment (-0.065 ns).
-* The comparison of the synthesized top with its RTL loses 588 registers that
-  synthesis folded, and equivalence cannot describe ``u_row0``'s four scan
-  return pins. The scan shift simulation stands in for those pins.
-* The utilization of both levels exceeds its target on the old outline, which
-  the rebuild on the outline above is to correct.
-* The top has no abstract or Liberty view in the hand-off yet (not in the
-  pending list), so the chip has to work from the GDS, the netlist and the
-  parasitics.
-* DRC and LVS of the top ran with the partition and the banks as black boxes,
-  each clean in its own run, and the assembled layout has not been checked as
-  one (not in the pending list).
-* Every clock figure, pin position and chain length above comes from the old
-  outline (runs 007, 013 and 015) and will be replaced by the closing run's.
+* The routed top of the frozen outline is not finished. After the global-route
+  repair its setup is -0.249 ns at slow (TNS -4.2 ns) and its hold +0.018 ns
+  (run 022, estimates). On the old outline sign-off missed setup at slow by
+  0.604 ns and hold at fast by 2 ps (run 015), and flat timing on run 013's
+  finals gave -0.811 ns of setup and -0.024 ns of hold. Flat timing has not
+  been run at the frozen outline.
+* The top's utilization is 53.7% before detailed routing (run 022) against the
+  52% target. It was 57.60% routed on the old outline (run 013).
+* On the old outline slew exceeded the limit on 54 pins and capacitance
+  exceeded 300 fF on 61, and three clock pins saw 244 ps of slew at typical
+  against 150 ps (run 015). The frozen-outline top repairs to half the slew
+  limit with a repeater every 400 um and gives far flip-flops a clock buffer
+  of their own, but these limits are not checked until it is routed.
+* Two segments of the bus plan missed their figures on run 013's finals: the
+  ADC arc through ``u_row0`` (0.817 ns against 0.8 ns) and the fit segment
+  (-0.065 ns). The bus plan has not been checked at the frozen outline.
+* The comparison of the top's netlist with its RTL lost 588 registers that
+  synthesis folded (run 015). Synthesis now keeps every register, but the
+  check compares the final netlist, which the frozen outline does not have
+  yet. Equivalence cannot describe ``u_row0``'s four scan return pins, and
+  the scan shift simulation stands in for those pins.
+* The top's grid current, IR budget, scan shift, four-state, assembled bench
+  and plan checks wait for the routed top, and the sign-off record of
+  ``spb_top`` waits for a passing run.
+* The hand-off of the frozen outline, with the top's abstract and Liberty
+  views, waits for its final database (not in the pending list).
+* DRC and LVS of the top ran with the partition and the banks as black boxes
+  in run 015, each clean in its own run, and the assembled layout has not been
+  checked as one (not in the pending list).

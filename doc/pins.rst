@@ -12,9 +12,10 @@ the outline is derived in the Broach-SPB top-level floorplan.
 The floorplan script places every pin from this order, so a change to the
 order is made here first and then in the script. The final plan check of the
 top (``make check-plan-final GRID_LEVEL=spb_top``) reads the order from the
-three tables below and from the rule for the ADC bits. It reports every pin
-that lies on another edge or out of this order, and it fails when a table or
-the rule can no longer be read, so both must keep their present form.
+first table of each edge's section below and from the rule for the ADC bits.
+It reports every pin that lies on another edge or out of this order, and it
+fails when a table or the rule can no longer be read, so both must keep their
+present form.
 
 North edge
 ----------
@@ -54,13 +55,23 @@ event follow the data, as the strobe slots follow the data slots on the
 partition.
 
 All 869 pins are on Metal4, one pin every third track (1.44 um). The edge is
-1,459.20 um long, and 20 um are kept clear at each corner, which leaves
-1.63 um per pin. The widest whole number of 0.48 um tracks that fits is three,
+1,538.88 um long, and 20 um are kept clear at each corner, which leaves
+1.72 um per pin. The widest whole number of 0.48 um tracks that fits is three,
 so each pin has two free Metal4 tracks beside it and can drop to Metal3 under
 the edge without a detour. A single upright layer keeps Metal2 free for the
 cells of the port register band under the pins. The group is centred on the
-edge: in the run of the floorplan it spans x = 104.64 um (``adc_data0[0]``)
-to 1,354.56 um (``rst_n``), with ``clk`` at 1,353.12 um.
+edge. In the floorplan of run 022 it spans x = 144.48 um (``adc_data0[0]``)
+to 1,394.40 um (``rst_n``):
+
+=================================  ========================
+Pins                               x (um)
+=================================  ========================
+ADC buses, positions 0 to 719      144.48 to 1,179.84
+``adc_strobe``, ``adc_event``      1,181.28 and 1,182.72
+fit port, positions 722 to 866     1,184.16 to 1,391.52
+``clk``                            1,392.96
+``rst_n``                          1,394.40
+=================================  ========================
 
 West edge
 ---------
@@ -68,9 +79,9 @@ West edge
 The register port is in ``sc_clk``, and its front end is placed at the west
 end of the north band. Its 49 pins run from the north in the order below, on
 Metal3 at every third track (1.26 um). The first pin is 120 um below the
-core's north edge, so that the group starts under the port register band.
-In the run of the floorplan, ``sc_clk`` is at y = 3,228.96 um and
-``cfg_rdata[15]`` at y = 3,168.48 um.
+core's north edge, rounded down to the 0.42 um track grid, so that the group
+starts under the port register band. In the floorplan of run 022, ``sc_clk``
+is at y = 3,414.18 um and ``cfg_rdata[15]`` at y = 3,353.70 um.
 
 =========  ======================================================
 Position   Pins
@@ -92,20 +103,20 @@ The scan chains enter and leave through ``u_row3``, so each scan pin is
 placed exactly under the matching south pin of ``u_row3``, on the same layer,
 and joins it by one straight wire. The partition's pins alternate between
 Metal2 and Metal4 at a pitch of 0.48 um, so the scan pins do too. From the
-west end, with the positions of the run of the floorplan:
+west end, with the positions of the floorplan of run 022:
 
 ===============  =================================  ======  ==========
 Pin              Partition pin of ``u_row3``         Layer   x (um)
 ===============  =================================  ======  ==========
-``scan_in[0]``   ``scan_in[0]``                     Metal2  957.12
-``scan_in[1]``   ``scan_in[1]``                     Metal4  957.60
-``scan_in[2]``   ``scan_in[2]``                     Metal2  958.08
-``scan_in[3]``   ``scan_in[3]``                     Metal4  958.56
-``scan_en``      ``scan_en``                        Metal2  959.04
-``scan_out[0]``  ``scan_ret_out[0]``                Metal4  959.52
-``scan_out[1]``  ``scan_ret_out[1]``                Metal2  960.00
-``scan_out[2]``  ``scan_ret_out[2]``                Metal4  960.48
-``scan_out[3]``  ``scan_ret_out[3]``                Metal2  960.96
+``scan_in[0]``   ``scan_in[0]``                     Metal2  996.96
+``scan_in[1]``   ``scan_in[1]``                     Metal4  997.44
+``scan_in[2]``   ``scan_in[2]``                     Metal2  997.92
+``scan_in[3]``   ``scan_in[3]``                     Metal4  998.40
+``scan_en``      ``scan_en``                        Metal2  998.88
+``scan_out[0]``  ``scan_ret_out[0]``                Metal4  999.36
+``scan_out[1]``  ``scan_ret_out[1]``                Metal2  999.84
+``scan_out[2]``  ``scan_ret_out[2]``                Metal4  1,000.32
+``scan_out[3]``  ``scan_ret_out[3]``                Metal2  1,000.80
 ===============  =================================  ======  ==========
 
 Pin shapes

@@ -362,9 +362,9 @@ partners, estimates z and corrects the tilt for the three pair units in turn,
 which with its table multiplexers takes about 16,500 cells.
 
 The floorplan stage removes ABC's buffers and gives every tied pin its own tie
-cell, about 7,500 at the top (see the Broach-SPB top-level floorplan, section
-Tie cells). The outline locked at RTL freeze is sized from the routed
-utilization of both levels: a die of 1,538.88 by 3,539.42 um for ``spb_top``
+cell, 7,688 at the top in the floorplan of run 022, of which placement keeps
+3,120 (see the Broach-SPB top-level floorplan, section Tie cells). The outline locked at RTL freeze is sized from the routed
+utilization of both levels: a die of 1,538.88 by 3,539.43 um for ``spb_top``
 with a core 1,529.28 um wide, and partitions of 1,529.28 by about 374 um.
 
 Clocks, resets and scan

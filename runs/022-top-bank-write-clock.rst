@@ -41,8 +41,8 @@ top utilization before routing     53.6%         53.7%
 Setup after repair is 3.5% of the period, against the 2% that the flow waits
 for before detailed routing. Detailed routing, the finish, the GDS, the whole
 sign-off run and the project's own checks were nevertheless started on this
-database in the background (``/var/cache/broach-spb/chain/top_s9_back.sh``, logs
-``build/logs/s9_top_*.log``), because the overflow is gone, the remaining
+database in the background, as a chain of the make targets from detailed
+routing to ``signoff-top`` and the routed checks, because the overflow is gone, the remaining
 misses are 4.2 ns of TNS, and the finish repairs on the routed wires. Its
 results are not part of this record, and the routed database is to be judged
 against the 2% rule before it is used.
