@@ -69,7 +69,8 @@ $(TOP_DIR)/synth.v: $(TOP_DIR)/synth.key
 	@cat $(TOP_DIR)/synth_report.txt
 
 # floorplan: outline, partitions, banks, keep-outs and pins
-$(TOP_DIR)/floorplan.key: $(TOP_DIR)/synth.v FORCE
+# The partition's views are made first, so that a clean checkout builds them.
+$(TOP_DIR)/floorplan.key: $(TOP_DIR)/synth.v $(ROW_VIEW_FILES) FORCE
 	@$(KEY) $@ $< flow/top_floorplan.tcl flow/top_macros.tcl flow/top_pins.tcl flow/top_registers.tcl \
 	  $(TOP_COMMON) $(TOP_SDC_FILES)
 
