@@ -355,7 +355,7 @@ the cause, and the cause is not known. The fill limit also comes from run 016,
 where the router overflowed at a pair cut that used 0.90 of its derated tracks
 and not at one that used 0.89.
 
-We ran ``checks/track_budget.tcl`` on run 022's global-route database, and
+``checks/track_budget.tcl``, run on run 022's global-route database, shows that
 every cut passes:
 
 ==================  =====  ===========  ======  =====

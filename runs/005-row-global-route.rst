@@ -20,7 +20,7 @@ left in the window is about 2.5 wires per micron, and the feedthroughs alone
 take 1.5 of it over the whole height. The horizontal overflow sits where the
 slot-0 samples leave the window for the calibration logic.
 
-We tried the following on the same clock-tree database. Runs marked as
+The following were tried on the same clock-tree database. Runs marked as
 estimates report setup slack from global-route parasitics before any repair.
 
 ==============================================  ==========  ===============
@@ -38,7 +38,7 @@ Metal2 0.5, Metal3 and Metal4 0.1 everywhere    0           -0.353
 ==============================================  ==========  ===============
 
 The bands at the window's ends only moved the overflow to their inner edge,
-which showed that the feedthroughs need the capacity over the full height. We
+which showed that the feedthroughs need the capacity over the full height. The run
 kept the flow's adjustments outside the window and gave Metal2 an adjustment
 of 0.3 inside it, so the rest of the partition keeps the derating that keeps
 detailed routing short. Note that a region adjustment in OpenROAD reduces the

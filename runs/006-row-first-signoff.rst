@@ -2,7 +2,7 @@ Run 006: first routed spb_row and its first whole sign-off run
 ==============================================================
 
 The row partition was taken from placement to GDS with the global-route
-setting of run 003 and then run through sign-off whole. Two faults of our own
+setting of run 003 and then run through sign-off whole. Two faults of the project's
 flow showed up on the way, and one setup miss remained.
 
 Extraction rules

@@ -21,8 +21,8 @@ therefore falls into pieces that meet only through the partitions' metal: the
 south band, each of the three channels, and the bank field with the north band.
 Each piece reaches TopMetal2 pin shapes, so it can be fed from outside.
 
-``check_power_grid`` does not follow connectivity from every pin, though. We
-ran it on the grid alone (all instances removed) with the TopMetal2 pin shapes
+``check_power_grid`` does not follow connectivity from every pin, though. It was
+run on the grid alone (all instances removed) with the TopMetal2 pin shapes
 cut down to those over the bank field. The south band, which then had no pin
 shape, still passed, and the bank field, which kept all of its own, still
 failed with the same list. The check follows one connected piece from one start
