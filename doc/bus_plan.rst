@@ -111,7 +111,7 @@ Outbound cycle
 
 The station registers the samples at edge 1, and the input register of each
 row captures its own slot at edge 2. Row 3 is the farthest, because its slot
-passes three partitions on the way. The outside of a partition gets 4.5 ns,
+passes three partitions on the way. We give the outside of a partition 4.5 ns,
 counted from the station's clock pin to row 3's north pins, which leaves row 3
 the rest of the cycle for its own input register.
 
@@ -150,7 +150,7 @@ Return cycle
 ------------
 
 The points of row ``r`` leave a register in the row at edge ``13 + 4k + i`` and
-are registered at the top one edge later. The own points get the same
+are registered at the top one edge later. We give the own points the same
 4.5 ns of outside, now from row 3's north pins back to the top's register, so a
 row has 2.428 ns from its clock to its own north pins. Each point feedthrough is
 held to 0.8 ns like the ADC ones.

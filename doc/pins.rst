@@ -46,7 +46,7 @@ Position   Pins
 868        ``rst_n``
 =========  ======================================================
 
-The order is channel-major because it is the order of the partition's
+We chose the channel-major order because it is the order of the partition's
 own north edge, where bit ``b`` of slot ``s`` sits at position ``4b + s`` and
 slot ``s`` of ``u_row0`` is row ``s``. The ADC station registers sit under
 their pins, and the 720 wires from the station to ``u_row0`` keep their order
