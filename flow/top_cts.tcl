@@ -110,6 +110,8 @@ foreach iterm [$clock_net getITerms] {
   if {[$inst findITerm GCLK] eq "NULL"} {
     if {[dict exists $port_registers $inst]} {
       set group clock_port_registers
+    } elseif {[string match "u_pair.*tangent*" [$inst getName]]} {
+      set group clock_tilt
     } elseif {[bank_write_register $inst]} {
       set group clock_bank_writes
     } else {
@@ -402,11 +404,20 @@ set target [tcl::mathfunc::max {*}[dict values [dict remove $means clock_banks]]
 # requests into the banks can give, and the banks' advance below then shares what is left
 # between the requests and the read data.
 set bank_write_lag 0.4e-9
+# The pairing unit's tilt register (eight flip-flops, named after the records' tangent, which
+# it drives) feeds the tilt multipliers of all 16 columns along the spine. In run 023 its
+# paths into the records held the worst slack at global route (-0.809 ns), with 1.4 ns of
+# buffers on its nets and its clock 0.38 ns later than the records'. Its own input is a
+# select of the configuration's tilts, so its clock can run early by as much as the tree
+# allows up to this lead.
+set tilt_lead 0.6e-9
 dict for {group mean} [dict remove $means clock_banks] {
   if {[string match clock_port* $group]} {
     set goal [expr {$target - 0.1e-9}]
   } elseif {$group eq "clock_bank_writes"} {
     set goal [expr {$target + $bank_write_lag}]
+  } elseif {$group eq "clock_tilt"} {
+    set goal [expr {$target - $tilt_lead}]
   } else {
     set goal $target
   }
