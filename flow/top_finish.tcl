@@ -3,14 +3,7 @@
 
 set ::clock_tree_built 1
 source flow/top_kit.tcl
-read_top_checkpoint $::env(IN)
-set_routing_layers -signal Metal2-$::env(TOP_LAYER) -clock Metal3-$::env(TOP_LAYER)
-set report_dir [file dirname $::env(OUT)]
-set block [ord::get_db_block]
-
-foreach corner {slow fast} {
-  read_spef -corner $corner $report_dir/route_$corner.spef
-}
+open_routed_top [file dirname $::env(OUT)]/route
 report_slacks "routed, before repair:"
 
 # pins over a Liberty limit at slow, from report_check_types
@@ -38,26 +31,6 @@ proc nets_over_limits {} {
     }
   }
   return [dict values $nets]
-}
-
-# the next drive strength of the same function, or "" where the kit has none
-proc stronger_master {master} {
-  if {![regexp {^(sg13g2_.*)_(\d+)$} [$master getName] -> function strength]} {
-    return ""
-  }
-  set best ""
-  foreach lib [[ord::get_db] getLibs] {
-    foreach candidate [$lib getMasters] {
-      if {![regexp {^(sg13g2_.*)_(\d+)$} [$candidate getName] -> other other_strength]} continue
-      if {$other ne $function || $other_strength <= $strength} continue
-      if {[lsearch -exact $::dont_use_cells [$candidate getName]] >= 0} continue
-      if {$best eq "" || $other_strength < $best_strength} {
-        set best $candidate
-        set best_strength $other_strength
-      }
-    }
-  }
-  return $best
 }
 
 proc net_driver {net} {
@@ -102,9 +75,9 @@ if {$missed} {
     foreach net [nets_over_limits] {
       set inst [driver_instance $block $net]
       if {$inst eq "NULL"} continue
-      set stronger [stronger_master [$inst getMaster]]
+      set stronger [stronger_cell [[$inst getMaster] getName]]
       if {$stronger eq ""} continue
-      replace_cell [get_cells [$inst getName]] [$stronger getName]
+      replace_cell [get_cells [$inst getName]] $stronger
       incr changed_round
     }
     incr upsized $changed_round
@@ -156,46 +129,8 @@ puts "$obstructions routing obstructions removed"
 
 write_finals
 
-# Parasitics of every corner, the typical one at the reference rules' nominal values. The
-# extraction runs last because it drops the router's patches from the database, which is
-# already written.
-write_corner_spefs $report_dir/final typ 1
-
-# figures: the top's cells and banks count over the core outside the partitions
-set core [$block getCoreArea]
-set cell_area 0.0
-set bank_area 0.0
-set partition_area 0.0
-set cells 0
-set diodes 0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
-  if {[$master getName] eq "spb_row"} {
-    set partition_area [expr {$partition_area + $area}]
-  } elseif {[$master isBlock]} {
-    set bank_area [expr {$bank_area + $area}]
-  } elseif {![$master isFiller]} {
-    if {[$master getType] eq "CORE_ANTENNACELL"} { incr diodes }
-    incr cells
-    set cell_area [expr {$cell_area + $area}]
-  }
-}
-set core_area [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]}]
-set top_area [expr {$core_area - $partition_area}]
-
-set report [open $::env(REPORT) w]
-puts $report "Routed $::env(DESIGN), extracted parasitics (kit reference rules, capacitance x1.12 at slow, x0.88 at fast)"
-puts $report ""
-puts $report [format "%-38s %d (%d antenna diodes)" "top cells" $cells $diodes]
-puts $report [format "%-38s %.0f um2" "top cell area" $cell_area]
-puts $report [format "%-38s %.1f%%" "top utilization (cells and banks" [expr {100 * ($cell_area + $bank_area) / $top_area}]]
-puts $report [format "%-38s" "  over the core outside the partitions)"]
-puts $report [format "%-38s %s ns" "worst setup slack, slow" [sta::format_time [sta::worst_slack_scene $slow max] 3]]
-puts $report [format "%-38s %s ns" "total negative setup slack, slow" [sta::format_time [sta::total_negative_slack_scene_cmd $slow max] 3]]
-puts $report [format "%-38s %s ns" "worst hold slack, slow" [sta::format_time [sta::worst_slack_scene $slow min] 3]]
-puts $report [format "%-38s %s ns" "worst hold slack, fast" [sta::format_time [sta::worst_slack_scene $fast min] 3]]
-puts $report [format "%-38s slow %.3f ns, fast %.3f ns" "mean clock arrival" [mean_clock_arrival clk slow] [mean_clock_arrival clk fast]]
-close $report
-report_final_paths $::env(REPORT)
-puts [exec head -14 $::env(REPORT)]
+# Parasitics of every corner, the typical one at the reference rules' nominal values, named
+# after the database. The extraction runs last because it drops the router's patches from the
+# database, which is already written.
+write_corner_spefs [file rootname $::env(OUT)] typ 1
+source flow/top_final_report.tcl

@@ -168,3 +168,33 @@ proc repair_with_repeaters {} {
   unset_dont_touch $nets
   repair_design -slew_margin 50 -cap_margin 30
 }
+
+# the next drive strength of a kit cell's function, or "" where the kit has none
+proc stronger_cell {cell} {
+  if {![regexp {^(sg13g2_.*)_(\d+)$} $cell -> function strength]} {
+    return ""
+  }
+  set best ""
+  foreach candidate [get_lib_cells -quiet ${function}_*] {
+    set name [get_name $candidate]
+    if {![regexp {_(\d+)$} $name -> size] || $size <= $strength} continue
+    if {[lsearch -exact $::dont_use_cells $name] >= 0} continue
+    if {$best eq "" || $size < $best_size} {
+      set best $name
+      set best_size $size
+    }
+  }
+  return $best
+}
+
+# A routed top for the finish or an ECO round: the database, its routing layers and the
+# parasitics of each corner, from files named PREFIX_CORNER.spef. Sets report_dir and block.
+proc open_routed_top {spef_prefix} {
+  read_top_checkpoint $::env(IN)
+  set_routing_layers -signal Metal2-$::env(TOP_LAYER) -clock Metal3-$::env(TOP_LAYER)
+  foreach corner {slow fast} {
+    read_spef -corner $corner ${spef_prefix}_$corner.spef
+  }
+  set ::report_dir [file dirname $::env(OUT)]
+  set ::block [ord::get_db_block]
+}

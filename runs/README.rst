@@ -40,6 +40,12 @@ Run    Level    Stage reached        WNS      TNS      Hold     Overflow  DRC   
 021    spb_top  global route         -0.658   -6.5     +0.019   0         --     876,069
 022    spb_top  clock tree           -0.192   -0.591   -0.026   --        --     --
 022    spb_top  global route         -0.249   -4.2     +0.018   0         --     878,824
+023    spb_row  sign-off, whole      +0.170   0        +0.026   0         0      296,072
+023    spb_top  clock tree           -0.178   -0.649   -0.024   --        --     --
+023    spb_top  global route         -0.809   -9.3     +0.024   0         --     --
+023    spb_top  routed, unrepaired   -0.901   -17.8    -0.050   --        0      --
+024    spb_top  clock tree           -0.051   -0.119   -0.005   --        --     --
+024    spb_top  global route         -0.361   -4.2     +0.034   0         --     --
 =====  =======  ===================  =======  =======  =======  ========  =====  ============
 
 Run 007 gave SIGNOFF PASS for ``spb_row``, and run 017 again at the frozen outline.
