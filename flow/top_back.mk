@@ -8,14 +8,12 @@ TOP_GDS_CELLS := $(TOP_KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds,$(TOP_KIT_
 TOP_GDS_MAP := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
 TOP_SIGNOFF := $(BUILD)/signoff/spb_top
 
-.PHONY: scan-top cts-top global-route-top route-top finish-top eco1-top final-top gds-top signoff-top
+.PHONY: scan-top cts-top global-route-top route-top final-top gds-top signoff-top
 
 scan-top: $(TOP_DIR)/scan.odb
 cts-top: $(TOP_DIR)/cts.odb
 global-route-top: $(TOP_DIR)/global_route.odb
 route-top: $(TOP_DIR)/route.odb
-finish-top: $(TOP_DIR)/finish.odb
-eco1-top: $(TOP_DIR)/eco1.odb
 final-top: $(TOP_DIR)/final.odb
 gds-top: $(TOP_DIR)/final.gds
 
@@ -47,31 +45,14 @@ $(TOP_DIR)/route.key: $(TOP_DIR)/global_route.odb FORCE
 $(TOP_DIR)/route.odb: $(TOP_DIR)/route.key
 	$(TOP_ENV) IN=$(TOP_DIR)/global_route.odb OUT=$@ $(OPENROAD) flow/top_detail_route.tcl 2>&1 | tee $(TOP_DIR)/route.log
 
-# repair on the routed wires, antennas, fill and parasitics
-$(TOP_DIR)/finish.key: $(TOP_DIR)/route.odb FORCE
-	@$(KEY) $@ $< flow/top_finish.tcl flow/top_final_report.tcl $(TOP_COMMON) $(TOP_SDC_FILES)
-
-$(TOP_DIR)/finish.odb: $(TOP_DIR)/finish.key
-	$(TOP_ENV) IN=$(TOP_DIR)/route.odb OUT=$@ DEF=$(TOP_DIR)/finish.def NETLIST=$(TOP_DIR)/finish.v \
-	  REPORT=$(TOP_DIR)/finish_report.txt $(OPENROAD) flow/top_finish.tcl 2>&1 | tee $(TOP_DIR)/finish.log
-
-# Two ECO rounds on the finished database, each on the parasitics extracted from the database
-# before it, for what the repair before it left over. A round with nothing to mend only
-# writes its database again. The second writes the final database, DEF, netlist and parasitics.
-$(TOP_DIR)/eco1.key: $(TOP_DIR)/finish.odb FORCE
-	@$(KEY) $@ $< $(TOP_DIR)/finish_slow.spef $(TOP_DIR)/finish_fast.spef flow/top_eco.tcl \
-	  flow/top_final_report.tcl $(TOP_COMMON) $(TOP_SDC_FILES)
-
-$(TOP_DIR)/eco1.odb: $(TOP_DIR)/eco1.key
-	$(TOP_ENV) IN=$(TOP_DIR)/finish.odb OUT=$@ DEF=$(TOP_DIR)/eco1.def NETLIST=$(TOP_DIR)/eco1.v \
-	  REPORT=$(TOP_DIR)/eco1_report.txt $(OPENROAD) flow/top_eco.tcl 2>&1 | tee $(TOP_DIR)/eco1.log
-
-$(TOP_DIR)/final.key: $(TOP_DIR)/eco1.odb FORCE
-	@$(KEY) $@ $< $(TOP_DIR)/eco1_slow.spef $(TOP_DIR)/eco1_fast.spef flow/top_eco.tcl \
+# The ECO on the routed database, on the parasitics extracted from it, then antennas and fill.
+# It writes the final database, DEF, netlist and parasitics.
+$(TOP_DIR)/final.key: $(TOP_DIR)/route.odb FORCE
+	@$(KEY) $@ $< $(TOP_DIR)/route_slow.spef $(TOP_DIR)/route_fast.spef flow/top_eco.tcl \
 	  flow/top_final_report.tcl $(TOP_COMMON) $(TOP_SDC_FILES)
 
 $(TOP_DIR)/final.odb: $(TOP_DIR)/final.key
-	$(TOP_ENV) IN=$(TOP_DIR)/eco1.odb OUT=$@ DEF=$(TOP_DIR)/final.def NETLIST=$(TOP_DIR)/final.v \
+	$(TOP_ENV) IN=$(TOP_DIR)/route.odb OUT=$@ DEF=$(TOP_DIR)/final.def NETLIST=$(TOP_DIR)/final.v \
 	  REPORT=$(TOP_DIR)/final_report.txt $(OPENROAD) flow/top_eco.tcl 2>&1 | tee $(TOP_DIR)/final.log
 
 $(TOP_DIR)/final.def $(TOP_DIR)/final.v: $(TOP_DIR)/final.odb

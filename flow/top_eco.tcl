@@ -1,9 +1,10 @@
-# Top level: an ECO round on a finished database, for what the repair before it left over
+# Top level: ECO repair on the routed wires, antennas, fill, and the final database, DEF,
+# netlist and parasitics
 
 set ::clock_tree_built 1
 source flow/top_kit.tcl
 open_routed_top [file rootname $::env(IN)]
-report_slacks "finished, before the ECO:"
+report_slacks "routed, before the ECO:"
 report_checks -path_delay max -scenes slow -group_path_count 10 -endpoint_path_count 1 -format end \
   > [file rootname $::env(OUT)]_before.txt
 report_checks -path_delay min -scenes fast -group_path_count 10 -endpoint_path_count 1 -format end \
@@ -32,8 +33,7 @@ proc violating_path_drivers {margin} {
   return [dict values $drivers]
 }
 
-# The resizer's estimates of the nets it changed read about 0.4 ns better than their routes
-# in the finish of run 022, and its worst paths were long nets of the pairing datapath driven
+# A repair by sizes alone read about 0.4 ns better than its routes in run 022, and its worst paths were long nets of the pairing datapath driven
 # by gates of size 1 or 2, for which the kit has no larger size. Such a driver gets a buffer
 # beside it that takes over its loads, when the net's extracted load is over 30 fF per unit of
 # drive strength. A buffer, inverter or flip-flop over 12 fF per unit gets the next size.
@@ -68,12 +68,11 @@ proc strengthen_drivers {margin} {
   puts "weak drivers on violating paths: $upsized upsized, $buffered buffered"
 }
 
-# The finish repaired by sizes alone. Here the resizer also swaps pins, on the extracted wires
-# of every net it leaves alone and on estimates for the nets it changes. It can't rebuffer or
-# clone, since both build on global routes, which a routed database read back holds only in
-# part (RSZ-0074). The margins match the finish's. repair_design mends slew and capacitance
-# only, because its default wire length would buffer the banks' nets, which run unbuffered from
-# global placement on.
+# The resizer sizes and swaps pins, on the extracted wires of every net it leaves alone and on
+# estimates for the nets it changes. It can't rebuffer or clone, since both build on global
+# routes, which a routed database read back holds only in part (RSZ-0074). repair_design mends
+# slew and capacitance only, because its default wire length would buffer the banks' nets,
+# which run unbuffered from global placement on.
 if {$missed} {
   remove_fillers
   set before [cell_states $block]
@@ -110,27 +109,29 @@ if {$missed} {
   }
   unroute_changed $block $before
 
-  # The finish removed the obstructions beside the partitions. They return until the new routes
-  # are done, so that none runs round a partition through the margin of the die.
-  set die [$block getDieArea]
-  set obstructions {}
-  set clear [ord::microns_to_dbu 2.0]
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "spb_row"} continue
-    set box [$inst getBBox]
-    foreach layer {Metal2 Metal3 Metal4} {
-      lappend obstructions [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
-        [$die xMin] [expr {[$box yMin] + $clear}] [$die xMax] [expr {[$box yMax] - $clear}]]
-    }
-  }
   global_route -end_incremental -allow_congestion -congestion_report_file [file rootname $::env(OUT)]_congestion.rpt
   detailed_route -output_drc [file rootname $::env(OUT)]_route_drc.rpt -verbose 1
-  antenna_rounds $report_dir -iterations 3 -diode_only -allow_congestion
-  fill_rows
-  foreach obstruction $obstructions {
+}
+
+# Each round places diodes where the routed wires still break the rule and routes again.
+# Jumpers are left out, because each one reroutes a long net through the gcells that kept their
+# overflow, and that incremental route did not end at global routing.
+grt::set_congestion_iterations 3
+antenna_rounds $report_dir -iterations 3 -diode_only -allow_congestion
+fill_rows
+
+# The obstructions beside the partitions steered routing only. They have no layer in the GDS,
+# so they leave the database before it is written.
+set die [$block getDieArea]
+set obstructions 0
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[$box xMin] == [$die xMin] && [$box xMax] == [$die xMax]} {
     odb::dbObstruction_destroy $obstruction
+    incr obstructions
   }
 }
+puts "$obstructions routing obstructions removed"
 
 write_finals
 write_corner_spefs [file rootname $::env(OUT)] typ 1
