@@ -51,6 +51,7 @@ Run    Level    Stage reached        WNS      TNS      Hold     Overflow  DRC   
 Run 007 gave SIGNOFF PASS for ``spb_row``, and run 017 again at the frozen outline.
 Run 015 failed for ``spb_top`` (see its record), and runs 016 to 022 rebuild the top
 with the fixes it called for. Run 018 used the partition's provisional views, runs 019
-on its final views. Global-route figures are after repair, except in the rows "before GR repair". The RTL is
+on its final views. Run 023 rebuilt both levels from a clean checkout on a new machine,
+and run 024 is the first top routed at the frozen outline. Global-route figures are after repair, except in the rows "before GR repair". The RTL is
 frozen from run 014 on, with one change since for a report (run 016). The top's area column counts the
 top's own cells only, without banks and partitions.

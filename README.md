@@ -9,17 +9,16 @@ records into 16 SRAM banks, which a fit unit reads four columns at a time.
 
 ![Top level at the frozen outline](doc/images/spb_top_small.png)
 
-The design is **not signed off**. The row partition `spb_row` has been rebuilt
-at the frozen outline and passes a whole run of the sign-off command (SIGNOFF
-PASS, run 017, recorded in `runs/signoff.csv`). The top `spb_top` was last
-signed in run 015, at the old outline, where it failed, mainly on setup in the
-pairing unit and the fit port. At the frozen outline the top has been taken to
-global route (runs 019 to 022), and it is not yet routed. Since run 021 global
-routing ends without overflow, but setup after the global-route repair still
-misses the 2% of the period that detailed routing waits for. The picture shows the top at the
-frozen outline as placed in run 019 (the standard cells are too small to show
-at this scale): the north band, the 16 banks on both flanks of the bus spine,
-and the four row partitions.
+The design is **not signed off**. The row partition `spb_row` passes a whole
+run of the sign-off command (SIGNOFF PASS, run 017, and again in run 023 from a
+clean checkout). The top `spb_top` is routed at the frozen outline (run 024),
+free of overflow at global route and of violations after detailed routing,
+but not yet signed off: on the extracted wires it reads -0.456 ns of setup
+before its ECO round, whose edits reach an estimate of +0.050 ns. The ECO's
+routing had not ended when these figures were written. The picture shows
+the routed top of run 024 (the standard cells are too small to show at this
+scale): the north band, the 16 banks on both flanks of the bus spine, and the
+four row partitions.
 
 ## Targets and measured results
 
@@ -31,23 +30,23 @@ no figure rests on a typical-only memory model.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Main clock, setup at slow, `spb_row` | 7.142 ns, slack >= 0 | +0.170 ns func, +0.379 ns shift | sign-off, run 017 |
+| Main clock, setup at slow, `spb_row` | 7.142 ns, slack >= 0 | +0.170 ns func, +0.379 ns shift | sign-off, runs 017 and 023 |
 | Hold at fast and slow, `spb_row` | slack >= 0 | +0.026 ns fast, +0.150 ns slow | sign-off, run 017 |
-| Main clock, setup at slow, `spb_top` | 7.142 ns, slack >= 0 | not routed at the frozen outline; -0.249 ns after the global-route repair (TNS -4.2 ns, estimates, run 022); -0.604 ns at sign-off on the old outline (run 015) | flow, run 022; sign-off, run 015 |
-| Hold, `spb_top` | slack >= 0 | +0.018 ns at slow after the global-route repair (estimate, run 022); -0.002 ns func fast at sign-off (run 015) | flow, run 022; sign-off, run 015 |
+| Main clock, setup at slow, `spb_top` | 7.142 ns, slack >= 0 | -0.456 ns routed before the ECO (TNS -10.4 ns, extracted, run 024); +0.050 ns estimated after the ECO's edits (run 024); -0.604 ns at sign-off on the old outline (run 015) | flow, run 024; sign-off, run 015 |
+| Hold, `spb_top` | slack >= 0 | -0.055 ns routed before the ECO, +0.051 ns estimated after it (run 024); -0.002 ns func fast at sign-off (run 015) | flow, run 024; sign-off, run 015 |
 | Clock pins of the four partitions | balanced | within 0.051 ns at slow (0.630 ns in run 016) | flow, run 019 |
 | Flat timing across both levels | slack >= 0 in every mode and corner | not measured at the frozen outline; setup -0.811 ns, hold -0.024 ns on run 013's finals | `check-flat-timing` |
 | Write latency | at most 37 cycles | 30 cycles (RTL) | bench `workload`, run 017 |
 | Fit read latency, no contention | at most 5 cycles | 5 cycles (RTL); 8 contended | bench `workload`, run 017 |
 | Clusters per lane and bin | at least 3 | 3.0 (RTL) | bench `workload`, run 017 |
 | Latencies on the assembled netlist | as above | not measured at the frozen outline; 30 and 5 cycles, 3.0 clusters on run 013's finals | `check-assembled-bench` |
-| Outline, `spb_top` | at most 5,460,000 um2, 1:2.3, north short | 1,538.88 x 3,539.43 um, 5,446,750 um2 (1:2.300) | floorplan, run 019 |
+| Outline, `spb_top` | at most 5,460,000 um2, 1:2.3, north short | 1,538.88 x 3,539.43 um, 5,446,750 um2 (1:2.300) | floorplan, run 024 |
 | Outline, `spb_row` | at most 575,000 um2 | 1,529.28 x 374.22 um, 572,290 um2 | sign-off, run 017 |
 | Utilization, partition | 54% | 53.1% routed | `check-plan-final`, run 017 |
-| Utilization, top (cells and banks outside the partitions) | 52% | 53.7% before detailed routing (run 022); 57.6% routed on the old outline (run 013) | flow, run 022 |
-| Channels between partitions | at most 30 um | 26.46 um | floorplan, run 019 |
+| Utilization, top (cells and banks outside the partitions) | 52% | 53.9% routed in run 022's finish; 57.6% routed on the old outline (run 013) | flow, run 022 |
+| Channels between partitions | at most 30 um | 26.46 um | floorplan, run 024 |
 | Bank channel mouths | nets within the usable tracks | at most 0.90 of the usable tracks (E1, 332 nets against 369) with the routing bands (run 021); 1.49 in run 019 | `check-track-budget`, run 021 |
-| Global-route overflow, `spb_top` | none before detailed routing | none (run 021), after 114 and 116 gcells in runs 019 and 020 | flow, run 021 |
+| Global-route overflow, `spb_top` | none before detailed routing | none (runs 021 to 024), after 114 and 116 gcells in runs 019 and 020 | flow, run 024 |
 | Routing layers, partition | Metal1 to Metal4 | Metal1 to Metal4, supply pins on TopMetal1 | sign-off, run 017 |
 | Static IR drop, partition | 1% (of the 3% split) | 0.057% | sign-off, run 017 |
 | Static IR drop, top | 2% | 0.18% VDD, 0.15% VSS on the old outline (estimate) | sign-off, run 015 |
@@ -78,8 +77,10 @@ Closed:
 - the reference model and the twelve-run self-checking testbench, passing on
   the RTL with every FIGURE goal met and 100% line and branch coverage;
 - `spb_row` at the frozen outline, from RTL to GDS and views, with SIGNOFF PASS
-  recorded (run 017), and its own checks (plan, grid current, IR budget, scan
-  shift);
+  recorded (run 017) and repeated exactly from a clean checkout (run 023), and
+  its own checks (plan, grid current, IR budget, scan shift);
+- `make` builds both levels from a clean checkout (run 023), and the top's
+  repair on the routed database is a scripted ECO stage (`flow/top_eco.tcl`);
 - the top's clock: each partition's `clk` pin balanced on its own, the banks'
   clock advance set from the slack of their requests and read data (run 019);
 - the bus plan's repeaters every 400 um and a buffer at each partition input,
@@ -89,21 +90,25 @@ Closed:
   pins to the pin specification.
 
 Open (each is a row of `signoff/pending`):
-- `spb_top` at the frozen outline is not routed. Global routing is free of
-  overflow since the bank channels got routing bands from the track budget
-  (run 021), and with the banks' write registers clocked 0.4 ns later, setup
-  after the global-route repair is -0.249 ns (TNS -4.2 ns, run 022), 3.5% of the
-  period against the 2% that detailed routing waits for. Detailed routing,
-  finish, GDS and sign-off of that database were started in the background
-  when this was written, and their results are not in this README;
+- `spb_top`'s timing. Run 024 routed the top at the frozen outline without
+  overflow or routing violations, after the pairing unit's tilt register got
+  a clock 0.58 ns ahead of the others (its paths held the worst slack of run
+  023, -0.809 ns at global route). On the extracted wires setup is -0.456 ns
+  (TNS -10.4 ns) and hold -0.055 ns. The scripted ECO round on that database
+  reached an estimate of +0.050 ns setup and +0.051 ns hold with its edits,
+  and its routing of the changed nets and its antenna rounds had not ended
+  when this was written, so neither that result nor a sign-off run of the
+  top is in this README. The detailed route was started at 5% of the period
+  from closure, against the 2% that the flow waits for;
 - the top's whole sign-off run, flat timing, the assembled bench, the top's
   scan shift and four-state checks, grid current, IR budget and the bus plan,
-  all waiting for the routed top;
-- the equiv and rtl checks on `u_row0`'s four scan return pins (a `tool:` row);
-- the top's utilization, 53.7% before detailed routing against 52%.
+  all waiting for the ECO'd final top;
+- the equiv and rtl checks on `u_row0`'s four scan return pins (a `tool:` row,
+  now tried again with the pins under `[[inserted]]`, not yet run);
+- the top's utilization, 53.9% routed in run 022 against 52%.
 
 Figures in this README come from the runs named in the table, at the commit
-that added their record. Runs 017 to 022 were made with `THREADS=8`, the count
+that added their record. Runs 017 to 024 were made with `THREADS=8`, the count
 that `make signoff` uses unless told otherwise.
 
 ## Building and testing
