@@ -39,7 +39,8 @@ Plan review
      - bench run ``last_round_column`` and ``workload``
        (``write_latency_cycles``); on the assembled netlist,
        ``check-assembled-bench`` on run 013's finals (30 cycles); at the
-       frozen outline: open, since the top is not routed
+       frozen outline: open, since run 024's routed top has not reached its
+       final netlist
    * - 3
      - A reset of one domain alone corrupts the register crossing: a stale
        acknowledge completes the next request with old data.
@@ -87,7 +88,8 @@ Plan review
      - Port budgets count from the mean clock arrival at the port registers,
        which must also lie within the port-skew window. See case 10.
      - sign-off timing of ``spb_top``: open (run 015 on the old outline
-       failed on setup; the top at the frozen outline is not routed)
+       failed on setup; the top at the frozen outline is routed in run 024
+       and not yet signed)
 
 Second round
 ------------
@@ -122,8 +124,8 @@ Second round
        insertion limit taken from the port budgets, and the skew between
        that branch and the partitions is budgeted in the bus plan.
      - sign-off timing of ``spb_top`` after the clock tree: open (the top at
-       the frozen outline is not routed; its tree balances each partition's
-       ``clk`` pin within 0.051 ns, run 019)
+       the frozen outline is routed in run 024 and not yet signed; its tree
+       balances each partition's ``clk`` pin within 0.051 ns, run 019)
    * - 11
      - If ``fit_event_ready`` is a pulse, a missed pulse loses a buffer. If it
        is a level, it is still high in the cycle after ``fit_event_done``,

@@ -429,8 +429,9 @@ for before detailed routing.
 Not checked yet
 ---------------
 
-The routed top of the frozen outline is not finished, so its detailed routing,
-DRC, static IR drop, grid current density, timing on extracted parasitics and
-the plan check of the final database (``make check-plan-final``) are not
+Run 024 routed the top at the frozen outline without overflow and without
+routing violations, but its ECO round had not written the final database, so
+its DRC, static IR drop, grid current density, timing on extracted parasitics
+and the plan check of the final database (``make check-plan-final``) are not
 judged here. The IR drop and current density of this grid were last measured
 on the old outline (run 015).

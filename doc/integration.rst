@@ -336,14 +336,15 @@ Open limits
 The block is not signed off. These items stay open for integration, and each
 is a row of ``signoff/pending`` unless noted.
 
-* The routed top of the frozen outline is not finished. After the global-route
-  repair its setup is -0.249 ns at slow (TNS -4.2 ns) and its hold +0.018 ns
-  (run 022, estimates). On the old outline sign-off missed setup at slow by
+* The routed top of the frozen outline is not finished. Routed in run 024, its
+  setup on extracted wires is -0.456 ns at slow (TNS -10.4 ns) and its hold
+  -0.055 ns before the ECO round, whose edits reach an estimate of +0.050 ns
+  and +0.051 ns; the ECO's routed result is not measured yet. On the old outline sign-off missed setup at slow by
   0.604 ns and hold at fast by 2 ps (run 015), and flat timing on run 013's
   finals gave -0.811 ns of setup and -0.024 ns of hold. Flat timing has not
   been run at the frozen outline.
-* The top's utilization is 53.7% before detailed routing (run 022) against the
-  52% target. It was 57.60% routed on the old outline (run 013).
+* The top's utilization is 53.9% routed (run 022's finish) against the 52%
+  target. It was 57.60% routed on the old outline (run 013).
 * On the old outline slew exceeded the limit on 54 pins and capacitance
   exceeded 300 fF on 61, and three clock pins saw 244 ps of slew at typical
   against 150 ps (run 015). The frozen-outline top repairs to half the slew
