@@ -49,7 +49,25 @@ nets over the antenna rule::
 
     [INFO ANT-0002] Found 393 net violations.
 
-FINAL_RESULTS
+The first antenna round placed diodes and routed again, which took about an
+hour and all 64 of the router's iterations and ended with 2 routing
+violations::
+
+    [INFO DRT-0199]   Number of violations = 2.
+    [INFO ANT-0002] Found 25 net violations.
+
+The second round was still routing when this record was written, so the
+round's routed timing, the final database and everything that reads it (the
+sign-off run of the top, flat timing, the bus plan, the assembled bench, the
+top's scan shift and four-state checks, grid current, IR budget, the plan
+check and the hand-off) are not measured in this run. Nothing here shows yet
+whether the estimate of +0.050 ns holds on the rerouted wires, which in run
+022 read 0.4 ns worse than the estimate of a repair by sizes alone.
+
+The antenna rounds, not the timing edits, took most of the round's time. The
+edits changed 244 cells and their 440 nets routed clean in 6 minutes, while
+the 393 nets over the antenna rule needed diodes whose routing did not
+converge in one pass.
 
 ==================================  ============  ============
 Figure                              Run 023       Run 024
@@ -70,3 +88,11 @@ detailed-route violations           0             0
 
 The estimate of run 023's column comes from the same ECO script run on a copy
 of run 023's routed database, whose routing was stopped before it ended.
+
+The worst paths at global route now start at the pairing unit's column
+selects (``u_pair.b_select``), whose clock arrives about 0.37 ns after that of
+the pairing registers they feed, within the one group ``clock_registers``. A
+lead for those selects, judged after the tree and at global route as for the
+tilt register, is the next step. Runs 022 and 023 also show that the same
+scripts and inputs give global-route results 0.56 ns apart on two machines, so
+a figure repeats only on the machine and thread count that made it.

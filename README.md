@@ -96,8 +96,8 @@ Open (each is a row of `signoff/pending`):
   023, -0.809 ns at global route). On the extracted wires setup is -0.456 ns
   (TNS -10.4 ns) and hold -0.055 ns. The scripted ECO round on that database
   reached an estimate of +0.050 ns setup and +0.051 ns hold with its edits,
-  and its routing of the changed nets and its antenna rounds had not ended
-  when this was written, so neither that result nor a sign-off run of the
+  and routed the changed nets clean, but its second antenna round had not
+  ended when this was written, so neither that result nor a sign-off run of the
   top is in this README. The detailed route was started at 5% of the period
   from closure, against the 2% that the flow waits for;
 - the top's whole sign-off run, flat timing, the assembled bench, the top's
