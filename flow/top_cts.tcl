@@ -112,6 +112,8 @@ foreach iterm [$clock_net getITerms] {
       set group clock_port_registers
     } elseif {[string match "u_pair.*tangent*" [$inst getName]]} {
       set group clock_tilt
+    } elseif {[string match "u_pair.\[ab\]_select*" [$inst getName]]} {
+      set group clock_selects
     } elseif {[bank_write_register $inst]} {
       set group clock_bank_writes
     } else {
@@ -411,6 +413,12 @@ set bank_write_lag 0.4e-9
 # select of the configuration's tilts, so its clock can run early by as much as the tree
 # allows up to this lead.
 set tilt_lead 0.6e-9
+# The pairing unit's column selects (a_select and b_select, a copy of the decoded unit for each
+# column and side) drive the table multiplexers of their columns, and in run 024 their paths
+# into the pair registers held the worst slack at global route (-0.361 ns), with their clock
+# about 0.37 ns later than that of the registers they feed, inside the one group. Their own
+# input is the three-bit phase register through one gate, so they too can run early.
+set select_lead 0.5e-9
 dict for {group mean} [dict remove $means clock_banks] {
   if {[string match clock_port* $group]} {
     set goal [expr {$target - 0.1e-9}]
@@ -418,6 +426,8 @@ dict for {group mean} [dict remove $means clock_banks] {
     set goal [expr {$target + $bank_write_lag}]
   } elseif {$group eq "clock_tilt"} {
     set goal [expr {$target - $tilt_lead}]
+  } elseif {$group eq "clock_selects"} {
+    set goal [expr {$target - $select_lead}]
   } else {
     set goal $target
   }

@@ -135,9 +135,22 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/congestion_repair_timing.rpt
 
-# Diodes for the top's own nets wait for the routed wires. Antenna repair reroutes its nets
-# incrementally, and with the last overflow left in the bank channels that took over half an
-# hour single threaded without an end, so the finish stage repairs on the routed wires.
+# Diodes for the top's own nets go in here, on the global routes, so that detailed routing
+# takes them in its own passes. Placed on the routed wires instead (run 024), 393 nets needed
+# diodes after routing, and their one round of rerouting took an hour and all of the router's
+# iterations. Repair here once did not end in half an hour, when it could also add jumpers
+# and rerouted long nets through the gcells that kept their overflow; global routing now
+# ends without overflow, and diodes alone reroute only their short stubs. The margin covers
+# the difference between global and detailed routes.
+set antenna_start [clock seconds]
+repair_antennas -diode_only -ratio_margin 30 -iterations 3 -allow_congestion
+if {[catch {check_placement -verbose}]} {
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/congestion_antennas.rpt
+  check_placement -verbose
+}
+puts "antenna repair at global route: [expr {[clock seconds] - $antenna_start}] s"
 check_antennas
 
 estimate_parasitics -global_routing
