@@ -43,7 +43,7 @@ proc strengthen_drivers {margin} {
   set upsized 0
   set buffered 0
   foreach pin [violating_path_drivers $margin] {
-    set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
     if {$inst eq "NULL" || [[$inst getMaster] isBlock]} continue
     set net [get_nets -quiet -of_objects $pin]
     if {$net eq ""} continue
@@ -68,6 +68,182 @@ proc strengthen_drivers {margin} {
   puts "weak drivers on violating paths: $upsized upsized, $buffered buffered"
 }
 
+# Drivers of nets over the slew or capacitance limit. The resizer's repair_design sees no
+# parasitics on the nets that it builds on a routed database, and in run 025 its fanout
+# buffers (it counts the antenna diodes as fanout, which sign-off does not) left buffers of
+# size 1 on 0.95 pF and 6.9 ns of slew. Here a buffer or inverter that drives such a net gets
+# its largest size, and any other driver a sg13g2_buf_16 beside it that takes over its loads.
+proc electrical_drivers {} {
+  set drivers {}
+  set report $::report_dir/eco_electrical.txt
+  report_check_types -max_slew -max_capacitance -violators > $report
+  set file [open $report]
+  set lines [split [read $file] "\n"]
+  close $file
+  foreach line $lines {
+    if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} continue
+    set pin [sta::find_pin $name]
+    if {$pin eq "" || $pin eq "NULL"} {
+      error "ECO: no pin $name, read from the slew and capacitance report"
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} continue
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+      dict set drivers [get_full_name $driver] $driver
+    }
+  }
+  return [dict values $drivers]
+}
+
+proc strengthen_electrical {} {
+  set block [ord::get_db_block]
+  set upsized 0
+  set buffered 0
+  foreach pin [electrical_drivers] {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {$inst eq "NULL" || [[$inst getMaster] isBlock]} continue
+    set cell [[$inst getMaster] getName]
+    if {[regexp {^sg13g2_(buf|inv)_} $cell]} {
+      set strongest $cell
+      while {[set next [stronger_cell $strongest]] ne ""} {
+        set strongest $next
+      }
+      if {$strongest ne $cell} {
+        replace_cell [get_cells [$inst getName]] $strongest
+        incr upsized
+        continue
+      }
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+    lassign [[$inst findITerm [get_property $pin lib_pin_name]] getAvgXY] found x y
+    incr buffered
+    insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $loads \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name eco_electrical_$buffered -net_name eco_electrical_net_$buffered
+  }
+  puts "drivers of nets over the slew or capacitance limit: $upsized upsized, $buffered buffered"
+}
+
+# A net still over the limit with the strongest driver is over because of its own wire, such
+# as a select that reaches the multiplexers of several banks along the spine. A sg13g2_buf_16 at
+# the centre of its loads takes them over, which halves the wire behind each driver.
+proc split_long_nets {} {
+  set block [ord::get_db_block]
+  set split 0
+  foreach pin [electrical_drivers] {
+    set net [get_nets -quiet -of_objects $pin]
+    set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+    if {[llength $loads] == 0} continue
+    set points {}
+    foreach load $loads {
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $load]]
+      lassign [[$inst findITerm [get_property $load lib_pin_name]] getAvgXY] found x y
+      lappend points [list $x $y]
+    }
+    set xs [lmap point $points {lindex $point 0}]
+    set ys [lmap point $points {lindex $point 1}]
+    set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+    set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+    incr split
+    insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $loads \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name eco_split_$split -net_name eco_split_net_$split
+  }
+  puts "nets over the slew or capacitance limit with the strongest driver: $split split at the centre of their loads"
+}
+
+# Registers on the pairing unit's early clocks (clock_selects, clock_tilt) that sit on a port
+# path, as the first or last flip-flop of a scan chain can: sign-off holds a port register to
+# 0.5 ns of the mean clock arrival, and in run 025 u_pair.a_select[12] came 0.588 ns early. Such
+# a register moves to the nearest leaf of the registers' tree that has room, and both clock
+# nets are routed again.
+proc port_registers_on_early_clocks {} {
+  set block [ord::get_db_block]
+  set ports {}
+  foreach port [get_ports -quiet {scan_in* scan_out* adc_* fit_* cfg_* reg_*}] {
+    dict set ports [get_full_name $port] 1
+  }
+  set found {}
+  foreach inst [$block getInsts] {
+    set clk [$inst findITerm CLK]
+    if {$clk eq "NULL" || [$clk getNet] eq "NULL"} continue
+    set clock_net [[$clk getNet] getName]
+    if {![string match *clock_selects* $clock_net] && ![string match *clock_tilt* $clock_net]} continue
+    set cell [get_cells [$inst getName]]
+    set inputs [get_pins -of_objects $cell -filter "direction == input"]
+    set outputs [get_pins -of_objects $cell -filter "direction == output"]
+    set starts [get_fanin -flat -startpoints_only -to $inputs]
+    set ends [get_fanout -flat -endpoints_only -from $outputs]
+    foreach point [concat $starts $ends] {
+      if {[dict exists $ports [get_full_name $point]]} {
+        lappend found $inst
+        break
+      }
+    }
+  }
+  return $found
+}
+
+proc move_to_register_tree {insts} {
+  set block [ord::get_db_block]
+  set leaves {}
+  foreach leaf [$block getInsts] {
+    if {![string match clkbuf_leaf_*_clock_registers [$leaf getName]]} continue
+    set net [[$leaf findITerm X] getNet]
+    lappend leaves [list $leaf $net]
+  }
+  set moved 0
+  foreach inst $insts {
+    lassign [$inst getLocation] x y
+    set best ""
+    foreach pair $leaves {
+      lassign $pair leaf net
+      if {[llength [$net getITerms]] > 8} continue
+      lassign [$leaf getLocation] lx ly
+      set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+      }
+    }
+    if {$best eq ""} {
+      puts "no leaf of the registers' tree has room for [$inst getName]"
+      continue
+    }
+    set clk [$inst findITerm CLK]
+    set old [$clk getNet]
+    foreach net [list $old $best] {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    $clk disconnect
+    $clk connect $best
+    puts [format "%s moves from %s to %s (%.1f um away)" [$inst getName] [$old getName] [$best getName] \
+      [ord::dbu_to_microns $best_distance]]
+    incr moved
+  }
+  return $moved
+}
+
+# The first chain ends at scan_out[0] behind the top's own scan segment in the sc_clk domain,
+# which sign-off's shift mode holds against the main clock's mean arrival: in run 025 its hold
+# at fast missed by 0.103 ns, with 3 ns of setup to spare. A delay cell goes in front of the
+# port's output buffer.
+proc delay_scan_out {port} {
+  set net [get_nets $port]
+  set driver [get_pins -of_objects $net -filter "direction == output"]
+  set buffer [get_cells -of_objects $driver]
+  set input [get_pins -of_objects $buffer -filter "direction == input"]
+  set inst [sta::sta_to_db_inst $buffer]
+  lassign [$inst getLocation] x y
+  insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $input \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name eco_scan_out_delay -net_name eco_scan_out_delay_net
+  puts "delay cell in front of [get_full_name $buffer], which drives $port"
+}
+
 # The resizer sizes and swaps pins, on the extracted wires of every net it leaves alone and on
 # estimates for the nets it changes. It can't rebuffer or clone, since both build on global
 # routes, which a routed database read back holds only in part (RSZ-0074). repair_design mends
@@ -79,8 +255,11 @@ if {$missed} {
   global_route -start_incremental
   grt::set_congestion_iterations 3
 
+  move_to_register_tree [port_registers_on_early_clocks]
+  delay_scan_out {scan_out[0]}
+  strengthen_electrical
+  split_long_nets
   strengthen_drivers 0.05
-  repair_design -max_wire_length 10000
   repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal -skip_buffering \
     -skip_gate_cloning
   repair_timing -hold -hold_margin 0.05 -skip_buffer_removal

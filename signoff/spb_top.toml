@@ -30,7 +30,7 @@ lib = { slow = "build/spb_row/final_views/spb_row_slow.lib", typical = "build/sp
 # their SCE pins are held directly.
 [[inserted]]
 hold = { scan_en = 0, "sg13g2_sdfrbpq*/SCE" = 0 }
-ports = ["scan_in*", "scan_out*", "u_row0/scan_ret_in*"]
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by the flow after placement, through the top's flip-flops between u_row0's scan_out and scan_ret_in"
 
