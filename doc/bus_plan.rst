@@ -10,9 +10,13 @@ exactly one edge each way, so this plan splits those two cycles between the top,
 the partitions and the channels, and the partition budgets below follow from the
 split.
 
-The table below describes the routed top of run 013, signed in run 015, with the routed
-partition. Its slack column comes from flat timing of both levels' final
-netlists with their extracted parasitics joined at the partition ports. ``make
+The table below describes the routed top of run 025 (its second ECO round),
+with the routed partition. Run 025 renewed the slack column, which came from
+run 013 before, and named the north band for the timed reset's repeaters and
+the spine for the scan chains' repeaters, where the top's repair put them;
+each of the two segments keeps over 0.8 ns of slack. The clock trunk is still
+described as planned and differs from the routed top (see Clock trunk below).
+The slack column comes from flat timing of both levels' final netlists with their extracted parasitics joined at the partition ports. ``make
 check-bus-plan`` measures every column again on the routed database and fails
 on any difference.
 
@@ -22,33 +26,34 @@ Buses and segments
 =========================  ==============================  ==================  ==================  ================================  ============
 Bus                        Segment                         Layer               Feedthrough         Stations and repeaters            Slack (ns)
 =========================  ==============================  ==================  ==================  ================================  ============
-ADC samples                pins to ADC station             Metal2 to Metal4    none                station at the pins, port         0.861
+ADC samples                pins to ADC station             Metal2 to Metal4    none                station at the pins, port         0.667
                                                                                                    buffers, hold cells
-ADC samples                station to ``u_row0`` through   Metal2 to Metal4    none                repeaters in the north band, the  0.995
+ADC samples                station to ``u_row0`` through   Metal2 to Metal4    none                repeaters in the north band, the  1.149
                            the spine                                                               spine and the bank channels
-ADC samples                through ``u_rowk``              Metal2, Metal4      slot s to s-1       one buffer per arc within 0.8 ns  0.995
-ADC samples                channel between partitions      Metal2 to Metal4    none                none                              0.995
-ADC samples                own slot to the input register  Metal2 to Metal4    none                input register, port buffers,     0.995
+ADC samples                through ``u_rowk``              Metal2, Metal4      slot s to s-1       one buffer per arc within 0.8 ns  1.149
+ADC samples                channel between partitions      Metal2 to Metal4    none                none                              1.149
+ADC samples                own slot to the input register  Metal2 to Metal4    none                input register, port buffers,     1.149
                            of ``u_rowk``                                                           hold cells
-Points                     own register to the north pins  Metal2 to Metal4    none                port buffers                      3.560
+Points                     own register to the north pins  Metal2 to Metal4    none                port buffers                      3.702
                            of ``u_rowk``
-Points                     through ``u_rowk``              Metal2, Metal4      slot s to s+1       one buffer per arc within 0.8 ns  3.560
-Points                     ``u_row0`` to the pair units    Metal2 to Metal4    none                repeaters in the spine            3.560
+Points                     through ``u_rowk``              Metal2, Metal4      slot s to s+1       one buffer per arc within 0.8 ns  3.702
+Points                     ``u_row0`` to the pair units    Metal2 to Metal4    none                repeaters in the spine            3.702
                            through the spine
-Timed reset                reset synchronizer to           Metal2 to Metal4    ``rst_n`` to        buffers per arc within 0.8 ns,    1.991
-                           ``u_row3``                                          ``rst_thru_n``      repeaters in the spine
-Register bus               master to ``u_row0``, then row  Metal2 to Metal4    none                one register per partition, port  0.713
+Timed reset                reset synchronizer to           Metal2 to Metal4    ``rst_n`` to        buffers per arc within 0.8 ns,    0.814
+                           ``u_row3``                                          ``rst_thru_n``      repeaters in the north band and
+                                                                                                   the spine
+Register bus               master to ``u_row0``, then row  Metal2 to Metal4    none                one register per partition, port  2.214
                            to row                                                                  buffers, repeaters in the north
                                                                                                    band, the spine and the
                                                                                                    partitions
-Register responses         row to row, then ``u_row0`` to  Metal2 to Metal4    none                one register per partition, port  4.144
+Register responses         row to row, then ``u_row0`` to  Metal2 to Metal4    none                one register per partition, port  3.572
                            the master                                                              buffers, repeaters in the spine
-Scan chains                south pins to ``u_row3``, then  Metal2 to Metal4    ``scan_ret`` to     one buffer per arc, port          15.867
+Scan chains                south pins to ``u_row3``, then  Metal2 to Metal4    ``scan_ret`` to     one buffer per arc, port          16.337
                            north through the rows                              the south           buffers, hold cells, repeaters
-                                                                                                   in the north band
+                                                                                                   in the north band and the spine
 Scan enable                south pin to the top through    Metal2 to Metal4    ``scan_en`` to      buffers per arc, port buffers     constant
                            every row                                           ``scan_en_thru``
-Fit request and bank data  fit pins to the banks and back  Metal2 to Metal5    none                registers as in the fit budget,   -0.065
+Fit request and bank data  fit pins to the banks and back  Metal2 to Metal5    none                registers as in the fit budget,   0.336
                                                                                                    port buffers, hold cells,
                                                                                                    repeaters in the north band, the
                                                                                                    spine and the bank channels
@@ -245,3 +250,13 @@ therefore runs south on TopMetal1 over each partition there, beside the lane,
 and reaches ``clk`` at the centre of the edge through about 240 um of Metal5
 along the partition's north edge (Metal3 at ``u_row3``). TopMetal1 and Metal5 carry 86% of
 its length.
+
+That was the trunk of run 013. Since run 019 each partition's ``clk`` pin is
+balanced on its own: a ``sg13g2_buf_16`` in the channel north of each partition
+drives only that partition's pin, and the four buffers hang on the clock tree
+rather than on one another. On run 025's routed top ``make check-bus-plan``
+therefore finds no chain from channel to channel ("the trunk from u_row0 to
+u_row1 does not pass exactly one buffer"), and the router put 81% of the
+4 nets' 965 um on Metal3 and 14% on Metal5, against TopMetal1 and Metal5 in
+the table. The segment stays a listed miss: the table has not been rewritten
+for the per-pin buffers, nor the check taught to measure them.

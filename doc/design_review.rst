@@ -38,9 +38,8 @@ Plan review
        write edges: the last write is at edge ``28 + LANES``.
      - bench run ``last_round_column`` and ``workload``
        (``write_latency_cycles``); on the assembled netlist,
-       ``check-assembled-bench`` on run 013's finals (30 cycles); at the
-       frozen outline: open, since run 024's routed top has not reached its
-       final netlist
+       ``check-assembled-bench`` on run 025's finals at the frozen outline
+       (30 cycles, as on run 013's finals)
    * - 3
      - A reset of one domain alone corrupts the register crossing: a stale
        acknowledge completes the next request with old data.
@@ -87,9 +86,9 @@ Plan review
      - moderate
      - Port budgets count from the mean clock arrival at the port registers,
        which must also lie within the port-skew window. See case 10.
-     - sign-off timing of ``spb_top``: open (run 015 on the old outline
-       failed on setup; the top at the frozen outline is routed in run 024
-       and not yet signed)
+     - sign-off timing of ``spb_top``, run 025 at the frozen outline: the
+       slack and clocks checks pass (setup +0.012 ns, hold +0.064 ns, every
+       port register within the port-skew window)
 
 Second round
 ------------
@@ -123,9 +122,9 @@ Second round
      - The port registers hang on an early branch of the clock tree, with an
        insertion limit taken from the port budgets, and the skew between
        that branch and the partitions is budgeted in the bus plan.
-     - sign-off timing of ``spb_top`` after the clock tree: open (the top at
-       the frozen outline is routed in run 024 and not yet signed; its tree
-       balances each partition's ``clk`` pin within 0.051 ns, run 019)
+     - sign-off timing of ``spb_top``, run 025 at the frozen outline: the
+       slack and clocks checks pass, port skew included (its tree balances
+       each partition's ``clk`` pin within 0.051 ns, run 019)
    * - 11
      - If ``fit_event_ready`` is a pulse, a missed pulse loses a buffer. If it
        is a level, it is still high in the cycle after ``fit_event_done``,

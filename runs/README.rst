@@ -46,6 +46,12 @@ Run    Level    Stage reached        WNS      TNS      Hold     Overflow  DRC   
 023    spb_top  routed, unrepaired   -0.901   -17.8    -0.050   --        0      --
 024    spb_top  clock tree           -0.051   -0.119   -0.005   --        --     --
 024    spb_top  global route         -0.361   -4.2     +0.034   0         --     --
+024    spb_top  routed, unrepaired   -0.456   -10.4    -0.055   --        0      --
+025    spb_row  sign-off, whole      +0.170   0        +0.026   0         0      296,072
+025    spb_top  clock tree           -0.020   -0.020   +0.010   --        --     --
+025    spb_top  global route         -0.308   -3.1     -0.180   0         --     --
+025    spb_top  routed, unrepaired   -0.623   -13.6    -0.122   --        0      --
+025    spb_top  sign-off, first ECO  -2.595   -55.6    -0.103   0         0      890,723
 =====  =======  ===================  =======  =======  =======  ========  =====  ============
 
 Run 007 gave SIGNOFF PASS for ``spb_row``, and run 017 again at the frozen outline.

@@ -10,15 +10,16 @@ records into 16 SRAM banks, which a fit unit reads four columns at a time.
 ![Top level at the frozen outline](doc/images/spb_top_small.png)
 
 The design is **not signed off**. The row partition `spb_row` passes a whole
-run of the sign-off command (SIGNOFF PASS, run 017, and again in run 023 from a
-clean checkout). The top `spb_top` is routed at the frozen outline (run 024),
-free of overflow at global route and of violations after detailed routing,
-but not yet signed off: on the extracted wires it reads -0.456 ns of setup
-before its ECO round, whose edits reach an estimate of +0.050 ns. The ECO's
-routing had not ended when these figures were written. The picture shows
-the routed top of run 024 (the standard cells are too small to show at this
-scale): the north band, the 16 banks on both flanks of the bus spine, and the
-four row partitions.
+run of the sign-off command (SIGNOFF PASS, run 017, repeated exactly from a
+clean checkout in runs 023 and 025). The top `spb_top` is routed at the frozen
+outline and went through a whole sign-off run (run 025): setup (+0.012 ns at
+slow), hold, clocks, DRC, LVS, antennas, IR, power, gate-level simulation and
+the rest pass, and it is left open on three items: slew and capacitance on a
+few long nets (`electrical`), the four scan return pins of `u_row0`, which the
+command cannot describe (`rtl`, `equiv`, a `tool:` row), and the missing
+record. The picture shows the routed top of run 025 (the standard cells are
+too small to show at this scale): the north band, the 16 banks on both flanks
+of the bus spine, and the four row partitions.
 
 ## Targets and measured results
 
@@ -32,29 +33,31 @@ no figure rests on a typical-only memory model.
 |---|---|---|---|
 | Main clock, setup at slow, `spb_row` | 7.142 ns, slack >= 0 | +0.170 ns func, +0.379 ns shift | sign-off, runs 017 and 023 |
 | Hold at fast and slow, `spb_row` | slack >= 0 | +0.026 ns fast, +0.150 ns slow | sign-off, run 017 |
-| Main clock, setup at slow, `spb_top` | 7.142 ns, slack >= 0 | -0.456 ns routed before the ECO (TNS -10.4 ns, extracted, run 024); +0.050 ns estimated after the ECO's edits (run 024); -0.604 ns at sign-off on the old outline (run 015) | flow, run 024; sign-off, run 015 |
-| Hold, `spb_top` | slack >= 0 | -0.055 ns routed before the ECO, +0.051 ns estimated after it (run 024); -0.002 ns func fast at sign-off (run 015) | flow, run 024; sign-off, run 015 |
+| Main clock, setup at slow, `spb_top` | 7.142 ns, slack >= 0 | +0.012 ns func, shift met; -0.224 ns on the flow's own extraction (final report and flat timing) | sign-off, run 025 |
+| Hold, `spb_top` | slack >= 0 | +0.064 ns (worst of both modes and all corners) | sign-off, run 025 |
+| Slew and capacitance, `spb_top` | Liberty, SDC and SRAM pin limits | 16 pins over the slew limit at slow (worst 3.25 ns against 2.507 ns, far end of 1.1 mm of records data), 1 pin at 301.7 fF against 300 fF | sign-off, run 025 |
+| Power, `spb_top` with four partitions | no limit | 104.3 mW | sign-off, run 025 |
 | Clock pins of the four partitions | balanced | within 0.051 ns at slow (0.630 ns in run 016) | flow, run 019 |
-| Flat timing across both levels | slack >= 0 in every mode and corner | not measured at the frozen outline; setup -0.811 ns, hold -0.024 ns on run 013's finals | `check-flat-timing` |
+| Flat timing across both levels | slack >= 0 in every mode and corner | func slow setup -0.224 ns (flow's parasitics; sign-off +0.012 ns on its own), hold +0.023 ns; the other three sessions pass | `check-flat-timing`, run 025 |
 | Write latency | at most 37 cycles | 30 cycles (RTL) | bench `workload`, run 017 |
 | Fit read latency, no contention | at most 5 cycles | 5 cycles (RTL); 8 contended | bench `workload`, run 017 |
 | Clusters per lane and bin | at least 3 | 3.0 (RTL) | bench `workload`, run 017 |
-| Latencies on the assembled netlist | as above | not measured at the frozen outline; 30 and 5 cycles, 3.0 clusters on run 013's finals | `check-assembled-bench` |
-| Outline, `spb_top` | at most 5,460,000 um2, 1:2.3, north short | 1,538.88 x 3,539.43 um, 5,446,750 um2 (1:2.300) | floorplan, run 024 |
+| Latencies on the assembled netlist | as above | 30 and 5 cycles, 3.0 clusters | `check-assembled-bench`, run 025 |
+| Outline, `spb_top` | at most 5,460,000 um2, 1:2.3, north short | 1,538.88 x 3,539.43 um, 5,446,750 um2 (1:2.300) | sign-off and `check-plan-final`, run 025 |
 | Outline, `spb_row` | at most 575,000 um2 | 1,529.28 x 374.22 um, 572,290 um2 | sign-off, run 017 |
 | Utilization, partition | 54% | 53.1% routed | `check-plan-final`, run 017 |
-| Utilization, top (cells and banks outside the partitions) | 52% | 53.9% routed in run 022's finish; 57.6% routed on the old outline (run 013) | flow, run 022 |
-| Channels between partitions | at most 30 um | 26.46 um | floorplan, run 024 |
+| Utilization, top (cells and banks outside the partitions) | 52% | 54.10% routed | `check-plan-final`, run 025 |
+| Channels between partitions | at most 30 um | 26.46 um | `check-plan-final`, run 025 |
 | Bank channel mouths | nets within the usable tracks | at most 0.90 of the usable tracks (E1, 332 nets against 369) with the routing bands (run 021); 1.49 in run 019 | `check-track-budget`, run 021 |
-| Global-route overflow, `spb_top` | none before detailed routing | none (runs 021 to 024), after 114 and 116 gcells in runs 019 and 020 | flow, run 024 |
+| Global-route overflow, `spb_top` | none before detailed routing | none (runs 021 to 025), after 114 and 116 gcells in runs 019 and 020 | flow, run 025 |
 | Routing layers, partition | Metal1 to Metal4 | Metal1 to Metal4, supply pins on TopMetal1 | sign-off, run 017 |
 | Static IR drop, partition | 1% (of the 3% split) | 0.057% | sign-off, run 017 |
-| Static IR drop, top | 2% | 0.18% VDD, 0.15% VSS on the old outline (estimate) | sign-off, run 015 |
-| Grid current density | LEF DC limits | partition passes (run 017); top 32.2% of the limit on the old outline (estimate, run 015) | `check-grid-current` |
-| Bus plan against the routed top | every segment as planned | not measured at the frozen outline; 13 of 15 segments on run 013's finals | `check-bus-plan` |
-| Scan shift, four-state reset | pass | partition's four chains pass (run 017); top on run 013's finals | own checks |
+| Static IR drop, top | 2% | 0.155% VDD, 0.144% VSS own drop; 0.123% with the partition | `check-ir-budget` and sign-off `ir`, run 025 |
+| Grid current density | LEF DC limits | partition 11.36% (run 023); top 31.32% of the limit | `check-grid-current`, run 025 |
+| Bus plan against the routed top | every segment as planned | 14 of 15 segments; the clock trunk differs (per-pin buffers since run 019, mostly on Metal3) | `check-bus-plan`, run 025 |
+| Scan shift, four-state reset | pass | pass on both levels (top: run 025, partition: run 023) | own checks |
 | DRC, LVS, antennas, `spb_row` | no marker | none | sign-off, run 017 |
-| DRC, LVS, `spb_top` | no marker | not run at the frozen outline; none on run 015 (estimate for the assembled layout) | sign-off, run 015 |
+| DRC, LVS, antennas, `spb_top` | no marker | none | sign-off, run 025 |
 | Cells, `spb_row` | 36,000 planned | 21,097 synthesized, 23,442 routed | sign-off, run 017 |
 | Cells, `spb_top` own logic | 30,000 planned | 27,124 synthesized; the table of cells by unit is in the specification | synthesis at `bed4a36` |
 | Coverage and mutants, `spb_row` | 90% lines and branches; 85% and 70% mutants | 100% lines and branches; mutants pass | sign-off, run 017 |
@@ -79,8 +82,14 @@ Closed:
 - `spb_row` at the frozen outline, from RTL to GDS and views, with SIGNOFF PASS
   recorded (run 017) and repeated exactly from a clean checkout (run 023), and
   its own checks (plan, grid current, IR budget, scan shift);
-- `make` builds both levels from a clean checkout (run 023), and the top's
-  repair on the routed database is a scripted ECO stage (`flow/top_eco.tcl`);
+- `make` builds both levels from a clean checkout (runs 023 and 025), and the
+  top's repair on the routed database is a scripted ECO stage
+  (`flow/top_eco.tcl`);
+- `spb_top` at the frozen outline through a whole sign-off run (run 025):
+  setup, hold, clocks, DRC, LVS, antennas, routing, grid, IR, power,
+  gate-level simulation, bench, coverage, mutants, crossings and the rest
+  pass; its own checks pass for scan shift, four-state, grid current, IR
+  budget, the assembled bench, and 14 of the bus plan's 15 segments;
 - the top's clock: each partition's `clk` pin balanced on its own, the banks'
   clock advance set from the slack of their requests and read data (run 019);
 - the bus plan's repeaters every 400 um and a buffer at each partition input,
@@ -90,25 +99,28 @@ Closed:
   pins to the pin specification.
 
 Open (each is a row of `signoff/pending`):
-- `spb_top`'s timing. Run 024 routed the top at the frozen outline without
-  overflow or routing violations, after the pairing unit's tilt register got
-  a clock 0.58 ns ahead of the others (its paths held the worst slack of run
-  023, -0.809 ns at global route). On the extracted wires setup is -0.456 ns
-  (TNS -10.4 ns) and hold -0.055 ns. The scripted ECO round on that database
-  reached an estimate of +0.050 ns setup and +0.051 ns hold with its edits,
-  and routed the changed nets clean, but its second antenna round had not
-  ended when this was written, so neither that result nor a sign-off run of the
-  top is in this README. The detailed route was started at 5% of the period
-  from closure, against the 2% that the flow waits for;
-- the top's whole sign-off run, flat timing, the assembled bench, the top's
-  scan shift and four-state checks, grid current, IR budget and the bus plan,
-  all waiting for the ECO'd final top;
-- the equiv and rtl checks on `u_row0`'s four scan return pins (a `tool:` row,
-  now tried again with the pins under `[[inserted]]`, not yet run);
-- the top's utilization, 53.9% routed in run 022 against 52%.
+- slew and capacitance on the top (`spb_top:electrical`): the ECO round gives
+  every driver of a net over the limit its strongest size and splits a net
+  that the timer still sees over it, but the timer keeps a net's old extracted
+  wire when its driver changes, so a net of records data 1.1 mm long kept
+  3.25 ns of slew behind a `sg13g2_buf_16`. A round that splits every such
+  net over 400 um is the next attempt;
+- `rtl` and `equiv` on `u_row0`'s four scan return pins (`tool:` rows): the
+  flow stitches the top's scan segment between `u_row0`'s `scan_out` and
+  `scan_ret_in`, while the RTL joins the two, and `[[inserted]]` takes only
+  the level's ports (run 025 tried the pins by name: "matches no port of the
+  final netlist"). Every other register and macro input matches. The scan
+  shift simulation through the assembled chains stands in;
+- the top's record in `runs/signoff.csv`, written once the top passes;
+- flat timing at func slow, -0.224 ns on the flow's own parasitics where
+  sign-off reads +0.012 ns on its own; in both the worst paths end at the
+  record registers;
+- the clock trunk's segment of the bus plan, which still describes the chained
+  trunk of run 013;
+- the top's utilization, 54.10% routed against 52% (54% is the partition's).
 
 Figures in this README come from the runs named in the table, at the commit
-that added their record. Runs 017 to 024 were made with `THREADS=8`, the count
+that added their record. Runs 017 to 025 were made with `THREADS=8`, the count
 that `make signoff` uses unless told otherwise.
 
 ## Building and testing
