@@ -19,7 +19,8 @@ few long nets (`electrical`), the four scan return pins of `u_row0`, which the
 command cannot describe (`rtl`, `equiv`, a `tool:` row), and the missing
 record. The picture shows the routed top of run 025 (the standard cells are
 too small to show at this scale): the north band, the 16 banks on both flanks
-of the bus spine, and the four row partitions.
+of the bus spine, and the four row partitions. It is made by
+`flow/top_picture.tcl` with `IMAGE_WIDTH=320` from the final database.
 
 ## Targets and measured results
 
