@@ -10,7 +10,7 @@ exactly one edge each way, so this plan splits those two cycles between the top,
 the partitions and the channels, and the partition budgets below follow from the
 split.
 
-The table below describes the routed top of run 025 (its second ECO round),
+The table below describes the routed top of run 025 (its third ECO round),
 with the routed partition. Run 025 renewed the slack column, which came from
 run 013 before, and named the north band for the timed reset's repeaters and
 the spine for the scan chains' repeaters, where the top's repair put them;
@@ -26,34 +26,34 @@ Buses and segments
 =========================  ==============================  ==================  ==================  ================================  ============
 Bus                        Segment                         Layer               Feedthrough         Stations and repeaters            Slack (ns)
 =========================  ==============================  ==================  ==================  ================================  ============
-ADC samples                pins to ADC station             Metal2 to Metal4    none                station at the pins, port         0.667
+ADC samples                pins to ADC station             Metal2 to Metal4    none                station at the pins, port         0.662
                                                                                                    buffers, hold cells
-ADC samples                station to ``u_row0`` through   Metal2 to Metal4    none                repeaters in the north band, the  1.149
+ADC samples                station to ``u_row0`` through   Metal2 to Metal4    none                repeaters in the north band, the  1.141
                            the spine                                                               spine and the bank channels
-ADC samples                through ``u_rowk``              Metal2, Metal4      slot s to s-1       one buffer per arc within 0.8 ns  1.149
-ADC samples                channel between partitions      Metal2 to Metal4    none                none                              1.149
-ADC samples                own slot to the input register  Metal2 to Metal4    none                input register, port buffers,     1.149
+ADC samples                through ``u_rowk``              Metal2, Metal4      slot s to s-1       one buffer per arc within 0.8 ns  1.141
+ADC samples                channel between partitions      Metal2 to Metal4    none                none                              1.141
+ADC samples                own slot to the input register  Metal2 to Metal4    none                input register, port buffers,     1.141
                            of ``u_rowk``                                                           hold cells
-Points                     own register to the north pins  Metal2 to Metal4    none                port buffers                      3.702
+Points                     own register to the north pins  Metal2 to Metal4    none                port buffers                      3.705
                            of ``u_rowk``
-Points                     through ``u_rowk``              Metal2, Metal4      slot s to s+1       one buffer per arc within 0.8 ns  3.702
-Points                     ``u_row0`` to the pair units    Metal2 to Metal4    none                repeaters in the spine            3.702
+Points                     through ``u_rowk``              Metal2, Metal4      slot s to s+1       one buffer per arc within 0.8 ns  3.705
+Points                     ``u_row0`` to the pair units    Metal2 to Metal4    none                repeaters in the spine            3.705
                            through the spine
-Timed reset                reset synchronizer to           Metal2 to Metal4    ``rst_n`` to        buffers per arc within 0.8 ns,    0.814
+Timed reset                reset synchronizer to           Metal2 to Metal4    ``rst_n`` to        buffers per arc within 0.8 ns,    0.813
                            ``u_row3``                                          ``rst_thru_n``      repeaters in the north band and
                                                                                                    the spine
-Register bus               master to ``u_row0``, then row  Metal2 to Metal4    none                one register per partition, port  2.214
+Register bus               master to ``u_row0``, then row  Metal2 to Metal4    none                one register per partition, port  2.209
                            to row                                                                  buffers, repeaters in the north
                                                                                                    band, the spine and the
                                                                                                    partitions
-Register responses         row to row, then ``u_row0`` to  Metal2 to Metal4    none                one register per partition, port  3.572
+Register responses         row to row, then ``u_row0`` to  Metal2 to Metal4    none                one register per partition, port  3.579
                            the master                                                              buffers, repeaters in the spine
 Scan chains                south pins to ``u_row3``, then  Metal2 to Metal4    ``scan_ret`` to     one buffer per arc, port          16.337
                            north through the rows                              the south           buffers, hold cells, repeaters
                                                                                                    in the north band and the spine
 Scan enable                south pin to the top through    Metal2 to Metal4    ``scan_en`` to      buffers per arc, port buffers     constant
                            every row                                           ``scan_en_thru``
-Fit request and bank data  fit pins to the banks and back  Metal2 to Metal5    none                registers as in the fit budget,   0.336
+Fit request and bank data  fit pins to the banks and back  Metal2 to Metal5    none                registers as in the fit budget,   0.189
                                                                                                    port buffers, hold cells,
                                                                                                    repeaters in the north band, the
                                                                                                    spine and the bank channels

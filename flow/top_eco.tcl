@@ -97,6 +97,7 @@ proc electrical_drivers {} {
 
 proc strengthen_electrical {} {
   set block [ord::get_db_block]
+  set ::electrical_before {}
   set upsized 0
   set buffered 0
   foreach pin [electrical_drivers] {
@@ -108,6 +109,7 @@ proc strengthen_electrical {} {
       while {[set next [stronger_cell $strongest]] ne ""} {
         set strongest $next
       }
+      lappend ::electrical_before $pin
       if {$strongest ne $cell} {
         replace_cell [get_cells [$inst getName]] $strongest
         incr upsized
@@ -121,17 +123,28 @@ proc strengthen_electrical {} {
     insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $loads \
       -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
       -buffer_name eco_electrical_$buffered -net_name eco_electrical_net_$buffered
+    set new_net [get_nets -of_objects [lindex $loads 0]]
+    lappend ::electrical_before [get_pins -of_objects $new_net -filter "direction == output"]
   }
   puts "drivers of nets over the slew or capacitance limit: $upsized upsized, $buffered buffered"
 }
 
 # A net still over the limit with the strongest driver is over because of its own wire, such
 # as a select that reaches the multiplexers of several banks along the spine. A sg13g2_buf_16 at
-# the centre of its loads takes them over, which halves the wire behind each driver.
-proc split_long_nets {} {
+# the centre of its loads takes them over, which halves the wire behind each driver. The
+# timer keeps the old extracted wire on a net whose driver changed, so it can't tell whether
+# the strongest size was enough: every net that was over the limit before the ECO and whose
+# loads span more than split_span um is split as well. In run 025's second round a buf_16
+# left 3.3 ns of slew at the far end of 1.1 mm of records data.
+set split_span 400
+proc split_long_nets {candidates} {
   set block [ord::get_db_block]
   set split 0
-  foreach pin [electrical_drivers] {
+  set drivers {}
+  foreach pin [concat [electrical_drivers] $candidates] {
+    dict set drivers [get_full_name $pin] $pin
+  }
+  foreach pin [dict values $drivers] {
     set net [get_nets -quiet -of_objects $pin]
     set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
     if {[llength $loads] == 0} continue
@@ -143,6 +156,9 @@ proc split_long_nets {} {
     }
     set xs [lmap point $points {lindex $point 0}]
     set ys [lmap point $points {lindex $point 1}]
+    set span [ord::dbu_to_microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+      + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+    if {$span < $::split_span} continue
     set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
     set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
     incr split
@@ -258,7 +274,7 @@ if {$missed} {
   move_to_register_tree [port_registers_on_early_clocks]
   delay_scan_out {scan_out[0]}
   strengthen_electrical
-  split_long_nets
+  split_long_nets $::electrical_before
   strengthen_drivers 0.05
   repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal -skip_buffering \
     -skip_gate_cloning
