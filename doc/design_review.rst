@@ -87,7 +87,7 @@ Plan review
      - Port budgets count from the mean clock arrival at the port registers,
        which must also lie within the port-skew window. See case 10.
      - sign-off timing of ``spb_top``, run 025 at the frozen outline: the
-       slack and clocks checks pass (setup +0.012 ns, hold +0.064 ns, every
+       slack and clocks checks pass (setup +0.032 ns, hold +0.064 ns, every
        port register within the port-skew window)
 
 Second round

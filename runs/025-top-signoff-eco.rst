@@ -176,11 +176,63 @@ its own.
 Figure                              Run 024       Run 025
 ==================================  ============  ============
 setup after the tree                -0.051 ns     -0.020 ns
-setup at global route, after repair -0.361 ns     -0.308 ns
+setup at global route,              -0.361 ns     -0.308 ns
+after repair
 hold at global route                +0.034 ns     -0.180 ns
-antenna nets after detailed routing 393           183
+antenna nets after detailed         393           183
+routing
 setup on the routed wires,          -0.456 ns     -0.623 ns
 before the ECO
 setup at sign-off                   --            +0.012 ns
 hold at sign-off                    --            +0.064 ns
+==================================  ============  ============
+
+The third ECO round
+-------------------
+
+The second round split only the nets that the timer still saw over the limit,
+and the timer keeps a net's old extracted wire when its driver changes. The
+third round (commit ``0f1a9e1``) also splits every net that
+was over the limit before the round and whose loads span more than 400 um, at
+the centre of its loads. Everything else is as in the second round, from the
+same routed database::
+
+    drivers of nets over the slew or capacitance limit: 9 upsized, 2 buffered
+    nets over the slew or capacitance limit with the strongest driver: 6 split at the centre of their loads
+    weak drivers on violating paths: 167 upsized, 60 buffered
+
+The flow's final report then read -0.209 ns (TNS -0.90 ns) and hold +0.044 ns
+at fast, with 2 pins over the slew limit and 1 over the capacitance limit by
+10 fF. The sign-off run of this database:
+
+- ``slack`` and ``clocks`` pass: setup +0.032 ns at func slow (``u_pair.g_record[6].z[4]``
+  to ``records[222]``), hold +0.064 ns at fast, every port register within
+  the port-skew window;
+- ``electrical`` is open on one net only: a shared constant that drives
+  ``g_bank[10]``'s ``A_BIST_WEN`` and ``g_bank[8]``'s ``A_BIST_REN`` through
+  0.55 pF of wire from the north band (1.107 ns against the SRAM pin's
+  0.595 ns at slow, and 0.381 ns against 0.38 ns at fast for ``A_BIST_REN``).
+  Its loads span 350 um, under the split span, and the buffer that the round
+  put beside its tie cell stays 500 um from the banks. A tie cell beside
+  each bank's BIST pins, where the floorplan shares tie cells, is the next
+  attempt;
+- ``rtl`` and ``equiv`` stay open on ``u_row0``'s four scan return pins, and
+  ``record`` on the missing row;
+- DRC, LVS, antennas, routing, grid, IR, power, gate-level simulation and
+  the rest pass.
+
+Own checks on these finals: flat timing -0.209 ns at func slow (TNS -0.90 ns)
+on the flow's parasitics and the other three sessions pass (hold +0.044 ns);
+the bus plan's slack column now holds these finals' figures, and only the
+clock trunk differs; scan shift, four-state, the assembled bench (30 and 5
+cycles, 3.0 clusters) pass; utilization is 54.11%.
+
+==================================  ============  ============
+Figure at sign-off                  Second round  Third round
+==================================  ============  ============
+setup, func slow                    +0.012 ns     +0.032 ns
+hold                                +0.064 ns     +0.064 ns
+pins over the slew limit at slow    16            1
+pins over the capacitance limit     1             0
+flow's final report, setup          -0.224 ns     -0.209 ns
 ==================================  ============  ============

@@ -52,12 +52,15 @@ Run    Level    Stage reached        WNS      TNS      Hold     Overflow  DRC   
 025    spb_top  global route         -0.308   -3.1     -0.180   0         --     --
 025    spb_top  routed, unrepaired   -0.623   -13.6    -0.122   --        0      --
 025    spb_top  sign-off, first ECO  -2.595   -55.6    -0.103   0         0      890,723
+025    spb_top  sign-off, 2nd ECO    +0.012   0        +0.064   0         0      890,718
+025    spb_top  sign-off, 3rd ECO    +0.032   0        +0.064   0         0      890,872
 =====  =======  ===================  =======  =======  =======  ========  =====  ============
 
 Run 007 gave SIGNOFF PASS for ``spb_row``, and run 017 again at the frozen outline.
 Run 015 failed for ``spb_top`` (see its record), and runs 016 to 022 rebuild the top
 with the fixes it called for. Run 018 used the partition's provisional views, runs 019
 on its final views. Run 023 rebuilt both levels from a clean checkout on a new machine,
-and run 024 is the first top routed at the frozen outline. Global-route figures are after repair, except in the rows "before GR repair". The RTL is
+and run 024 is the first top routed at the frozen outline. Run 025 took the top through
+three ECO rounds on one routed database and a whole sign-off run after each. Global-route figures are after repair, except in the rows "before GR repair". The RTL is
 frozen from run 014 on, with one change since for a report (run 016). The top's area column counts the
 top's own cells only, without banks and partitions.

@@ -12,12 +12,12 @@ records into 16 SRAM banks, which a fit unit reads four columns at a time.
 The design is **not signed off**. The row partition `spb_row` passes a whole
 run of the sign-off command (SIGNOFF PASS, run 017, repeated exactly from a
 clean checkout in runs 023 and 025). The top `spb_top` is routed at the frozen
-outline and went through a whole sign-off run (run 025): setup (+0.012 ns at
-slow), hold, clocks, DRC, LVS, antennas, IR, power, gate-level simulation and
-the rest pass, and it is left open on three items: slew and capacitance on a
-few long nets (`electrical`), the four scan return pins of `u_row0`, which the
-command cannot describe (`rtl`, `equiv`, a `tool:` row), and the missing
-record. The picture shows the routed top of run 025 (the standard cells are
+outline and went through a whole sign-off run (run 025, third ECO round, commit
+`0f1a9e1`): setup (+0.032 ns at slow), hold, clocks, DRC, LVS, antennas, IR,
+power, gate-level simulation and the rest pass, and it is left open on three
+items: the slew on one constant net into two SRAMs' BIST pins (`electrical`),
+the four scan return pins of `u_row0`, which the command cannot describe
+(`rtl`, `equiv`, a `tool:` row), and the missing record. The picture shows the routed top of run 025 (the standard cells are
 too small to show at this scale): the north band, the 16 banks on both flanks
 of the bus spine, and the four row partitions. It is made by
 `flow/top_picture.tcl` with `IMAGE_WIDTH=320` from the final database.
@@ -34,12 +34,12 @@ no figure rests on a typical-only memory model.
 |---|---|---|---|
 | Main clock, setup at slow, `spb_row` | 7.142 ns, slack >= 0 | +0.170 ns func, +0.379 ns shift | sign-off, runs 017 and 023 |
 | Hold at fast and slow, `spb_row` | slack >= 0 | +0.026 ns fast, +0.150 ns slow | sign-off, run 017 |
-| Main clock, setup at slow, `spb_top` | 7.142 ns, slack >= 0 | +0.012 ns func, shift met; -0.224 ns on the flow's own extraction (final report and flat timing) | sign-off, run 025 |
+| Main clock, setup at slow, `spb_top` | 7.142 ns, slack >= 0 | +0.032 ns func, shift met; -0.209 ns on the flow's own extraction (final report and flat timing) | sign-off, run 025 |
 | Hold, `spb_top` | slack >= 0 | +0.064 ns (worst of both modes and all corners) | sign-off, run 025 |
-| Slew and capacitance, `spb_top` | Liberty, SDC and SRAM pin limits | 16 pins over the slew limit at slow (worst 3.25 ns against 2.507 ns, far end of 1.1 mm of records data), 1 pin at 301.7 fF against 300 fF | sign-off, run 025 |
+| Slew and capacitance, `spb_top` | Liberty, SDC and SRAM pin limits | one net over: `g_bank[10]`'s `A_BIST_WEN` at 1.107 ns against 0.595 ns (slow), `g_bank[8]`'s `A_BIST_REN` 1 ps over at fast; capacitance met (16 slew pins in the second ECO round) | sign-off, run 025 |
 | Power, `spb_top` with four partitions | no limit | 104.3 mW | sign-off, run 025 |
 | Clock pins of the four partitions | balanced | within 0.051 ns at slow (0.630 ns in run 016) | flow, run 019 |
-| Flat timing across both levels | slack >= 0 in every mode and corner | func slow setup -0.224 ns (flow's parasitics; sign-off +0.012 ns on its own), hold +0.023 ns; the other three sessions pass | `check-flat-timing`, run 025 |
+| Flat timing across both levels | slack >= 0 in every mode and corner | func slow setup -0.209 ns (flow's parasitics; sign-off +0.032 ns on its own), hold +0.044 ns; the other three sessions pass | `check-flat-timing`, run 025 |
 | Write latency | at most 37 cycles | 30 cycles (RTL) | bench `workload`, run 017 |
 | Fit read latency, no contention | at most 5 cycles | 5 cycles (RTL); 8 contended | bench `workload`, run 017 |
 | Clusters per lane and bin | at least 3 | 3.0 (RTL) | bench `workload`, run 017 |
@@ -47,7 +47,7 @@ no figure rests on a typical-only memory model.
 | Outline, `spb_top` | at most 5,460,000 um2, 1:2.3, north short | 1,538.88 x 3,539.43 um, 5,446,750 um2 (1:2.300) | sign-off and `check-plan-final`, run 025 |
 | Outline, `spb_row` | at most 575,000 um2 | 1,529.28 x 374.22 um, 572,290 um2 | sign-off, run 017 |
 | Utilization, partition | 54% | 53.1% routed | `check-plan-final`, run 017 |
-| Utilization, top (cells and banks outside the partitions) | 52% | 54.10% routed | `check-plan-final`, run 025 |
+| Utilization, top (cells and banks outside the partitions) | 52% | 54.11% routed | `check-plan-final`, run 025 |
 | Channels between partitions | at most 30 um | 26.46 um | `check-plan-final`, run 025 |
 | Bank channel mouths | nets within the usable tracks | at most 0.90 of the usable tracks (E1, 332 nets against 369) with the routing bands (run 021); 1.49 in run 019 | `check-track-budget`, run 021 |
 | Global-route overflow, `spb_top` | none before detailed routing | none (runs 021 to 025), after 114 and 116 gcells in runs 019 and 020 | flow, run 025 |
@@ -100,12 +100,12 @@ Closed:
   pins to the pin specification.
 
 Open (each is a row of `signoff/pending`):
-- slew and capacitance on the top (`spb_top:electrical`): the ECO round gives
-  every driver of a net over the limit its strongest size and splits a net
-  that the timer still sees over it, but the timer keeps a net's old extracted
-  wire when its driver changes, so a net of records data 1.1 mm long kept
-  3.25 ns of slew behind a `sg13g2_buf_16`. A round that splits every such
-  net over 400 um is the next attempt;
+- slew on one net of the top (`spb_top:electrical`): a shared constant from a
+  tie cell in the north band reaches the BIST pins of two banks through
+  0.55 pF of wire (1.107 ns against the SRAM pin's 0.595 ns). The ECO round
+  buffered it beside the tie cell, and its loads span 350 um, under the span
+  at which the round splits a net. A tie cell beside each bank's BIST pins is
+  the next attempt;
 - `rtl` and `equiv` on `u_row0`'s four scan return pins (`tool:` rows): the
   flow stitches the top's scan segment between `u_row0`'s `scan_out` and
   `scan_ret_in`, while the RTL joins the two, and `[[inserted]]` takes only
@@ -113,12 +113,12 @@ Open (each is a row of `signoff/pending`):
   final netlist"). Every other register and macro input matches. The scan
   shift simulation through the assembled chains stands in;
 - the top's record in `runs/signoff.csv`, written once the top passes;
-- flat timing at func slow, -0.224 ns on the flow's own parasitics where
-  sign-off reads +0.012 ns on its own; in both the worst paths end at the
+- flat timing at func slow, -0.209 ns on the flow's own parasitics where
+  sign-off reads +0.032 ns on its own; in both the worst paths end at the
   record registers;
 - the clock trunk's segment of the bus plan, which still describes the chained
   trunk of run 013;
-- the top's utilization, 54.10% routed against 52% (54% is the partition's).
+- the top's utilization, 54.11% routed against 52% (54% is the partition's).
 
 Figures in this README come from the runs named in the table, at the commit
 that added their record. Runs 017 to 025 were made with `THREADS=8`, the count
