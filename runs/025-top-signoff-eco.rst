@@ -225,7 +225,16 @@ Own checks on these finals: flat timing -0.209 ns at func slow (TNS -0.90 ns)
 on the flow's parasitics and the other three sessions pass (hold +0.044 ns);
 the bus plan's slack column now holds these finals' figures, and only the
 clock trunk differs; scan shift, four-state, the assembled bench (30 and 5
-cycles, 3.0 clusters) pass; utilization is 54.11%.
+cycles, 3.0 clusters) pass; grid current 31.33% of the LEF's limit and IR
+drop 0.160% own (0.122% at the partitions) pass; utilization is 54.11%. The
+sign-off run's verdict::
+
+    SIGNOFF OPEN spb_top (not signed off): 27 passed; open: equiv, rtl, electrical, record; not applicable: frozen, rebuilt, faults
+    setup_slack_ns=0.032006 hold_slack_ns=0.063497 power_mw=104.29 cell_area_um2=8.9087e+05
+
+Grid current and IR budget read the sign-off run's report, so the first time
+they ran beside it, on an emptied folder, they failed on the missing report,
+as they must; they pass when run after it.
 
 ==================================  ============  ============
 Figure at sign-off                  Second round  Third round

@@ -53,10 +53,10 @@ no figure rests on a typical-only memory model.
 | Global-route overflow, `spb_top` | none before detailed routing | none (runs 021 to 025), after 114 and 116 gcells in runs 019 and 020 | flow, run 025 |
 | Routing layers, partition | Metal1 to Metal4 | Metal1 to Metal4, supply pins on TopMetal1 | sign-off, run 017 |
 | Static IR drop, partition | 1% (of the 3% split) | 0.057% | sign-off, run 017 |
-| Static IR drop, top | 2% | 0.155% VDD, 0.144% VSS own drop; 0.123% with the partition | `check-ir-budget` and sign-off `ir`, run 025 |
-| Grid current density | LEF DC limits | partition 11.36% (run 023); top 31.32% of the limit | `check-grid-current`, run 025 |
+| Static IR drop, top | 2% | 0.160% VDD own drop; 0.122% at the partitions with their own drop | `check-ir-budget` and sign-off `ir`, run 025 |
+| Grid current density | LEF DC limits | partition 11.36% (run 023); top 31.33% of the limit | `check-grid-current`, run 025 |
 | Bus plan against the routed top | every segment as planned | 14 of 15 segments; the clock trunk differs (per-pin buffers since run 019, mostly on Metal3) | `check-bus-plan`, run 025 |
-| Scan shift, four-state reset | pass | pass on both levels (top: run 025, partition: run 023) | own checks |
+| Scan shift, four-state reset | pass | pass on both levels (top: run 025, partition: run 023) | own checks, run 025 |
 | DRC, LVS, antennas, `spb_row` | no marker | none | sign-off, run 017 |
 | DRC, LVS, antennas, `spb_top` | no marker | none | sign-off, run 025 |
 | Cells, `spb_row` | 36,000 planned | 21,097 synthesized, 23,442 routed | sign-off, run 017 |
@@ -97,7 +97,11 @@ Closed:
   scripted in the top's placement;
 - shared tie cells (4,663 of 7,523 removed) and the flow's shared procedures;
 - `make handoff` inside `make signoff`, and the plan check holding the top's
-  pins to the pin specification.
+  pins to the pin specification. Run 025 wrote the whole hand-off set from the
+  third ECO round's finals into `build/handoff/` (listed in its `MANIFEST`):
+  for each level its GDS (the top's also merged with the partition's and the
+  banks' layouts), LEF, Liberty at slow, typical and fast, final netlist,
+  SPEF at the three extraction corners and the SDC of `func` and `shift`.
 
 Open (each is a row of `signoff/pending`):
 - slew on one net of the top (`spb_top:electrical`): a shared constant from a
