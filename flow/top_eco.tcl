@@ -33,6 +33,17 @@ proc violating_path_drivers {margin} {
   return [dict values $drivers]
 }
 
+# A buffer of the given cell beside the driver pin of inst, which takes over every load of its
+# net; returns the buffer's output pin.
+proc buffer_beside {inst pin cell name net_name} {
+  set loads [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == input"]
+  lassign [[$inst findITerm [get_property $pin lib_pin_name]] getAvgXY] found x y
+  insert_buffer -buffer_cell $cell -load_pins $loads \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name $name -net_name $net_name
+  return [get_pins -of_objects [get_nets -of_objects [lindex $loads 0]] -filter "direction == output"]
+}
+
 # A repair by sizes alone read about 0.4 ns better than its routes in run 022, and its worst paths were long nets of the pairing datapath driven
 # by gates of size 1 or 2, for which the kit has no larger size. Such a driver gets a buffer
 # beside it that takes over its loads, when the net's extracted load is over 30 fF per unit of
@@ -57,12 +68,8 @@ proc strengthen_drivers {margin} {
         incr upsized
       }
     } elseif {$load > 30e-15 * $strength} {
-      set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
-      lassign [[$inst findITerm [get_property $pin lib_pin_name]] getAvgXY] found x y
       incr buffered
-      insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $loads \
-        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-        -buffer_name eco_buffer_$buffered -net_name eco_net_$buffered
+      buffer_beside $inst $pin sg13g2_buf_8 eco_buffer_$buffered eco_net_$buffered
     }
   }
   puts "weak drivers on violating paths: $upsized upsized, $buffered buffered"
@@ -116,15 +123,9 @@ proc strengthen_electrical {} {
         continue
       }
     }
-    set net [get_nets -quiet -of_objects $pin]
-    set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
-    lassign [[$inst findITerm [get_property $pin lib_pin_name]] getAvgXY] found x y
     incr buffered
-    insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $loads \
-      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-      -buffer_name eco_electrical_$buffered -net_name eco_electrical_net_$buffered
-    set new_net [get_nets -of_objects [lindex $loads 0]]
-    lappend ::electrical_before [get_pins -of_objects $new_net -filter "direction == output"]
+    lappend ::electrical_before \
+      [buffer_beside $inst $pin sg13g2_buf_16 eco_electrical_$buffered eco_electrical_net_$buffered]
   }
   puts "drivers of nets over the slew or capacitance limit: $upsized upsized, $buffered buffered"
 }
