@@ -126,7 +126,13 @@ Open (each is a row of `signoff/pending`):
 
 Figures in this README come from the runs named in the table, at the commit
 that added their record. Runs 017 to 025 were made with `THREADS=8`, the count
-that `make signoff` uses unless told otherwise.
+that `make signoff` uses unless told otherwise. The top's figures of run 025
+come from commit `0f1a9e1`; the commit after it only moves the ECO stage's
+buffer insertion into one procedure, whose edits on run 025's routed database
+give the same counts, and it has not been run through routing. Run 025 was
+not one `make signoff` run: the row's sign-off, the top's stages and each ECO
+round ran as separate targets of one build folder, the third round in a second
+checkout of the same commit with a copy of that folder.
 
 ## Building and testing
 
