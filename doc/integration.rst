@@ -12,8 +12,8 @@ in the Broach-SPB pin specification.
 The block is not signed off (see Open limits below). The outline is frozen,
 and every position and size here is measured on the databases of run 022,
 which took the top at that outline through global routing. The routed top of
-this outline is not finished yet, so timing and power figures come from the
-run records and carry their run. Those of runs 013 and 015 belong to the old
+this outline went through a whole sign-off run in run 025; timing and power
+figures come from the run records and carry their run. Those of runs 013 and 015 belong to the old
 outline of 1,459.20 x 3,356.16 um. A figure that rests on the partition's
 abstract or timing views at the top is marked as an estimate.
 
@@ -336,33 +336,25 @@ Open limits
 The block is not signed off. These items stay open for integration, and each
 is a row of ``signoff/pending`` unless noted.
 
-* The routed top of the frozen outline is not finished. Routed in run 024, its
-  setup on extracted wires is -0.456 ns at slow (TNS -10.4 ns) and its hold
-  -0.055 ns before the ECO round, whose edits reach an estimate of +0.050 ns
-  and +0.051 ns; the ECO's routed result is not measured yet. On the old outline sign-off missed setup at slow by
-  0.604 ns and hold at fast by 2 ps (run 015), and flat timing on run 013's
-  finals gave -0.811 ns of setup and -0.024 ns of hold. Flat timing has not
-  been run at the frozen outline.
-* The top's utilization is 53.9% routed (run 022's finish) against the 52%
-  target. It was 57.60% routed on the old outline (run 013).
-* On the old outline slew exceeded the limit on 54 pins and capacitance
-  exceeded 300 fF on 61, and three clock pins saw 244 ps of slew at typical
-  against 150 ps (run 015). The frozen-outline top repairs to half the slew
-  limit with a repeater every 400 um and gives far flip-flops a clock buffer
-  of their own, but these limits are not checked until it is routed.
-* Two segments of the bus plan missed their figures on run 013's finals: the
-  ADC arc through ``u_row0`` (0.817 ns against 0.8 ns) and the fit segment
-  (-0.065 ns). The bus plan has not been checked at the frozen outline.
-* The comparison of the top's netlist with its RTL lost 588 registers that
-  synthesis folded (run 015). Synthesis now keeps every register, but the
-  check compares the final netlist, which the frozen outline does not have
-  yet. Equivalence cannot describe ``u_row0``'s four scan return pins, and
-  the scan shift simulation stands in for those pins.
-* The top's grid current, IR budget, scan shift, four-state, assembled bench
-  and plan checks wait for the routed top, and the sign-off record of
-  ``spb_top`` waits for a passing run.
-* The hand-off of the frozen outline, with the top's abstract and Liberty
-  views, waits for its final database (not in the pending list).
+* The top's sign-off run at the frozen outline (run 025, third ECO round)
+  ends SIGNOFF OPEN: setup +0.032 ns at slow, hold +0.064 ns, clocks,
+  DRC, LVS and antennas pass. One constant net into two banks' BIST pins
+  (``g_bank[10]`` ``A_BIST_WEN``, ``g_bank[8]`` ``A_BIST_REN``) exceeds the
+  SRAM's slew limit (1.107 ns against 0.595 ns at slow). The pins are
+  constant in operation, but the limit is the SRAM's.
+* Flat timing of both levels on the flow's own parasitics reads -0.209 ns at
+  func slow into the record registers, where sign-off reads +0.032 ns with its
+  own extraction; the other modes and corners pass.
+* The top's utilization is 54.11% routed (run 025) against the 52% target.
+* The bus plan's clock trunk segment still describes run 013's chained trunk;
+  since run 019 each partition's ``clk`` pin has its own buffer in the channel
+  north of it, routed mostly on Metal3. The other 14 segments match the routed
+  top of run 025.
+* The comparison of the top's netlist with its RTL and equivalence both find
+  only ``u_row0``'s four scan return pins, where the flow stitches the top's
+  scan segment; the command cannot describe those pins, and the scan shift
+  simulation through the assembled chains stands in.
+* The sign-off record of ``spb_top`` waits for a passing run.
 * DRC and LVS of the top ran with the partition and the banks as black boxes
-  in run 015, each clean in its own run, and the assembled layout has not been
+  (run 025), each clean in its own run, and the assembled layout has not been
   checked as one (not in the pending list).
