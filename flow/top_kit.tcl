@@ -59,54 +59,82 @@ proc tie_net {tie} {
   error "tie cell [$tie getName] has no output"
 }
 
-# After placement, one tie cell serves up to max_loads placed pins of the same value within a
-# square of side um, the kit's fanout limit of 8 at most. The other tie cells go.
+# After placement, one tie cell serves up to max_loads placed pins of the same value that lie
+# within one square of side um, the kit's fanout limit of 8 at most, and moves to the centre
+# of its pins for the legalization that follows. The pins are grouped by where they are, not
+# by where global placement left their tie cells: a tie cell with one load is pulled by
+# nothing but density, and in run 025 one in the north band served two banks' BIST pins
+# 350 um apart (slew 1.107 ns against 0.595 ns at the bank's pin). The other tie cells go.
 proc share_ties {max_loads side} {
   set block [ord::get_db_block]
   set size [ord::microns_to_dbu $side]
+  set pool {}
   set buckets {}
   foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {![string match sg13g2_tie* $master]} continue
-    lassign [$inst getLocation] x y
-    dict lappend buckets [list $master [expr {$x / $size}] [expr {$y / $size}]] $inst
-  }
-  set removed 0
-  dict for {key ties} $buckets {
-    set loads {}
-    foreach tie $ties {
-      foreach iterm [[tie_net $tie] getITerms] {
-        if {[$iterm isInputSignal]} {
-          lappend loads $iterm
-        }
+    if {[llength [[tie_net $inst] getBTerms]] > 0} continue
+    dict lappend pool $master $inst
+    foreach iterm [[tie_net $inst] getITerms] {
+      if {![$iterm isInputSignal]} continue
+      lassign [$iterm getAvgXY] found x y
+      if {!$found} {
+        lassign [[$iterm getInst] getLocation] x y
       }
+      dict lappend buckets [list $master [expr {$x / $size}] [expr {$y / $size}]] [list $iterm $x $y]
     }
+  }
+  set kept 0
+  dict for {key loads} $buckets {
+    set master [lindex $key 0]
     for {set first 0} {$first < [llength $loads]} {incr first $max_loads} {
       set group [lrange $loads $first [expr {$first + $max_loads - 1}]]
-      set keeper_net [tie_net [lindex $ties [expr {min($first / $max_loads, [llength $ties] - 1)}]]]
+      set ties [dict get $pool $master]
+      if {[llength $ties] == 0} {
+        error "share_ties: more groups of $master pins than tie cells"
+      }
+      set tie [lindex $ties 0]
+      dict set pool $master [lrange $ties 1 end]
+      incr kept
+      set net [tie_net $tie]
+      set sum_x 0
+      set sum_y 0
       foreach load $group {
-        if {[$load getNet] ne $keeper_net} {
-          $load disconnect
-          $load connect $keeper_net
+        lassign $load iterm x y
+        incr sum_x $x
+        incr sum_y $y
+        if {[$iterm getNet] ne $net} {
+          $iterm disconnect
+          $iterm connect $net
         }
       }
+      set n [llength $group]
+      set width [[$tie getMaster] getWidth]
+      set height [[$tie getMaster] getHeight]
+      $tie setLocation [expr {$sum_x / $n - $width / 2}] [expr {$sum_y / $n - $height / 2}]
+      $tie setPlacementStatus PLACED
     }
-    set kept [expr {([llength $loads] + $max_loads - 1) / $max_loads}]
-    foreach tie [lrange $ties $kept end] {
-      foreach iterm [$tie getITerms] {
-        if {[$iterm isOutputSignal]} {
-          set net [$iterm getNet]
-          $iterm disconnect
-          if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
-            odb::dbNet_destroy $net
-          }
+  }
+  set removed 0
+  dict for {master ties} $pool {
+    foreach tie $ties {
+      set net [tie_net $tie]
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          error "share_ties: [$iterm getName] is left on an unused tie cell"
         }
+      }
+      foreach iterm [$tie getITerms] {
+        $iterm disconnect
+      }
+      if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+        odb::dbNet_destroy $net
       }
       odb::dbInst_destroy $tie
       incr removed
     }
   }
-  puts "$removed tie cells removed, their pins share a neighbouring tie cell"
+  puts "$removed tie cells removed; $kept serve the tied pins, each at the centre of its pins"
 }
 
 # spine edges and the bank field's height, in database units
