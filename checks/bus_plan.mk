@@ -40,11 +40,11 @@ selftest-bus-plan:
 	tclsh tests/cases/checks_bus_plan_no_hold_cells.tcl doc/bus_plan.rst $(BUS_PLAN_SELFTEST_DIR)/no_hold_cells.rst
 	$(BUS_PLAN_ENV) SLACK_VIEW=off checks/bus_plan.sh $(BUS_PLAN_SELFTEST_DIR)/true \
 	  > $(BUS_PLAN_SELFTEST_DIR)/true.log 2>&1 || true
-	grep -q '^  stations     PASS     one buffer in each channel' $(BUS_PLAN_SELFTEST_DIR)/true.log
+	grep -q '^  stations     PASS     one buffer in each channel, pin drivers, delay buffers' $(BUS_PLAN_SELFTEST_DIR)/true.log
 	grep -q '^  stations     PASS     station at the pins, port buffers, hold cells' $(BUS_PLAN_SELFTEST_DIR)/true.log
 	! $(BUS_PLAN_ENV) BUS_PLAN_DB=$(BUS_PLAN_SELFTEST_DIR)/no_trunk_buffer.odb SLACK_VIEW=off \
 	  checks/bus_plan.sh $(BUS_PLAN_SELFTEST_DIR)/bad > $(BUS_PLAN_SELFTEST_DIR)/bad.log 2>&1
-	grep -q '^  stations     FAIL     one buffer in each channel' $(BUS_PLAN_SELFTEST_DIR)/bad.log
+	grep -q '^  stations     FAIL     one buffer in each channel, pin drivers, delay buffers' $(BUS_PLAN_SELFTEST_DIR)/bad.log
 	grep -q 'the trunk from u_row1 to u_row2 does not pass exactly one buffer' $(BUS_PLAN_SELFTEST_DIR)/bad.log
 	grep -q '^BUS PLAN FAIL: .*Clock, trunk over the partitions: [a-z, ]*stations' $(BUS_PLAN_SELFTEST_DIR)/bad.log
 	! $(BUS_PLAN_ENV) BUS_PLAN_DOC=$(BUS_PLAN_SELFTEST_DIR)/no_hold_cells.rst SLACK_VIEW=off \

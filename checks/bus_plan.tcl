@@ -1206,30 +1206,89 @@ note $key fit [dict create request_levels [dict get $request levels] request_exp
 note $key feedthrough none
 note $key mode func
 
-# Clock trunk, one buffer in the channel north of each partition
+# Clock trunk: one buffer in the channel north of each partition, each fed by the one in the
+# channel before it. A pin driver in the same channel, behind the delay buffers that balance
+# the partition's pin on its own, drives the partition's clk and nothing else. Antenna
+# diodes are not loads.
+proc clock_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [kind_of $iterm] ne "diode"} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+proc in_channel {inst row} {
+  lassign [location $inst] x y
+  lassign [lindex $::channels $row] south north
+  return [expr {$y > $south && $y < $north}]
+}
+
 set key clock
 set in_channel 0
+set trunk_buffers {}
 for {set row 0} {$row < 4} {incr row} {
   set net [[[lindex $partitions $row] findITerm clk] getNet]
   append_note $key top_nets $net
   set driver [driver_of $net]
   if {$driver eq "NULL" || [kind_of $driver] ne "repeater"} {
     append_note $key wrong_ends "u_row$row/clk is not driven by a buffer"
+    lappend trunk_buffers NULL
     continue
   }
-  set inst [$driver getInst]
-  append_note $key repeaters {*}[repeater_records [list $inst] top trunk]
-  lassign [location $inst] x y
-  lassign [lindex $channels $row] south north
-  if {$y > $south && $y < $north} {
+  set pin_driver [$driver getInst]
+  append_note $key repeaters {*}[repeater_records [list $pin_driver] top pin]
+  if {[llength [clock_loads $net]] != 1} {
+    append_note $key wrong_ends "the pin driver [$pin_driver getName] of u_row$row/clk drives\
+      [llength [clock_loads $net]] pins"
+  }
+  set stage $pin_driver
+  set trunk_buffer NULL
+  for {set step 0} {$step < 40} {incr step} {
+    if {![in_channel $stage $row]} {
+      lassign [location $stage] x y
+      append_note $key wrong_ends [format "[$stage getName] of u_row$row/clk is at y = %.2f um, outside its channel" [um $y]]
+    }
+    set feed [[input_of $stage] getNet]
+    set feeder [driver_of $feed]
+    if {$feeder eq "NULL" || [kind_of $feeder] ne "repeater"} {
+      append_note $key wrong_ends "u_row$row/clk is not fed from a buffer in its channel"
+      break
+    }
+    set stage [$feeder getInst]
+    append_note $key top_nets $feed
+    # the trunk buffer drives the next channel's too, or, in the last channel, is fed by
+    # the trunk buffer of the channel before
+    set upstream [driver_of [[input_of $stage] getNet]]
+    set previous [expr {$row == 3 ? [lindex $trunk_buffers 2] : "NULL"}]
+    if {[llength [clock_loads $feed]] > 1
+        || ($previous ne "NULL" && $upstream ne "NULL" && [$upstream getInst] eq $previous)} {
+      set trunk_buffer $stage
+      break
+    }
+    append_note $key repeaters {*}[repeater_records [list $stage] top delay]
+  }
+  lappend trunk_buffers $trunk_buffer
+  if {$trunk_buffer eq "NULL"} {
+    append_note $key wrong_ends "no trunk buffer found for u_row$row/clk"
+    continue
+  }
+  append_note $key repeaters {*}[repeater_records [list $trunk_buffer] top trunk]
+  if {[in_channel $trunk_buffer $row]} {
     incr in_channel
   } else {
-    append_note $key wrong_ends [format "the buffer [$inst getName] of u_row$row/clk is at y = %.2f um, outside its\
-      channel (%.2f to %.2f um)" [um $y] [um $south] [um $north]]
+    lassign [location $trunk_buffer] x y
+    append_note $key wrong_ends [format "the trunk buffer [$trunk_buffer getName] of u_row$row is at y = %.2f um, outside its\
+      channel" [um $y]]
   }
+  set feed [[input_of $trunk_buffer] getNet]
+  append_note $key top_nets $feed
   if {$row > 0} {
-    set feed [[input_of $inst] getNet]
-    if {$feed ne [[[lindex $partitions [expr {$row - 1}]] findITerm clk] getNet]} {
+    set previous [lindex $trunk_buffers [expr {$row - 1}]]
+    set feeder [driver_of $feed]
+    if {$previous eq "NULL" || $feeder eq "NULL" || [$feeder getInst] ne $previous} {
       append_note $key wrong_ends "the trunk from u_row[expr {$row - 1}] to u_row$row does not pass exactly one buffer"
     }
   }
@@ -1403,6 +1462,8 @@ proc stations_rule {text} {
       "one register per partition" { lappend clauses register_per_partition }
       "registers as in the fit budget" { lappend clauses fit_budget }
       "one buffer in each channel" { lappend clauses buffer_per_channel }
+      "pin drivers" { lappend clauses pin }
+      "delay buffers" { lappend clauses delay }
       "port buffers" { lappend clauses port }
       "hold cells" { lappend clauses hold }
       default { lappend clauses [list unknown $piece] }
@@ -1488,10 +1549,11 @@ proc judge_stations {key clauses} {
       none {
         lappend texts "[counted [llength [notes $key registers]] register]"
       }
-      port - hold {
+      port - hold - pin - delay {
         lappend admitted $name
         if {![dict exists $kinds $name]} {
-          lappend problems "no [expr {$name eq "port" ? "port buffer" : "hold cell"}], which the plan names"
+          lappend problems "no [dict get {port "port buffer" hold "hold cell" pin "pin driver" delay "delay buffer"} $name],\
+            which the plan names"
         }
       }
       places {
@@ -1604,7 +1666,7 @@ proc judge_stations {key clauses} {
   }
 
   # every kind of repeater on the segment must be named
-  set words {port "port buffer" hold "hold cell" arc "arc buffer" trunk "trunk buffer"}
+  set words {port "port buffer" hold "hold cell" arc "arc buffer" trunk "trunk buffer" pin "pin driver" delay "delay buffer"}
   set found {}
   foreach kind [lsort [dict keys $kinds]] {
     set count [llength [dict get $kinds $kind]]

@@ -14,8 +14,9 @@ The table below describes the routed top of run 025 (its third ECO round),
 with the routed partition. Run 025 renewed the slack column, which came from
 run 013 before, and named the north band for the timed reset's repeaters and
 the spine for the scan chains' repeaters, where the top's repair put them;
-each of the two segments keeps over 0.8 ns of slack. The clock trunk is still
-described as planned and differs from the routed top (see Clock trunk below).
+each of the two segments keeps over 0.8 ns of slack. The clock row names the
+pin drivers and delay buffers of each partition's branch, in place since run
+019, and the layers that the routed trunk takes (see Clock trunk below).
 The slack column comes from flat timing of both levels' final netlists with their extracted parasitics joined at the partition ports. ``make
 check-bus-plan`` measures every column again on the routed database and fails
 on any difference.
@@ -57,7 +58,8 @@ Fit request and bank data  fit pins to the banks and back  Metal2 to Metal5    n
                                                                                                    port buffers, hold cells,
                                                                                                    repeaters in the north band, the
                                                                                                    spine and the bank channels
-Clock                      trunk over the partitions       TopMetal1, Metal5   none                one buffer in each channel        no data path
+Clock                      trunk over the partitions       Metal3 to           none                one buffer in each channel, pin   no data path
+                                                           TopMetal1                               drivers, delay buffers
 =========================  ==============================  ==================  ==================  ================================  ============
 
 A layer range such as Metal2 to Metal4 includes the layers between. The
@@ -243,20 +245,23 @@ Clock trunk
 
 The trunk leaves one ``sg13g2_buf_16`` where the spine meets the bank field and
 has one more ``sg13g2_buf_16`` in the channel north of each partition, which
-drives that partition's ``clk`` and the next channel's buffer. Inside the pin
-window every Metal2 and Metal4 track of a channel carries a feedthrough, so the
-channel buffers stand about 10 um east of the window. The trunk
-therefore runs south on TopMetal1 over each partition there, beside the lane,
-and reaches ``clk`` at the centre of the edge through about 240 um of Metal5
-along the partition's north edge (Metal3 at ``u_row3``). TopMetal1 and Metal5 carry 86% of
-its length.
+drives the next channel's trunk buffer and that partition's branch. Since run
+019 each partition's ``clk`` pin is balanced on its own: the branch is a chain
+of delay buffers (``sg13g2_buf_8``, as many as the pin needs to reach the
+latest partition pin) and a pin driver (``sg13g2_buf_16``) in the same channel,
+which drives the partition's ``clk`` and nothing else. Inside the pin window
+every Metal2 and Metal4 track of a channel carries a feedthrough, so the
+channel buffers stand about 10 um east of the window. The trunk runs south
+between the channels, and the branches reach ``clk`` at the centre of the edge
+along the channel.
 
-That was the trunk of run 013. Since run 019 each partition's ``clk`` pin is
-balanced on its own: a ``sg13g2_buf_16`` in the channel north of each partition
-drives only that partition's pin, and the four buffers hang on the clock tree
-rather than on one another. On run 025's routed top ``make check-bus-plan``
-therefore finds no chain from channel to channel ("the trunk from u_row0 to
-u_row1 does not pass exactly one buffer"), and the router put 81% of the
-4 nets' 965 um on Metal3 and 14% on Metal5, against TopMetal1 and Metal5 in
-the table. The segment stays a listed miss: the table has not been rewritten
-for the per-pin buffers, nor the check taught to measure them.
+On run 025's routed top the 17 nets of the trunk and its branches carry
+3,111 um: 39% on TopMetal1, 26% on Metal3, 24% on Metal4, 9% on Metal5 and 2%
+on Metal2; the longest is the 786 um from the spine to the first channel. The
+table therefore plans Metal3 to TopMetal1. Run 013's trunk, without branches,
+had 86% on TopMetal1 and Metal5, which the table named until run 025.
+``make check-bus-plan`` fails if a trunk buffer lies outside its channel, if
+one channel's trunk buffer is not fed by the one before, if a pin driver or
+delay buffer stands outside its channel, or if a pin driver drives anything
+but its partition's ``clk`` (antenna diodes aside); ``make selftest-bus-plan``
+removes the trunk buffer in ``u_row2``'s channel and sees the check fail.

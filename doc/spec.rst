@@ -375,7 +375,8 @@ station, fit port) hang on an early branch of the tree, so that their
 insertion delay stays inside the port budgets (see the bus plan). The trunk
 runs down the spine on TopMetal1 over the partitions, where each partition's
 grid leaves a clock lane clear, and a buffer in each channel drives the
-partition's ``clk`` port. The top's tree balances the partitions' ports, the
+next channel's and, through delay buffers and a pin driver in the same
+channel, the partition's ``clk`` port. The top's tree balances the partitions' ports, the
 16 bank clocks and the top's registers, using each partition's insertion delay
 from its timing views.
 
