@@ -151,6 +151,8 @@ print-ci-steps:
 
 # Every level from the sources to GDS, the sign-off command on both levels and the project's
 # own checks. A step that fails does not stop the others, and the target fails at the end.
+# The sign-off runs here write their figures to runs/signoff.csv (--record); run alone,
+# signoff-row and signoff-top leave it as it is.
 SIGNOFF_STEPS := signoff-row views-row-final signoff-top handoff \
   check-flat-timing check-assembled-bench check-scan-shift,SCAN_LEVEL=row check-scan-shift,SCAN_LEVEL=top \
   check-four-state,FOUR_STATE_VIEW=final check-bus-plan \
@@ -162,7 +164,7 @@ SIGNOFF_STEPS := signoff-row views-row-final signoff-top handoff \
 signoff:
 	@failed=""; \
 	for step in $(SIGNOFF_STEPS); do \
-	  $(MAKE) $${step//,/ } || failed="$$failed $$step"; \
+	  $(MAKE) $${step//,/ } SIGNOFF_RECORD=--record || failed="$$failed $$step"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every step passed"

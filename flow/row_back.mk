@@ -77,4 +77,4 @@ $(ROW_FINAL_VIEWS)/spb_row_%.lib: $(ROW_FINAL_VIEWS)/views.key
 
 # the whole sign-off run of the partition
 signoff-row: $(ROW_DIR)/final.odb $(ROW_DIR)/final.gds
-	signoff run signoff/spb_row.toml -j $(THREADS) --out $(ROW_SIGNOFF) 2>&1 | tee $(ROW_DIR)/signoff.log
+	signoff run signoff/spb_row.toml -j $(THREADS) $(SIGNOFF_RECORD) --out $(ROW_SIGNOFF) 2>&1 | tee $(ROW_DIR)/signoff.log

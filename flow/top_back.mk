@@ -83,7 +83,7 @@ $(TOP_DIR)/final_abstract.gds: $(TOP_DIR)/final_abstract.key
 
 # the whole sign-off run of the top
 signoff-top: $(TOP_DIR)/final.odb $(TOP_DIR)/final.gds
-	signoff run signoff/spb_top.toml -j $(THREADS) --out $(TOP_SIGNOFF) 2>&1 | tee $(TOP_DIR)/signoff.log
+	signoff run signoff/spb_top.toml -j $(THREADS) $(SIGNOFF_RECORD) --out $(TOP_SIGNOFF) 2>&1 | tee $(TOP_DIR)/signoff.log
 
 # picture of the routed top
 $(TOP_DIR)/final.png: $(TOP_DIR)/final.odb flow/top_picture.tcl
