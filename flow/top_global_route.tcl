@@ -135,6 +135,16 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/congestion_repair_timing.rpt
 
+# The incremental route moves wires that the hold repair had timed: in run 025 hold read
+# -0.180 ns after it, where a second repair on a copy met it with 36 buffers. So hold is
+# repaired once more on the new routes.
+estimate_parasitics -global_routing
+report_slacks "after the first repair:"
+repair_timing -hold -hold_margin 0.06
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/congestion_repair_hold.rpt
+
 # Diodes for the top's own nets go in here, on the global routes, so that detailed routing
 # takes them in its own passes. Placed on the routed wires instead (run 024), 393 nets needed
 # diodes after routing, and their one round of rerouting took an hour and all of the router's
