@@ -5,22 +5,17 @@
 read_db $::env(IN)
 set block [ord::get_db_block]
 
-proc driver_inst {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
+# the driving instance of a net, or the input net of an instance
+proc other_end {object} {
+  set want_output [string match *dbNet* $object]
+  foreach iterm [$object getITerms] {
+    if {$want_output && [$iterm isOutputSignal]} {
       return [$iterm getInst]
-    }
-  }
-  error "[$net getName] has no driver"
-}
-
-proc input_net {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal]} {
+    } elseif {!$want_output && [$iterm isInputSignal]} {
       return [$iterm getNet]
     }
   }
-  error "[$inst getName] has no input"
+  error "[$object getName] has no [expr {$want_output ? "driver" : "input"}]"
 }
 
 proc load_count {net} {
@@ -34,12 +29,12 @@ proc load_count {net} {
 }
 
 set output [[[$block findInst u_row2] findITerm clk] getNet]
-set buffer [driver_inst $output]
+set buffer [other_end $output]
 while {[load_count $output] < 2} {
-  set output [input_net $buffer]
-  set buffer [driver_inst $output]
+  set output [other_end $buffer]
+  set buffer [other_end $output]
 }
-set input [input_net $buffer]
+set input [other_end $buffer]
 
 # every load of the buffer moves to the net that fed it
 foreach iterm [$output getITerms] {
