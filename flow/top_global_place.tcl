@@ -12,8 +12,11 @@ set_placement_padding -global -left 1 -right 1
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
 
 # The floorplan gave every tied pin its own tie cell, 7,523 of them, which crowd the bank
-# channels. Placed pins within 20 um now share one, up to the kit's fanout of 8.
-share_ties 8 20
+# channels. Placed pins within a square of 30 um now share one, up to the kit's fanout of 8.
+# On run 025's placement, squares of 20, 30 and 40 um left 2,977, 1,802 and 1,491 tie cells
+# (21,606, 13,078 and 10,821 um2), with every pin within 24.5, 34.0 and 41.6 um of its tie.
+# 30 um keeps each tie net under about 150 um of wire and 8 loads.
+share_ties 8 30
 
 # Routed, the top's wires came out up to twice as long as placed, where they detour around the
 # crowded spine, and a long net then broke the slew limit. Repair therefore works to half the
