@@ -1,8 +1,17 @@
 # Top level: ECO repair on the routed wires, antennas, fill, and the final database, DEF,
-# netlist and parasitics
+# netlist and parasitics. The stage runs twice. ECO_ROUND=1 repairs route.odb and writes
+# eco1.odb with its extracted parasitics; ECO_ROUND=2 repairs what the first round's reroute
+# left, then fills and writes the finals. In run 026 one round read -0.162 ns before its
+# reroute and -0.609 ns after it (a gate of size 2 on 0.235 pF that the reroute lengthened),
+# with 8 pins over the slew limit.
 
 set ::clock_tree_built 1
 source flow/top_kit.tcl
+set eco_round $::env(ECO_ROUND)
+if {$eco_round ni {1 2}} {
+  error "ECO_ROUND is $eco_round, not 1 or 2"
+}
+set last_round [expr {$eco_round == 2}]
 open_routed_top [file rootname $::env(IN)]
 report_slacks "routed, before the ECO:"
 report_checks -path_delay max -scenes slow -group_path_count 10 -endpoint_path_count 1 -format end \
@@ -69,7 +78,7 @@ proc strengthen_drivers {margin} {
       }
     } elseif {$load > 30e-15 * $strength} {
       incr buffered
-      buffer_beside $inst $pin sg13g2_buf_8 eco_buffer_$buffered eco_net_$buffered
+      buffer_beside $inst $pin sg13g2_buf_8 eco${::eco_round}_buffer_$buffered eco${::eco_round}_net_$buffered
     }
   }
   puts "weak drivers on violating paths: $upsized upsized, $buffered buffered"
@@ -82,7 +91,7 @@ proc strengthen_drivers {margin} {
 # its largest size, and any other driver a sg13g2_buf_16 beside it that takes over its loads.
 proc electrical_drivers {} {
   set drivers {}
-  set report $::report_dir/eco_electrical.txt
+  set report $::report_dir/eco${::eco_round}_electrical.txt
   report_check_types -max_slew -max_capacitance -violators > $report
   set file [open $report]
   set lines [split [read $file] "\n"]
@@ -125,7 +134,8 @@ proc strengthen_electrical {} {
     }
     incr buffered
     lappend ::electrical_before \
-      [buffer_beside $inst $pin sg13g2_buf_16 eco_electrical_$buffered eco_electrical_net_$buffered]
+      [buffer_beside $inst $pin sg13g2_buf_16 eco${::eco_round}_electrical_$buffered \
+        eco${::eco_round}_electrical_net_$buffered]
   }
   puts "drivers of nets over the slew or capacitance limit: $upsized upsized, $buffered buffered"
 }
@@ -165,7 +175,7 @@ proc split_long_nets {candidates} {
     incr split
     insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $loads \
       -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-      -buffer_name eco_split_$split -net_name eco_split_net_$split
+      -buffer_name eco${::eco_round}_split_$split -net_name eco${::eco_round}_split_net_$split
   }
   puts "nets over the slew or capacitance limit with the strongest driver: $split split at the centre of their loads"
 }
@@ -273,7 +283,9 @@ if {$missed} {
   grt::set_congestion_iterations 3
 
   move_to_register_tree [port_registers_on_early_clocks]
-  delay_scan_out {scan_out[0]}
+  if {$eco_round == 1} {
+    delay_scan_out {scan_out[0]}
+  }
   strengthen_electrical
   split_long_nets $::electrical_before
   strengthen_drivers 0.05
@@ -314,6 +326,15 @@ if {$missed} {
 # overflow, and that incremental route did not end at global routing.
 grt::set_congestion_iterations 3
 antenna_rounds $report_dir -iterations 3 -diode_only -allow_congestion
+
+# The first round hands its routed database and parasitics to the second.
+if {!$last_round} {
+  write_db $::env(OUT)
+  write_corner_spefs [file rootname $::env(OUT)] typ 1
+  report_slacks "after the first round, extracted:"
+  report_check_types -max_slew -max_capacitance -violators
+  exit
+}
 fill_rows
 
 # The obstructions beside the partitions steered routing only. They have no layer in the GDS,
