@@ -10,13 +10,13 @@ exactly one edge each way, so this plan splits those two cycles between the top,
 the partitions and the channels, and the partition budgets below follow from the
 split.
 
-The table below describes the routed top of run 025 (its third ECO round),
-with the routed partition. Run 025 renewed the slack column, which came from
-run 013 before, and named the north band for the timed reset's repeaters and
-the spine for the scan chains' repeaters, where the top's repair put them;
-each of the two segments keeps over 0.8 ns of slack. The clock row names the
-pin drivers and delay buffers of each partition's branch, in place since run
-019, and the layers that the routed trunk takes (see Clock trunk below).
+The table below describes the routed top of run 027 (two ECO rounds on run
+026's routed database), with the routed partition. Run 027 renewed the slack
+column, which held run 025's figures, and named the bank channels for two of
+the scan chains' repeaters, where the second ECO round put them. The clock row
+names the pin drivers and delay buffers of each partition's branch, in place
+since run 019, and the layers that the routed trunk takes (see Clock trunk
+below).
 The slack column comes from flat timing of both levels' final netlists with their extracted parasitics joined at the partition ports. ``make
 check-bus-plan`` measures every column again on the routed database and fails
 on any difference.
@@ -27,34 +27,35 @@ Buses and segments
 =========================  ==============================  ==================  ==================  ================================  ============
 Bus                        Segment                         Layer               Feedthrough         Stations and repeaters            Slack (ns)
 =========================  ==============================  ==================  ==================  ================================  ============
-ADC samples                pins to ADC station             Metal2 to Metal4    none                station at the pins, port         0.662
+ADC samples                pins to ADC station             Metal2 to Metal4    none                station at the pins, port         0.758
                                                                                                    buffers, hold cells
-ADC samples                station to ``u_row0`` through   Metal2 to Metal4    none                repeaters in the north band, the  1.141
+ADC samples                station to ``u_row0`` through   Metal2 to Metal4    none                repeaters in the north band, the  1.045
                            the spine                                                               spine and the bank channels
-ADC samples                through ``u_rowk``              Metal2, Metal4      slot s to s-1       one buffer per arc within 0.8 ns  1.141
-ADC samples                channel between partitions      Metal2 to Metal4    none                none                              1.141
-ADC samples                own slot to the input register  Metal2 to Metal4    none                input register, port buffers,     1.141
+ADC samples                through ``u_rowk``              Metal2, Metal4      slot s to s-1       one buffer per arc within 0.8 ns  1.425
+ADC samples                channel between partitions      Metal2 to Metal4    none                none                              1.045
+ADC samples                own slot to the input register  Metal2 to Metal4    none                input register, port buffers,     1.045
                            of ``u_rowk``                                                           hold cells
-Points                     own register to the north pins  Metal2 to Metal4    none                port buffers                      3.705
+Points                     own register to the north pins  Metal2 to Metal4    none                port buffers                      3.976
                            of ``u_rowk``
-Points                     through ``u_rowk``              Metal2, Metal4      slot s to s+1       one buffer per arc within 0.8 ns  3.705
-Points                     ``u_row0`` to the pair units    Metal2 to Metal4    none                repeaters in the spine            3.705
+Points                     through ``u_rowk``              Metal2, Metal4      slot s to s+1       one buffer per arc within 0.8 ns  3.976
+Points                     ``u_row0`` to the pair units    Metal2 to Metal4    none                repeaters in the spine            3.976
                            through the spine
-Timed reset                reset synchronizer to           Metal2 to Metal4    ``rst_n`` to        buffers per arc within 0.8 ns,    0.813
+Timed reset                reset synchronizer to           Metal2 to Metal4    ``rst_n`` to        buffers per arc within 0.8 ns,    0.746
                            ``u_row3``                                          ``rst_thru_n``      repeaters in the north band and
                                                                                                    the spine
-Register bus               master to ``u_row0``, then row  Metal2 to Metal4    none                one register per partition, port  2.209
+Register bus               master to ``u_row0``, then row  Metal2 to Metal4    none                one register per partition, port  1.870
                            to row                                                                  buffers, repeaters in the north
                                                                                                    band, the spine and the
                                                                                                    partitions
-Register responses         row to row, then ``u_row0`` to  Metal2 to Metal4    none                one register per partition, port  3.579
+Register responses         row to row, then ``u_row0`` to  Metal2 to Metal4    none                one register per partition, port  3.563
                            the master                                                              buffers, repeaters in the spine
-Scan chains                south pins to ``u_row3``, then  Metal2 to Metal4    ``scan_ret`` to     one buffer per arc, port          16.337
+Scan chains                south pins to ``u_row3``, then  Metal2 to Metal4    ``scan_ret`` to     one buffer per arc, port          15.818
                            north through the rows                              the south           buffers, hold cells, repeaters
-                                                                                                   in the north band and the spine
+                                                                                                   in the north band, the spine and
+                                                                                                   the bank channels
 Scan enable                south pin to the top through    Metal2 to Metal4    ``scan_en`` to      buffers per arc, port buffers     constant
                            every row                                           ``scan_en_thru``
-Fit request and bank data  fit pins to the banks and back  Metal2 to Metal5    none                registers as in the fit budget,   0.189
+Fit request and bank data  fit pins to the banks and back  Metal2 to Metal5    none                registers as in the fit budget,   0.351
                                                                                                    port buffers, hold cells,
                                                                                                    repeaters in the north band, the
                                                                                                    spine and the bank channels
@@ -255,9 +256,10 @@ channel buffers stand about 10 um east of the window. The trunk runs south
 between the channels, and the branches reach ``clk`` at the centre of the edge
 along the channel.
 
-On run 025's routed top the 17 nets of the trunk and its branches carry
-3,111 um: 39% on TopMetal1, 26% on Metal3, 24% on Metal4, 9% on Metal5 and 2%
-on Metal2; the longest is the 786 um from the spine to the first channel. The
+On run 027's routed top the 17 nets of the trunk and its branches carry
+3,125 um: 43% on TopMetal1, 20% on Metal4, 19% on Metal3, 17% on Metal5 and 1%
+on Metal2; the longest is the 792 um from the spine to the first channel (run
+025: 39% on TopMetal1 of 3,111 um). The
 table therefore plans Metal3 to TopMetal1. Run 013's trunk, without branches,
 had 86% on TopMetal1 and Metal5, which the table named until run 025.
 ``make check-bus-plan`` fails if a trunk buffer lies outside its channel, if

@@ -87,10 +87,12 @@ sources.
 
 A root buffer at the ``clk`` pin drives one head for each group of sinks (the
 port registers, the other registers, the banks' write registers, the clock
-gates and the banks) and a trunk down the spine. The trunk runs on TopMetal1
-in a lane at the centre of the die and has a buffer in each channel, which
-drives the next channel and, through a pin driver, the ``clk`` pin of the
-partition below it. Delay buffers bring every partition pin to the latest one
+gates and the banks) and a trunk down the spine. The trunk has a buffer in
+each channel, which drives the next channel and, through delay buffers and a
+pin driver, the ``clk`` pin of the partition below it. Its wires take
+TopMetal1 in a lane at the centre of the die over the partitions and Metal3
+to Metal5 along the channels (39% of their length on TopMetal1 in run 025;
+see the bus plan, section Clock trunk). Delay buffers bring every partition pin to the latest one
 and every group to the partitions' registers. Three groups are set apart on
 purpose:
 
@@ -346,10 +348,6 @@ is a row of ``signoff/pending`` unless noted.
   func slow into the record registers, where sign-off reads +0.032 ns with its
   own extraction; the other modes and corners pass.
 * The top's utilization is 54.11% routed (run 025) against the 52% target.
-* The bus plan's clock trunk segment still describes run 013's chained trunk;
-  since run 019 each partition's ``clk`` pin has its own buffer in the channel
-  north of it, routed mostly on Metal3. The other 14 segments match the routed
-  top of run 025.
 * The comparison of the top's netlist with its RTL and equivalence both find
   only ``u_row0``'s four scan return pins, where the flow stitches the top's
   scan segment; the command cannot describe those pins, and the scan shift

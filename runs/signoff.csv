@@ -15,3 +15,20 @@ spb_row,setup_slack_ns,0.169725
 spb_row,synth_cells,21097
 spb_row,timed_endpoints,8274
 spb_row,wire_length_um,1.20987e+06
+spb_top,bench_clusters_per_lane_bin,3
+spb_top,bench_fit_latency_contended_cycles,8
+spb_top,bench_fit_latency_cycles,5
+spb_top,bench_write_latency_cycles,30
+spb_top,cell_area_um2,875862
+spb_top,core_area_um2,5.39915e+06
+spb_top,die_area_um2,5.44675e+06
+spb_top,excepted_endpoints,167
+spb_top,exceptions,16
+spb_top,hold_slack_ns,0.070527
+spb_top,max_delays_ns,32.142
+spb_top,period_ns,7.142
+spb_top,power_mw,104.429
+spb_top,setup_slack_ns,0.108912
+spb_top,synth_cells,27104
+spb_top,timed_endpoints,28165
+spb_top,wire_length_um,5.16121e+06
