@@ -97,10 +97,14 @@ level. The floorplan stage then gives every tied pin a tie cell of its own
 (``repair_tie_fanout``, through ``split_ties`` in ``flow/procs.tcl``), which
 makes 5,772 ``sg13g2_tiehi`` and 1,916 ``sg13g2_tielo`` at the top. Those
 7,688 cells crowded the bank channels, so after global
-placement the pins within 20 um of each other share one tie cell, up to the
-kit's fanout of 8 (``share_ties`` in ``flow/top_global_place.tcl``). This
-removes 4,568 of them, and the placed database keeps 2,531 ``sg13g2_tiehi``
-and 589 ``sg13g2_tielo``. The partition does not share its ties. The pins they
+placement the pins that lie in one square of 30 um share one tie cell, up to
+the kit's fanout of 8, and the tie cell moves to the centre of its pins before
+legalization (``share_ties`` in ``flow/top_kit.tcl``, called from
+``flow/top_global_place.tcl``). The pins are grouped by where they are, not by
+where global placement left their tie cells, which in run 025 let one tie cell
+in the north band serve two banks' BIST pins 350 um apart. In run 026 this
+removes 5,871 of them and keeps 1,817 (run 025, grouped by the tie cells'
+place in squares of 20 um: 3,124). The partition does not share its ties. The pins they
 hold:
 
 ======================================================  ======  ============  ===========
@@ -137,8 +141,8 @@ buses. No gate input is tied, since synthesis folds constants into the gates.
 
 The bank pins take 1,760 ties and the partitions' unused inputs 688. All 7,688
 tie cells of the floorplan cover 55,796 um2, 9.2% of the top's cell area
-there. Of the 3,120 that remain after sharing, 1,060 stand in the bank
-channels beside the banks.
+there. Of the 3,120 that remained after sharing in run 022, 1,060 stood in
+the bank channels beside the banks; run 026 keeps 1,817 in all.
 
 Heights
 -------

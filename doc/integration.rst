@@ -12,7 +12,7 @@ in the Broach-SPB pin specification.
 The block is not signed off (see Open limits below). The outline is frozen,
 and every position and size here is measured on the databases of run 022,
 which took the top at that outline through global routing. The routed top of
-this outline went through a whole sign-off run in run 025; timing and power
+this outline went through whole sign-off runs in runs 025 and 027; timing and power
 figures come from the run records and carry their run. Those of runs 013 and 015 belong to the old
 outline of 1,459.20 x 3,356.16 um. A figure that rests on the partition's
 abstract or timing views at the top is marked as an estimate.
@@ -91,7 +91,7 @@ gates and the banks) and a trunk down the spine. The trunk has a buffer in
 each channel, which drives the next channel and, through delay buffers and a
 pin driver, the ``clk`` pin of the partition below it. Its wires take
 TopMetal1 in a lane at the centre of the die over the partitions and Metal3
-to Metal5 along the channels (39% of their length on TopMetal1 in run 025;
+to Metal5 along the channels (43% of their length on TopMetal1 in run 027;
 see the bus plan, section Clock trunk). Delay buffers bring every partition pin to the latest one
 and every group to the partitions' registers. Three groups are set apart on
 purpose:
@@ -107,10 +107,14 @@ The flow's figures after the tree are at slow with placement wires, so they
 are estimates. In run 019 the four partitions' ``clk`` pins lay within
 0.051 ns of each other (1.544 to 1.595 ns), and register latency ran from
 2.40 ns (the banks) to 3.48 ns (the pairing tables behind their clock gates).
-In run 022 the banks' write registers have a mean latency of 3.348 ns. The
-insertion delays of the routed top at this outline, and the skew of ``sc_clk``,
-are not measured yet. Paths inside the block are the block's own concern, so
-the chip needs only the insertion delay at the pins.
+In run 022 the banks' write registers have a mean latency of 3.348 ns. On the
+routed top of run 027, with the flow's extracted wires (its final report, the
+top's own registers only), ``clk`` reaches the registers from 2.386 to
+4.461 ns at slow (mean 3.186 ns; the early end is the pairing unit's tilt
+group and the late end the banks' write registers, both set apart on purpose)
+and from 1.073 to 1.456 ns at fast (mean 1.401 ns); ``sc_clk`` from 0.456 to
+0.539 ns at slow and 0.183 to 0.230 ns at fast. Paths inside the block are the
+block's own concern, so the chip needs only the insertion delay at the pins.
 
 Resets
 ------
@@ -338,21 +342,16 @@ Open limits
 The block is not signed off. These items stay open for integration, and each
 is a row of ``signoff/pending`` unless noted.
 
-* The top's sign-off run at the frozen outline (run 025, third ECO round)
-  ends SIGNOFF OPEN: setup +0.032 ns at slow, hold +0.064 ns, clocks,
-  DRC, LVS and antennas pass. One constant net into two banks' BIST pins
-  (``g_bank[10]`` ``A_BIST_WEN``, ``g_bank[8]`` ``A_BIST_REN``) exceeds the
-  SRAM's slew limit (1.107 ns against 0.595 ns at slow). The pins are
-  constant in operation, but the limit is the SRAM's.
-* Flat timing of both levels on the flow's own parasitics reads -0.209 ns at
-  func slow into the record registers, where sign-off reads +0.032 ns with its
-  own extraction; the other modes and corners pass.
-* The top's utilization is 54.11% routed (run 025) against the 52% target.
-* The comparison of the top's netlist with its RTL and equivalence both find
-  only ``u_row0``'s four scan return pins, where the flow stitches the top's
-  scan segment; the command cannot describe those pins, and the scan shift
+* The top's sign-off run at the frozen outline (run 027, two ECO rounds)
+  passes setup (+0.109 ns at slow), hold (+0.071 ns), electrical, clocks,
+  DRC, LVS and antennas, and ends SIGNOFF OPEN on two ``tool:`` rows: the
+  comparison of the top's netlist with its RTL and equivalence both find only
+  ``u_row0``'s four scan return pins, where the flow stitches the top's scan
+  segment; the command cannot describe those pins, and the scan shift
   simulation through the assembled chains stands in.
-* The sign-off record of ``spb_top`` waits for a passing run.
+* Flat timing of both levels on the flow's own parasitics reads -0.093 ns at
+  func slow into the pairing unit's record registers, where sign-off reads
+  +0.109 ns with its own extraction; the other modes and corners pass.
 * DRC and LVS of the top ran with the partition and the banks as black boxes
-  (run 025), each clean in its own run, and the assembled layout has not been
+  (run 027), each clean in its own run, and the assembled layout has not been
   checked as one (not in the pending list).

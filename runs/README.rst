@@ -7,7 +7,7 @@ clocks and estimated wires, global-route figures the router's estimates, and
 sign-off figures the sign-off command's own extraction. A dash means the
 stage did not produce the figure. Each run has a record of its own in this
 folder, and ``signoff.csv`` holds the figures that the sign-off command
-recorded for ``spb_row``.
+recorded for ``spb_row`` (run 026) and ``spb_top`` (run 027).
 
 =====  =======  ===================  =======  =======  =======  ========  =====  ============
 Run    Level    Stage reached        WNS      TNS      Hold     Overflow  DRC    Cell area
@@ -54,6 +54,13 @@ Run    Level    Stage reached        WNS      TNS      Hold     Overflow  DRC   
 025    spb_top  sign-off, first ECO  -2.595   -55.6    -0.103   0         0      890,723
 025    spb_top  sign-off, 2nd ECO    +0.012   0        +0.064   0         0      890,718
 025    spb_top  sign-off, 3rd ECO    +0.032   0        +0.064   0         0      890,872
+026    spb_row  sign-off, whole      +0.170   --       +0.026   0         0      296,072
+026    spb_top  clock tree           -0.009   -0.010   -0.012   --        --     --
+026    spb_top  global route         -1.204   -10.1    -0.248   0         --     --
+026    spb_top  routed, unrepaired   -1.665   -30.7    -0.098   --        0      --
+026    spb_top  final, one ECO       -0.609   -5.976   +0.024   --        0      --
+027    spb_top  final, two ECOs      -0.093   -0.640   +0.033   --        0      --
+027    spb_top  sign-off, whole      +0.109   0        +0.071   0         0      875,862
 =====  =======  ===================  =======  =======  =======  ========  =====  ============
 
 Run 007 gave SIGNOFF PASS for ``spb_row``, and run 017 again at the frozen outline.
@@ -61,6 +68,9 @@ Run 015 failed for ``spb_top`` (see its record), and runs 016 to 022 rebuild the
 with the fixes it called for. Run 018 used the partition's provisional views, runs 019
 on its final views. Run 023 rebuilt both levels from a clean checkout on a new machine,
 and run 024 is the first top routed at the frozen outline. Run 025 took the top through
-three ECO rounds on one routed database and a whole sign-off run after each. Global-route figures are after repair, except in the rows "before GR repair". The RTL is
+three ECO rounds on one routed database and a whole sign-off run after each. Run 026
+rebuilt both levels with one ``make signoff`` from a clean checkout, and run 027 split
+its ECO stage into two rounds on run 026's routed database; the "final" rows are the
+flow's own report on its extraction. Global-route figures are after repair, except in the rows "before GR repair". The RTL is
 frozen from run 014 on, with one change since for a report (run 016). The top's area column counts the
 top's own cells only, without banks and partitions.

@@ -11,13 +11,13 @@ records into 16 SRAM banks, which a fit unit reads four columns at a time.
 
 The design is **not signed off**. The row partition `spb_row` passes a whole
 run of the sign-off command (SIGNOFF PASS, run 017, repeated exactly from a
-clean checkout in runs 023 and 025). The top `spb_top` is routed at the frozen
-outline and went through a whole sign-off run (run 025, third ECO round, commit
-`0f1a9e1`): setup (+0.032 ns at slow), hold, clocks, DRC, LVS, antennas, IR,
-power, gate-level simulation and the rest pass, and it is left open on three
-items: the slew on one constant net into two SRAMs' BIST pins (`electrical`),
-the four scan return pins of `u_row0`, which the command cannot describe
-(`rtl`, `equiv`, a `tool:` row), and the missing record. The picture shows the routed top of run 025 (the standard cells are
+clean checkout in runs 023, 025 and 026). The top `spb_top` is routed at the
+frozen outline and its sign-off run on run 027's finals (commit `2ad813f`)
+passes setup (+0.109 ns at slow), hold (+0.071 ns), electrical, clocks, DRC,
+LVS, antennas, IR, power, gate-level simulation, the record and the rest
+(SIGNOFF OPEN, 29 passed); it leaves open only `rtl` and `equiv` on the four scan return
+pins of `u_row0`, which the command cannot describe (`tool:` rows, see Open
+below). The picture shows the routed top of run 027 (the standard cells are
 too small to show at this scale): the north band, the 16 banks on both flanks
 of the bus spine, and the four row partitions. It is made by
 `flow/top_picture.tcl` with `IMAGE_WIDTH=320` from the final database.
@@ -34,33 +34,33 @@ no figure rests on a typical-only memory model.
 |---|---|---|---|
 | Main clock, setup at slow, `spb_row` | 7.142 ns, slack >= 0 | +0.170 ns func, +0.379 ns shift | sign-off, runs 017 and 023 |
 | Hold at fast and slow, `spb_row` | slack >= 0 | +0.026 ns fast, +0.150 ns slow | sign-off, run 017 |
-| Main clock, setup at slow, `spb_top` | 7.142 ns, slack >= 0 | +0.032 ns func, shift met; -0.209 ns on the flow's own extraction (final report and flat timing) | sign-off, run 025 |
-| Hold, `spb_top` | slack >= 0 | +0.064 ns (worst of both modes and all corners) | sign-off, run 025 |
-| Slew and capacitance, `spb_top` | Liberty, SDC and SRAM pin limits | one net over: `g_bank[10]`'s `A_BIST_WEN` at 1.107 ns against 0.595 ns (slow), `g_bank[8]`'s `A_BIST_REN` 1 ps over at fast; capacitance met (16 slew pins in the second ECO round) | sign-off, run 025 |
-| Power, `spb_top` with four partitions | no limit | 104.3 mW | sign-off, run 025 |
+| Main clock, setup at slow, `spb_top` | 7.142 ns, slack >= 0 | +0.109 ns (worst of both modes); -0.093 ns on the flow's own extraction (final report and flat timing) | sign-off, run 027 |
+| Hold, `spb_top` | slack >= 0 | +0.071 ns (worst of both modes and all corners) | sign-off, run 027 |
+| Slew and capacitance, `spb_top` | Liberty, SDC and SRAM pin limits | met (one BIST constant over the SRAM's slew limit in run 025, 87 pins before the ECO in run 026) | sign-off, run 027 |
+| Power, `spb_top` with four partitions | no limit | 104.4 mW | sign-off, run 027 |
 | Clock pins of the four partitions | balanced | within 0.051 ns at slow (0.630 ns in run 016) | flow, run 019 |
-| Flat timing across both levels | slack >= 0 in every mode and corner | func slow setup -0.209 ns (flow's parasitics; sign-off +0.032 ns on its own), hold +0.044 ns; the other three sessions pass | `check-flat-timing`, run 025 |
+| Flat timing across both levels | slack >= 0 in every mode and corner | func slow setup -0.093 ns (flow's parasitics; sign-off +0.109 ns on its own), hold +0.033 ns; the other three sessions pass | `check-flat-timing`, run 027 |
 | Write latency | at most 37 cycles | 30 cycles (RTL) | bench `workload`, run 017 |
 | Fit read latency, no contention | at most 5 cycles | 5 cycles (RTL); 8 contended | bench `workload`, run 017 |
 | Clusters per lane and bin | at least 3 | 3.0 (RTL) | bench `workload`, run 017 |
-| Latencies on the assembled netlist | as above | 30 and 5 cycles, 3.0 clusters | `check-assembled-bench`, run 025 |
-| Outline, `spb_top` | at most 5,460,000 um2, 1:2.3, north short | 1,538.88 x 3,539.43 um, 5,446,750 um2 (1:2.300) | sign-off and `check-plan-final`, run 025 |
+| Latencies on the assembled netlist | as above | 30 and 5 cycles, 3.0 clusters | `check-assembled-bench`, run 027 |
+| Outline, `spb_top` | at most 5,460,000 um2, 1:2.3, north short | 1,538.88 x 3,539.43 um, 5,446,750 um2 (1:2.300) | sign-off and `check-plan-final`, run 027 |
 | Outline, `spb_row` | at most 575,000 um2 | 1,529.28 x 374.22 um, 572,290 um2 | sign-off, run 017 |
-| Utilization, partition | 54% | 53.1% routed | `check-plan-final`, run 017 |
-| Utilization, top (cells and banks outside the partitions) | 52% | 54.11% routed | `check-plan-final`, run 025 |
-| Channels between partitions | at most 30 um | 26.46 um | `check-plan-final`, run 025 |
+| Utilization, partition | 54% | 53.14% routed | `check-plan-final`, run 027 (the partition of run 026) |
+| Utilization, top (cells and banks outside the partitions) | 52% (within 2 points) | 53.62% routed (54.11% in run 025, before tie cells were shared by their pins' place) | `check-plan-final`, run 027 |
+| Channels between partitions | at most 30 um | 26.46 um | `check-plan-final`, run 027 |
 | Bank channel mouths | nets within the usable tracks | at most 0.90 of the usable tracks (E1, 332 nets against 369) with the routing bands (run 021); 1.49 in run 019 | `check-track-budget`, run 021 |
-| Global-route overflow, `spb_top` | none before detailed routing | none (runs 021 to 025), after 114 and 116 gcells in runs 019 and 020 | flow, run 025 |
+| Global-route overflow, `spb_top` | none before detailed routing | none (runs 021 to 026), after 114 and 116 gcells in runs 019 and 020 | flow, run 026 |
 | Routing layers, partition | Metal1 to Metal4 | Metal1 to Metal4, supply pins on TopMetal1 | sign-off, run 017 |
 | Static IR drop, partition | 1% (of the 3% split) | 0.057% | sign-off, run 017 |
-| Static IR drop, top | 2% | 0.160% VDD own drop; 0.122% at the partitions with their own drop | `check-ir-budget` and sign-off `ir`, run 025 |
-| Grid current density | LEF DC limits | partition 11.36% (run 023); top 31.33% of the limit | `check-grid-current`, run 025 |
-| Bus plan against the routed top | every segment as planned | 14 of 15 segments; the clock trunk differs (per-pin buffers since run 019, mostly on Metal3) | `check-bus-plan`, run 025 |
-| Scan shift, four-state reset | pass | pass on both levels (top: run 025, partition: run 023) | own checks, run 025 |
+| Static IR drop, top | 2% | 0.235% VDD own drop; 0.126% at the partitions, 0.183% with the partition's own drop | `check-ir-budget` and sign-off `ir`, run 027 |
+| Grid current density | LEF DC limits | partition 11.36%; top 30.55% of the limit | `check-grid-current`, run 027 |
+| Bus plan against the routed top | every segment as planned | 15 of 15 segments (the clock row and the scan chains' repeaters renewed for run 027) | `check-bus-plan`, run 027 |
+| Scan shift, four-state reset | pass | pass on both levels, 4 chains of 3,074 flip-flops | own checks, run 027 |
 | DRC, LVS, antennas, `spb_row` | no marker | none | sign-off, run 017 |
-| DRC, LVS, antennas, `spb_top` | no marker | none | sign-off, run 025 |
+| DRC, LVS, antennas, `spb_top` | no marker | none | sign-off, run 027 |
 | Cells, `spb_row` | 36,000 planned | 21,097 synthesized, 23,442 routed | sign-off, run 017 |
-| Cells, `spb_top` own logic | 30,000 planned | 27,124 synthesized; the table of cells by unit is in the specification | synthesis at `bed4a36` |
+| Cells, `spb_top` own logic | 30,000 planned | 27,104 synthesized (sign-off, run 027); the table of cells by unit is in the specification (27,124 at `bed4a36`) | sign-off, run 027 |
 | Coverage and mutants, `spb_row` | 90% lines and branches; 85% and 70% mutants | 100% lines and branches; mutants pass | sign-off, run 017 |
 | Coverage, `spb_top` | as above | 100% lines, 100% branches | sign-off `--only coverage` on the RTL |
 
@@ -81,58 +81,61 @@ Closed:
 - the reference model and the twelve-run self-checking testbench, passing on
   the RTL with every FIGURE goal met and 100% line and branch coverage;
 - `spb_row` at the frozen outline, from RTL to GDS and views, with SIGNOFF PASS
-  recorded (run 017) and repeated exactly from a clean checkout (run 023), and
+  recorded (run 017) and repeated exactly from clean checkouts (runs 023 and
+  026), and
   its own checks (plan, grid current, IR budget, scan shift);
-- `make` builds both levels from a clean checkout (runs 023 and 025), and the
-  top's repair on the routed database is a scripted ECO stage
-  (`flow/top_eco.tcl`);
-- `spb_top` at the frozen outline through a whole sign-off run (run 025):
-  setup, hold, clocks, DRC, LVS, antennas, routing, grid, IR, power,
-  gate-level simulation, bench, coverage, mutants, crossings and the rest
-  pass; its own checks pass for scan shift, four-state, grid current, IR
-  budget, the assembled bench, and 14 of the bus plan's 15 segments;
+- `make` builds both levels from a clean checkout (runs 023, 025 and 026),
+  and the top's repair on the routed database is a scripted ECO stage in two
+  rounds (`flow/top_eco.tcl`);
+- `spb_top` at the frozen outline through a whole sign-off run (run 027):
+  slack, electrical, clocks, DRC, LVS, antennas, routing, grid, IR, power,
+  gate-level simulation, bench, coverage, mutants, crossings, the record and
+  the rest pass; its own checks pass for scan shift, four-state, grid
+  current, IR budget, plan and utilization, the assembled bench, and all 15
+  of the bus plan's segments;
 - the top's clock: each partition's `clk` pin balanced on its own, the banks'
   clock advance set from the slack of their requests and read data (run 019);
 - the bus plan's repeaters every 400 um and a buffer at each partition input,
   scripted in the top's placement;
-- shared tie cells (4,663 of 7,523 removed) and the flow's shared procedures;
+- tie cells shared by the place of their pins (1,817 kept of 7,688, run 026)
+  and the flow's shared procedures;
 - `make handoff` inside `make signoff`, and the plan check holding the top's
-  pins to the pin specification. Run 025 wrote the whole hand-off set from the
-  third ECO round's finals into `build/handoff/` (listed in its `MANIFEST`):
-  for each level its GDS (the top's also merged with the partition's and the
-  banks' layouts), LEF, Liberty at slow, typical and fast, final netlist,
-  SPEF at the three extraction corners and the SDC of `func` and `shift`.
+  pins to the pin specification. Run 027 wrote the whole hand-off set from
+  its finals into `build/handoff/` (listed in its `MANIFEST`): for each level
+  its GDS (the top's also merged with the partition's and the banks'
+  layouts), LEF, Liberty at slow, typical and fast, final netlist, SPEF at
+  the three extraction corners and the SDC of `func` and `shift`.
 
 Open (each is a row of `signoff/pending`):
-- slew on one net of the top (`spb_top:electrical`): a shared constant from a
-  tie cell in the north band reaches the BIST pins of two banks through
-  0.55 pF of wire (1.107 ns against the SRAM pin's 0.595 ns). The ECO round
-  buffered it beside the tie cell, and its loads span 350 um, under the span
-  at which the round splits a net. A tie cell beside each bank's BIST pins is
-  the next attempt;
 - `rtl` and `equiv` on `u_row0`'s four scan return pins (`tool:` rows): the
   flow stitches the top's scan segment between `u_row0`'s `scan_out` and
   `scan_ret_in`, while the RTL joins the two, and `[[inserted]]` takes only
-  the level's ports (run 025 tried the pins by name: "matches no port of the
-  final netlist"). Every other register and macro input matches. The scan
-  shift simulation through the assembled chains stands in;
-- the top's record in `runs/signoff.csv`, written once the top passes;
-- flat timing at func slow, -0.209 ns on the flow's own parasitics where
-  sign-off reads +0.032 ns on its own; in both the worst paths end at the
-  record registers;
-- the clock trunk's segment of the bus plan, which still describes the chained
-  trunk of run 013;
-- the top's utilization, 54.11% routed against 52% (54% is the partition's).
+  the level's ports (runs 025 and 027 tried the pins by name: "matches no port
+  of the final netlist"). Every other register and macro input matches. The
+  scan shift simulation through the assembled chains (`check-scan-shift`)
+  stands in. With these two rows the top's verdict is SIGNOFF OPEN, not
+  SIGNOFF PASS, so the design is not signed off and release 1.0 is not made;
+- flat timing at func slow, -0.093 ns (TNS -0.64 ns) on the flow's own
+  parasitics where sign-off reads +0.109 ns on its own extraction, from
+  `u_pair.b_select[23]` into `u_pair.g_record[10].z[4]` (run 025: -0.209 ns,
+  run 026 with one ECO round: -0.609 ns).
 
 Figures in this README come from the runs named in the table, at the commit
-that added their record. Runs 017 to 025 were made with `THREADS=8`, the count
-that `make signoff` uses unless told otherwise. The top's figures of run 025
-come from commit `0f1a9e1`; the commit after it only moves the ECO stage's
-buffer insertion into one procedure, whose edits on run 025's routed database
-give the same counts, and it has not been run through routing. Run 025 was
-not one `make signoff` run: the row's sign-off, the top's stages and each ECO
-round ran as separate targets of one build folder, the third round in a second
-checkout of the same commit with a copy of that folder.
+that added their record. Runs 017 to 027 were made with `THREADS=8`, the count
+that `make signoff` uses unless told otherwise. Run 026 was one `make
+signoff` from a clean checkout of commit `7557405` and an empty build folder;
+it built both levels (the partition's sign-off passed and recorded), and its
+top went through one ECO round, after which the second round was decided and
+the run was stopped during the top's sign-off. Run 027 (commit `2ad813f`)
+reused run 026's stages up to the routed top by their keys, in a copy of its
+build folder, and ran the two ECO rounds, the top's sign-off with `--record`
+and every own check as separate make targets, some side by side. Its top's
+sign-off then failed only on the pending rows of `electrical` and `record`,
+which nothing failed under; commit `01fcd74` removed them, and the sign-off
+run again at that commit on the same finals ended `SIGNOFF OPEN spb_top (not
+signed off): 29 passed; open: equiv, rtl`. CI passed on a clean clone of
+`01fcd74` with an empty HOME (9 of 9); the later commits change only documents
+and run records.
 
 ## Building and testing
 
