@@ -27,9 +27,13 @@ lib = { slow = "build/spb_row/final_views/spb_row_slow.lib", typical = "build/sp
 # The top's segment of each chain runs from u_row0's scan_out to its scan_ret_in, which the
 # RTL joins directly. The top's scan flip-flops take their enable from u_row0's scan_en_thru,
 # which the comparison can neither follow through the partition's Liberty view nor hold, so
-# their SCE pins are held directly.
+# their SCE pins are held directly. In the RTL, u_row0's scan_out is tied low before the
+# chains exist, so u_row0's scan_ret_in pins are 0 in every mode; in the netlist they carry
+# the top's scan segment, which reaches only the partitions' scan_ret feedthroughs and the
+# scan_out ports. The functional comparison holds them at the RTL's 0; check-scan-shift
+# shifts data through them on the assembled netlist.
 [[inserted]]
-hold = { scan_en = 0, "sg13g2_sdfrbpq*/SCE" = 0 }
+hold = { scan_en = 0, "sg13g2_sdfrbpq*/SCE" = 0, "u_row0/scan_ret_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by the flow after placement, through the top's flip-flops between u_row0's scan_out and scan_ret_in"
