@@ -56,7 +56,14 @@ proc bank_cells {bank} {
       lappend cells [sta::sta_to_db_inst $cell]
     }
   }
-  return [with_ties $cells]
+  return [with_ties [by_name $cells]]
+}
+
+# database instances in order of name, since the timer's fanin and fanout lists change order
+# from run to run and the channel placement's targets depend on the order
+proc by_name {insts} {
+  set named [lmap inst $insts {list [$inst getName] $inst}]
+  return [lmap pair [lsort -index 0 $named] {lindex $pair 1}]
 }
 
 # the cells and the tie cells that hold their unused inputs

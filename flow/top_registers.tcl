@@ -13,7 +13,10 @@ proc row_pieces {x1 y1 x2 y2} {
 }
 
 # Places each cell at the free place nearest to its target, in the rows of a box. Cells go in
-# order of target x, and each row fills from the west, so a cell never lands on another. A
+# order of target x, and of name where targets share an x (the timer lists fanin and fanout
+# cells in an order that changes from run to run, and run 028's floorplan placed 120 bank
+# address registers elsewhere than run 026's from the same netlist). Each row fills from the
+# west, so a cell never lands on another. A
 # cell keeps free room beside it, so that the rows end at about the given density and ties,
 # buffers and hold delays can still sit next to it.
 proc place_near {targets box density} {
@@ -27,10 +30,10 @@ proc place_near {targets box density} {
   set half_row [expr {[ord::microns_to_dbu $::row_height] / 2}]
   set order {}
   dict for {inst target} $targets {
-    lappend order [list [lindex $target 0] $inst]
+    lappend order [list [lindex $target 0] [$inst getName] $inst]
   }
-  foreach entry [lsort -integer -index 0 $order] {
-    set inst [lindex $entry 1]
+  foreach entry [lsort -integer -index 0 [lsort -index 1 $order]] {
+    set inst [lindex $entry 2]
     lassign [dict get $targets $inst] target_x target_y
     set width [[$inst getMaster] getWidth]
     set room [expr {int(ceil($width / $density / $site)) * $site}]
