@@ -342,16 +342,17 @@ Open limits
 The block is not signed off. These items stay open for integration, and each
 is a row of ``signoff/pending`` unless noted.
 
-* The top's sign-off run at the frozen outline (run 027, two ECO rounds)
-  passes setup (+0.109 ns at slow), hold (+0.071 ns), electrical, clocks,
-  DRC, LVS and antennas, and ends SIGNOFF OPEN on two ``tool:`` rows: the
-  comparison of the top's netlist with its RTL and equivalence both find only
-  ``u_row0``'s four scan return pins, where the flow stitches the top's scan
-  segment; the command cannot describe those pins, and the scan shift
-  simulation through the assembled chains stands in.
+* The top's best database (run 027, two ECO rounds) passes a whole sign-off
+  run (setup +0.109 ns at slow, hold +0.071 ns, electrical, clocks, DRC, LVS,
+  antennas, ``rtl`` and ``equiv``), but the clean rebuild of run 028 missed
+  sign-off setup on one endpoint by 0.509 ns and its top utilization by 0.04
+  points; its floorplan differed from run 026's through an ordering that has
+  been fixed since and not yet rebuilt. No single clean run has passed both
+  levels.
 * Flat timing of both levels on the flow's own parasitics reads -0.093 ns at
-  func slow into the pairing unit's record registers, where sign-off reads
-  +0.109 ns with its own extraction; the other modes and corners pass.
+  func slow into the pairing unit's record registers on run 027 (-0.662 ns on
+  run 028), where sign-off reads +0.109 ns with its own extraction on run 027;
+  the other modes and corners pass.
 * DRC and LVS of the top ran with the partition and the banks as black boxes
   (run 027), each clean in its own run, and the assembled layout has not been
   checked as one (not in the pending list).

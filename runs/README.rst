@@ -7,7 +7,8 @@ clocks and estimated wires, global-route figures the router's estimates, and
 sign-off figures the sign-off command's own extraction. A dash means the
 stage did not produce the figure. Each run has a record of its own in this
 folder, and ``signoff.csv`` holds the figures that the sign-off command
-recorded for ``spb_row`` (run 026) and ``spb_top`` (run 027).
+recorded for ``spb_row`` (runs 026 and 028) and ``spb_top`` (run 027; run 028's
+figures were not taken over, since its top failed).
 
 =====  =======  ===================  =======  =======  =======  ========  =====  ============
 Run    Level    Stage reached        WNS      TNS      Hold     Overflow  DRC    Cell area
@@ -61,6 +62,12 @@ Run    Level    Stage reached        WNS      TNS      Hold     Overflow  DRC   
 026    spb_top  final, one ECO       -0.609   -5.976   +0.024   --        0      --
 027    spb_top  final, two ECOs      -0.093   -0.640   +0.033   --        0      --
 027    spb_top  sign-off, whole      +0.109   0        +0.071   0         0      875,862
+028    spb_row  sign-off, whole      +0.170   --       +0.026   0         0      296,072
+028    spb_top  clock tree           -0.005   -0.008   -0.012   --        --     --
+028    spb_top  global route         -0.122   -0.342   -0.021   0         --     --
+028    spb_top  routed, unrepaired   -0.726   --       -0.075   --        0      --
+028    spb_top  final, two ECOs      -0.662   -1.299   +0.050   --        0      --
+028    spb_top  sign-off, whole      -0.509   -0.509   +0.066   0         0      888,838
 =====  =======  ===================  =======  =======  =======  ========  =====  ============
 
 Run 007 gave SIGNOFF PASS for ``spb_row``, and run 017 again at the frozen outline.
@@ -70,7 +77,9 @@ on its final views. Run 023 rebuilt both levels from a clean checkout on a new m
 and run 024 is the first top routed at the frozen outline. Run 025 took the top through
 three ECO rounds on one routed database and a whole sign-off run after each. Run 026
 rebuilt both levels with one ``make signoff`` from a clean checkout, and run 027 split
-its ECO stage into two rounds on run 026's routed database; the "final" rows are the
+its ECO stage into two rounds on run 026's routed database. Run 028 rebuilt both levels
+with one ``make signoff`` from a clean checkout; its top's floorplan differed from run
+026's (the order fixed in commit ``4695ef9``). The "final" rows are the
 flow's own report on its extraction. Global-route figures are after repair, except in the rows "before GR repair". The RTL is
 frozen from run 014 on, with one change since for a report (run 016). The top's area column counts the
 top's own cells only, without banks and partitions.

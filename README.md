@@ -9,18 +9,21 @@ records into 16 SRAM banks, which a fit unit reads four columns at a time.
 
 ![Top level at the frozen outline](doc/images/spb_top_small.png)
 
-The design is **not signed off**. The row partition `spb_row` passes a whole
-run of the sign-off command (SIGNOFF PASS, run 017, repeated exactly from a
-clean checkout in runs 023, 025 and 026). The top `spb_top` is routed at the
-frozen outline and its sign-off run on run 027's finals (commit `2ad813f`)
-passes setup (+0.109 ns at slow), hold (+0.071 ns), electrical, clocks, DRC,
-LVS, antennas, IR, power, gate-level simulation, the record and the rest
-(SIGNOFF OPEN, 29 passed); it leaves open only `rtl` and `equiv` on the four scan return
-pins of `u_row0`, which the command cannot describe (`tool:` rows, see Open
-below). The picture shows the routed top of run 027 (the standard cells are
-too small to show at this scale): the north band, the 16 banks on both flanks
-of the bus spine, and the four row partitions. It is made by
-`flow/top_picture.tcl` with `IMAGE_WIDTH=320` from the final database.
+The design is **not signed off**: no single `make signoff` run has yet given
+SIGNOFF PASS on both levels. The row partition `spb_row` passes a whole run of
+the sign-off command (SIGNOFF PASS, run 017, repeated exactly from clean
+checkouts in runs 023, 025, 026 and 028, and with `--release` in run 028). The
+top `spb_top` is routed at the frozen outline. Its best database, run 027's
+(commit `2ad813f`, two ECO rounds), passes a whole sign-off run with the
+sign-off configuration of commit `5acec57`: `SIGNOFF PASS spb_top: 31
+passed` (setup +0.109 ns at slow, hold +0.071 ns); see "Status" for how that
+database was made. The clean rebuild of run 028 (commit `5acec57`) missed
+sign-off setup on one endpoint by 0.509 ns, after its floorplan came out
+differently (the cause of that is fixed since, not yet rebuilt). The picture shows the routed top
+of run 027 (the standard cells are too small to show at this scale): the
+north band, the 16 banks on both flanks of the bus spine, and the four row
+partitions. It is made by `flow/top_picture.tcl` with `IMAGE_WIDTH=320` from
+the final database.
 
 ## Targets and measured results
 
@@ -34,12 +37,12 @@ no figure rests on a typical-only memory model.
 |---|---|---|---|
 | Main clock, setup at slow, `spb_row` | 7.142 ns, slack >= 0 | +0.170 ns func, +0.379 ns shift | sign-off, runs 017 and 023 |
 | Hold at fast and slow, `spb_row` | slack >= 0 | +0.026 ns fast, +0.150 ns slow | sign-off, run 017 |
-| Main clock, setup at slow, `spb_top` | 7.142 ns, slack >= 0 | +0.109 ns (worst of both modes); -0.093 ns on the flow's own extraction (final report and flat timing) | sign-off, run 027 |
+| Main clock, setup at slow, `spb_top` | 7.142 ns, slack >= 0 | +0.109 ns (worst of both modes); -0.093 ns on the flow's own extraction (final report and flat timing). Clean rebuild: -0.509 ns, one endpoint | sign-off, runs 027 and 028 |
 | Hold, `spb_top` | slack >= 0 | +0.071 ns (worst of both modes and all corners) | sign-off, run 027 |
 | Slew and capacitance, `spb_top` | Liberty, SDC and SRAM pin limits | met (one BIST constant over the SRAM's slew limit in run 025, 87 pins before the ECO in run 026) | sign-off, run 027 |
 | Power, `spb_top` with four partitions | no limit | 104.4 mW | sign-off, run 027 |
 | Clock pins of the four partitions | balanced | within 0.051 ns at slow (0.630 ns in run 016) | flow, run 019 |
-| Flat timing across both levels | slack >= 0 in every mode and corner | func slow setup -0.093 ns (flow's parasitics; sign-off +0.109 ns on its own), hold +0.033 ns; the other three sessions pass | `check-flat-timing`, run 027 |
+| Flat timing across both levels | slack >= 0 in every mode and corner | func slow setup -0.093 ns (flow's parasitics; sign-off +0.109 ns on its own), hold +0.033 ns; the other three sessions pass; run 028: -0.662 ns | `check-flat-timing`, runs 027 and 028 |
 | Write latency | at most 37 cycles | 30 cycles (RTL) | bench `workload`, run 017 |
 | Fit read latency, no contention | at most 5 cycles | 5 cycles (RTL); 8 contended | bench `workload`, run 017 |
 | Clusters per lane and bin | at least 3 | 3.0 (RTL) | bench `workload`, run 017 |
@@ -47,15 +50,15 @@ no figure rests on a typical-only memory model.
 | Outline, `spb_top` | at most 5,460,000 um2, 1:2.3, north short | 1,538.88 x 3,539.43 um, 5,446,750 um2 (1:2.300) | sign-off and `check-plan-final`, run 027 |
 | Outline, `spb_row` | at most 575,000 um2 | 1,529.28 x 374.22 um, 572,290 um2 | sign-off, run 017 |
 | Utilization, partition | 54% | 53.14% routed | `check-plan-final`, run 027 (the partition of run 026) |
-| Utilization, top (cells and banks outside the partitions) | 52% (within 2 points) | 53.62% routed (54.11% in run 025, before tie cells were shared by their pins' place) | `check-plan-final`, run 027 |
+| Utilization, top (cells and banks outside the partitions) | 52% (within 2 points) | 53.62% routed (54.11% in run 025, before tie cells were shared by their pins' place; 54.04% in run 028, a miss) | `check-plan-final`, runs 027 and 028 |
 | Channels between partitions | at most 30 um | 26.46 um | `check-plan-final`, run 027 |
 | Bank channel mouths | nets within the usable tracks | at most 0.90 of the usable tracks (E1, 332 nets against 369) with the routing bands (run 021); 1.49 in run 019 | `check-track-budget`, run 021 |
 | Global-route overflow, `spb_top` | none before detailed routing | none (runs 021 to 026), after 114 and 116 gcells in runs 019 and 020 | flow, run 026 |
 | Routing layers, partition | Metal1 to Metal4 | Metal1 to Metal4, supply pins on TopMetal1 | sign-off, run 017 |
 | Static IR drop, partition | 1% (of the 3% split) | 0.057% | sign-off, run 017 |
 | Static IR drop, top | 2% | 0.235% VDD own drop; 0.126% at the partitions, 0.183% with the partition's own drop | `check-ir-budget` and sign-off `ir`, run 027 |
-| Grid current density | LEF DC limits | partition 11.36%; top 30.55% of the limit | `check-grid-current`, run 027 |
-| Bus plan against the routed top | every segment as planned | 15 of 15 segments (the clock row and the scan chains' repeaters renewed for run 027) | `check-bus-plan`, run 027 |
+| Grid current density | LEF DC limits | partition 11.36%; top 30.55% of the limit (57.62% in run 028) | `check-grid-current`, runs 027 and 028 |
+| Bus plan against the routed top | every segment as planned | 15 of 15 segments (the clock row and the scan chains' repeaters renewed for run 027); on run 028, 9 segments' slack differs from the column by more than 0.1 ns | `check-bus-plan`, runs 027 and 028 |
 | Scan shift, four-state reset | pass | pass on both levels, 4 chains of 3,074 flip-flops | own checks, run 027 |
 | DRC, LVS, antennas, `spb_row` | no marker | none | sign-off, run 017 |
 | DRC, LVS, antennas, `spb_top` | no marker | none | sign-off, run 027 |
@@ -84,15 +87,26 @@ Closed:
   recorded (run 017) and repeated exactly from clean checkouts (runs 023 and
   026), and
   its own checks (plan, grid current, IR budget, scan shift);
-- `make` builds both levels from a clean checkout (runs 023, 025 and 026),
-  and the top's repair on the routed database is a scripted ECO stage in two
-  rounds (`flow/top_eco.tcl`);
-- `spb_top` at the frozen outline through a whole sign-off run (run 027):
-  slack, electrical, clocks, DRC, LVS, antennas, routing, grid, IR, power,
-  gate-level simulation, bench, coverage, mutants, crossings, the record and
-  the rest pass; its own checks pass for scan shift, four-state, grid
-  current, IR budget, plan and utilization, the assembled bench, and all 15
-  of the bus plan's segments;
+- `make` builds both levels from a clean checkout (runs 023, 025, 026 and
+  028), and the top's repair on the routed database is a scripted ECO stage
+  in two rounds (`flow/top_eco.tcl`);
+- `spb_top` at the frozen outline through a whole sign-off run on run 027's
+  finals: slack, electrical, clocks, DRC, LVS, antennas, routing, grid, IR,
+  power, gate-level simulation, bench, coverage, mutants, crossings, `rtl`,
+  `equiv`, the record and the rest pass (run 028 record, "Sign-off of run
+  027's database"); its own checks on run 027 pass for scan shift,
+  four-state, grid current, IR budget, plan and utilization, the assembled
+  bench, and all 15 of the bus plan's segments;
+- `rtl` and `equiv` of the top: the configuration holds `u_row0`'s four scan
+  return pins at 0 in the functional comparison, the value that the RTL gives
+  them in every mode (it ties the partition's `scan_out` low before the
+  chains exist); in the netlist they carry the top's scan segment, which
+  reaches only the partitions' `scan_ret` feedthroughs and the `scan_out`
+  ports, and `check-scan-shift` shifts data through them. The two `tool:`
+  rows of runs 025 and 027 are gone;
+- the top's floorplan no longer depends on the order of the timer's lists
+  (commit `4695ef9`, found in run 028: with the lists reversed the floorplan
+  is unchanged, where before it moved);
 - the top's clock: each partition's `clk` pin balanced on its own, the banks'
   clock advance set from the slack of their requests and read data (run 019);
 - the bus plan's repeaters every 400 um and a buffer at each partition input,
@@ -100,42 +114,44 @@ Closed:
 - tie cells shared by the place of their pins (1,817 kept of 7,688, run 026)
   and the flow's shared procedures;
 - `make handoff` inside `make signoff`, and the plan check holding the top's
-  pins to the pin specification. Run 027 wrote the whole hand-off set from
-  its finals into `build/handoff/` (listed in its `MANIFEST`): for each level
-  its GDS (the top's also merged with the partition's and the banks'
-  layouts), LEF, Liberty at slow, typical and fast, final netlist, SPEF at
-  the three extraction corners and the SDC of `func` and `shift`.
+  pins to the pin specification. Runs 027 and 028 wrote the whole hand-off
+  set from their finals into `build/handoff/` (listed in its `MANIFEST`): for
+  each level its GDS (the top's also merged with the partition's and the
+  banks' layouts), LEF, Liberty at slow, typical and fast, final netlist,
+  SPEF at the three extraction corners and the SDC of `func` and `shift`.
 
 Open (each is a row of `signoff/pending`):
-- `rtl` and `equiv` on `u_row0`'s four scan return pins (`tool:` rows): the
-  flow stitches the top's scan segment between `u_row0`'s `scan_out` and
-  `scan_ret_in`, while the RTL joins the two, and `[[inserted]]` takes only
-  the level's ports (runs 025 and 027 tried the pins by name: "matches no port
-  of the final netlist"). Every other register and macro input matches. The
-  scan shift simulation through the assembled chains (`check-scan-shift`)
-  stands in. With these two rows the top's verdict is SIGNOFF OPEN, not
-  SIGNOFF PASS, so the design is not signed off and release 1.0 is not made;
-- flat timing at func slow, -0.093 ns (TNS -0.64 ns) on the flow's own
-  parasitics where sign-off reads +0.109 ns on its own extraction, from
-  `u_pair.b_select[23]` into `u_pair.g_record[10].z[4]` (run 025: -0.209 ns,
-  run 026 with one ECO round: -0.609 ns).
+- one `make signoff` from a clean checkout that passes on both levels. Run 028
+  (commit `5acec57`) was one: `spb_row` passed (and passed `--release`), but
+  `spb_top` failed sign-off setup on one endpoint by 0.509 ns (a
+  `sg13g2_xor2_1` on 141 fF after the ECO's reroute), its utilization read
+  54.04% (more than 2 points from 52%) and the bus plan's slack column (run
+  027's) disagreed on 9 segments. Its floorplan differed from run 026's
+  through the order of the timer's lists, which commit `4695ef9` fixes; no
+  top has been routed from that commit. So the top's passing verdict rests on
+  run 027's database, which no clean run has repeated: the design is not
+  signed off, and release 1.0 is not made;
+- flat timing at func slow on the flow's own parasitics: -0.093 ns (TNS
+  -0.64 ns) on run 027, where sign-off reads +0.109 ns on its own extraction,
+  and -0.662 ns on run 028. Attempts: runs 025, 026, 027, and on run 027's
+  database a wider setup margin (0.2 and 0.3 ns) and a third ECO round. What
+  limits it: each ECO round times the nets that it changes on their old
+  wires, and their reroute lengthens some of them (0.057 to 0.114 pF in run
+  027's second round).
 
 Figures in this README come from the runs named in the table, at the commit
-that added their record. Runs 017 to 027 were made with `THREADS=8`, the count
-that `make signoff` uses unless told otherwise. Run 026 was one `make
-signoff` from a clean checkout of commit `7557405` and an empty build folder;
-it built both levels (the partition's sign-off passed and recorded), and its
-top went through one ECO round, after which the second round was decided and
-the run was stopped during the top's sign-off. Run 027 (commit `2ad813f`)
-reused run 026's stages up to the routed top by their keys, in a copy of its
-build folder, and ran the two ECO rounds, the top's sign-off with `--record`
-and every own check as separate make targets, some side by side. Its top's
-sign-off then failed only on the pending rows of `electrical` and `record`,
-which nothing failed under; commit `01fcd74` removed them, and the sign-off
-run again at that commit on the same finals ended `SIGNOFF OPEN spb_top (not
-signed off): 29 passed; open: equiv, rtl`. CI passed on a clean clone of
-`01fcd74` with an empty HOME (9 of 9); the later commits change only documents
-and run records.
+that added their record. Runs 017 to 028 were made with `THREADS=8`, the
+count that `make signoff` uses unless told otherwise. Run 026 was one `make
+signoff` from a clean checkout of commit `7557405`; its top went through one
+ECO round and its top's sign-off was stopped. Run 027 (commit `2ad813f`)
+reused run 026's stages up to the routed top by their keys and ran the two
+ECO rounds, the top's sign-off and the own checks as separate make targets.
+Its finals were signed off again, whole, with the configuration of commit
+`5acec57` (the one that holds the scan return pins), from the checkout at
+commit `4695ef9`, whose changes against `5acec57` are in the top's floorplan
+scripts only. Run 028 was one `make signoff THREADS=8` from a clean clone of
+`5acec57` and an empty build folder (3 h 35 min). CI passed on a clean clone
+of the final commit with an empty HOME.
 
 ## Building and testing
 
