@@ -116,6 +116,10 @@ configuration is that of ``5acec57``, without ``--record`` (23 min)::
     figures: ... cell_area_um2=8.7586e+05 wire_length_um=5.1612e+06 power_mw=104.43 period_ns=7.142 setup_slack_ns=0.10891 hold_slack_ns=0.070527 timed_endpoints=28165
     SIGNOFF PASS spb_top: 31 passed; not applicable: frozen, rebuilt, faults
 
+The same run with ``--release`` (11 min, at commit ``e941316``, same
+configuration) ended ``SIGNOFF PASS spb_top: 31 passed; not applicable: frozen,
+rebuilt, faults``.
+
 This is the first SIGNOFF PASS of the top. It is not a closing run: the
 database comes from run 027, whose stages ran as separate targets on run
 026's routed top, and run 028 shows that a clean rebuild of ``5acec57`` can

@@ -16,8 +16,8 @@ checkouts in runs 023, 025, 026 and 028, and with `--release` in run 028). The
 top `spb_top` is routed at the frozen outline. Its best database, run 027's
 (commit `2ad813f`, two ECO rounds), passes a whole sign-off run with the
 sign-off configuration of commit `5acec57`: `SIGNOFF PASS spb_top: 31
-passed` (setup +0.109 ns at slow, hold +0.071 ns); see "Status" for how that
-database was made. The clean rebuild of run 028 (commit `5acec57`) missed
+passed` (setup +0.109 ns at slow, hold +0.071 ns), also with `--release`;
+see "Status" for how that database was made and why it is not release 1.0. The clean rebuild of run 028 (commit `5acec57`) missed
 sign-off setup on one endpoint by 0.509 ns, after its floorplan came out
 differently (the cause of that is fixed since, not yet rebuilt). The picture shows the routed top
 of run 027 (the standard cells are too small to show at this scale): the
@@ -128,9 +128,9 @@ Open (each is a row of `signoff/pending`):
   54.04% (more than 2 points from 52%) and the bus plan's slack column (run
   027's) disagreed on 9 segments. Its floorplan differed from run 026's
   through the order of the timer's lists, which commit `4695ef9` fixes; no
-  top has been routed from that commit. So the top's passing verdict rests on
-  run 027's database, which no clean run has repeated: the design is not
-  signed off, and release 1.0 is not made;
+  top has been routed from that commit. So the top's passing verdict (also
+  with `--release`) rests on run 027's database, which no clean run has
+  repeated: the design is not signed off, and release 1.0 is not made;
 - flat timing at func slow on the flow's own parasitics: -0.093 ns (TNS
   -0.64 ns) on run 027, where sign-off reads +0.109 ns on its own extraction,
   and -0.662 ns on run 028. Attempts: runs 025, 026, 027, and on run 027's
