@@ -271,6 +271,72 @@ proc delay_scan_out {port} {
   puts "delay cell in front of [get_full_name $buffer], which drives $port"
 }
 
+# Signal nets that have pins to connect and no wire: those that unroute_changed has just cleared.
+proc unrouted_nets {block} {
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+# The incremental global route sees only the tracks that the routed wires leave free, and sends
+# a rerouted net far round a column whose vertical tracks are all taken: in run 028's first
+# round, a 220 um net (net25866) got 1,133 um of wire and a 930 um one (net26282) went from
+# 327 to 663 fF, and setup went from +0.056 ns as repaired to -0.769 ns as rerouted. The
+# detailed router sees the real tracks. So each rerouted net also gets a guide over its pins'
+# bounding box on every signal layer, beside its global route, and the detailed router takes
+# the shorter path wherever one is free. On run 028's routed top this gave 76 mm of wire on
+# the first round's rerouted nets, against 115 mm before the round and 122 mm with the global
+# routes alone, and setup -0.371 ns at one endpoint (TNS -0.371 ns) instead of -0.769 ns.
+proc guide_over_pins {block nets} {
+  set tech [ord::get_db_tech]
+  set grid [$block getGCellGrid]
+  set grid_x [$grid getGridX]
+  set grid_y [$grid getGridY]
+  set die [$block getDieArea]
+  set layers {}
+  set bottom [[$tech findLayer Metal2] getRoutingLevel]
+  set top [[$tech findLayer $::env(TOP_LAYER)] getRoutingLevel]
+  foreach layer [$tech getLayers] {
+    if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] >= $bottom && [$layer getRoutingLevel] <= $top} {
+      lappend layers $layer
+    }
+  }
+  set guided 0
+  foreach net $nets {
+    if {[llength [$net getGuides]] == 0} continue
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] found x y
+      lappend xs $x
+      lappend ys $y
+    }
+    foreach bterm [$net getBTerms] {
+      set box [$bterm getBBox]
+      lappend xs [$box xCenter]
+      lappend ys [$box yCenter]
+    }
+    # from the gcell line at or below the lowest pin to the one above the highest
+    set low_x [lindex $grid_x [lsearch -bisect -integer $grid_x [tcl::mathfunc::min {*}$xs]]]
+    set low_y [lindex $grid_y [lsearch -bisect -integer $grid_y [tcl::mathfunc::min {*}$ys]]]
+    set high_x [lindex $grid_x [expr {[lsearch -bisect -integer $grid_x [tcl::mathfunc::max {*}$xs]] + 1}]]
+    set high_y [lindex $grid_y [expr {[lsearch -bisect -integer $grid_y [tcl::mathfunc::max {*}$ys]] + 1}]]
+    if {$high_x eq ""} { set high_x [$die xMax] }
+    if {$high_y eq ""} { set high_y [$die yMax] }
+    set box [odb::Rect pin_box $low_x $low_y $high_x $high_y]
+    foreach layer $layers {
+      odb::dbGuide_create $net $layer $layer $box 0
+    }
+    incr guided
+  }
+  puts "$guided rerouted nets also guided over their pins' bounding box"
+}
+
 # The resizer sizes and swaps pins, on the extracted wires of every net it leaves alone and on
 # estimates for the nets it changes. It can't rebuffer or clone, since both build on global
 # routes, which a routed database read back holds only in part (RSZ-0074). repair_design mends
@@ -316,8 +382,10 @@ if {$missed} {
     check_placement -verbose
   }
   unroute_changed $block $before
+  set rerouted [unrouted_nets $block]
 
   global_route -end_incremental -allow_congestion -congestion_report_file [file rootname $::env(OUT)]_congestion.rpt
+  guide_over_pins $block $rerouted
   detailed_route -output_drc [file rootname $::env(OUT)]_route_drc.rpt -verbose 1
 }
 
