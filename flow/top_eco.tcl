@@ -292,6 +292,13 @@ proc unrouted_nets {block} {
 # the shorter path wherever one is free. On run 028's routed top this gave 76 mm of wire on
 # the first round's rerouted nets, against 115 mm before the round and 122 mm with the global
 # routes alone, and setup -0.371 ns at one endpoint (TNS -0.371 ns) instead of -0.769 ns.
+# In that trial's second round the detailed router stopped in its guide-tile iterations
+# (vector::_M_fill_insert), also with the first round's guides taken out; with the guide left
+# off nets whose box is over 100 um both ways (2 of 66 there, 41 of 636 in the first round) it
+# ended clean. So such nets keep their global route alone; should the router still stop, it
+# runs again without these guides. The guides leave the database once it is routed, so that
+# each round starts from the global router's guides.
+set pin_guide_width [ord::microns_to_dbu 100]
 proc guide_over_pins {block nets} {
   set tech [ord::get_db_tech]
   set grid [$block getGCellGrid]
@@ -307,6 +314,8 @@ proc guide_over_pins {block nets} {
     }
   }
   set guided 0
+  set wide 0
+  set guides {}
   foreach net $nets {
     if {[llength [$net getGuides]] == 0} continue
     set xs {}
@@ -328,13 +337,18 @@ proc guide_over_pins {block nets} {
     set high_y [lindex $grid_y [expr {[lsearch -bisect -integer $grid_y [tcl::mathfunc::max {*}$ys]] + 1}]]
     if {$high_x eq ""} { set high_x [$die xMax] }
     if {$high_y eq ""} { set high_y [$die yMax] }
+    if {min($high_x - $low_x, $high_y - $low_y) > $::pin_guide_width} {
+      incr wide
+      continue
+    }
     set box [odb::Rect pin_box $low_x $low_y $high_x $high_y]
     foreach layer $layers {
-      odb::dbGuide_create $net $layer $layer $box 0
+      lappend guides [odb::dbGuide_create $net $layer $layer $box 0]
     }
     incr guided
   }
-  puts "$guided rerouted nets also guided over their pins' bounding box"
+  puts "$guided rerouted nets also guided over their pins' bounding box, $wide left to their global route"
+  return $guides
 }
 
 # The resizer sizes and swaps pins, on the extracted wires of every net it leaves alone and on
@@ -385,8 +399,18 @@ if {$missed} {
   set rerouted [unrouted_nets $block]
 
   global_route -end_incremental -allow_congestion -congestion_report_file [file rootname $::env(OUT)]_congestion.rpt
-  guide_over_pins $block $rerouted
-  detailed_route -output_drc [file rootname $::env(OUT)]_route_drc.rpt -verbose 1
+  set pin_guides [guide_over_pins $block $rerouted]
+  if {[catch {detailed_route -output_drc [file rootname $::env(OUT)]_route_drc.rpt -verbose 1} message]} {
+    puts "ECO: detailed routing with the pin guides stopped ($message); it runs again on the global routes alone"
+    foreach guide $pin_guides {
+      odb::dbGuide_destroy $guide
+    }
+    set pin_guides {}
+    detailed_route -output_drc [file rootname $::env(OUT)]_route_drc.rpt -verbose 1
+  }
+  foreach guide $pin_guides {
+    odb::dbGuide_destroy $guide
+  }
 }
 
 # Each round places diodes where the routed wires still break the rule and routes again.
