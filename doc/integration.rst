@@ -344,14 +344,15 @@ is a row of ``signoff/pending`` unless noted.
 
 * The top's best database (run 027, two ECO rounds) passes a whole sign-off
   run (setup +0.109 ns at slow, hold +0.071 ns, electrical, clocks, DRC, LVS,
-  antennas, ``rtl`` and ``equiv``), but the clean rebuild of run 028 missed
-  sign-off setup on one endpoint by 0.509 ns and its top utilization by 0.04
-  points; its floorplan differed from run 026's through an ordering that has
-  been fixed since and not yet rebuilt. No single clean run has passed both
-  levels.
+  antennas, ``rtl`` and ``equiv``), but the clean rebuilds miss: run 028
+  missed sign-off setup on one endpoint by 0.509 ns and its top utilization
+  by 0.04 points, and run 029 (floorplan in an order of its own, ECO with
+  pin-box guides) missed setup on 3 endpoints by 0.265 ns at most and the
+  transition at the first scan chain's lock-up latch clock pin (199 ps
+  against 150 ps at typical). No single clean run has passed both levels.
 * Flat timing of both levels on the flow's own parasitics reads -0.093 ns at
   func slow into the pairing unit's record registers on run 027 (-0.662 ns on
-  run 028), where sign-off reads +0.109 ns with its own extraction on run 027;
+  run 028, -0.524 ns on run 029), where sign-off reads +0.109 ns with its own extraction on run 027;
   the other modes and corners pass.
 * DRC and LVS of the top ran with the partition and the banks as black boxes
   (run 027), each clean in its own run, and the assembled layout has not been

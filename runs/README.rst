@@ -7,8 +7,8 @@ clocks and estimated wires, global-route figures the router's estimates, and
 sign-off figures the sign-off command's own extraction. A dash means the
 stage did not produce the figure. Each run has a record of its own in this
 folder, and ``signoff.csv`` holds the figures that the sign-off command
-recorded for ``spb_row`` (runs 026 and 028) and ``spb_top`` (run 027; run 028's
-figures were not taken over, since its top failed).
+recorded for ``spb_row`` (runs 026 and 028) and ``spb_top`` (run 027; the
+figures of runs 028 and 029 were not taken over, since their top failed).
 
 =====  =======  ===================  =======  =======  =======  ========  =====  ============
 Run    Level    Stage reached        WNS      TNS      Hold     Overflow  DRC    Cell area
@@ -68,6 +68,13 @@ Run    Level    Stage reached        WNS      TNS      Hold     Overflow  DRC   
 028    spb_top  routed, unrepaired   -0.726   --       -0.075   --        0      --
 028    spb_top  final, two ECOs      -0.662   -1.299   +0.050   --        0      --
 028    spb_top  sign-off, whole      -0.509   -0.509   +0.066   0         0      888,838
+029    spb_row  sign-off, whole      +0.170   --       +0.026   0         0      296,072
+029    spb_top  clock tree           -0.125   -0.222   -0.006   --        --     --
+029    spb_top  global route         -0.691   -10.6    -0.055   0         --     --
+029    spb_top  routed, unrepaired   -1.186   -35.8    -0.034   --        0      --
+029    spb_top  after ECO round 1    -0.383   -1.734   -0.025   --        0      --
+029    spb_top  final, two ECOs      -0.524   -1.973   +0.052   --        0      --
+029    spb_top  sign-off, whole      -0.265   -0.686   +0.066   0         0      872,610
 =====  =======  ===================  =======  =======  =======  ========  =====  ============
 
 Run 007 gave SIGNOFF PASS for ``spb_row``, and run 017 again at the frozen outline.
@@ -79,7 +86,9 @@ three ECO rounds on one routed database and a whole sign-off run after each. Run
 rebuilt both levels with one ``make signoff`` from a clean checkout, and run 027 split
 its ECO stage into two rounds on run 026's routed database. Run 028 rebuilt both levels
 with one ``make signoff`` from a clean checkout; its top's floorplan differed from run
-026's (the order fixed in commit ``4695ef9``). The "final" rows are the
+026's (the order fixed in commit ``4695ef9``). Run 029 rebuilt both levels with
+one ``make signoff`` from a clean checkout of ``be1fc5a``, moved to ``abd2615``
+(the ECO's pin-box guides) when the ECO began. The "final" rows are the
 flow's own report on its extraction. Global-route figures are after repair, except in the rows "before GR repair". The RTL is
 frozen from run 014 on, with one change since for a report (run 016). The top's area column counts the
 top's own cells only, without banks and partitions.
