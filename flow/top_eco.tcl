@@ -351,6 +351,45 @@ proc guide_over_pins {block nets} {
   return $guides
 }
 
+# A flip-flop or latch that the clock tree left on a branch net of a tree, not on a leaf, sees
+# that net's transition: in run 029 the first chain's lock-up latch (scan_lockup_0/GATE_N) hung
+# on clknet_7_69_0_clock_registers, 263 fF behind a sg13g2_buf_8 with three leaf buffers, at
+# 199 ps at typical against 150 ps, and the nearest leaf with room was 509 um away. Such a
+# clock pin gets a buffer of its own beside it. On run 029's finals (a trial) the latch's clock
+# transition went from 277 to 41 ps at slow, its paths kept +1.62 ns of setup and +0.32 ns of
+# hold in func, and the worst setup and hold did not move. On run 029's routed top this rule
+# takes two pins: the latch and records[172]/CLK (on clknet_5_7_0_clock_bank_writes).
+set branch_sink_slew 0.21
+proc buffer_branch_sinks {} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach inst [$block getInsts] {
+    foreach pin_name {CLK GATE GATE_N} {
+      set iterm [$inst findITerm $pin_name]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+      set net [$iterm getNet]
+      if {![string match clknet_* [$net getName]]} continue
+      set driver ""
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} { set driver [$other getInst] }
+      }
+      if {$driver eq "" || ![string match clkbuf_* [$driver getName]] \
+          || [string match clkbuf_leaf_* [$driver getName]]} continue
+      # Small gated trees drive their flip-flops from branch nets by design; only a pin over
+      # the limit's slow equivalent (150 ps at typical read about 210 ps at slow) is taken.
+      set pin [get_pins "[$inst getName]/$pin_name"]
+      if {[get_property $pin slew_max] < $::branch_sink_slew} continue
+      lassign [$inst getLocation] x y
+      incr count
+      insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pin \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name eco_branch_sink_$count -net_name eco_branch_sink_net_$count
+      puts "[$inst getName]/$pin_name on [$net getName] behind [$driver getName] gets a buffer of its own"
+    }
+  }
+  return $count
+}
+
 # The resizer sizes and swaps pins, on the extracted wires of every net it leaves alone and on
 # estimates for the nets it changes. It can't rebuffer or clone, since both build on global
 # routes, which a routed database read back holds only in part (RSZ-0074). repair_design mends
@@ -365,6 +404,7 @@ if {$missed} {
   move_to_register_tree [port_registers_on_early_clocks]
   if {$eco_round == 1} {
     delay_scan_out {scan_out[0]}
+    buffer_branch_sinks
   }
   strengthen_electrical
   split_long_nets $::electrical_before

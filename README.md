@@ -148,7 +148,9 @@ Open (each is a row of `signoff/pending`):
   027's second round); with the pin-box guides the second round of run 029
   still went from -0.38 to -0.524 ns against its estimate of +0.051 ns, and a
   third round on its finals (trial) reached -0.305 ns;
-- the lock-up latch's clock transition (run 029), not yet attempted.
+- the lock-up latch's clock transition (run 029): the first ECO round now
+  gives such a clock pin a buffer of its own (on run 029's finals, a trial:
+  277 to 41 ps at slow, worst setup and hold unchanged); not yet in a run.
 
 Figures in this README come from the runs named in the table, at the commit
 that added their record. Runs 017 to 029 were made with `THREADS=8`, the
