@@ -192,5 +192,12 @@ What it decided
   miss stays in ``signoff/pending`` with its best figure (run 029, -0.265 ns)
   and cause.
 * The clock tree of this floorplan leaves the first chain's lock-up latch on
-  a branch net at 199 ps of transition at typical: a new pending row.
+  a branch net at 199 ps of transition at typical: a new pending row. A
+  ``sg13g2_buf_4`` beside the latch, tried on run 029's finals (the whole
+  design rerouted incrementally and extracted again), took its clock pin
+  from 277 to 41 ps at slow, with +1.62 ns of setup and +0.32 ns of hold on
+  its paths in func and the worst setup (-0.52 ns) and hold (+0.05 ns)
+  unchanged; the first ECO round does this since commit ``1dbbb7c`` for any
+  clock pin on a branch net over 0.21 ns at slow (two pins on run 029's
+  routed top), not yet in a run.
 * The bus plan's slack column stays run 027's, the database that signs off.
