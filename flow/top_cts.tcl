@@ -88,6 +88,20 @@ proc bank_write_register {inst} {
   return 1
 }
 
+# The pairing unit's last stage and the records: the pair registers (charge, position and z of
+# each column) and the record registers that take the tilt correction. In run 029 the paths
+# into them held the worst setup at global route (-0.715, -0.631 and -0.630 ns) and again on
+# the routed top after its ECO (records[255], -0.524 ns), each with 1 to 2 ns of wire and
+# repeaters across the spine. The paths out of the group (the records into the banks' write
+# registers and into the scan chain) had 2.4 ns to spare, and the pair registers feed the
+# records inside it. The record registers' name is that of the top's bus, the others lie in
+# u_pair.
+proc pair_stage_register {inst} {
+  set name [string map {\\ ""} [$inst getName]]
+  return [expr {[string match {records\[*} $name] || [string match {u_pair.pair_charge\[*} $name]
+                || [string match {u_pair.pair_pos\[*} $name] || [string match {u_pair.g_record\[*\].z\[*} $name]}]
+}
+
 # Groups of sinks, each behind a head of its own. The registers behind a gate count for the
 # gate's group when the means are taken.
 set groups {}
@@ -114,6 +128,8 @@ foreach iterm [$clock_net getITerms] {
       set group clock_tilt
     } elseif {[string match "u_pair.\[ab\]_select*" [$inst getName]]} {
       set group clock_selects
+    } elseif {[pair_stage_register $inst]} {
+      set group clock_records
     } elseif {[bank_write_register $inst]} {
       set group clock_bank_writes
     } else {
@@ -406,6 +422,13 @@ set target [tcl::mathfunc::max {*}[dict values [dict remove $means clock_banks]]
 # requests into the banks can give, and the banks' advance below then shares what is left
 # between the requests and the read data.
 set bank_write_lag 0.4e-9
+# The pairing unit's last stage and the records take their clock later by the same margin, so
+# that the records keep their relation to the banks' write registers, and the paths into
+# them, from the table multiplexers and from the tilt register, gain it. Their own outputs
+# have the time to give (above). On run 029's placement, at 4 threads, the group took the end
+# of global route from -0.691 ns to -0.368 ns, for 1,933 hold buffers against 430 (3,700 um2
+# more), most of them where a scan chain steps into or out of the group.
+set records_lag 0.4e-9
 # The pairing unit's tilt register (eight flip-flops, named after the records' tangent, which
 # it drives) feeds the tilt multipliers of all 16 columns along the spine. In run 023 its
 # paths into the records held the worst slack at global route (-0.809 ns), with 1.4 ns of
@@ -424,6 +447,8 @@ dict for {group mean} [dict remove $means clock_banks] {
     set goal [expr {$target - 0.1e-9}]
   } elseif {$group eq "clock_bank_writes"} {
     set goal [expr {$target + $bank_write_lag}]
+  } elseif {$group eq "clock_records"} {
+    set goal [expr {$target + $records_lag}]
   } elseif {$group eq "clock_tilt"} {
     set goal [expr {$target - $tilt_lead}]
   } elseif {$group eq "clock_selects"} {

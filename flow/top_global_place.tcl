@@ -9,7 +9,15 @@ buffer_ports -inputs -outputs
 # Padding of one site on each side of every cell leaves room for the pins on Metal1 and
 # Metal2. The port registers and bank cells stay where the floorplan fixed them.
 set_placement_padding -global -left 1 -right 1
-global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
+# The timer reweights the worst nets at five points of the placement's overflow rather than the
+# default two. In run 029 the worst paths at global route ran through the pairing unit's
+# multiplexers and the tilt correction into the pair and record registers, with 2.8 of their
+# 7.1 ns in wires and repeaters (their logic alone leaves 2.15 ns of slack). On run 029's
+# floorplan, at 4 threads, the five points took the end of global route from -0.691 ns to
+# -0.063 ns (hold -0.055 to -0.032 ns), for 59 gcells of overflow at the mouth of bank 1's
+# channel and 6% more wire. The larger net weight alone changed nothing.
+global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY) \
+  -timing_driven_net_weight_max 5 -timing_driven_net_reweight_overflow {79 64 49 29 20}
 
 # The floorplan gave every tied pin its own tie cell, 7,523 of them, which crowd the bank
 # channels. Placed pins within a square of 30 um now share one, up to the kit's fanout of 8.
