@@ -93,13 +93,22 @@ pin driver, the ``clk`` pin of the partition below it. Its wires take
 TopMetal1 in a lane at the centre of the die over the partitions and Metal3
 to Metal5 along the channels (43% of their length on TopMetal1 in run 027;
 see the bus plan, section Clock trunk). Delay buffers bring every partition pin to the latest one
-and every group to the partitions' registers. Three groups are set apart on
+and every group to the partitions' registers. These groups are set apart on
 purpose:
 
 * The port registers stay 0.1 ns ahead, within the port skew window.
 * The banks' write registers are clocked 0.4 ns later, because their data
   comes a long way from the pairing unit and their requests into the banks
   have time to spare (run 022).
+* The pairing unit's last stage (its pair registers) and the record registers
+  are clocked 0.4 ns later as well, because the paths into them, through the
+  table multiplexers and the tilt correction, held the worst setup of run 029,
+  and the records reach the banks' write registers, which lag by as much
+  (run 030).
+* The pairing unit's tilt register and its column selects are clocked early,
+  by up to 0.6 ns and 0.5 ns, as far as the tree allows without delaying the
+  rest, since their own inputs come from configuration and the phase register
+  through one gate (runs 023 and 024).
 * The banks themselves are clocked early, by an advance that shares the slack
   between the requests into the banks and their read data.
 

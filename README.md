@@ -12,14 +12,19 @@ records into 16 SRAM banks, which a fit unit reads four columns at a time.
 The design is **not signed off**: no single `make signoff` run has yet given
 SIGNOFF PASS on both levels. The row partition `spb_row` passes a whole run of
 the sign-off command (SIGNOFF PASS, run 017, repeated exactly from clean
-checkouts in runs 023, 025, 026, 028 and 029, and with `--release` in run 028). The
+checkouts in runs 023, 025, 026, 028, 029 and 030, and with `--release` in run 028). The
 top `spb_top` is routed at the frozen outline. Its best database, run 027's
 (commit `2ad813f`, two ECO rounds), passes a whole sign-off run with the
 sign-off configuration of commit `5acec57`: `SIGNOFF PASS spb_top: 31
 passed` (setup +0.109 ns at slow, hold +0.071 ns), also with `--release`;
-see "Status" for how that database was made and why it is not release 1.0. The clean rebuilds of run 028 (commit `5acec57`) and run 029 (commit
-`abd2615`, the ECO's pin-box guides) missed sign-off setup by 0.509 ns and
-0.265 ns, and run 029 also one clock pin's transition at typical. The picture shows the routed top
+see "Status" for how that database was made and why it is not release 1.0.
+The latest clean rebuild, run 030 (commit `cbde4e1`: the pairing unit's last
+stage and the records on a clock 0.4 ns late, and placement reweighted at five
+overflows), passes setup (+0.204 ns), hold (+0.072 ns), clocks and every
+other item of the top's sign-off but one: a single `sg13g2_buf_1` drives
+300.3 fF against the 300 fF limit (`SIGNOFF FAIL spb_top: 29 passed; failed:
+electrical`). Runs 028 and 029 had missed setup by 0.509 ns and 0.265 ns.
+The picture shows the routed top
 of run 027 (the standard cells are too small to show at this scale): the
 north band, the 16 banks on both flanks of the bus spine, and the four row
 partitions. It is made by `flow/top_picture.tcl` with `IMAGE_WIDTH=320` from
@@ -37,28 +42,28 @@ no figure rests on a typical-only memory model.
 |---|---|---|---|
 | Main clock, setup at slow, `spb_row` | 7.142 ns, slack >= 0 | +0.170 ns func, +0.379 ns shift | sign-off, runs 017 and 023 |
 | Hold at fast and slow, `spb_row` | slack >= 0 | +0.026 ns fast, +0.150 ns slow | sign-off, run 017 |
-| Main clock, setup at slow, `spb_top` | 7.142 ns, slack >= 0 | +0.109 ns (worst of both modes); -0.093 ns on the flow's own extraction (final report and flat timing). Clean rebuilds: -0.509 ns (run 028, one endpoint), -0.265 ns (run 029, 3 endpoints) | sign-off, runs 027, 028 and 029 |
-| Hold, `spb_top` | slack >= 0 | +0.071 ns (worst of both modes and all corners) | sign-off, run 027 |
-| Slew and capacitance, `spb_top` | Liberty, SDC and SRAM pin limits | met (one BIST constant over the SRAM's slew limit in run 025, 87 pins before the ECO in run 026); run 029: one clock pin at 199 ps against 150 ps at typical (`scan_lockup_0/GATE_N`) | sign-off, runs 027 and 029 |
-| Power, `spb_top` with four partitions | no limit | 104.4 mW | sign-off, run 027 |
+| Main clock, setup at slow, `spb_top` | 7.142 ns, slack >= 0 | +0.109 ns (worst of both modes); -0.093 ns on the flow's own extraction (final report and flat timing). Clean rebuilds: -0.509 ns (run 028, one endpoint), -0.265 ns (run 029, 3 endpoints), +0.204 ns (run 030; +0.061 ns on the flow's extraction) | sign-off, runs 027 to 030 |
+| Hold, `spb_top` | slack >= 0 | +0.071 ns (worst of both modes and all corners); +0.072 ns in run 030 | sign-off, runs 027 and 030 |
+| Slew and capacitance, `spb_top` | Liberty, SDC and SRAM pin limits | met (one BIST constant over the SRAM's slew limit in run 025, 87 pins before the ECO in run 026); run 029: one clock pin at 199 ps against 150 ps at typical (`scan_lockup_0/GATE_N`); run 030: clocks pass, one pin at 300.3 fF against 300 fF (`place36627/X`, a `sg13g2_buf_1`) | sign-off, runs 027, 029 and 030 |
+| Power, `spb_top` with four partitions | no limit | 104.4 mW (106.1 mW in run 030) | sign-off, run 027 |
 | Clock pins of the four partitions | balanced | within 0.051 ns at slow (0.630 ns in run 016) | flow, run 019 |
-| Flat timing across both levels | slack >= 0 in every mode and corner | func slow setup -0.093 ns (flow's parasitics; sign-off +0.109 ns on its own), hold +0.033 ns; the other three sessions pass; run 028: -0.662 ns; run 029: -0.524 ns | `check-flat-timing`, runs 027, 028 and 029 |
+| Flat timing across both levels | slack >= 0 in every mode and corner | run 030: func slow setup +0.061 ns, hold +0.037 ns at fast; shift passes. Earlier: -0.093 ns (run 027), -0.662 ns (run 028), -0.524 ns (run 029) | `check-flat-timing`, runs 027 to 030 |
 | Write latency | at most 37 cycles | 30 cycles (RTL) | bench `workload`, run 017 |
 | Fit read latency, no contention | at most 5 cycles | 5 cycles (RTL); 8 contended | bench `workload`, run 017 |
 | Clusters per lane and bin | at least 3 | 3.0 (RTL) | bench `workload`, run 017 |
-| Latencies on the assembled netlist | as above | 30 and 5 cycles, 3.0 clusters | `check-assembled-bench`, run 027 |
+| Latencies on the assembled netlist | as above | 30 and 5 cycles, 3.0 clusters | `check-assembled-bench`, runs 027 and 030 |
 | Outline, `spb_top` | at most 5,460,000 um2, 1:2.3, north short | 1,538.88 x 3,539.43 um, 5,446,750 um2 (1:2.300) | sign-off and `check-plan-final`, run 027 |
 | Outline, `spb_row` | at most 575,000 um2 | 1,529.28 x 374.22 um, 572,290 um2 | sign-off, run 017 |
 | Utilization, partition | 54% | 53.14% routed | `check-plan-final`, run 027 (the partition of run 026) |
-| Utilization, top (cells and banks outside the partitions) | 52% (within 2 points) | 53.62% routed (54.11% in run 025, before tie cells were shared by their pins' place; 54.04% in run 028, a miss; 53.52% in run 029) | `check-plan-final`, runs 027, 028 and 029 |
+| Utilization, top (cells and banks outside the partitions) | 52% (within 2 points) | 53.62% routed (54.11% in run 025, before tie cells were shared by their pins' place; 54.04% in run 028, a miss; 53.52% in run 029, 53.60% in run 030) | `check-plan-final`, runs 027 to 030 |
 | Channels between partitions | at most 30 um | 26.46 um | `check-plan-final`, run 027 |
 | Bank channel mouths | nets within the usable tracks | at most 0.90 of the usable tracks (E1, 332 nets against 369) with the routing bands (run 021); 1.49 in run 019 | `check-track-budget`, run 021 |
-| Global-route overflow, `spb_top` | none before detailed routing | none (runs 021 to 026), after 114 and 116 gcells in runs 019 and 020 | flow, run 026 |
+| Global-route overflow, `spb_top` | none before detailed routing | none (runs 021 to 029), after 114 and 116 gcells in runs 019 and 020; 62 gcells in run 030, at the bank channels' mouths (a miss; detailed routing ended clean) | flow, runs 026 and 030 |
 | Routing layers, partition | Metal1 to Metal4 | Metal1 to Metal4, supply pins on TopMetal1 | sign-off, run 017 |
 | Static IR drop, partition | 1% (of the 3% split) | 0.057% | sign-off, run 017 |
 | Static IR drop, top | 2% | 0.235% VDD own drop; 0.126% at the partitions, 0.183% with the partition's own drop | `check-ir-budget` and sign-off `ir`, run 027 |
-| Grid current density | LEF DC limits | partition 11.36%; top 30.55% of the limit (57.62% in run 028) | `check-grid-current`, runs 027 and 028 |
-| Bus plan against the routed top | every segment as planned | 15 of 15 segments (the clock row and the scan chains' repeaters renewed for run 027); on runs 028 and 029, 9 and 5 segments' slack differs from the column by more than 0.1 ns (all positive in run 029) | `check-bus-plan`, runs 027, 028 and 029 |
+| Grid current density | LEF DC limits | partition 11.36%; top 30.55% of the limit (57.62% in run 028, 33.79% in run 030) | `check-grid-current`, runs 027, 028 and 030 |
+| Bus plan against the routed top | every segment as planned | 15 of 15 segments (the clock row and the scan chains' repeaters renewed for run 027); on runs 028, 029 and 030, 9, 5 and 7 segments' slack differs from the column by more than 0.1 ns (all positive in runs 029 and 030), and in run 030 one hold cell sits on the ADC samples' spine segment, which the plan doesn't name | `check-bus-plan`, runs 027 to 030 |
 | Scan shift, four-state reset | pass | pass on both levels, 4 chains of 3,074 flip-flops | own checks, run 027 |
 | DRC, LVS, antennas, `spb_row` | no marker | none | sign-off, run 017 |
 | DRC, LVS, antennas, `spb_top` | no marker | none | sign-off, run 027 |
@@ -112,6 +117,12 @@ Closed:
 - the top's floorplan no longer depends on the order of the timer's lists
   (commit `4695ef9`, found in run 028: with the lists reversed the floorplan
   is unchanged, where before it moved);
+- flat timing across both levels in every mode and corner (run 030: func
+  slow +0.061 ns on the flow's own parasitics, after misses in runs 025 to
+  029), with the pair stage and the records on their late clock;
+- the lock-up latch's clock transition (run 029's miss): the first ECO round
+  gives a clock pin on a branch net over 0.21 ns at slow a buffer of its own,
+  and run 030's sign-off passes clocks in both modes;
 - the top's clock: each partition's `clk` pin balanced on its own, the banks'
   clock advance set from the slack of their requests and read data (run 019);
 - the bus plan's repeaters every 400 um and a buffer at each partition input,
@@ -126,34 +137,26 @@ Closed:
   SPEF at the three extraction corners and the SDC of `func` and `shift`.
 
 Open (each is a row of `signoff/pending`):
-- one `make signoff` from a clean checkout that passes on both levels. Three
-  clean rebuilds with three different ECOs have missed the top's sign-off
-  setup (runs 026, 028 and 029); `spb_row` passed each time. The best is run
-  029 (commit `abd2615`): SIGNOFF FAIL on 3 setup endpoints by 0.265 ns at
-  most (`u_pair.g_record[0].tangent[4]` into `records[255]`, about 35 cells
-  through `sg13g2_xnor2_1` gates, the kit's only size) and on one clock pin's
-  transition (`scan_lockup_0/GATE_N`, 199 ps against 150 ps at typical, on a
-  branch of the registers' tree); everything else in its sign-off and all
-  own checks but flat timing and the bus plan's slack column pass. Its
-  global route ended at -0.691 ns, far outside the 2% rule, at the floorplan
-  of commit `4695ef9`. So the top's passing verdict (also with `--release`)
-  rests on run 027's database, which no clean run has repeated: the design
-  is not signed off, and release 1.0 is not made;
-- flat timing at func slow on the flow's own parasitics: -0.093 ns (TNS
-  -0.64 ns) on run 027, where sign-off reads +0.109 ns on its own extraction,
-  -0.662 ns on run 028 and -0.524 ns on run 029. Attempts: runs 025, 026, 027, and on run 027's
-  database a wider setup margin (0.2 and 0.3 ns) and a third ECO round. What
-  limits it: each ECO round times the nets that it changes on their old
-  wires, and their reroute lengthened some of them (0.057 to 0.114 pF in run
-  027's second round); with the pin-box guides the second round of run 029
-  still went from -0.38 to -0.524 ns against its estimate of +0.051 ns, and a
-  third round on its finals (trial) reached -0.305 ns;
-- the lock-up latch's clock transition (run 029): the first ECO round now
-  gives such a clock pin a buffer of its own (on run 029's finals, a trial:
-  277 to 41 ps at slow, worst setup and hold unchanged); not yet in a run.
+- one `make signoff` from a clean checkout that passes on both levels. Four
+  clean rebuilds have missed the top's sign-off (runs 026, 028, 029 and 030);
+  `spb_row` passed each time. The best is run 030 (commit `cbde4e1`): setup
+  +0.204 ns, hold +0.072 ns, clocks, DRC, LVS and the rest pass, and
+  electrical fails on one pin, `place36627/X` (a `sg13g2_buf_1`), at 300.3 fF
+  against 300 fF at slow. The flow's own extraction read 300.56 fF on that
+  net, and its ECO's electrical check, which takes the timer's list of
+  violators, still listed no pin: it has no margin against sign-off's
+  capacitance. Run 030's global route also broke the rule for detailed
+  routing (62 gcells of overflow at the bank channels' mouths, setup -0.164
+  ns). So the top's passing verdict (also with `--release`) rests on run
+  027's database, which no clean run has repeated: the design is not signed
+  off, and release 1.0 is not made;
+- the bus plan against run 030's routed top: seven segments' slack differs
+  from the column (run 027's) by more than 0.1 ns, every slack positive, and
+  the ADC samples' spine segment holds one hold cell that the plan doesn't
+  name.
 
 Figures in this README come from the runs named in the table, at the commit
-that added their record. Runs 017 to 029 were made with `THREADS=8`, the
+that added their record. Runs 017 to 030 were made with `THREADS=8`, the
 count that `make signoff` uses unless told otherwise. Run 026 was one `make
 signoff` from a clean checkout of commit `7557405`; its top went through one
 ECO round and its top's sign-off was stopped. Run 027 (commit `2ad813f`)
@@ -167,8 +170,12 @@ scripts only. Run 028 was one `make signoff THREADS=8` from a clean clone of
 signoff THREADS=8` from a clean clone of `be1fc5a` and an empty build folder,
 stopped when the top's ECO began and continued in the same build folder at
 `abd2615`, whose only change is the ECO stage; the stages before it kept
-their content keys. CI passed on a clean clone
-of the final commit with an empty HOME.
+their content keys. Run 030 was one `make signoff THREADS=8` from a clean
+clone of `ac2475a` and an empty build folder, stopped while the top's clock
+tree was built and continued in the same build folder at `cbde4e1`, whose
+changes are the top's global placement and clock tree; the partition and
+the top's synthesis, floorplan and grid kept their content keys. CI passed
+on a clean clone of the final commit with an empty HOME.
 
 ## Building and testing
 
