@@ -165,7 +165,8 @@ recorded in the run's clone and not taken into ``runs/signoff.csv``.
 Own checks
 ----------
 
-``make signoff`` ended ``make signoff: failed: signoff-top check-bus-plan``.
+``make signoff`` ended ``make signoff: failed: signoff-top check-bus-plan``
+at 02:04, 4 h 8 min after it went on at ``cbde4e1``.
 
 =============================  =======  =========================================================
 Check                          Result   Figure
