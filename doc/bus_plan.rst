@@ -10,13 +10,13 @@ exactly one edge each way, so this plan splits those two cycles between the top,
 the partitions and the channels, and the partition budgets below follow from the
 split.
 
-The table below describes the routed top of run 027 (two ECO rounds on run
-026's routed database), with the routed partition. Run 027 renewed the slack
-column, which held run 025's figures, and named the bank channels for two of
-the scan chains' repeaters, where the second ECO round put them. The clock row
-names the pin drivers and delay buffers of each partition's branch, in place
-since run 019, and the layers that the routed trunk takes (see Clock trunk
-below).
+The table below describes the routed top of run 030 (the clean rebuild with the
+late clock of the pair stage), with the routed partition. Run 030 renewed the
+slack column, which held run 027's figures, and named the hold cell that its
+second ECO round put on the ADC segment from the station to ``u_row0``. The
+clock row names the pin drivers and delay buffers of each partition's branch,
+in place since run 019, and the layers that the routed trunk takes (see Clock
+trunk below).
 The slack column comes from flat timing of both levels' final netlists with their extracted parasitics joined at the partition ports. ``make
 check-bus-plan`` measures every column again on the routed database and fails
 on any difference.
@@ -27,35 +27,36 @@ Buses and segments
 =========================  ==============================  ==================  ==================  ================================  ============
 Bus                        Segment                         Layer               Feedthrough         Stations and repeaters            Slack (ns)
 =========================  ==============================  ==================  ==================  ================================  ============
-ADC samples                pins to ADC station             Metal2 to Metal4    none                station at the pins, port         0.758
+ADC samples                pins to ADC station             Metal2 to Metal4    none                station at the pins, port         0.750
                                                                                                    buffers, hold cells
-ADC samples                station to ``u_row0`` through   Metal2 to Metal4    none                repeaters in the north band, the  1.045
-                           the spine                                                               spine and the bank channels
-ADC samples                through ``u_rowk``              Metal2, Metal4      slot s to s-1       one buffer per arc within 0.8 ns  1.425
-ADC samples                channel between partitions      Metal2 to Metal4    none                none                              1.045
-ADC samples                own slot to the input register  Metal2 to Metal4    none                input register, port buffers,     1.045
+ADC samples                station to ``u_row0`` through   Metal2 to Metal4    none                repeaters in the north band, the  0.538
+                           the spine                                                               spine and the bank channels,
+                                                                                                   hold cells
+ADC samples                through ``u_rowk``              Metal2, Metal4      slot s to s-1       one buffer per arc within 0.8 ns  1.139
+ADC samples                channel between partitions      Metal2 to Metal4    none                none                              0.538
+ADC samples                own slot to the input register  Metal2 to Metal4    none                input register, port buffers,     0.538
                            of ``u_rowk``                                                           hold cells
-Points                     own register to the north pins  Metal2 to Metal4    none                port buffers                      3.976
+Points                     own register to the north pins  Metal2 to Metal4    none                port buffers                      3.998
                            of ``u_rowk``
-Points                     through ``u_rowk``              Metal2, Metal4      slot s to s+1       one buffer per arc within 0.8 ns  3.976
-Points                     ``u_row0`` to the pair units    Metal2 to Metal4    none                repeaters in the spine            3.976
+Points                     through ``u_rowk``              Metal2, Metal4      slot s to s+1       one buffer per arc within 0.8 ns  3.998
+Points                     ``u_row0`` to the pair units    Metal2 to Metal4    none                repeaters in the spine            3.998
                            through the spine
-Timed reset                reset synchronizer to           Metal2 to Metal4    ``rst_n`` to        buffers per arc within 0.8 ns,    0.746
+Timed reset                reset synchronizer to           Metal2 to Metal4    ``rst_n`` to        buffers per arc within 0.8 ns,    1.063
                            ``u_row3``                                          ``rst_thru_n``      repeaters in the north band and
                                                                                                    the spine
-Register bus               master to ``u_row0``, then row  Metal2 to Metal4    none                one register per partition, port  1.870
+Register bus               master to ``u_row0``, then row  Metal2 to Metal4    none                one register per partition, port  1.649
                            to row                                                                  buffers, repeaters in the north
                                                                                                    band, the spine and the
                                                                                                    partitions
 Register responses         row to row, then ``u_row0`` to  Metal2 to Metal4    none                one register per partition, port  3.563
                            the master                                                              buffers, repeaters in the spine
-Scan chains                south pins to ``u_row3``, then  Metal2 to Metal4    ``scan_ret`` to     one buffer per arc, port          15.818
+Scan chains                south pins to ``u_row3``, then  Metal2 to Metal4    ``scan_ret`` to     one buffer per arc, port          16.005
                            north through the rows                              the south           buffers, hold cells, repeaters
                                                                                                    in the north band, the spine and
                                                                                                    the bank channels
 Scan enable                south pin to the top through    Metal2 to Metal4    ``scan_en`` to      buffers per arc, port buffers     constant
                            every row                                           ``scan_en_thru``
-Fit request and bank data  fit pins to the banks and back  Metal2 to Metal5    none                registers as in the fit budget,   0.351
+Fit request and bank data  fit pins to the banks and back  Metal2 to Metal5    none                registers as in the fit budget,   0.130
                                                                                                    port buffers, hold cells,
                                                                                                    repeaters in the north band, the
                                                                                                    spine and the bank channels
@@ -92,27 +93,30 @@ every kind that the database holds there is named. The terms are these:
   between the bank flanks, the bank channels, the channels between the
   partitions, the south band under ``u_row3``, or inside the partitions.
 
-Five of the 729 repeaters between the station and ``u_row0`` stand in the
-mouth of a bank channel, at most 36 um from the spine. The fit port's read
-data starts in the bank channels, so its repeaters stand there as well.
+On run 030's routed top, 128 of the 4,869 repeaters between the station and
+``u_row0`` stand in the mouth of a bank channel, at most 78 um from the spine,
+and one hold cell (``sg13g2_dlygate4sd3_1``, from the second ECO round) stands
+in the north band. The fit port's read data starts in the bank channels, so its
+repeaters stand there as well.
 
 The slack of a segment is the worst setup or recovery slack of any path
 through its pins, at the slow corner, in ``func`` (``shift`` for the scan
 chains). Segments of one bus therefore share the figure of the bus's worst
-path. The ADC path from the station to row 3's input register gives 0.995 ns
-to every segment after the pins, and the points give 3.560 ns. The timed reset
+path. In run 030 the ADC path through ``u_row0``'s strobe feedthrough to the
+row's sample gate gives 0.538 ns to every segment after the pins, the data
+arcs through the rows 1.139 ns, and the points 3.998 ns. The timed reset
 ends at the register that each partition puts on ``rst_n`` (see the design
 review, case 15), and its slack is the recovery check there. ``scan_en`` is
 held constant in both modes, so its own paths are buffered but not timed.
 
-Two rows do not hold. The worst ADC arc takes 0.817 ns, from
-``adc_in_data[355]`` to ``adc_out_data[175]`` in ``u_row0``, against its
-0.8 ns. No arc of ``u_row1`` or ``u_row2`` takes more than 0.46 ns, so the
-cause is the slow transition that the spine's last repeaters hand to
-``u_row0``'s inputs. The fit segment has -0.065 ns, on the request path from
-the fit port's holding register to the enable of bank 2, where the bank's
-clock arrives 1.57 ns before the register's. Both are real misses of the
-routed top. The check fails on them, and they stay open.
+With this table ``make check-bus-plan`` passes on run 030's routed top (every
+column of all 15 segments; the run's own check had failed on the slack column,
+which held run 027's figures, and on the hold cell). The worst ADC arc
+takes 0.527 ns (``u_row1``, ``adc_in_data[299]`` to ``adc_out_data[119]``)
+against its 0.8 ns, and the fit segment has 0.130 ns, on the request path to
+the enable of bank 13. Runs 013 to 016 missed both (0.817 ns on an arc of
+``u_row0``, -0.065 ns on the fit request), before the spine's repeaters were
+placed by this plan and each partition's clock pin was balanced on its own.
 
 Outbound cycle
 --------------

@@ -108,7 +108,83 @@ proc electrical_drivers {} {
       dict set drivers [get_full_name $driver] $driver
     }
   }
+  if {$::last_round} {
+    foreach driver [near_capacitance_limit $::capacitance_margin] {
+      dict set drivers [get_full_name $driver] $driver
+    }
+  }
   return [dict values $drivers]
+}
+
+# The timer counts a pin over its capacitance limit only when it is over by more than its
+# tolerance of 1e-15 in SI units, one femtofarad, which sign-off does not: in run 030 the
+# last round saw no violation at place36627/X (sg13g2_buf_1, 300.6 fF on the flow's own
+# extraction against 300 fF), and sign-off failed the pin at 300.3 fF. The last round's
+# reroute, antenna diodes and fill also come after its check. So the last round also takes
+# every driver whose net is loaded at slow to within capacitance_margin of its limit, the
+# kit's max_capacitance of the driving pin at slow. Tie cells are left out: their nets are
+# constants, which neither the timer nor sign-off checks (run 030's sign-off passed the shared
+# tie nets at the partitions' unused inputs, up to 716 fF on the flow's extraction).
+set capacitance_margin 0.03
+proc capacitance_limits {} {
+  set liberty $::cell_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+  set file [open $liberty]
+  set text [read $file]
+  close $file
+  if {![regexp {capacitive_load_unit\s*\(\s*1\s*,\s*pf\s*\)} $text]} {
+    error "ECO: $liberty does not give capacitance in pF"
+  }
+  if {![regexp {default_max_capacitance\s*:\s*([0-9.eE+-]+)} $text -> default]} {
+    error "ECO: no default_max_capacitance in $liberty"
+  }
+  set limits [dict create default [expr {$default * 1e-12}]]
+  set cell ""
+  set pin ""
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*cell\s*\(\s*"?([^")\s]+)"?\s*\)} $line -> cell]} {
+      set pin ""
+    } elseif {[regexp {^\s*pin\s*\(\s*"?([^")\s]+)"?\s*\)} $line -> pin]} {
+    } elseif {$pin ne "" && [regexp {^\s*max_capacitance\s*:\s*([0-9.eE+-]+)} $line -> value]} {
+      dict set limits $cell/$pin [expr {$value * 1e-12}]
+    }
+  }
+  return $limits
+}
+
+proc near_capacitance_limit {margin} {
+  set limits [capacitance_limits]
+  set slow [sta::find_scene slow]
+  set near {}
+  set clock_pins 0
+  foreach db_net [[ord::get_db_block] getNets] {
+    if {[$db_net getSigType] in {POWER GROUND}} continue
+    foreach iterm [$db_net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set master [[$iterm getInst] getMaster]
+      if {[$master isBlock] || [string match sg13g2_tie* [$master getName]]} continue
+      set key [$master getName]/[[$iterm getMTerm] getName]
+      set limit [expr {[dict exists $limits $key] ? [dict get $limits $key] : [dict get $limits default]}]
+      set pin [sta::find_pin [$iterm getName]]
+      if {$pin eq "" || $pin eq "NULL"} {
+        error "ECO: the timer has no pin [$iterm getName]"
+      }
+      set load [sta::Net_capacitance [get_nets -of_objects $pin] $slow max]
+      if {$load < (1 - $margin) * $limit} continue
+      set line [format "%s (%s) drives %.1f fF against its limit of %.0f fF" [get_full_name $pin] \
+        [$master getName] [expr {$load * 1e15}] [expr {$limit * 1e15}]]
+      # A clock net keeps its tree's buffers; such a pin is only reported.
+      if {[$db_net getSigType] eq "CLOCK"} {
+        puts "$line, a clock net left to its tree"
+        incr clock_pins
+        continue
+      }
+      puts $line
+      lappend near $pin
+    }
+  }
+  puts "[llength $near] drivers (and $clock_pins of clock nets) within [expr {round($margin * 100)}]% of\
+    their capacitance limit at slow"
+  return $near
 }
 
 proc strengthen_electrical {} {
@@ -395,6 +471,10 @@ proc buffer_branch_sinks {} {
 # routes, which a routed database read back holds only in part (RSZ-0074). repair_design mends
 # slew and capacitance only, because its default wire length would buffer the banks' nets,
 # which run unbuffered from global placement on.
+if {$last_round && !$missed && [llength [near_capacitance_limit $capacitance_margin]] > 0} {
+  puts "ECO: drivers near their capacitance limit, a round follows"
+  set missed 1
+}
 if {$missed} {
   remove_fillers
   set before [cell_states $block]
