@@ -348,21 +348,24 @@ while the logic behind them is in reset.
 Open limits
 -----------
 
-The block is not signed off. These items stay open for integration, and each
-is a row of ``signoff/pending`` unless noted.
+Both levels pass the sign-off command in one clean ``make signoff`` at one
+commit (run 031, commit ``ba66d3d``), also with ``--release``. The closure
+is not complete, and release 1.0 is not named. These items stay open for
+integration, and each is a row of ``signoff/pending`` unless noted.
 
-* The top's best database (run 027, two ECO rounds) passes a whole sign-off
-  run (setup +0.109 ns at slow, hold +0.071 ns, electrical, clocks, DRC, LVS,
-  antennas, ``rtl`` and ``equiv``), but the clean rebuilds miss: run 028
-  missed sign-off setup on one endpoint by 0.509 ns and its top utilization
-  by 0.04 points, and run 029 (floorplan in an order of its own, ECO with
-  pin-box guides) missed setup on 3 endpoints by 0.265 ns at most and the
-  transition at the first scan chain's lock-up latch clock pin (199 ps
-  against 150 ps at typical). No single clean run has passed both levels.
-* Flat timing of both levels on the flow's own parasitics reads -0.093 ns at
-  func slow into the pairing unit's record registers on run 027 (-0.662 ns on
-  run 028, -0.524 ns on run 029), where sign-off reads +0.109 ns with its own extraction on run 027;
-  the other modes and corners pass.
+* Flat timing of both levels on the flow's own parasitics reads -0.002 ns
+  of hold at fast (``func`` and ``shift``) into
+  ``u_bank_writer.write_address[83]`` on run 031, where sign-off reads the
+  top's hold at +0.044 ns with its own extraction; setup and the slow corner
+  pass. A third ECO round, tried on run 031's finals, ends at +0.051 ns; it
+  has not been through a run.
+* Global route of the top ends with 62 gcells of overflow at the bank
+  channels' mouths and -0.164 ns of setup (runs 030 and 031), against the
+  rule for starting detailed routing; detailed routing ends clean.
 * DRC and LVS of the top ran with the partition and the banks as black boxes
-  (run 027), each clean in its own run, and the assembled layout has not been
+  (run 031), each clean in its own run, and the assembled layout has not been
   checked as one (not in the pending list).
+* The tie cells at ``u_row3``'s unused point inputs carry up to 716 fF,
+  against the 300 fF ``max_capacitance`` of ``sg13g2_tielo``; their nets are
+  constant and not checked by the timer or sign-off (not in the pending
+  list).

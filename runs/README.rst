@@ -7,8 +7,9 @@ clocks and estimated wires, global-route figures the router's estimates, and
 sign-off figures the sign-off command's own extraction. A dash means the
 stage did not produce the figure. Each run has a record of its own in this
 folder, and ``signoff.csv`` holds the figures that the sign-off command
-recorded for ``spb_row`` (runs 026 and 028) and ``spb_top`` (run 027; the
-figures of runs 028, 029 and 030 were not taken over, since their top failed).
+recorded for ``spb_row`` (runs 026, 028 and 031) and ``spb_top`` (run 031;
+run 027's before it, and the figures of runs 028, 029 and 030 were not taken
+over, since their top failed).
 
 =====  =======  ===================  =======  =======  =======  ========  =====  ============
 Run    Level    Stage reached        WNS      TNS      Hold     Overflow  DRC    Cell area
@@ -82,6 +83,11 @@ Run    Level    Stage reached        WNS      TNS      Hold     Overflow  DRC   
 030    spb_top  after ECO round 1    +0.061   0        -0.219   --        0      --
 030    spb_top  final, two ECOs      +0.061   0        +0.037   --        0      --
 030    spb_top  sign-off, whole      +0.204   0        +0.072   0         0      875,199
+031    spb_row  sign-off, whole      +0.170   --       +0.026   0         0      296,072
+031    spb_top  global route         -0.164   -0.210   -0.231   62        --     --
+031    spb_top  routed, unrepaired   -0.988   -25.9    -0.088   --        0      --
+031    spb_top  final, two ECOs      +0.061   0        -0.002   --        0      --
+031    spb_top  sign-off, whole      +0.206   0        +0.044   0         0      875,308
 =====  =======  ===================  =======  =======  =======  ========  =====  ============
 
 Run 007 gave SIGNOFF PASS for ``spb_row``, and run 017 again at the frozen outline.
@@ -98,7 +104,10 @@ one ``make signoff`` from a clean checkout of ``be1fc5a``, moved to ``abd2615``
 (the ECO's pin-box guides) when the ECO began. Run 030 rebuilt both levels
 from a clean clone of ``ac2475a``, moved to ``cbde4e1`` (placement reweighted
 at five overflows, the pair stage and records on a late clock) before the
-top's global placement. The "final" rows are the
+top's global placement. Run 031 rebuilt both levels with one ``make signoff``
+from a clean clone of ``ba66d3d`` without a stop, repeated run 030 up to the
+ECO, and is the first in which both levels pass the sign-off command (also
+with ``--release``). The "final" rows are the
 flow's own report on its extraction. Global-route figures are after repair, except in the rows "before GR repair". The RTL is
 frozen from run 014 on, with one change since for a report (run 016). The top's area column counts the
 top's own cells only, without banks and partitions.

@@ -9,26 +9,22 @@ records into 16 SRAM banks, which a fit unit reads four columns at a time.
 
 ![Top level at the frozen outline](doc/images/spb_top_small.png)
 
-The design is **not signed off**: no single `make signoff` run has yet given
-SIGNOFF PASS on both levels. The row partition `spb_row` passes a whole run of
-the sign-off command (SIGNOFF PASS, run 017, repeated exactly from clean
-checkouts in runs 023, 025, 026, 028, 029 and 030, and with `--release` in run 028). The
-top `spb_top` is routed at the frozen outline. Its best database, run 027's
-(commit `2ad813f`, two ECO rounds), passes a whole sign-off run with the
-sign-off configuration of commit `5acec57`: `SIGNOFF PASS spb_top: 31
-passed` (setup +0.109 ns at slow, hold +0.071 ns), also with `--release`;
-see "Status" for how that database was made and why it is not release 1.0.
-The latest clean rebuild, run 030 (commit `cbde4e1`: the pairing unit's last
-stage and the records on a clock 0.4 ns late, and placement reweighted at five
-overflows), passes setup (+0.204 ns), hold (+0.072 ns), clocks and every
-other item of the top's sign-off but one: a single `sg13g2_buf_1` drives
-300.3 fF against the 300 fF limit (`SIGNOFF FAIL spb_top: 29 passed; failed:
-electrical`). Runs 028 and 029 had missed setup by 0.509 ns and 0.265 ns.
-The picture shows the routed top
-of run 027 (the standard cells are too small to show at this scale): the
-north band, the 16 banks on both flanks of the bus spine, and the four row
-partitions. It is made by `flow/top_picture.tcl` with `IMAGE_WIDTH=320` from
-the final database.
+Both levels pass the sign-off command in one clean run: run 031, one `make
+signoff THREADS=8` from a clean clone of commit `ba66d3d` with an empty build
+folder (4 h 14 min), gives `SIGNOFF PASS spb_row: 28 passed` and `SIGNOFF
+PASS spb_top: 30 passed` (setup +0.206 ns at slow, hold +0.044 ns), and
+`signoff run --release` in that run's checkout passes on both levels
+(`SIGNOFF PASS spb_row: 29 passed`, `SIGNOFF PASS spb_top: 31 passed`). The
+closure is **not complete**: one of the project's own checks fails in that
+run, flat timing of both levels on the flow's own extraction, by 0.002 ns of
+hold at the fast corner (`u_bank_writer.write_address[83]`), where sign-off's
+extraction reads +0.044 ns. Release 1.0 is therefore not named. The commit
+after the run's record adds a third ECO round for that miss, tried on run
+031's finals only (+0.051 ns); see "Status".
+The picture shows the routed top of run 031 (the standard cells are too
+small to show at this scale): the north band, the 16 banks on both flanks of
+the bus spine, and the four row partitions. It is made by
+`flow/top_picture.tcl` with `IMAGE_WIDTH=320` from the final database.
 
 ## Targets and measured results
 
@@ -40,37 +36,37 @@ no figure rests on a typical-only memory model.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Main clock, setup at slow, `spb_row` | 7.142 ns, slack >= 0 | +0.170 ns func, +0.379 ns shift | sign-off, runs 017 and 023 |
-| Hold at fast and slow, `spb_row` | slack >= 0 | +0.026 ns fast, +0.150 ns slow | sign-off, run 017 |
-| Main clock, setup at slow, `spb_top` | 7.142 ns, slack >= 0 | +0.109 ns (worst of both modes); -0.093 ns on the flow's own extraction (final report and flat timing). Clean rebuilds: -0.509 ns (run 028, one endpoint), -0.265 ns (run 029, 3 endpoints), +0.204 ns (run 030; +0.061 ns on the flow's extraction) | sign-off, runs 027 to 030 |
-| Hold, `spb_top` | slack >= 0 | +0.071 ns (worst of both modes and all corners); +0.072 ns in run 030 | sign-off, runs 027 and 030 |
-| Slew and capacitance, `spb_top` | Liberty, SDC and SRAM pin limits | met (one BIST constant over the SRAM's slew limit in run 025, 87 pins before the ECO in run 026); run 029: one clock pin at 199 ps against 150 ps at typical (`scan_lockup_0/GATE_N`); run 030: clocks pass, one pin at 300.3 fF against 300 fF (`place36627/X`, a `sg13g2_buf_1`) | sign-off, runs 027, 029 and 030 |
-| Power, `spb_top` with four partitions | no limit | 104.4 mW (106.1 mW in run 030) | sign-off, run 027 |
+| Main clock, setup at slow, `spb_row` | 7.142 ns, slack >= 0 | +0.170 ns func, +22.382 ns shift | sign-off, run 031 (as in runs 017 to 030) |
+| Hold at fast and slow, `spb_row` | slack >= 0 | +0.026 ns (worst of all hold items, modes and corners) | sign-off, run 031 |
+| Main clock, setup at slow, `spb_top` | 7.142 ns, slack >= 0 | +0.206 ns (worst of both modes); +0.061 ns on the flow's own extraction (final report and flat timing) | sign-off, run 031 |
+| Hold, `spb_top` | slack >= 0 | +0.044 ns (worst of both modes and all corners); **-0.002 ns** at fast on the flow's own extraction (a miss of flat timing, below) | sign-off and flow, run 031 |
+| Slew and capacitance, `spb_top` | Liberty, SDC and SRAM pin limits | met (run 030 failed one pin at 300.3 fF against 300 fF; the ECO's capacitance margin closed it) | sign-off, run 031 |
+| Power, `spb_top` with four partitions | no limit | 106.1 mW (an estimate: the partitions' power is what their Liberty states) | sign-off, run 031 |
 | Clock pins of the four partitions | balanced | within 0.051 ns at slow (0.630 ns in run 016) | flow, run 019 |
-| Flat timing across both levels | slack >= 0 in every mode and corner | run 030: func slow setup +0.061 ns, hold +0.037 ns at fast; shift passes. Earlier: -0.093 ns (run 027), -0.662 ns (run 028), -0.524 ns (run 029) | `check-flat-timing`, runs 027 to 030 |
+| Flat timing across both levels | slack >= 0 in every mode and corner | **miss**: func and shift slow pass (setup +0.061 ns, hold +0.149 ns); func and shift fast hold -0.002 ns | `check-flat-timing`, run 031 |
 | Write latency | at most 37 cycles | 30 cycles (RTL) | bench `workload`, run 017 |
 | Fit read latency, no contention | at most 5 cycles | 5 cycles (RTL); 8 contended | bench `workload`, run 017 |
 | Clusters per lane and bin | at least 3 | 3.0 (RTL) | bench `workload`, run 017 |
-| Latencies on the assembled netlist | as above | 30 and 5 cycles, 3.0 clusters | `check-assembled-bench`, runs 027 and 030 |
-| Outline, `spb_top` | at most 5,460,000 um2, 1:2.3, north short | 1,538.88 x 3,539.43 um, 5,446,750 um2 (1:2.300) | sign-off and `check-plan-final`, run 027 |
-| Outline, `spb_row` | at most 575,000 um2 | 1,529.28 x 374.22 um, 572,290 um2 | sign-off, run 017 |
-| Utilization, partition | 54% | 53.14% routed | `check-plan-final`, run 027 (the partition of run 026) |
-| Utilization, top (cells and banks outside the partitions) | 52% (within 2 points) | 53.62% routed (54.11% in run 025, before tie cells were shared by their pins' place; 54.04% in run 028, a miss; 53.52% in run 029, 53.60% in run 030) | `check-plan-final`, runs 027 to 030 |
-| Channels between partitions | at most 30 um | 26.46 um | `check-plan-final`, run 027 |
-| Bank channel mouths | nets within the usable tracks | at most 0.90 of the usable tracks (E1, 332 nets against 369) with the routing bands (run 021); 1.49 in run 019 | `check-track-budget`, run 021 |
-| Global-route overflow, `spb_top` | none before detailed routing | none (runs 021 to 029), after 114 and 116 gcells in runs 019 and 020; 62 gcells in run 030, at the bank channels' mouths (a miss; detailed routing ended clean) | flow, runs 026 and 030 |
-| Routing layers, partition | Metal1 to Metal4 | Metal1 to Metal4, supply pins on TopMetal1 | sign-off, run 017 |
-| Static IR drop, partition | 1% (of the 3% split) | 0.057% | sign-off, run 017 |
-| Static IR drop, top | 2% | 0.235% VDD own drop; 0.126% at the partitions, 0.183% with the partition's own drop | `check-ir-budget` and sign-off `ir`, run 027 |
-| Grid current density | LEF DC limits | partition 11.36%; top 30.55% of the limit (57.62% in run 028, 33.79% in run 030) | `check-grid-current`, runs 027, 028 and 030 |
-| Bus plan against the routed top | every segment as planned | 15 of 15 segments (the clock row and the scan chains' repeaters renewed for run 027); on runs 028, 029 and 030, 9, 5 and 7 segments' slack differs from the column by more than 0.1 ns (all positive in runs 029 and 030), and in run 030 one hold cell sits on the ADC samples' spine segment, which the plan doesn't name | `check-bus-plan`, runs 027 to 030 |
-| Scan shift, four-state reset | pass | pass on both levels, 4 chains of 3,074 flip-flops | own checks, run 027 |
-| DRC, LVS, antennas, `spb_row` | no marker | none | sign-off, run 017 |
-| DRC, LVS, antennas, `spb_top` | no marker | none | sign-off, run 027 |
-| Cells, `spb_row` | 36,000 planned | 21,097 synthesized, 23,442 routed | sign-off, run 017 |
-| Cells, `spb_top` own logic | 30,000 planned | 27,104 synthesized (sign-off, run 027); the table of cells by unit is in the specification (27,124 at `bed4a36`) | sign-off, run 027 |
-| Coverage and mutants, `spb_row` | 90% lines and branches; 85% and 70% mutants | 100% lines and branches; mutants pass | sign-off, run 017 |
-| Coverage, `spb_top` | as above | 100% lines, 100% branches | sign-off `--only coverage` on the RTL |
+| Latencies on the assembled netlist | as above | 30 and 5 cycles, 3.0 clusters | `check-assembled-bench` and sign-off bench, run 031 |
+| Outline, `spb_top` | at most 5,460,000 um2, 1:2.3, north short | 1,538.88 x 3,539.43 um, 5,446,750 um2 (1:2.300) | sign-off and `check-plan-final`, run 031 |
+| Outline, `spb_row` | at most 575,000 um2 | 1,529.28 x 374.22 um, 572,290 um2 | sign-off, run 031 |
+| Utilization, partition | 54% | 53.14% routed | `check-plan-final`, run 031 |
+| Utilization, top (cells and banks outside the partitions) | 52% (within 2 points) | 53.61% routed | `check-plan-final`, run 031 |
+| Channels between partitions | at most 30 um | 26.46 um | `check-plan-final`, run 031 |
+| Bank channel mouths | nets within the usable tracks | at most 0.93 of the usable tracks (W0, 372 nets against 400) on run 030's placement, the same in run 031; global route still overflowed there | `check-track-budget` on the placed top, run 030 |
+| Global-route overflow, `spb_top` | none before detailed routing | **miss**: 62 gcells at the bank channels' mouths, and setup -0.164 ns at the end of global route against the 2% rule (detailed routing ended clean); none in runs 021 to 029 | flow, runs 030 and 031 |
+| Routing layers, partition | Metal1 to Metal4 | Metal1 to Metal4, supply pins on TopMetal1 | sign-off, run 031 |
+| Static IR drop, partition | 1% (of the 3% split) | 0.057% | `check-ir-budget` and sign-off, run 031 |
+| Static IR drop, top | 2% | 0.348% own drop (VSS); both levels 0.235% | `check-ir-budget` and sign-off `ir`, run 031 |
+| Grid current density | LEF DC limits | partition 11.36%; top 33.79% of the limit | `check-grid-current`, run 031 |
+| Bus plan against the routed top | every segment as planned | 15 of 15 segments | `check-bus-plan`, run 031 |
+| Scan shift, four-state reset | pass | pass on both levels, 4 chains | own checks, run 031 |
+| DRC, LVS, antennas, `spb_row` | no marker | none | sign-off, run 031 (also `--release`) |
+| DRC, LVS, antennas, `spb_top` | no marker | none (partition and banks as black boxes) | sign-off, run 031 (also `--release`) |
+| Cells, `spb_row` | 36,000 planned | 21,097 synthesized, 23,442 routed | sign-off, run 031 |
+| Cells, `spb_top` own logic | 30,000 planned | 27,104 synthesized; 51,174 routed (4,640 antenna diodes); the table of cells by unit is in the specification (27,124 at `bed4a36`) | sign-off and flow, run 031 |
+| Coverage and mutants, `spb_row` | 90% lines and branches; 85% and 70% mutants | 100% lines and branches; mutants pass | sign-off, run 031 |
+| Coverage, `spb_top` | as above | 100% lines, 100% branches; mutants pass | sign-off, run 031 |
 
 `LANES` is 2 (run 001).
 
@@ -88,94 +84,70 @@ Closed:
   review (`doc/`);
 - the reference model and the twelve-run self-checking testbench, passing on
   the RTL with every FIGURE goal met and 100% line and branch coverage;
-- `spb_row` at the frozen outline, from RTL to GDS and views, with SIGNOFF PASS
-  recorded (run 017) and repeated exactly from clean checkouts (runs 023 and
-  026), and
-  its own checks (plan, grid current, IR budget, scan shift);
-- `make` builds both levels from a clean checkout (runs 023, 025, 026 and
-  028), and the top's repair on the routed database is a scripted ECO stage
-  in two rounds (`flow/top_eco.tcl`);
-- `spb_top` at the frozen outline through a whole sign-off run on run 027's
-  finals: slack, electrical, clocks, DRC, LVS, antennas, routing, grid, IR,
-  power, gate-level simulation, bench, coverage, mutants, crossings, `rtl`,
-  `equiv`, the record and the rest pass (run 028 record, "Sign-off of run
-  027's database"); its own checks on run 027 pass for scan shift,
-  four-state, grid current, IR budget, plan and utilization, the assembled
-  bench, and all 15 of the bus plan's segments;
+- both levels from one clean `make signoff` at one commit: run 031
+  (`ba66d3d`, `THREADS=8`, 4 h 14 min) gives SIGNOFF PASS on `spb_row` (28
+  passed) and `spb_top` (30 passed), and `signoff run --release` in that
+  run's checkout passes on both (29 and 31 passed). Its own checks pass for
+  the assembled bench, scan shift through every chain of both levels,
+  four-state reset, the bus plan (15 of 15 segments), grid current, IR
+  budget, plan and utilization of both levels and the hand-off views;
+- `spb_row` at the frozen outline, with SIGNOFF PASS in every clean rebuild
+  since run 017 (runs 023, 025, 026 and 028 to 031, the same figures each
+  time);
+- the top's repair on the routed database is a scripted ECO stage
+  (`flow/top_eco.tcl`), whose rounds after the first also take every driver
+  within 3% of its capacitance limit (the timer leaves out overshoots below
+  its tolerance; run 030's sign-off failed a pin at 300.3 fF against 300 fF);
 - `rtl` and `equiv` of the top: the configuration holds `u_row0`'s four scan
   return pins at 0 in the functional comparison, the value that the RTL gives
   them in every mode (it ties the partition's `scan_out` low before the
   chains exist); in the netlist they carry the top's scan segment, which
   reaches only the partitions' `scan_ret` feedthroughs and the `scan_out`
-  ports, and `check-scan-shift` shifts data through them. The two `tool:`
-  rows of runs 025 and 027 are gone;
-- the ECO's reroute: each rerouted net also gets a guide over its pins'
-  bounding box (commit `abd2615`), since the incremental global route sent
-  rerouted nets far round full columns. Run 029's first round kept its
-  estimate to within 0.43 ns (run 028's lost 0.83 ns), and a trial of both
-  rounds on run 028's routed top ended at +0.001 ns on the flow's extraction;
-- the top's floorplan no longer depends on the order of the timer's lists
-  (commit `4695ef9`, found in run 028: with the lists reversed the floorplan
-  is unchanged, where before it moved);
-- flat timing across both levels in every mode and corner (run 030: func
-  slow +0.061 ns on the flow's own parasitics, after misses in runs 025 to
-  029), with the pair stage and the records on their late clock;
-- the lock-up latch's clock transition (run 029's miss): the first ECO round
-  gives a clock pin on a branch net over 0.21 ns at slow a buffer of its own,
-  and run 030's sign-off passes clocks in both modes;
+  ports, and `check-scan-shift` shifts data through them;
+- the ECO's reroute with a guide over each rerouted net's pins (commit
+  `abd2615`), and the top's floorplan independent of the order of the
+  timer's lists (commit `4695ef9`);
 - the top's clock: each partition's `clk` pin balanced on its own, the banks'
-  clock advance set from the slack of their requests and read data (run 019);
+  clock advance set from the slack of their requests and read data (run 019),
+  the pair stage and the records on a clock 0.4 ns late (run 030), and a clock
+  pin on a branch net over 0.21 ns at slow given a buffer of its own (run 030);
 - the bus plan's repeaters every 400 um and a buffer at each partition input,
-  scripted in the top's placement;
-- tie cells shared by the place of their pins (1,817 kept of 7,688, run 026)
-  and the flow's shared procedures;
+  scripted in the top's placement; tie cells shared by the place of their
+  pins; the flow's shared procedures;
 - `make handoff` inside `make signoff`, and the plan check holding the top's
-  pins to the pin specification. Runs 027 and 028 wrote the whole hand-off
-  set from their finals into `build/handoff/` (listed in its `MANIFEST`): for
-  each level its GDS (the top's also merged with the partition's and the
-  banks' layouts), LEF, Liberty at slow, typical and fast, final netlist,
-  SPEF at the three extraction corners and the SDC of `func` and `shift`.
+  pins to the pin specification. Run 031 wrote the whole hand-off set from its
+  finals into `build/handoff/` (listed in its `MANIFEST`): for each level its
+  GDS (the top's also merged with the partition's and the banks' layouts),
+  LEF, Liberty at slow, typical and fast, final netlist, SPEF at the three
+  extraction corners and the SDC of `func` and `shift`.
 
 Open (each is a row of `signoff/pending`):
-- one `make signoff` from a clean checkout that passes on both levels. Four
-  clean rebuilds have missed the top's sign-off (runs 026, 028, 029 and 030);
-  `spb_row` passed each time. The best is run 030 (commit `cbde4e1`): setup
-  +0.204 ns, hold +0.072 ns, clocks, DRC, LVS and the rest pass, and
-  electrical fails on one pin, `place36627/X` (a `sg13g2_buf_1`), at 300.3 fF
-  against 300 fF at slow. The flow's own extraction read 300.56 fF on that
-  net, and its ECO's electrical check, which takes the timer's list of
-  violators, still listed no pin: it has no margin against sign-off's
-  capacitance. Run 030's global route also broke the rule for detailed
-  routing (62 gcells of overflow at the bank channels' mouths, setup -0.164
-  ns). So the top's passing verdict (also with `--release`) rests on run
-  027's database, which no clean run has repeated: the design is not signed
-  off, and release 1.0 is not made;
-- the bus plan against run 030's routed top: seven segments' slack differs
-  from the column (run 027's) by more than 0.1 ns, every slack positive, and
-  the ADC samples' spine segment holds one hold cell that the plan doesn't
-  name.
+- flat timing of both levels on the flow's own extraction, in run 031: hold
+  -0.002 ns at func fast and shift fast, into `u_bank_writer.write_address[83]`
+  (sign-off's extraction reads the top's hold at +0.044 ns). Cause: the last
+  ECO round sized up the net's driver for the capacitance margin, and its
+  reroute came after its hold repair. The commit after run 031's record makes
+  the ECO three rounds; on run 031's finals the added round put in 9 hold
+  buffers and ended at +0.051 ns (a trial, not yet a run). Until a clean run
+  passes every own check, release 1.0 is not named;
+- the rule for starting detailed routing: runs 030 and 031 reach global route
+  with 62 gcells of overflow at the bank channels' mouths and -0.164 ns of
+  setup against the 2% rule. In a trial (run 031's record), moving the 112
+  repeaters of nets that have no pin beside the banks out of the bank channels
+  removed the overflow, but left -0.257 ns at the end of global route; it is
+  not in the flow;
+- (not in the pending list) the tie cells at `u_row3`'s unused point inputs (eight partition pins each)
+  carry up to 716 fF on the flow's extraction against the 300 fF
+  `max_capacitance` of `sg13g2_tielo`; their nets are constant, and neither
+  the timer nor sign-off checks them.
 
 Figures in this README come from the runs named in the table, at the commit
-that added their record. Runs 017 to 030 were made with `THREADS=8`, the
-count that `make signoff` uses unless told otherwise. Run 026 was one `make
-signoff` from a clean checkout of commit `7557405`; its top went through one
-ECO round and its top's sign-off was stopped. Run 027 (commit `2ad813f`)
-reused run 026's stages up to the routed top by their keys and ran the two
-ECO rounds, the top's sign-off and the own checks as separate make targets.
-Its finals were signed off again, whole, with the configuration of commit
-`5acec57` (the one that holds the scan return pins), from the checkout at
-commit `4695ef9`, whose changes against `5acec57` are in the top's floorplan
-scripts only. Run 028 was one `make signoff THREADS=8` from a clean clone of
-`5acec57` and an empty build folder (3 h 35 min). Run 029 was one `make
-signoff THREADS=8` from a clean clone of `be1fc5a` and an empty build folder,
-stopped when the top's ECO began and continued in the same build folder at
-`abd2615`, whose only change is the ECO stage; the stages before it kept
-their content keys. Run 030 was one `make signoff THREADS=8` from a clean
-clone of `ac2475a` and an empty build folder, stopped while the top's clock
-tree was built and continued in the same build folder at `cbde4e1`, whose
-changes are the top's global placement and clock tree; the partition and
-the top's synthesis, floorplan and grid kept their content keys. CI passed
-on a clean clone of the final commit with an empty HOME.
+that added their record. Runs 017 to 031 were made with `THREADS=8`, the
+count that `make signoff` uses unless told otherwise. Run 031 was one `make
+signoff THREADS=8` from a clean clone of `ba66d3d` and an empty build folder,
+without a stop; it repeated run 030 to the last figure up to the top's ECO.
+Earlier runs are described in `runs/`. CI passed on a clean clone of the
+final commit with an empty HOME.
 
 ## Building and testing
 
