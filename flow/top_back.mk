@@ -45,10 +45,11 @@ $(TOP_DIR)/route.key: $(TOP_DIR)/global_route.odb FORCE
 $(TOP_DIR)/route.odb: $(TOP_DIR)/route.key
 	$(TOP_ENV) IN=$(TOP_DIR)/global_route.odb OUT=$@ $(OPENROAD) flow/top_detail_route.tcl 2>&1 | tee $(TOP_DIR)/route.log
 
-# The ECO on the routed database, on the parasitics extracted from it, in two rounds: the
+# The ECO on the routed database, on the parasitics extracted from it, in three rounds: the
 # first repairs route.odb and writes eco1.odb with its parasitics, the second repairs what the
-# first one's reroute left, then antennas and fill. It writes the final database, DEF, netlist
-# and parasitics.
+# first one's reroute left and writes eco2.odb, the third what the second one's reroute left,
+# if anything, then antennas and fill. It writes the final database, DEF, netlist and
+# parasitics.
 $(TOP_DIR)/eco1.key: $(TOP_DIR)/route.odb FORCE
 	@$(KEY) $@ $< $(TOP_DIR)/route_slow.spef $(TOP_DIR)/route_fast.spef flow/top_eco.tcl \
 	  $(TOP_COMMON) $(TOP_SDC_FILES)
@@ -56,12 +57,19 @@ $(TOP_DIR)/eco1.key: $(TOP_DIR)/route.odb FORCE
 $(TOP_DIR)/eco1.odb: $(TOP_DIR)/eco1.key
 	$(TOP_ENV) ECO_ROUND=1 IN=$(TOP_DIR)/route.odb OUT=$@ $(OPENROAD) flow/top_eco.tcl 2>&1 | tee $(TOP_DIR)/eco1.log
 
-$(TOP_DIR)/final.key: $(TOP_DIR)/eco1.odb FORCE
+$(TOP_DIR)/eco2.key: $(TOP_DIR)/eco1.odb FORCE
 	@$(KEY) $@ $< $(TOP_DIR)/eco1_slow.spef $(TOP_DIR)/eco1_fast.spef flow/top_eco.tcl \
+	  $(TOP_COMMON) $(TOP_SDC_FILES)
+
+$(TOP_DIR)/eco2.odb: $(TOP_DIR)/eco2.key
+	$(TOP_ENV) ECO_ROUND=2 IN=$(TOP_DIR)/eco1.odb OUT=$@ $(OPENROAD) flow/top_eco.tcl 2>&1 | tee $(TOP_DIR)/eco2.log
+
+$(TOP_DIR)/final.key: $(TOP_DIR)/eco2.odb FORCE
+	@$(KEY) $@ $< $(TOP_DIR)/eco2_slow.spef $(TOP_DIR)/eco2_fast.spef flow/top_eco.tcl \
 	  flow/top_final_report.tcl $(TOP_COMMON) $(TOP_SDC_FILES)
 
 $(TOP_DIR)/final.odb: $(TOP_DIR)/final.key
-	$(TOP_ENV) ECO_ROUND=2 IN=$(TOP_DIR)/eco1.odb OUT=$@ DEF=$(TOP_DIR)/final.def NETLIST=$(TOP_DIR)/final.v \
+	$(TOP_ENV) ECO_ROUND=3 IN=$(TOP_DIR)/eco2.odb OUT=$@ DEF=$(TOP_DIR)/final.def NETLIST=$(TOP_DIR)/final.v \
 	  REPORT=$(TOP_DIR)/final_report.txt $(OPENROAD) flow/top_eco.tcl 2>&1 | tee $(TOP_DIR)/final.log
 
 $(TOP_DIR)/final.def $(TOP_DIR)/final.v: $(TOP_DIR)/final.odb

@@ -1,17 +1,23 @@
 # Top level: ECO repair on the routed wires, antennas, fill, and the final database, DEF,
-# netlist and parasitics. The stage runs twice. ECO_ROUND=1 repairs route.odb and writes
+# netlist and parasitics. The stage runs three times. ECO_ROUND=1 repairs route.odb and writes
 # eco1.odb with its extracted parasitics; ECO_ROUND=2 repairs what the first round's reroute
-# left, then fills and writes the finals. In run 026 one round read -0.162 ns before its
+# left and writes eco2.odb; ECO_ROUND=3 repairs what the second round's reroute left, if
+# anything, then fills and writes the finals. In run 026 one round read -0.162 ns before its
 # reroute and -0.609 ns after it (a gate of size 2 on 0.235 pF that the reroute lengthened),
-# with 8 pins over the slew limit.
+# with 8 pins over the slew limit. In run 031 the second round, then the last, sized up three
+# drivers near their capacitance limit and left hold at +0.050 ns on its estimate, and its
+# reroute gave -0.002 ns at fast on the final extraction (u_bank_writer.write_address[83]).
+# The same round run again on those finals (a trial) put in 9 hold buffers and ended at
+# +0.051 ns, setup unchanged at +0.061 ns. A round that finds nothing to repair only fills
+# and writes.
 
 set ::clock_tree_built 1
 source flow/top_kit.tcl
 set eco_round $::env(ECO_ROUND)
-if {$eco_round ni {1 2}} {
-  error "ECO_ROUND is $eco_round, not 1 or 2"
+if {$eco_round ni {1 2 3}} {
+  error "ECO_ROUND is $eco_round, not 1, 2 or 3"
 }
-set last_round [expr {$eco_round == 2}]
+set last_round [expr {$eco_round == 3}]
 open_routed_top [file rootname $::env(IN)]
 report_slacks "routed, before the ECO:"
 report_checks -path_delay max -scenes slow -group_path_count 10 -endpoint_path_count 1 -format end \
@@ -108,7 +114,7 @@ proc electrical_drivers {} {
       dict set drivers [get_full_name $driver] $driver
     }
   }
-  if {$::last_round} {
+  if {$::eco_round >= 2} {
     foreach driver [near_capacitance_limit $::capacitance_margin] {
       dict set drivers [get_full_name $driver] $driver
     }
@@ -120,8 +126,8 @@ proc electrical_drivers {} {
 # tolerance of 1e-15 in SI units, one femtofarad, which sign-off does not: in run 030 the
 # last round saw no violation at place36627/X (sg13g2_buf_1, 300.6 fF on the flow's own
 # extraction against 300 fF), and sign-off failed the pin at 300.3 fF. The last round's
-# reroute, antenna diodes and fill also come after its check. So the last round also takes
-# every driver whose net is loaded at slow to within capacitance_margin of its limit, the
+# reroute, antenna diodes and fill also come after its check. So the rounds after the first
+# also take every driver whose net is loaded at slow to within capacitance_margin of its limit, the
 # kit's max_capacitance of the driving pin at slow. Tie cells are left out: their nets are
 # constants, which neither the timer nor sign-off checks (run 030's sign-off passed the shared
 # tie nets at the partitions' unused inputs, up to 716 fF on the flow's extraction).
@@ -471,7 +477,7 @@ proc buffer_branch_sinks {} {
 # routes, which a routed database read back holds only in part (RSZ-0074). repair_design mends
 # slew and capacitance only, because its default wire length would buffer the banks' nets,
 # which run unbuffered from global placement on.
-if {$last_round && !$missed && [llength [near_capacitance_limit $capacitance_margin]] > 0} {
+if {$eco_round >= 2 && !$missed && [llength [near_capacitance_limit $capacitance_margin]] > 0} {
   puts "ECO: drivers near their capacitance limit, a round follows"
   set missed 1
 }
@@ -539,11 +545,11 @@ if {$missed} {
 grt::set_congestion_iterations 3
 antenna_rounds $report_dir -iterations 3 -diode_only -allow_congestion
 
-# The first round hands its routed database and parasitics to the second.
+# A round before the last hands its routed database and parasitics to the next.
 if {!$last_round} {
   write_db $::env(OUT)
   write_corner_spefs [file rootname $::env(OUT)] typ 1
-  report_slacks "after the first round, extracted:"
+  report_slacks "after round $eco_round, extracted:"
   report_check_types -max_slew -max_capacitance -violators
   exit
 }
