@@ -357,8 +357,9 @@ integration, and each is a row of ``signoff/pending`` unless noted.
   of hold at fast (``func`` and ``shift``) into
   ``u_bank_writer.write_address[83]`` on run 031, where sign-off reads the
   top's hold at +0.044 ns with its own extraction; setup and the slow corner
-  pass. A third ECO round, tried on run 031's finals, ends at +0.051 ns; it
-  has not been through a run.
+  pass. A third ECO round, tried by hand on run 031's finals, ends at
+  +0.051 ns, and flat timing and sign-off pass on its output; it has not
+  been through a ``make signoff`` run.
 * Global route of the top ends with 62 gcells of overflow at the bank
   channels' mouths and -0.164 ns of setup (runs 030 and 031), against the
   rule for starting detailed routing; detailed routing ends clean.

@@ -148,9 +148,16 @@ Both at 4 threads, on copies; neither is in a run.
   The commit after this record makes it the flow: the ECO runs three rounds
   (``eco1.odb``, ``eco2.odb``, then the finals), the rounds after the first
   take the capacitance margin, and a round that finds nothing to repair only
-  fills and writes. The third round of that commit, run on run 031's
-  finals, inserted the same 9 hold buffers (the rest of its result is in
-  the next run's record).
+  fills and writes. The third round of that commit (``ECO_ROUND=3``), run
+  on run 031's finals, inserted the same 9 hold buffers and ended at hold
+  +0.051 ns at fast, +0.148 ns at slow and setup +0.061 ns on its final
+  extraction. On those finals (with the partition of run 031), ``make
+  check-flat-timing`` passes in all four sessions (hold +0.051 ns at fast,
+  setup +0.061 ns at func slow), and the top's sign-off, run without
+  ``--record`` in its own folder, gives ``SIGNOFF PASS spb_top: 31 passed``
+  (setup +0.206 ns, hold +0.072 ns, the record check within 2% of run
+  031's figures). These finals come from a round run by hand, not from a
+  ``make signoff``.
 * **Repeaters out of the bank channels.** Of the buffers that run 030's
   (and run 031's) placement put in the channel between banks 0 and 1, 105
   are repeaters of nets with no pin beside the banks: each adds two

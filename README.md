@@ -19,8 +19,9 @@ closure is **not complete**: one of the project's own checks fails in that
 run, flat timing of both levels on the flow's own extraction, by 0.002 ns of
 hold at the fast corner (`u_bank_writer.write_address[83]`), where sign-off's
 extraction reads +0.044 ns. Release 1.0 is therefore not named. The commit
-after the run's record adds a third ECO round for that miss, tried on run
-031's finals only (+0.051 ns); see "Status".
+after the run's record adds a third ECO round for that miss, tried by hand on
+run 031's finals only (flat timing then passes, and so does sign-off); see
+"Status".
 The picture shows the routed top of run 031 (the standard cells are too
 small to show at this scale): the north band, the 16 banks on both flanks of
 the bus spine, and the four row partitions. It is made by
@@ -128,7 +129,9 @@ Open (each is a row of `signoff/pending`):
   ECO round sized up the net's driver for the capacitance margin, and its
   reroute came after its hold repair. The commit after run 031's record makes
   the ECO three rounds; on run 031's finals the added round put in 9 hold
-  buffers and ended at +0.051 ns (a trial, not yet a run). Until a clean run
+  buffers and ended at +0.051 ns, and on its output flat timing passes and
+  the top's sign-off gives SIGNOFF PASS (31 passed, hold +0.072 ns): a trial
+  run by hand, not yet a `make signoff` run. Until a clean run
   passes every own check, release 1.0 is not named;
 - the rule for starting detailed routing: runs 030 and 031 reach global route
   with 62 gcells of overflow at the bank channels' mouths and -0.164 ns of
