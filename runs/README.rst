@@ -7,8 +7,8 @@ clocks and estimated wires, global-route figures the router's estimates, and
 sign-off figures the sign-off command's own extraction. A dash means the
 stage did not produce the figure. Each run has a record of its own in this
 folder, and ``signoff.csv`` holds the figures that the sign-off command
-recorded for ``spb_row`` (runs 026, 028 and 031) and ``spb_top`` (run 031;
-run 027's before it, and the figures of runs 028, 029 and 030 were not taken
+recorded for ``spb_row`` (runs 026, 028, 031 and 032) and ``spb_top`` (run
+032; runs 031 and 027 before it, and the figures of runs 028, 029 and 030 were not taken
 over, since their top failed).
 
 =====  =======  ===================  =======  =======  =======  ========  =====  ============
@@ -88,6 +88,13 @@ Run    Level    Stage reached        WNS      TNS      Hold     Overflow  DRC   
 031    spb_top  routed, unrepaired   -0.988   -25.9    -0.088   --        0      --
 031    spb_top  final, two ECOs      +0.061   0        -0.002   --        0      --
 031    spb_top  sign-off, whole      +0.206   0        +0.044   0         0      875,308
+032    spb_row  sign-off, whole      +0.170   --       +0.026   0         0      296,072
+032    spb_top  global route         -0.164   -0.210   -0.231   62        --     --
+032    spb_top  GR, trial B          +0.010   0        -0.534   0         --     --
+032    spb_top  routed, unrepaired   -0.988   -25.9    -0.088   --        0      --
+032    spb_top  after ECO round 2    +0.061   0        -0.002   --        0      --
+032    spb_top  final, three ECOs    +0.061   0        +0.051   --        0      --
+032    spb_top  sign-off, whole      +0.206   0        +0.072   0         0      875,455
 =====  =======  ===================  =======  =======  =======  ========  =====  ============
 
 Run 007 gave SIGNOFF PASS for ``spb_row``, and run 017 again at the frozen outline.
@@ -107,7 +114,11 @@ at five overflows, the pair stage and records on a late clock) before the
 top's global placement. Run 031 rebuilt both levels with one ``make signoff``
 from a clean clone of ``ba66d3d`` without a stop, repeated run 030 up to the
 ECO, and is the first in which both levels pass the sign-off command (also
-with ``--release``). The "final" rows are the
+with ``--release``). Run 032 rebuilt both levels with one ``make signoff``
+from a clean clone of ``d3c9e7a`` without a stop, with three ECO rounds; both
+levels and every own check pass in it, and ``d3c9e7a`` is release 1.0. Its
+row "GR, trial B" is a trial beside it (the third attempt at the rule for
+starting detailed routing), not part of the run. The "final" rows are the
 flow's own report on its extraction. Global-route figures are after repair, except in the rows "before GR repair". The RTL is
 frozen from run 014 on, with one change since for a report (run 016). The top's area column counts the
 top's own cells only, without banks and partitions.

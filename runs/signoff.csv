@@ -19,16 +19,16 @@ spb_top,bench_clusters_per_lane_bin,3
 spb_top,bench_fit_latency_contended_cycles,8
 spb_top,bench_fit_latency_cycles,5
 spb_top,bench_write_latency_cycles,30
-spb_top,cell_area_um2,875308
+spb_top,cell_area_um2,875455
 spb_top,core_area_um2,5.39915e+06
 spb_top,die_area_um2,5.44675e+06
 spb_top,excepted_endpoints,169
 spb_top,exceptions,16
-spb_top,hold_slack_ns,0.044363
+spb_top,hold_slack_ns,0.072085
 spb_top,max_delays_ns,32.142
 spb_top,period_ns,7.142
-spb_top,power_mw,106.079
-spb_top,setup_slack_ns,0.205733
+spb_top,power_mw,106.081
+spb_top,setup_slack_ns,0.205883
 spb_top,synth_cells,27104
 spb_top,timed_endpoints,28166
-spb_top,wire_length_um,5.26872e+06
+spb_top,wire_length_um,5.2689e+06
