@@ -111,8 +111,9 @@ held constant in both modes, so its own paths are buffered but not timed.
 
 With this table ``make check-bus-plan`` passes on run 030's routed top (every
 column of all 15 segments; the run's own check had failed on the slack column,
-which held run 027's figures, and on the hold cell), and again on run 031's,
-the clean rebuild at the next commit (fit request and bank data 0.131 ns).
+which held run 027's figures, and on the hold cell), and again on run 031's
+and run 032's, the clean rebuilds at the next commits (fit request and bank
+data 0.131 ns and 0.132 ns).
 The worst ADC arc
 takes 0.527 ns (``u_row1``, ``adc_in_data[299]`` to ``adc_out_data[119]``)
 against its 0.8 ns, and the fit segment has 0.130 ns, on the request path to

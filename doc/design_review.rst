@@ -38,7 +38,7 @@ Plan review
        write edges: the last write is at edge ``28 + LANES``.
      - bench run ``last_round_column`` and ``workload``
        (``write_latency_cycles``); on the assembled netlist,
-       ``check-assembled-bench`` on run 031's finals at the frozen outline
+       ``check-assembled-bench`` on run 032's finals at the frozen outline
        (30 cycles, as on the finals of runs 013, 025 and 027)
    * - 3
      - A reset of one domain alone corrupts the register crossing: a stale
@@ -86,9 +86,9 @@ Plan review
      - moderate
      - Port budgets count from the mean clock arrival at the port registers,
        which must also lie within the port-skew window. See case 10.
-     - sign-off timing of ``spb_top``, run 031 at the frozen outline, a
+     - sign-off timing of ``spb_top``, run 032 at the frozen outline, a
        clean ``make signoff``: the slack and clocks checks pass (setup
-       +0.206 ns, hold +0.044 ns, every port register within the port-skew
+       +0.206 ns, hold +0.072 ns, every port register within the port-skew
        window)
 
 Second round
@@ -123,7 +123,7 @@ Second round
      - The port registers hang on an early branch of the clock tree, with an
        insertion limit taken from the port budgets, and the skew between
        that branch and the partitions is budgeted in the bus plan.
-     - sign-off timing of ``spb_top``, run 031 at the frozen outline: the
+     - sign-off timing of ``spb_top``, run 032 at the frozen outline: the
        slack and clocks checks pass, port skew included (its tree balances
        each partition's ``clk`` pin within 0.051 ns, run 019)
    * - 11

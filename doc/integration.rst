@@ -226,17 +226,22 @@ outside this share.
 ===============  ===========  ============================================  ======================
 Level            Share        Measured                                      Source
 ===============  ===========  ============================================  ======================
-``spb_top``      2%           0.18% on VDD, 0.15% on VSS (estimate, the     run 015, old outline
-                              partitions enter as their abstracts)
-``spb_row``      1%           0.06% on the worst rail                       run 017
+``spb_top``      2%           0.348% own drop, on VSS (static, with ideal   ``check-ir-budget``,
+                              supplies at the 39 TopMetal2 pin shapes of    run 032
+                              each net; an estimate, since the top's power
+                              counts each partition from its own run)
+``spb_row``      1%           0.057% own drop, on VDD                       ``check-ir-budget``,
+                                                                            run 032
+both levels      3%           0.235% on VDD (0.178% to the partitions'      ``check-ir-budget``,
+                              pins, 0.057% inside)                          run 032
 ===============  ===========  ============================================  ======================
 
-Sign-off gave 96.4 mW for the top (run 015 on the old outline, an estimate for
-the same reason) and 14.00 mW for one partition (run 017). Whether the top's
-figure includes the partitions' own power has not been checked. The grid's DC
-current density stayed at or below 32.2% of the LEF's limit at the top (run
-015, estimate), and the partition passes the same check (run 017). The top's
-grid at the frozen outline has not been measured for either yet.
+Sign-off gave 106.08 mW for the top with its four partitions (run 032, an
+estimate: each partition counts with the 14 mW of its own run, and activity
+comes from a run without cell delays, so glitch power is left out) and
+14.00 mW for one partition (run 017). The grid's DC current density reaches
+33.79% of the LEF's limit at the top and 11.36% in the partition
+(``check-grid-current``, run 032).
 
 Routing layers and keep-outs
 ----------------------------
@@ -348,23 +353,19 @@ while the logic behind them is in reset.
 Open limits
 -----------
 
-Both levels pass the sign-off command in one clean ``make signoff`` at one
-commit (run 031, commit ``ba66d3d``), also with ``--release``. The closure
-is not complete, and release 1.0 is not named. These items stay open for
-integration, and each is a row of ``signoff/pending`` unless noted.
+Release 1.0 is commit ``d3c9e7a``. Both levels pass the sign-off command in
+one clean ``make signoff`` at that commit (run 032), also with
+``--release``, and every own check of the project passes in that run, flat
+timing of both levels included. These items stay open for integration, and
+each is a row of ``signoff/pending`` unless noted.
 
-* Flat timing of both levels on the flow's own parasitics reads -0.002 ns
-  of hold at fast (``func`` and ``shift``) into
-  ``u_bank_writer.write_address[83]`` on run 031, where sign-off reads the
-  top's hold at +0.044 ns with its own extraction; setup and the slow corner
-  pass. A third ECO round, tried by hand on run 031's finals, ends at
-  +0.051 ns, and flat timing and sign-off pass on its output; it has not
-  been through a ``make signoff`` run.
 * Global route of the top ends with 62 gcells of overflow at the bank
-  channels' mouths and -0.164 ns of setup (runs 030 and 031), against the
-  rule for starting detailed routing; detailed routing ends clean.
+  channels' mouths and -0.164 ns of setup (runs 030 to 032), against the
+  rule for starting detailed routing; detailed routing ends clean, and the
+  ECO closes timing. A change that meets the rule in a trial is recorded
+  with run 032 and is not in the release's flow.
 * DRC and LVS of the top ran with the partition and the banks as black boxes
-  (run 031), each clean in its own run, and the assembled layout has not been
+  (run 032), each clean in its own run, and the assembled layout has not been
   checked as one (not in the pending list).
 * The tie cells at ``u_row3``'s unused point inputs carry up to 716 fF,
   against the 300 fF ``max_capacitance`` of ``sg13g2_tielo``; their nets are

@@ -9,65 +9,62 @@ records into 16 SRAM banks, which a fit unit reads four columns at a time.
 
 ![Top level at the frozen outline](doc/images/spb_top_small.png)
 
-Both levels pass the sign-off command in one clean run: run 031, one `make
-signoff THREADS=8` from a clean clone of commit `ba66d3d` with an empty build
-folder (4 h 14 min), gives `SIGNOFF PASS spb_row: 28 passed` and `SIGNOFF
-PASS spb_top: 30 passed` (setup +0.206 ns at slow, hold +0.044 ns), and
-`signoff run --release` in that run's checkout passes on both levels
-(`SIGNOFF PASS spb_row: 29 passed`, `SIGNOFF PASS spb_top: 31 passed`). The
-closure is **not complete**: one of the project's own checks fails in that
-run, flat timing of both levels on the flow's own extraction, by 0.002 ns of
-hold at the fast corner (`u_bank_writer.write_address[83]`), where sign-off's
-extraction reads +0.044 ns. Release 1.0 is therefore not named. The commit
-after the run's record adds a third ECO round for that miss, tried by hand on
-run 031's finals only (flat timing then passes, and so does sign-off); see
-"Status".
-The picture shows the routed top of run 031 (the standard cells are too
+Release 1.0 is commit `d3c9e7a` (tag `release-1.0`). Run 032, one `make signoff THREADS=8`
+from a clean clone of that commit with an empty build folder (4 h 36 min,
+no stop), gives `SIGNOFF PASS spb_row: 28 passed` and `SIGNOFF PASS spb_top:
+30 passed` (setup +0.206 ns at slow, hold +0.072 ns), and every one of the
+project's own checks passes in it, flat timing of both levels in both modes
+and at both corners included. `signoff run --release` in that run's checkout
+passes on both levels (`SIGNOFF PASS spb_row: 29 passed`, `SIGNOFF PASS
+spb_top: 31 passed`). One rule of the closure's method stays missed, the
+start of detailed routing with no overflow and setup within 2% of the
+period; see "Status".
+The picture shows the routed top of run 032 (the standard cells are too
 small to show at this scale): the north band, the 16 banks on both flanks of
 the bus spine, and the four row partitions. It is made by
 `flow/top_picture.tcl` with `IMAGE_WIDTH=320` from the final database.
 
 ## Targets and measured results
 
-Figures come from the runs named, made at the commit that added their record
-to `runs/`. "Sign-off" means the `signoff` command's own measurement. Figures
+Figures come from the runs named, each made at the commit that its record in
+`runs/` names (run 032 at `d3c9e7a`). "Sign-off" means the `signoff` command's own measurement. Figures
 marked as estimates rest on the partition's abstract and timing views at the
 top. The kit gives the SRAM's Liberty at the slow, typical and fast corners, so
 no figure rests on a typical-only memory model.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Main clock, setup at slow, `spb_row` | 7.142 ns, slack >= 0 | +0.170 ns func, +22.382 ns shift | sign-off, run 031 (as in runs 017 to 030) |
-| Hold at fast and slow, `spb_row` | slack >= 0 | +0.026 ns (worst of all hold items, modes and corners) | sign-off, run 031 |
-| Main clock, setup at slow, `spb_top` | 7.142 ns, slack >= 0 | +0.206 ns (worst of both modes); +0.061 ns on the flow's own extraction (final report and flat timing) | sign-off, run 031 |
-| Hold, `spb_top` | slack >= 0 | +0.044 ns (worst of both modes and all corners); **-0.002 ns** at fast on the flow's own extraction (a miss of flat timing, below) | sign-off and flow, run 031 |
-| Slew and capacitance, `spb_top` | Liberty, SDC and SRAM pin limits | met (run 030 failed one pin at 300.3 fF against 300 fF; the ECO's capacitance margin closed it) | sign-off, run 031 |
-| Power, `spb_top` with four partitions | no limit | 106.1 mW (an estimate: the partitions' power is what their Liberty states) | sign-off, run 031 |
+| Main clock, setup at slow, `spb_row` | 7.142 ns, slack >= 0 | +0.170 ns func, +22.382 ns shift | sign-off, run 032 (as in runs 017 to 031) |
+| Hold at fast and slow, `spb_row` | slack >= 0 | +0.026 ns (worst of all hold items, modes and corners) | sign-off, run 032 |
+| Main clock, setup at slow, `spb_top` | 7.142 ns, slack >= 0 | +0.206 ns (worst of both modes); +0.061 ns on the flow's own extraction (final report and flat timing) | sign-off, run 032 |
+| Hold, `spb_top` | slack >= 0 | +0.072 ns (worst of both modes and all corners); +0.051 ns at fast on the flow's own extraction | sign-off and flow, run 032 |
+| Slew and capacitance, `spb_top` | Liberty, SDC and SRAM pin limits | met (run 030 failed one pin at 300.3 fF against 300 fF; the ECO's capacitance margin closed it) | sign-off, run 032 |
+| Power, `spb_top` with four partitions | no limit | 106.1 mW (an estimate: each partition counts with the 14 mW of its own sign-off run, and glitch power is left out) | sign-off, run 032 |
 | Clock pins of the four partitions | balanced | within 0.051 ns at slow (0.630 ns in run 016) | flow, run 019 |
-| Flat timing across both levels | slack >= 0 in every mode and corner | **miss**: func and shift slow pass (setup +0.061 ns, hold +0.149 ns); func and shift fast hold -0.002 ns | `check-flat-timing`, run 031 |
+| Flat timing across both levels | slack >= 0 in every mode and corner | func and shift, slow and fast: pass (setup +0.061 ns at func slow, hold +0.051 ns at fast and +0.150 ns at slow) | `check-flat-timing`, run 032 |
 | Write latency | at most 37 cycles | 30 cycles (RTL) | bench `workload`, run 017 |
 | Fit read latency, no contention | at most 5 cycles | 5 cycles (RTL); 8 contended | bench `workload`, run 017 |
 | Clusters per lane and bin | at least 3 | 3.0 (RTL) | bench `workload`, run 017 |
-| Latencies on the assembled netlist | as above | 30 and 5 cycles, 3.0 clusters | `check-assembled-bench` and sign-off bench, run 031 |
-| Outline, `spb_top` | at most 5,460,000 um2, 1:2.3, north short | 1,538.88 x 3,539.43 um, 5,446,750 um2 (1:2.300) | sign-off and `check-plan-final`, run 031 |
-| Outline, `spb_row` | at most 575,000 um2 | 1,529.28 x 374.22 um, 572,290 um2 | sign-off, run 031 |
-| Utilization, partition | 54% | 53.14% routed | `check-plan-final`, run 031 |
-| Utilization, top (cells and banks outside the partitions) | 52% (within 2 points) | 53.61% routed | `check-plan-final`, run 031 |
-| Channels between partitions | at most 30 um | 26.46 um | `check-plan-final`, run 031 |
-| Bank channel mouths | nets within the usable tracks | at most 0.93 of the usable tracks (W0, 372 nets against 400) on run 030's placement, the same in run 031; global route still overflowed there | `check-track-budget` on the placed top, run 030 |
-| Global-route overflow, `spb_top` | none before detailed routing | **miss**: 62 gcells at the bank channels' mouths, and setup -0.164 ns at the end of global route against the 2% rule (detailed routing ended clean); none in runs 021 to 029 | flow, runs 030 and 031 |
-| Routing layers, partition | Metal1 to Metal4 | Metal1 to Metal4, supply pins on TopMetal1 | sign-off, run 031 |
-| Static IR drop, partition | 1% (of the 3% split) | 0.057% | `check-ir-budget` and sign-off, run 031 |
-| Static IR drop, top | 2% | 0.348% own drop (VSS); both levels 0.235% | `check-ir-budget` and sign-off `ir`, run 031 |
-| Grid current density | LEF DC limits | partition 11.36%; top 33.79% of the limit | `check-grid-current`, run 031 |
-| Bus plan against the routed top | every segment as planned | 15 of 15 segments | `check-bus-plan`, run 031 |
-| Scan shift, four-state reset | pass | pass on both levels, 4 chains | own checks, run 031 |
-| DRC, LVS, antennas, `spb_row` | no marker | none | sign-off, run 031 (also `--release`) |
-| DRC, LVS, antennas, `spb_top` | no marker | none (partition and banks as black boxes) | sign-off, run 031 (also `--release`) |
-| Cells, `spb_row` | 36,000 planned | 21,097 synthesized, 23,442 routed | sign-off, run 031 |
-| Cells, `spb_top` own logic | 30,000 planned | 27,104 synthesized; 51,174 routed (4,640 antenna diodes); the table of cells by unit is in the specification (27,124 at `bed4a36`) | sign-off and flow, run 031 |
-| Coverage and mutants, `spb_row` | 90% lines and branches; 85% and 70% mutants | 100% lines and branches; mutants pass | sign-off, run 031 |
-| Coverage, `spb_top` | as above | 100% lines, 100% branches; mutants pass | sign-off, run 031 |
+| Latencies on the assembled netlist | as above | 30 and 5 cycles, 3.0 clusters | `check-assembled-bench` and sign-off bench, run 032 |
+| Outline, `spb_top` | at most 5,460,000 um2, 1:2.3, north short | 1,538.88 x 3,539.43 um, 5,446,750 um2 (1:2.300) | sign-off and `check-plan-final`, run 032 |
+| Outline, `spb_row` | at most 575,000 um2 | 1,529.28 x 374.22 um, 572,290 um2 | sign-off, run 032 |
+| Utilization, partition | 54% | 53.14% routed | `check-plan-final`, run 032 |
+| Utilization, top (cells and banks outside the partitions) | 52% (within 2 points) | 53.61% routed | `check-plan-final`, run 032 |
+| Channels between partitions | at most 30 um | 26.46 um | `check-plan-final`, run 032 |
+| Bank channel mouths | nets within the usable tracks | at most 0.93 of the usable tracks (W0, 372 nets against 400) on run 030's placement, which runs 031 and 032 repeated; global route still overflowed there | `check-track-budget` on the placed top, run 030 |
+| Global-route overflow, `spb_top` | none before detailed routing | **miss**: 62 gcells at the bank channels' mouths, and setup -0.164 ns at the end of global route against the 2% rule (detailed routing ended clean); none in runs 021 to 029; met in a trial only (no overflow, +0.010 ns), not in the flow | flow, runs 030 to 032; trial B in run 032's record |
+| Routing layers, partition | Metal1 to Metal4 | Metal1 to Metal4, supply pins on TopMetal1 | sign-off, run 032 |
+| Static IR drop, partition | 1% (of the 3% split) | 0.057% | `check-ir-budget` and sign-off, run 032 |
+| Static IR drop, top | 2% | 0.348% own drop (VSS); both levels 0.235% | `check-ir-budget` and sign-off `ir`, run 032 |
+| Grid current density | LEF DC limits | partition 11.36%; top 33.79% of the limit | `check-grid-current`, run 032 |
+| Bus plan against the routed top | every segment as planned | 15 of 15 segments | `check-bus-plan`, run 032 |
+| Scan shift, four-state reset | pass | pass on both levels, 4 chains | own checks, run 032 |
+| DRC, LVS, antennas, `spb_row` | no marker | none | sign-off, run 032 (also `--release`) |
+| DRC, LVS, antennas, `spb_top` | no marker | none (partition and banks as black boxes) | sign-off, run 032 (also `--release`) |
+| Cells, `spb_row` | 36,000 planned | 21,097 synthesized, 23,442 routed | sign-off, run 032 |
+| Cells, `spb_top` own logic | 30,000 planned | 27,104 synthesized; 51,183 routed (4,640 antenna diodes); the table of cells by unit is in the specification (27,124 at `bed4a36`) | sign-off and flow, run 032 |
+| Coverage and mutants, `spb_row` | 90% lines and branches; 85% and 70% mutants | 100% lines and branches; mutants pass | sign-off, run 032 |
+| Coverage, `spb_top` | as above | 100% lines, 100% branches; mutants pass | sign-off, run 032 |
 
 `LANES` is 2 (run 001).
 
@@ -85,15 +82,19 @@ Closed:
   review (`doc/`);
 - the reference model and the twelve-run self-checking testbench, passing on
   the RTL with every FIGURE goal met and 100% line and branch coverage;
-- both levels from one clean `make signoff` at one commit: run 031
-  (`ba66d3d`, `THREADS=8`, 4 h 14 min) gives SIGNOFF PASS on `spb_row` (28
-  passed) and `spb_top` (30 passed), and `signoff run --release` in that
-  run's checkout passes on both (29 and 31 passed). Its own checks pass for
-  the assembled bench, scan shift through every chain of both levels,
-  four-state reset, the bus plan (15 of 15 segments), grid current, IR
-  budget, plan and utilization of both levels and the hand-off views;
+- both levels from one clean `make signoff` at one commit, release 1.0: run
+  032 (`d3c9e7a`, `THREADS=8`, 4 h 36 min) gives SIGNOFF PASS on `spb_row`
+  (28 passed) and `spb_top` (30 passed), and `signoff run --release` in that
+  run's checkout passes on both (29 and 31 passed). Every own check passes in
+  it: flat timing of both levels in `func` and `shift` at slow and fast, the
+  assembled bench (30 and 5 cycles, 3.0 clusters), scan shift through every
+  chain of both levels, four-state reset, the bus plan (15 of 15 segments),
+  grid current, IR budget, plan and utilization of both levels and the
+  hand-off views. Its top ECO ran three rounds; the third put in the 9 hold
+  buffers that closed run 031's flat-timing miss (-0.002 ns at fast, now
+  +0.051 ns);
 - `spb_row` at the frozen outline, with SIGNOFF PASS in every clean rebuild
-  since run 017 (runs 023, 025, 026 and 028 to 031, the same figures each
+  since run 017 (runs 023, 025, 026 and 028 to 032, the same figures each
   time);
 - the top's repair on the routed database is a scripted ECO stage
   (`flow/top_eco.tcl`), whose rounds after the first also take every driver
@@ -116,41 +117,39 @@ Closed:
   scripted in the top's placement; tie cells shared by the place of their
   pins; the flow's shared procedures;
 - `make handoff` inside `make signoff`, and the plan check holding the top's
-  pins to the pin specification. Run 031 wrote the whole hand-off set from its
+  pins to the pin specification. Run 032 wrote the whole hand-off set from its
   finals into `build/handoff/` (listed in its `MANIFEST`): for each level its
   GDS (the top's also merged with the partition's and the banks' layouts),
   LEF, Liberty at slow, typical and fast, final netlist, SPEF at the three
   extraction corners and the SDC of `func` and `shift`.
 
 Open (each is a row of `signoff/pending`):
-- flat timing of both levels on the flow's own extraction, in run 031: hold
-  -0.002 ns at func fast and shift fast, into `u_bank_writer.write_address[83]`
-  (sign-off's extraction reads the top's hold at +0.044 ns). Cause: the last
-  ECO round sized up the net's driver for the capacitance margin, and its
-  reroute came after its hold repair. The commit after run 031's record makes
-  the ECO three rounds; on run 031's finals the added round put in 9 hold
-  buffers and ended at +0.051 ns, and on its output flat timing passes and
-  the top's sign-off gives SIGNOFF PASS (31 passed, hold +0.072 ns): a trial
-  run by hand, not yet a `make signoff` run. Until a clean run
-  passes every own check, release 1.0 is not named;
-- the rule for starting detailed routing: runs 030 and 031 reach global route
-  with 62 gcells of overflow at the bank channels' mouths and -0.164 ns of
-  setup against the 2% rule. In a trial (run 031's record), moving the 112
-  repeaters of nets that have no pin beside the banks out of the bank channels
-  removed the overflow, but left -0.257 ns at the end of global route; it is
-  not in the flow;
+- the rule for starting detailed routing: runs 030 to 032 reach the end of
+  global route with 62 gcells of overflow at the bank channels' mouths and
+  -0.164 ns of setup, against no overflow and 2% of the period; detailed
+  routing then ends clean in 66 min. Three attempts are recorded (the
+  pending row lists them). The third, a setup and hold repair after the
+  antenna diodes on a placement whose repeaters of passing nets leave the
+  bank channels, met the rule in a trial (no overflow, +0.010 ns) and its
+  finals pass flat timing (run 032's record; its bus plan check fails two
+  slack columns, where it has more slack than the plan's figures); it is not in the release's
+  flow, since the first ECO round's reroute on it kept the detailed router
+  busy for 1 h 47 min (43 iterations), and it needs a clean run of its own
+  first;
 - (not in the pending list) the tie cells at `u_row3`'s unused point inputs (eight partition pins each)
   carry up to 716 fF on the flow's extraction against the 300 fF
   `max_capacitance` of `sg13g2_tielo`; their nets are constant, and neither
   the timer nor sign-off checks them.
 
 Figures in this README come from the runs named in the table, at the commit
-that added their record. Runs 017 to 031 were made with `THREADS=8`, the
-count that `make signoff` uses unless told otherwise. Run 031 was one `make
-signoff THREADS=8` from a clean clone of `ba66d3d` and an empty build folder,
-without a stop; it repeated run 030 to the last figure up to the top's ECO.
-Earlier runs are described in `runs/`. CI passed on a clean clone of the
-final commit with an empty HOME.
+that each run's record names. Runs 017 to 032 were made with `THREADS=8`, the
+count that `make signoff` uses unless told otherwise. Run 032 was one `make
+signoff THREADS=8` from a clean clone of `d3c9e7a` and an empty build folder,
+without a stop; it repeated run 031 to the last figure up to the top's
+second ECO round. The commits after `d3c9e7a` change only the run records,
+documents and `signoff/pending`, not the design or the flow. Earlier runs
+are described in `runs/`. CI passed on a clean clone of the final commit
+with an empty HOME.
 
 ## Building and testing
 
