@@ -197,7 +197,13 @@ so the third round needed 69 hold buffers. The bus plan check fails on
 trial B in two slack columns only, where the layout has more slack than the
 plan's figures, which come from run 031's layout: the ADC samples through
 the partitions (1.342 ns against 1.139 ns) and the timed reset to
-``u_row3`` (1.163 ns against 1.063 ns), each over the check's 0.10 ns. TRIAL_SIGNOFF_PLACEHOLDER
+``u_row3`` (1.163 ns against 1.063 ns), each over the check's 0.10 ns.
+
+The top's sign-off on trial B's finals (its own folder, run 031's partition
+sign-off beside it, without ``--record``)::
+
+    figures: ... cell_area_um2=8.7208e+05 wire_length_um=5.1819e+06 power_mw=105.88 period_ns=7.142 setup_slack_ns=0.19844 hold_slack_ns=0.072929 timed_endpoints=28166
+    SIGNOFF PASS spb_top: 31 passed; not applicable: frozen, rebuilt, faults
 
 What it decided
 ---------------
@@ -209,7 +215,8 @@ What it decided
 * The third ECO round repairs what the second round's reroute leaves, as
   the trial on run 031's finals showed.
 * The rule for starting detailed routing is met in a trial (B: no overflow,
-  +0.010 ns at the end of global route, and its finals pass flat timing),
+  +0.010 ns at the end of global route, and its finals pass flat timing
+  and the top's sign-off),
   which is the third attempt; it stays out of the release's flow until a
   clean run of its own, since its first ECO round took 2 h 32 min, most of
   it in the detailed router. The miss stays a row of ``signoff/pending``.

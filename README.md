@@ -127,15 +127,15 @@ Open (each is a row of `signoff/pending`):
 - the rule for starting detailed routing: runs 030 to 032 reach the end of
   global route with 62 gcells of overflow at the bank channels' mouths and
   -0.164 ns of setup, against no overflow and 2% of the period; detailed
-  routing then ends clean in 66 min. Three attempts are recorded (the
-  pending row lists them). The third, a setup and hold repair after the
-  antenna diodes on a placement whose repeaters of passing nets leave the
-  bank channels, met the rule in a trial (no overflow, +0.010 ns) and its
-  finals pass flat timing (run 032's record; its bus plan check fails two
-  slack columns, where it has more slack than the plan's figures); it is not in the release's
-  flow, since the first ECO round's reroute on it kept the detailed router
-  busy for 1 h 47 min (43 iterations), and it needs a clean run of its own
-  first;
+  routing then ends clean in 66 min. Three attempts are recorded (the pending
+  row lists them). The third, a setup and hold repair after the antenna diodes
+  on a placement whose repeaters of passing nets leave the bank channels, met
+  the rule in a trial (no overflow, +0.010 ns) and its finals pass flat timing
+  and the top's sign-off (run 032's record; its bus plan check fails two slack
+  columns, where it has more slack than the plan's figures); it is not in the
+  release's flow, since the first ECO round's reroute on it kept the detailed
+  router busy for 1 h 47 min (43 iterations), and it needs a clean run of its
+  own first;
 - (not in the pending list) the tie cells at `u_row3`'s unused point inputs (eight partition pins each)
   carry up to 716 fF on the flow's extraction against the 300 fF
   `max_capacitance` of `sg13g2_tielo`; their nets are constant, and neither
