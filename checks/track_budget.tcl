@@ -13,11 +13,11 @@ set usable_share {Metal2 0.70 Metal3 0.95 Metal4 0.95 Metal5 0.95 TopMetal1 1.00
 set layers [dict keys $usable_share]
 
 # Over the banks global routing leaves far fewer Metal5 tracks than the bank grid does (0 to
-# 3 a gcell in run 016, where 5 to 11 are free), so they count at 0.15.
+# 3 a gcell, where 5 to 11 are free), so they count at 0.15.
 set bank_share {Metal2 0.70 Metal3 0.95 Metal4 0.95 Metal5 0.15 TopMetal1 1.00}
 
-# Global routing in run 016 overflowed at a channel filled to 0.90 of these tracks, so a cut
-# may use 0.85 of them.
+# Global routing overflows at a channel filled to 0.90 of these tracks, so a cut may use 0.85
+# of them.
 set fill_limit 0.85
 
 # A cut is one gcell of the global router wide (15 Metal2 pitches).

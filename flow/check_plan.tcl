@@ -21,9 +21,9 @@ if {$level eq "spb_row"} {
     north {adc_in_* pt_out_* reg_in_* reg_rdata_out_* rst_n scan_out* scan_en_thru scan_ret_in* row_id* clk}
     south {adc_out_* pt_in_* reg_out_* reg_rdata_in_* rst_thru_n scan_in* scan_en scan_ret_out*}
   }
-  # The 54% target counts the routed partition. The clock tree, hold buffers and antenna
-  # diodes still to come added 5.4% to the placed cell area in run 017, so a placed
-  # partition is held to 54% / 1.054.
+  # The 54% target counts the routed partition, and the clock tree, hold buffers and antenna
+  # diodes still to come add about 5.4% to the placed cell area, so a placed partition is held
+  # to 54% / 1.054.
   set utilization_target [expr {54.0 / 1.054}]
   set signal_top_layer Metal4
   set supply_layer TopMetal1

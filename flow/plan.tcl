@@ -7,9 +7,9 @@ set top_core_width 1529.28
 # partition cores are sized to this utilization (cells over core)
 set row_utilization 0.54
 
-# The floorplan measures the synthesized netlist. Placement repair and feedthrough buffers, the
-# clock tree, hold buffers and antenna diodes made the routed partition 13.7% larger than
-# that (run 007), and utilization is counted on the routed partition.
+# The floorplan measures the synthesized netlist, but utilization is counted on the routed
+# partition, which placement repair, feedthrough buffers, the clock tree, hold buffers and
+# antenna diodes make about 13.7% larger.
 set row_placement_growth 1.14
 
 # clock trunk over the partitions, centred on the spine

@@ -1,15 +1,9 @@
-# Top level: ECO repair on the routed wires, antennas, fill, and the final database, DEF,
-# netlist and parasitics. The stage runs three times. ECO_ROUND=1 repairs route.odb and writes
-# eco1.odb with its extracted parasitics; ECO_ROUND=2 repairs what the first round's reroute
-# left and writes eco2.odb; ECO_ROUND=3 repairs what the second round's reroute left, if
-# anything, then fills and writes the finals. In run 026 one round read -0.162 ns before its
-# reroute and -0.609 ns after it (a gate of size 2 on 0.235 pF that the reroute lengthened),
-# with 8 pins over the slew limit. In run 031 the second round, then the last, sized up three
-# drivers near their capacitance limit and left hold at +0.050 ns on its estimate, and its
-# reroute gave -0.002 ns at fast on the final extraction (u_bank_writer.write_address[83]).
-# The same round run again on those finals (a trial) put in 9 hold buffers and ended at
-# +0.051 ns, setup unchanged at +0.061 ns. A round that finds nothing to repair only fills
-# and writes.
+# Top level ECO rounds on the routed wires, then antennas, fill and the finals
+#
+# Each round's reroute moves what its repair timed, by up to a few tenths of a nanosecond, so
+# the stage runs up to three times (ECO_ROUND=1, 2, 3), each on the extracted parasitics of
+# the round before. The third writes the finals, and a round that finds nothing to repair only
+# fills and writes.
 
 set ::clock_tree_built 1
 source flow/top_kit.tcl
@@ -59,8 +53,9 @@ proc buffer_beside {inst pin cell name net_name} {
   return [get_pins -of_objects [get_nets -of_objects [lindex $loads 0]] -filter "direction == output"]
 }
 
-# A repair by sizes alone read about 0.4 ns better than its routes in run 022, and its worst paths were long nets of the pairing datapath driven
-# by gates of size 1 or 2, for which the kit has no larger size. Such a driver gets a buffer
+# A repair by sizes alone reads about 0.4 ns better than its routes, where the worst paths are
+# long nets of the pairing datapath driven by gates of size 1 or 2, for which the kit has no
+# larger size. Such a driver gets a buffer
 # beside it that takes over its loads, when the net's extracted load is over 30 fF per unit of
 # drive strength. A buffer, inverter or flip-flop over 12 fF per unit gets the next size.
 proc strengthen_drivers {margin} {
@@ -91,9 +86,9 @@ proc strengthen_drivers {margin} {
 }
 
 # Drivers of nets over the slew or capacitance limit. The resizer's repair_design sees no
-# parasitics on the nets that it builds on a routed database, and in run 025 its fanout
-# buffers (it counts the antenna diodes as fanout, which sign-off does not) left buffers of
-# size 1 on 0.95 pF and 6.9 ns of slew. Here a buffer or inverter that drives such a net gets
+# parasitics on the nets that it builds on a routed database, and it counts the antenna diodes
+# as fanout, so its own fanout buffers can end up as size 1 on nearly 1 pF. Here a buffer or
+# inverter that drives such a net gets
 # its largest size, and any other driver a sg13g2_buf_16 beside it that takes over its loads.
 proc electrical_drivers {} {
   set drivers {}
@@ -123,14 +118,12 @@ proc electrical_drivers {} {
 }
 
 # The timer counts a pin over its capacitance limit only when it is over by more than its
-# tolerance of 1e-15 in SI units, one femtofarad, which sign-off does not: in run 030 the
-# last round saw no violation at place36627/X (sg13g2_buf_1, 300.6 fF on the flow's own
-# extraction against 300 fF), and sign-off failed the pin at 300.3 fF. The last round's
-# reroute, antenna diodes and fill also come after its check. So the rounds after the first
+# tolerance of 1e-15 in SI units, one femtofarad, which sign-off does not, and the last round's
+# reroute, antenna diodes and fill come after its check. So the rounds after the first
 # also take every driver whose net is loaded at slow to within capacitance_margin of its limit, the
-# kit's max_capacitance of the driving pin at slow. Tie cells are left out: their nets are
-# constants, which neither the timer nor sign-off checks (run 030's sign-off passed the shared
-# tie nets at the partitions' unused inputs, up to 716 fF on the flow's extraction).
+# kit's max_capacitance of the driving pin at slow. Tie cells are left out, since their nets
+# are constants that neither the timer nor sign-off checks, and check-tie-load holds them to
+# their limit.
 set capacitance_margin 0.03
 proc capacitance_limits {} {
   set liberty $::cell_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
@@ -227,8 +220,8 @@ proc strengthen_electrical {} {
 # the centre of its loads takes them over, which halves the wire behind each driver. The
 # timer keeps the old extracted wire on a net whose driver changed, so it can't tell whether
 # the strongest size was enough: every net that was over the limit before the ECO and whose
-# loads span more than split_span um is split as well. In run 025's second round a buf_16
-# left 3.3 ns of slew at the far end of 1.1 mm of records data.
+# loads span more than split_span um is split as well, because a buf_16 alone can leave over
+# 3 ns of slew at the far end of a millimetre of records data.
 set split_span 400
 proc split_long_nets {candidates} {
   set block [ord::get_db_block]
@@ -264,7 +257,7 @@ proc split_long_nets {candidates} {
 
 # Registers on the pairing unit's early clocks (clock_selects, clock_tilt) that sit on a port
 # path, as the first or last flip-flop of a scan chain can: sign-off holds a port register to
-# 0.5 ns of the mean clock arrival, and in run 025 u_pair.a_select[12] came 0.588 ns early. Such
+# 0.5 ns of the mean clock arrival, and such a register can come about 0.6 ns early. Such
 # a register moves to the nearest leaf of the registers' tree that has room, and both clock
 # nets are routed again.
 proc port_registers_on_early_clocks {} {
@@ -337,8 +330,8 @@ proc move_to_register_tree {insts} {
 }
 
 # The first chain ends at scan_out[0] behind the top's own scan segment in the sc_clk domain,
-# which sign-off's shift mode holds against the main clock's mean arrival: in run 025 its hold
-# at fast missed by 0.103 ns, with 3 ns of setup to spare. A delay cell goes in front of the
+# which sign-off's shift mode holds against the main clock's mean arrival. Its hold at fast
+# misses by about 0.1 ns, with 3 ns of setup to spare, so a delay cell goes in front of the
 # port's output buffer.
 proc delay_scan_out {port} {
   set net [get_nets $port]
@@ -366,20 +359,14 @@ proc unrouted_nets {block} {
 }
 
 # The incremental global route sees only the tracks that the routed wires leave free, and sends
-# a rerouted net far round a column whose vertical tracks are all taken: in run 028's first
-# round, a 220 um net (net25866) got 1,133 um of wire and a 930 um one (net26282) went from
-# 327 to 663 fF, and setup went from +0.056 ns as repaired to -0.769 ns as rerouted. The
-# detailed router sees the real tracks. So each rerouted net also gets a guide over its pins'
-# bounding box on every signal layer, beside its global route, and the detailed router takes
-# the shorter path wherever one is free. On run 028's routed top this gave 76 mm of wire on
-# the first round's rerouted nets, against 115 mm before the round and 122 mm with the global
-# routes alone, and setup -0.371 ns at one endpoint (TNS -0.371 ns) instead of -0.769 ns.
-# In that trial's second round the detailed router stopped in its guide-tile iterations
-# (vector::_M_fill_insert), also with the first round's guides taken out; with the guide left
-# off nets whose box is over 100 um both ways (2 of 66 there, 41 of 636 in the first round) it
-# ended clean. So such nets keep their global route alone; should the router still stop, it
-# runs again without these guides. The guides leave the database once it is routed, so that
-# each round starts from the global router's guides.
+# a rerouted net far round a column whose vertical tracks are all taken (a 220 um net can get
+# over a millimetre of wire). The detailed router sees the real tracks. So each rerouted net
+# also gets a guide over its pins' bounding box on every signal layer, beside its global route,
+# and the detailed router takes the shorter path wherever one is free. The detailed router can
+# stop in its guide-tile iterations (vector::_M_fill_insert) on a guide over 100 um both ways,
+# so such nets keep their global route alone; should the router still stop, it runs again
+# without these guides. The guides leave the database once it is routed, so that each round
+# starts from the global router's guides.
 set pin_guide_width [ord::microns_to_dbu 100]
 proc guide_over_pins {block nets} {
   set tech [ord::get_db_tech]
@@ -434,13 +421,9 @@ proc guide_over_pins {block nets} {
 }
 
 # A flip-flop or latch that the clock tree left on a branch net of a tree, not on a leaf, sees
-# that net's transition: in run 029 the first chain's lock-up latch (scan_lockup_0/GATE_N) hung
-# on clknet_7_69_0_clock_registers, 263 fF behind a sg13g2_buf_8 with three leaf buffers, at
-# 199 ps at typical against 150 ps, and the nearest leaf with room was 509 um away. Such a
-# clock pin gets a buffer of its own beside it. On run 029's finals (a trial) the latch's clock
-# transition went from 277 to 41 ps at slow, its paths kept +1.62 ns of setup and +0.32 ns of
-# hold in func, and the worst setup and hold did not move. On run 029's routed top this rule
-# takes two pins: the latch and records[172]/CLK (on clknet_5_7_0_clock_bank_writes).
+# that net's transition, which can be 200 ps at typical against the 150 ps limit, and a leaf
+# with room can be half a millimetre away. Such a clock pin gets a buffer of its own beside
+# it, which brings its transition to about 40 ps at slow.
 set branch_sink_slew 0.21
 proc buffer_branch_sinks {} {
   set block [ord::get_db_block]
@@ -515,7 +498,7 @@ if {$missed} {
   }
 
   # With its neighbours locked, the legalizer can leave an upsized cell on top of a new one
-  # (DPL-0005, seen on run 023's routed top). A second pass with every cell free moves only
+  # (DPL-0005). A second pass with every cell free moves only
   # what still overlaps, and the nets of whatever moved are routed again below.
   if {[catch {check_placement -verbose}]} {
     detailed_placement

@@ -124,9 +124,9 @@ foreach bank $banks {
 }
 set channel_core_rows [to_rows [expr {$channel_content / $top_utilization / $bank_width}]]
 # Every net of a bank channel leaves it through its mouth at the spine, on Metal3 and Metal5.
-# The track budget (check-track-budget, run 019) found up to 398 nets at the mouth of a 17-row
-# channel, against 267 usable tracks, about 15.7 a row. A band of 9 rows in the middle of each
-# channel therefore holds no cells, only wires, which makes 26 rows and about 408 tracks.
+# The track budget (check-track-budget) counts up to 398 nets at the mouth of a 17-row channel,
+# against 267 usable tracks, about 15.7 a row. A band of 9 rows in the middle of each channel
+# therefore holds no cells, only wires, which makes 26 rows and about 408 tracks.
 set route_rows 9
 set bank_channel_rows [expr {$channel_core_rows + 2 + $route_rows}]
 puts [format "Bank channel: %.0f um2 for two banks, %d rows at %.0f%% and a halo row at each bank" \

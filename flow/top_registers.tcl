@@ -13,12 +13,10 @@ proc row_pieces {x1 y1 x2 y2} {
 }
 
 # Places each cell at the free place nearest to its target, in the rows of a box. Cells go in
-# order of target x, and of name where targets share an x (the timer lists fanin and fanout
-# cells in an order that changes from run to run, and run 028's floorplan placed 120 bank
-# address registers elsewhere than run 026's from the same netlist). Each row fills from the
-# west, so a cell never lands on another. A
-# cell keeps free room beside it, so that the rows end at about the given density and ties,
-# buffers and hold delays can still sit next to it.
+# order of target x, and of name where targets share an x, because the timer lists fanin and
+# fanout cells in an order that changes from one session to the next. Each row fills from the
+# west, so a cell never lands on another. A cell keeps free room beside it, so that the rows
+# end at about the given density and ties, buffers and hold delays can still sit next to it.
 proc place_near {targets box density} {
   lassign $box x1 y1 x2 y2
   set fronts {}

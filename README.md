@@ -9,7 +9,7 @@ records into 16 SRAM banks, which a fit unit reads four columns at a time.
 
 ![Top level at the frozen outline](doc/images/spb_top_small.png)
 
-Release 1.0 is commit `d3c9e7a` (tag `release-1.0`). Run 032, one `make signoff THREADS=8`
+Release 1.0 is commit `d3c9e7a`. Run 032, one `make signoff THREADS=8`
 from a clean clone of that commit with an empty build folder (4 h 36 min,
 no stop), gives `SIGNOFF PASS spb_row: 28 passed` and `SIGNOFF PASS spb_top:
 30 passed` (setup +0.206 ns at slow, hold +0.072 ns), and every one of the
