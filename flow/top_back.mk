@@ -34,13 +34,13 @@ $(TOP_DIR)/cts.odb: $(TOP_DIR)/cts.key
 
 # antenna diodes at the partitions' edges, global routing and repair on its parasitics
 $(TOP_DIR)/global_route.key: $(TOP_DIR)/cts.odb FORCE
-	@$(KEY) $@ $< flow/top_global_route.tcl $(TOP_COMMON) $(TOP_SDC_FILES)
+	@$(KEY) $@ $< flow/top_global_route.tcl flow/route_trace.tcl $(TOP_COMMON) $(TOP_SDC_FILES)
 
 $(TOP_DIR)/global_route.odb: $(TOP_DIR)/global_route.key
 	$(TOP_ENV) IN=$(TOP_DIR)/cts.odb OUT=$@ $(OPENROAD) flow/top_global_route.tcl 2>&1 | tee $(TOP_DIR)/global_route.log
 
 $(TOP_DIR)/route.key: $(TOP_DIR)/global_route.odb FORCE
-	@$(KEY) $@ $< flow/top_detail_route.tcl $(TOP_COMMON)
+	@$(KEY) $@ $< flow/top_detail_route.tcl flow/route_trace.tcl $(TOP_COMMON) $(TOP_SDC_FILES)
 
 $(TOP_DIR)/route.odb: $(TOP_DIR)/route.key
 	$(TOP_ENV) IN=$(TOP_DIR)/global_route.odb OUT=$@ $(OPENROAD) flow/top_detail_route.tcl 2>&1 | tee $(TOP_DIR)/route.log

@@ -126,8 +126,8 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/congestion_repair_design.rpt
 
-# Every failing endpoint is repaired here. With only the worst tenth, 134 endpoints were left
-# at -0.301 ns (run 019), and the routed database can only be resized.
+# Every failing endpoint is repaired here, not only the worst tenth, because the routed
+# database can only be resized.
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_last_gasp
 repair_timing -hold -hold_margin 0.06
@@ -135,9 +135,8 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/congestion_repair_timing.rpt
 
-# The incremental route moves wires that the hold repair had timed: in run 025 hold read
-# -0.180 ns after it, where a second repair on a copy met it with 36 buffers. So hold is
-# repaired once more on the new routes.
+# The incremental route moves wires that the hold repair had timed, and hold then misses by
+# up to 0.2 ns. So hold is repaired once more on the new routes.
 estimate_parasitics -global_routing
 report_slacks "after the first repair:"
 repair_timing -hold -hold_margin 0.06
@@ -146,11 +145,9 @@ detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/congestion_repair_hold.rpt
 
 # Diodes for the top's own nets go in here, on the global routes, so that detailed routing
-# takes them in its own passes. Placed on the routed wires instead (run 024), 393 nets needed
-# diodes after routing, and their one round of rerouting took an hour and all of the router's
-# iterations. Repair here once did not end in half an hour, when it could also add jumpers
-# and rerouted long nets through the gcells that kept their overflow; global routing now
-# ends without overflow, and diodes alone reroute only their short stubs. The margin covers
+# takes them in its own passes. Placed on the routed wires instead, some 400 nets need diodes
+# and their rerouting takes an hour. Jumpers are left out, since each one reroutes a long net
+# through crowded gcells, and diodes alone reroute only their short stubs. The margin covers
 # the difference between global and detailed routes.
 set antenna_start [clock seconds]
 repair_antennas -diode_only -ratio_margin 30 -iterations 3 -allow_congestion
@@ -163,6 +160,19 @@ if {[catch {check_placement -verbose}]} {
 puts "antenna repair at global route: [expr {[clock seconds] - $antenna_start}] s"
 check_antennas
 
+# The diodes and their incremental routes cost about 0.2 ns of setup, which nothing would
+# repair before detailed routing. One more repair follows them.
+estimate_parasitics -global_routing
+report_slacks "after the antenna diodes:"
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_last_gasp
+repair_timing -hold -hold_margin 0.06
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/congestion_after_diodes.rpt
+check_antennas
+
 estimate_parasitics -global_routing
 report_repaired
+source flow/route_trace.tcl
+trace_paths $report_dir/global_route_trace 100 global_route
 save_stage
