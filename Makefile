@@ -28,7 +28,7 @@ ROW_SDC := constraints/spb_row_func.sdc
 ROW_SDC_FILES := $(ROW_SDC) constraints/spb_row_ports.sdc $(SIGNOFF_SDC)
 ROW_PLACE_DENSITY ?= 0.62
 ROW_ENV := DESIGN=spb_row SDC=$(ROW_SDC) SRAMS= TOP_LAYER=Metal4
-FLOW_COMMON := flow/kit.tcl flow/procs.tcl
+FLOW_COMMON := flow/kit.tcl flow/procs.tcl flow/spares.tcl
 
 .PHONY: FORCE synth-row floorplan-row pdn-row global-place-row place-row report-row ci-row clean-row
 FORCE:

@@ -350,6 +350,85 @@ Inside, each is bounded to one period of its clock on its way to the
 synchronizer. The fit port and the register port do not accept a transfer
 while the logic behind them is in reset.
 
+Spare cells
+-----------
+
+Both levels carry clusters of spare cells, so that a later functional change
+can be made in the metal layers alone. Every cluster contains the same cells,
+named ``spare_<cluster>_<role>``:
+
+=========================  =====  ============================================
+Cell                       Count  Roles
+=========================  =====  ============================================
+``sg13g2_inv_1``           2      ``inv_0``, ``inv_1``
+``sg13g2_nand2_1``         2      ``nand_0``, ``nand_1``
+``sg13g2_nor2_1``          2      ``nor_0``, ``nor_1``
+``sg13g2_a21oi_1``         1      ``aoi``
+``sg13g2_o21ai_1``         1      ``oai``
+``sg13g2_mux2_1``          1      ``mux``
+``sg13g2_buf_8``           1      ``buffer``, for a weak driver or a long wire
+``sg13g2_dlygate4sd3_1``   1      ``delay``, for a hold repair
+``sg13g2_antennanp``       2      ``diode_0``, ``diode_1``, for an antenna
+                                  repair on a rerouted net
+``sg13g2_sdfrbpq_1``       2      ``flop_0``, ``flop_1``
+``sg13g2_tielo``           4      ``tielo_0`` to ``tielo_3``
+``sg13g2_tiehi``           1      ``tiehi_0``
+=========================  =====  ============================================
+
+Every input of a spare is tied and every gate output is left open. A tie
+drives at most 8 inputs, the kit's fanout limit, and its load stays far below
+the 300 fF ``max_capacitance`` of the tie cells at slow. The flip-flops are
+the scan flip-flops of the rest of the netlist, and each one is a clock sink
+of the tree like any register. Its ``CLK`` hangs from the tree of the clock
+group of the registers beside it, ``D`` is tied low, ``RESET_B`` is tied
+high, ``SCE`` is on the scan enable, and it has its own place in a scan chain
+(``SCD`` from the flip-flop before it, ``Q`` to the one after it).
+``flow/spares.tcl`` builds one cluster at a given point, and both levels use
+it.
+
+In ``spb_row`` there are 20 clusters, 400 cells in all, on a grid of 10
+columns by 2 rows over the whole core, at a pitch of 152 um in x and 183 um
+in y. Each cluster starts at its grid point, x = 80.8 um plus a multiple of
+152.0 um and y = 95.4 or 278.8 um in the partition's own coordinates, and
+takes about 25 um by four rows from there.
+They are added after global placement, legalized with the rest of the logic
+and then fixed, so no later stage moves them. All 40 flip-flops are on
+``clk``, because every register near the grid points is. The chains take
+them by location like any other flip-flop (8 to 14 in each chain), and each
+chain is 407 flip-flops long in a partition.
+Because the four rows are copies of one partition, each of its spares exists
+four times in the block.
+
+In ``spb_top`` the clusters lie in the north band, near the fit port, the
+pairing unit, the register master and the ADC station, and along the spine,
+never in the mouth of a bank channel. Their flip-flops near the register
+front end are on ``sc_clk``, and the others on the group of the registers
+beside them.
+
+A metal-only change uses the spares as follows:
+
+* A spare flip-flop takes the place of a register by rewiring only ``D``
+  (from its tie to the new logic) and ``Q`` (to the new loads). ``CLK``,
+  ``SCE`` and ``SCD`` stay, and ``Q`` keeps driving the next flip-flop of its
+  chain, so neither the tree nor the chains change. The flip-flop should come
+  from the clock group of the logic that it joins, because another group at
+  the top is up to 0.4 ns early or late. A register that needs the reset also
+  moves ``RESET_B`` from its tie to the level's synchronized reset.
+* A spare gate is used by moving its inputs from their tie to the logic's
+  nets and connecting its output. An input that is not needed stays on the
+  tie, and a tie left with no load stays in place.
+* New wires must not break an antenna rule, since no diode can be added. A
+  long new net takes one of the cluster's diodes instead.
+
+The spare map of each level is part of the hand-off set
+(``spb_row/spb_row_spares.txt`` and ``spb_top/spb_top_spares.txt``), written
+by ``flow/spare_map.tcl`` from the final database. It has one line for every
+spare cell, with its name, its cell, its clock group (for a flip-flop only)
+and the lower-left corner of its place in um, in the level's own
+coordinates. At the top the clock group is the name of the tree group
+(``clock_registers``, for example), and in the partition the clock net that
+the group had before the tree was built.
+
 Open limits
 -----------
 

@@ -41,8 +41,12 @@ global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSIT
 estimate_parasitics -placement
 repair_design
 
+# spare cells, legalized with the rest and held there
+source flow/spares.tcl
+row_spares
 set_placement_padding -global -left 0 -right 0
 detailed_placement
+hold_spares
 check_placement -verbose
 
 save_stage

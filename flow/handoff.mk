@@ -57,9 +57,23 @@ $(HANDOFF_VIEWS)/spb_top_%.sdc: $(HANDOFF_VIEWS)/top_constraints.key
 	  SPEF_FILES="slow $(TOP_DIR)/final_slow.spef fast $(TOP_DIR)/final_fast.spef" \
 	  SRAM=$(SRAM) ROW_VIEWS=$(ROW_FINAL_VIEWS) $(OPENROAD) $(HANDOFF_SCRIPT) 2>&1 | tee $(HANDOFF_VIEWS)/spb_top_$*.log
 
+# spare maps, one line a spare cell
+$(HANDOFF_VIEWS)/row_spares.key: FORCE
+	@$(KEY) $@ $(ROW_DIR)/final.odb flow/spare_map.tcl
+
+$(HANDOFF_VIEWS)/spb_row_spares.txt: $(HANDOFF_VIEWS)/row_spares.key
+	IN=$(ROW_DIR)/final.odb OUT=$@ $(OPENROAD) flow/spare_map.tcl 2>&1 | tee $(HANDOFF_VIEWS)/spb_row_spares.log
+
+$(HANDOFF_VIEWS)/top_spares.key: FORCE
+	@$(KEY) $@ $(TOP_DIR)/final.odb flow/spare_map.tcl
+
+$(HANDOFF_VIEWS)/spb_top_spares.txt: $(HANDOFF_VIEWS)/top_spares.key
+	IN=$(TOP_DIR)/final.odb OUT=$@ $(OPENROAD) flow/spare_map.tcl 2>&1 | tee $(HANDOFF_VIEWS)/spb_top_spares.log
+
 HANDOFF_MADE := $(HANDOFF_VIEWS)/spb_top.lef \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_VIEWS)/spb_top_$(corner).lib) \
-  $(foreach level,spb_row spb_top,$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_VIEWS)/$(level)_$(mode).sdc))
+  $(foreach level,spb_row spb_top,$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_VIEWS)/$(level)_$(mode).sdc)) \
+  $(foreach level,spb_row spb_top,$(HANDOFF_VIEWS)/$(level)_spares.txt)
 
 # Copies a file into the hand-off and lists it in the manifest with what made it.
 # Arguments: name in the hand-off, source, origin (no commas or quotes).
@@ -84,6 +98,7 @@ handoff: $(HANDOFF_MADE) $(TOP_ABSTRACT_GDS)
 	$(call handoff_file,spb_row/spb_row_typ.spef,$(ROW_DIR)/final_nominal.spef,OpenRCX in flow/finish.tcl on the nominal rules (make final-row))
 	$(call handoff_file,spb_row/spb_row_fast.spef,$(ROW_DIR)/final_fast.spef,OpenRCX in flow/finish.tcl with capacitance x0.88 (make final-row))
 	$(foreach mode,$(HANDOFF_MODES),$(call handoff_file,spb_row/spb_row_$(mode).sdc,$(HANDOFF_VIEWS)/spb_row_$(mode).sdc,write_sdc in $(HANDOFF_SCRIPT) from constraints/spb_row_$(mode).sdc (make handoff)))
+	$(call handoff_file,spb_row/spb_row_spares.txt,$(HANDOFF_VIEWS)/spb_row_spares.txt,flow/spare_map.tcl on final.odb (make handoff))
 
 	$(call handoff_file,spb_top/spb_top.gds,$(TOP_ABSTRACT_GDS),strm2gds from final.def with spb_row as an empty cell (make gds-top-abstract))
 	$(call handoff_file,spb_top/spb_top_merged.gds,$(TOP_DIR)/final.gds,strm2gds from final.def with the GDS of spb_row and the banks (make gds-top))
@@ -94,6 +109,7 @@ handoff: $(HANDOFF_MADE) $(TOP_ABSTRACT_GDS)
 	$(call handoff_file,spb_top/spb_top_typ.spef,$(TOP_DIR)/final_typ.spef,OpenRCX in flow/top_eco.tcl on the nominal rules (make final-top))
 	$(call handoff_file,spb_top/spb_top_fast.spef,$(TOP_DIR)/final_fast.spef,OpenRCX in flow/top_eco.tcl with capacitance x0.88 (make final-top))
 	$(foreach mode,$(HANDOFF_MODES),$(call handoff_file,spb_top/spb_top_$(mode).sdc,$(HANDOFF_VIEWS)/spb_top_$(mode).sdc,write_sdc in $(HANDOFF_SCRIPT) from constraints/spb_top_$(mode).sdc (make handoff)))
+	$(call handoff_file,spb_top/spb_top_spares.txt,$(HANDOFF_VIEWS)/spb_top_spares.txt,flow/spare_map.tcl on final.odb (make handoff))
 
 	cd $(HANDOFF).new && for file in $$(awk '$$1 ~ /^spb_(row|top)\// { print $$1 }' MANIFEST); do \
 	  [ -s "$$file" ] || { echo "handoff: $$file is missing or empty"; exit 1; }; \

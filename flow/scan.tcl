@@ -96,6 +96,18 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     odb::dbNet_destroy $tie_net
   }
   lassign [$output_port getFirstPinLocation] found pin_x pin_y
+
+  # The chain can end a millimetre from its pin, and the last flip-flop then drives the whole
+  # wire. A buffer beside it drives the wire instead.
+  set last [lindex $ordered end 2]
+  set driver [odb::dbInst_create $block $port_buffer "scan_out_driver_$chain"]
+  set driven [odb::dbNet_create $block "scan_out_driven_$chain"]
+  [$driver findITerm A] connect $previous
+  [$driver findITerm X] connect $driven
+  set previous $driven
+  $driver setLocation {*}[$last getLocation]
+  $driver setPlacementStatus PLACED
+
   set buffer [odb::dbInst_create $block $port_buffer "scan_out_buffer_$chain"]
   set output_net [odb::dbNet_create $block "scan_out_$chain"]
   $output_port connect $output_net

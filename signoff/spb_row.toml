@@ -22,7 +22,7 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan chains are stitched by the flow after placement"
+reason = "scan chains are stitched by the flow after placement, through the spare flip-flops (spare_*_flop_*) as well, which are added after global placement with D tied low and Q free for a metal-only change"
 
 # Partition budgets from the bus plan. Slot bits of one bus differ in budget
 # and cannot be told apart by a name pattern, so the wide buses keep only the
