@@ -34,7 +34,8 @@ ROW_VIEW_FILES := $(ROW_VIEWS)/spb_row.lef $(ROW_VIEWS)/spb_row_slow.lib $(ROW_V
                   $(ROW_VIEWS)/spb_row_fast.lib
 ROW_PROVISIONAL_FILES := $(ROW_PROVISIONAL_VIEWS)/spb_row.lef $(ROW_PROVISIONAL_VIEWS)/spb_row_slow.lib \
                          $(ROW_PROVISIONAL_VIEWS)/spb_row_typ.lib $(ROW_PROVISIONAL_VIEWS)/spb_row_fast.lib
-TOP_COMMON := flow/top_kit.tcl flow/kit.tcl flow/procs.tcl flow/plan.tcl $(ROW_VIEW_FILES)
+TOP_COMMON := flow/top_kit.tcl flow/top_groups.tcl flow/top_spares.tcl flow/spares.tcl flow/kit.tcl flow/procs.tcl \
+              flow/plan.tcl $(ROW_VIEW_FILES)
 TOP_ENV := DESIGN=spb_top SDC=$(TOP_SDC) SRAMS=$(SRAM) TOP_LAYER=TopMetal1 ROW_VIEWS=$(ROW_VIEWS)
 
 .PHONY: FORCE views-row synth-top floorplan-top pdn-top global-place-top place-top report-top clean-top

@@ -5,6 +5,7 @@
 # arrives at their pin plus the insertion delay that their timing view states.
 
 source flow/top_kit.tcl
+source flow/top_groups.tcl
 read_top_checkpoint $::env(IN)
 estimate_parasitics -placement
 
@@ -56,114 +57,12 @@ proc centre_of {iterms} {
   return [centre_of_points [lmap iterm $iterms {lrange [$iterm getAvgXY] 1 2}]]
 }
 
-# Port registers, as the floorplan finds them: the first registers behind the clk-domain
-# inputs of the north edge and the last ones before its outputs. A clock gate belongs to the
-# ports when every register behind it is a port register.
-set north_inputs [get_ports {adc_* fit_req_valid fit_req_col* fit_req_index* fit_req_count fit_event_done}]
-set north_outputs [get_ports {fit_req_ready fit_rsp_* fit_event_ready}]
-set port_registers {}
-foreach cell [concat [get_fanout -flat -only_cells -endpoints_only -from $north_inputs] \
-                [get_fanin -flat -only_cells -startpoints_only -to $north_outputs]] {
-  dict set port_registers [sta::sta_to_db_inst $cell] 1
-}
-
-# Write registers beside the banks: flip-flops in the bank channels whose data does not come
-# from a bank. Their data comes from the pairing unit in the spine, and in run 021 these paths
-# held the worst setup slack (-0.659 ns), with 1 ns of wire and the register clocked 0.39 ns
-# before its start point, while the requests from them into the banks had 1.0 ns to spare.
-set field [bank_field]
-proc bank_write_register {inst} {
-  if {![beside_banks $inst $::field] || [$inst findITerm D] eq "NULL"} {
-    return 0
-  }
-  set net [[$inst findITerm D] getNet]
-  if {$net eq "NULL"} {
-    return 0
-  }
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
-      return 0
-    }
-  }
-  return 1
-}
-
-# The pairing unit's last stage and the records: the pair registers (charge, position and z of
-# each column) and the record registers that take the tilt correction. In run 029 the paths
-# into them held the worst setup at global route (-0.715, -0.631 and -0.630 ns) and again on
-# the routed top after its ECO (records[255], -0.524 ns), each with 1 to 2 ns of wire and
-# repeaters across the spine. The paths out of the group (the records into the banks' write
-# registers and into the scan chain) had 2.4 ns to spare, and the pair registers feed the
-# records inside it. The record registers' name is that of the top's bus, the others lie in
-# u_pair.
-proc pair_stage_register {inst} {
-  set name [string map {\\ ""} [$inst getName]]
-  return [expr {[string match {records\[*} $name] || [string match {u_pair.pair_charge\[*} $name]
-                || [string match {u_pair.pair_pos\[*} $name] || [string match {u_pair.g_record\[*\].z\[*} $name]}]
-}
-
-# Groups of sinks, each behind a head of its own. The registers behind a gate count for the
-# gate's group when the means are taken.
-set groups {}
-set members {}
-set partition_pins {}
-set gated_nets {}
-set port_gates 0
-foreach iterm [$clock_net getITerms] {
-  set inst [$iterm getInst]
-  set master [$inst getMaster]
-  if {[$master getName] eq "spb_row"} {
-    dict set partition_pins [$inst getName] $iterm
-    continue
-  }
-  if {[$master isBlock]} {
-    dict lappend groups clock_banks $iterm
-    dict set members $inst clock_banks
-    continue
-  }
-  if {[$inst findITerm GCLK] eq "NULL"} {
-    if {[dict exists $port_registers $inst]} {
-      set group clock_port_registers
-    } elseif {[string match "u_pair.*tangent*" [$inst getName]]} {
-      set group clock_tilt
-    } elseif {[string match "u_pair.\[ab\]_select*" [$inst getName]]} {
-      set group clock_selects
-    } elseif {[pair_stage_register $inst]} {
-      set group clock_records
-    } elseif {[bank_write_register $inst]} {
-      set group clock_bank_writes
-    } else {
-      set group clock_registers
-    }
-    dict lappend groups $group $iterm
-    dict set members $inst $group
-    continue
-  }
-  set gated [[$inst findITerm GCLK] getNet]
-  lappend gated_nets $gated
-  set loads {}
-  foreach load [$gated getITerms] {
-    if {[$load isInputSignal]} {
-      lappend loads [$load getInst]
-    }
-  }
-  set others 0
-  foreach load $loads {
-    if {![dict exists $port_registers $load]} {
-      incr others
-    }
-  }
-  if {$others == 0} {
-    set group "clock_port_gate_$port_gates"
-    incr port_gates
-  } else {
-    set group clock_gates
-  }
-  dict lappend groups $group $iterm
-  foreach load $loads {
-    dict set members $load $group
-  }
-}
+# Groups of sinks, each behind a head of its own, as flow/top_groups.tcl finds them
+set clocking [clock_groups]
+set groups [dict get $clocking groups]
+set members [dict get $clocking members]
+set partition_pins [dict get $clocking partition_pins]
+set gated_nets [dict get $clocking gated_nets]
 
 # Root at the pin, and a head for each group at the middle of its sinks
 lassign [$clock_port getFirstPinLocation] found pin_x pin_y
@@ -427,7 +326,9 @@ set bank_write_lag 0.4e-9
 # them, from the table multiplexers and from the tilt register, gain it. Their own outputs
 # have the time to give (above). On run 029's placement, at 4 threads, the group took the end
 # of global route from -0.691 ns to -0.368 ns, for 1,933 hold buffers against 430 (3,700 um2
-# more), most of them where a scan chain steps into or out of the group.
+# more), most of them where a scan chain steps into or out of the group. The chains now enter
+# each group once, through a lock-up latch (flow/top_scan.tcl), so the hold cells left at the
+# tree lie on the functional paths into and out of the late groups.
 set records_lag 0.4e-9
 # The pairing unit's tilt register (eight flip-flops, named after the records' tangent, which
 # it drives) feeds the tilt multipliers of all 16 columns along the spine. In run 023 its
@@ -518,7 +419,18 @@ report_means "mean latency at slow, with the banks' advance:"
 report_slacks "before repair:"
 repair_with_repeaters
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
+set cells_before {}
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] 1
+}
 repair_timing -hold -hold_margin 0.06
+set hold_buffers 0
+foreach inst [$block getInsts] {
+  if {![dict exists $cells_before [$inst getName]]} {
+    incr hold_buffers
+  }
+}
+puts "hold repair at the tree: $hold_buffers buffers inserted"
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -16,6 +16,10 @@ set_placement_padding -global -left 1 -right 1
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY) \
   -timing_driven_net_weight_max 5 -timing_driven_net_reweight_overflow {79 64 49 29 20}
 
+# spare cells
+source flow/top_spares.tcl
+place_top_spares
+
 # The floorplan gives every tied pin its own tie cell, about 7,500 of them, which crowd the bank
 # channels. Placed pins within a square of 30 um share one, which leaves about 1,800 tie cells,
 # keeps each tie net under about 150 um of wire and never puts more than the kit's fanout of 8

@@ -40,8 +40,8 @@ reason = "scan chains are stitched by the flow after placement, through the top'
 
 [[allow]]
 what = "latch"
-names = ["scan_lockup_0"]
-reason = "lockup latch, open while clk is low, between the clk flip-flops of scan chain 0 and its sc_clk segment"
+names = ["scan_lockup_*"]
+reason = "lock-up latches of the scan chains, one where a chain passes from one clock group of the tree to the next and one between the clk flip-flops of chain 0 and its sc_clk segment, each open while the clock of the flip-flop before it is low"
 
 # Budgets in the mode where the specification names none: scan ports in func
 # and the functional ports in shift keep their functional values.
