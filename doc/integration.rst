@@ -399,11 +399,16 @@ chain is 407 flip-flops long in a partition.
 Because the four rows are copies of one partition, each of its spares exists
 four times in the block.
 
-In ``spb_top`` the clusters lie in the north band, near the fit port, the
-pairing unit, the register master and the ADC station, and along the spine,
-never in the mouth of a bank channel. Their flip-flops near the register
-front end are on ``sc_clk``, and the others on the group of the registers
-beside them.
+In ``spb_top`` there are 18 clusters, about 1% of its 27,124 synthesized
+cells. Ten lie in the north band, in the most crowded squares of 150 um near
+the fit port, the pairing unit, the register master, the top's registers, the
+event control and the ADC station, and eight lie in the spine, one beside
+each row of banks, a third of the spine's width in from its edges. None lies
+in the mouth of a bank channel. The flip-flops of the cluster among the
+register front end are on ``sc_clk``, and the others take the clock group of
+the nearest register of the tree. At the top the clusters' tied inputs share
+their tie cells with the logic around them, as every tied pin there does, so
+a change disconnects a spare's input from a shared tie net.
 
 A metal-only change uses the spares as follows:
 
