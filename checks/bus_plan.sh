@@ -1,57 +1,80 @@
 #!/bin/bash
-# Usage: BUS_PLAN_DB=... BUS_PLAN_ROW_DB=... SLACK_VIEW=final|dev|off ROW_NETLIST=... TOP_NETLIST=...
-#        [ROW_SPEF_STEM=... TOP_SPEF_STEM=...] checks/bus_plan.sh OUT_DIR
+# Usage: VIEW=final|estimate ROW_NETLIST=... ROW_SPEF=... TOP_NETLIST=... TOP_SPEF=... | TOP_DB=...
+#        [MODES="func shift"] [CASE=...] checks/bus_plan.sh OUT_DIR
 set -o pipefail
 out=$1
 mkdir -p "$out"
-log=$out/bus_plan.log
+rm -f "$out"/*.log "$out"/flat_slow.spef "$out"/row_func.sdc
 
-# joined SPEF of both levels at the slow corner, as for flat timing
-slack_missing=""
-spef=$out/flat_slow.spef
-case "$SLACK_VIEW" in
-  final)
-    missing=()
-    for file in "$ROW_NETLIST" "$TOP_NETLIST" "${ROW_SPEF_STEM}_slow.spef" "${TOP_SPEF_STEM}_slow.spef"; do
-      [ -f "$file" ] || missing+=("$file")
-    done
-    if [ ${#missing[@]} -ne 0 ]; then
-      slack_missing="flat timing inputs missing: $(printf '%s, ' "${missing[@]}" | sed 's/, $//')"
-    elif [ ! -f "$spef" ] || [ "${ROW_SPEF_STEM}_slow.spef" -nt "$spef" ] || [ "${TOP_SPEF_STEM}_slow.spef" -nt "$spef" ] \
-        || [ "$ROW_NETLIST" -nt "$spef" ] || [ "$TOP_NETLIST" -nt "$spef" ]; then
-      rm -f "$spef"
-      if ! python3 checks/stitch_spef.py --top "${TOP_SPEF_STEM}_slow.spef" --partition "${ROW_SPEF_STEM}_slow.spef" \
-          --top-netlist "$TOP_NETLIST" --partition-netlist "$ROW_NETLIST" \
-          --instance u_row0 --instance u_row1 --instance u_row2 --instance u_row3 --out "$spef.new" \
-          > "$out/stitch_slow.log" 2>&1; then
-        slack_missing="the SPEFs of both levels could not be joined, see $out/stitch_slow.log"
-      else
-        mv "$spef.new" "$spef"
-      fi
-    fi
+fail() {
+  echo "BUS PLAN FAIL: $1"
+  exit 1
+}
+
+# The estimate view takes the top's netlist and parasitics from global route's estimate on
+# TOP_DB, for development before the routed top exists. It never passes.
+case "$VIEW" in
+  final) ;;
+  estimate)
+    [ -f "$TOP_DB" ] || fail "missing $TOP_DB"
+    cat > "$out/estimate.tcl" <<'EOF'
+source flow/top_kit.tcl
+read_top_checkpoint $::env(TOP_DB)
+estimate_parasitics -global_routing -spef_file $::env(OUT)/top_estimate.spef
+write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $::env(OUT)/top_estimate.v
+EOF
+    OUT=$out DESIGN=spb_top SDC=constraints/spb_top_func.sdc TOP_LAYER=TopMetal1 \
+      timeout 1800 openroad -no_init -exit "$out/estimate.tcl" > "$out/estimate.log" 2>&1 \
+      || fail "global route's estimate could not be written, see $out/estimate.log"
+    TOP_NETLIST=$out/top_estimate.v
+    TOP_SPEF=$out/top_estimate_slow.spef
     ;;
-  dev)
-    for file in "$ROW_NETLIST" "$TOP_NETLIST"; do
-      [ -f "$file" ] || slack_missing="flat timing inputs missing: $file"
-    done
-    ;;
-  off)
-    slack_missing="flat timing was not run (SLACK_VIEW=off)"
-    ;;
-  *)
-    slack_missing="SLACK_VIEW must be final, dev or off, not '$SLACK_VIEW'"
-    ;;
+  *) fail "VIEW must be final or estimate, not '$VIEW'" ;;
 esac
 
-SLACK_MISSING="$slack_missing" SPEF=$spef OUT=$out \
-  openroad -no_init -exit checks/bus_plan.tcl 2>&1 | tee "$log"
-status=$?
+for file in "$ROW_NETLIST" "$ROW_SPEF" "$TOP_NETLIST" "$TOP_SPEF" doc/bus_plan.rst ${CASE:+"$CASE"}; do
+  [ -f "$file" ] || fail "missing $file"
+done
 
-verdict=$(grep -E '^BUS PLAN (PASS|FAIL)' "$log" | tail -1)
-if [ $status -ne 0 ] && [ -z "$verdict" ]; then
-  echo "BUS PLAN FAIL: openroad ended with status $status before a verdict, see $log"
-  exit 1
-fi
-if [ "$verdict" != "BUS PLAN PASS" ] || [ $status -ne 0 ]; then
-  exit 1
-fi
+# both levels' parasitics in one file, joined at the partition ports
+python3 checks/stitch_spef.py --top "$TOP_SPEF" --partition "$ROW_SPEF" \
+  --top-netlist "$TOP_NETLIST" --partition-netlist "$ROW_NETLIST" \
+  --instance u_row0 --instance u_row1 --instance u_row2 --instance u_row3 --out "$out/flat_slow.spef" \
+  > "$out/stitch.log" 2>&1 || fail "the SPEFs of both levels could not be joined, see $out/stitch.log"
+
+# spb_row's port delays as its own constraints set them, one port a line
+cat > "$out/row_sdc.tcl" <<'EOF'
+read_liberty $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_verilog $::env(ROW_NETLIST)
+link_design spb_row
+source constraints/spb_row_func.sdc
+write_sdc -no_timestamp $::env(OUT)/row_func.sdc
+EOF
+OUT=$out timeout 600 sta -no_init -no_splash -exit "$out/row_sdc.tcl" > "$out/row_sdc.log" 2>&1 \
+  && [ -s "$out/row_func.sdc" ] || fail "spb_row's constraints could not be written, see $out/row_sdc.log"
+
+# func and shift side by side, one thread each
+modes=${MODES:-func shift}
+for mode in $modes; do
+  MODE=$mode VIEW=$VIEW PLAN=doc/bus_plan.rst ROW_SDC=$out/row_func.sdc SPEF=$out/flat_slow.spef \
+    TOP_NETLIST=$TOP_NETLIST CASE=$CASE \
+    timeout 3600 sta -threads 1 -no_init -no_splash -exit checks/bus_plan.tcl > "$out/$mode.log" 2>&1 &
+done
+wait
+
+failed=0
+for mode in $modes; do
+  grep -v '^Warning' "$out/$mode.log"
+  warnings=$(grep -c '^Warning .*\.spef line' "$out/$mode.log")
+  if [ "$warnings" -ne 0 ]; then
+    echo "BUS PLAN FAIL $mode: $warnings warnings while reading the SPEF, see $out/$mode.log"
+    failed=1
+  fi
+  if ! grep -q "^BUS PLAN \(PASS\|FAIL\) $mode" "$out/$mode.log"; then
+    echo "BUS PLAN FAIL $mode: sta ended without a verdict, see $out/$mode.log"
+  fi
+  grep -q "^BUS PLAN PASS $mode\$" "$out/$mode.log" || failed=1
+done
+[ $failed -eq 0 ] || fail "see the items above"
+[ "$VIEW" = final ] || fail "estimate view, not a sign-off figure"
+echo "BUS PLAN PASS"

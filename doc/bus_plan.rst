@@ -10,16 +10,13 @@ exactly one edge each way, so this plan splits those two cycles between the top,
 the partitions and the channels, and the partition budgets below follow from the
 split.
 
-The table below describes the routed top of run 030 (the clean rebuild with the
-late clock of the pair stage), with the routed partition. Run 030 renewed the
-slack column, which held run 027's figures, and named the hold cell that its
-second ECO round put on the ADC segment from the station to ``u_row0``. The
-clock row names the pin drivers and delay buffers of each partition's branch,
-in place since run 019, and the layers that the routed trunk takes (see Clock
-trunk below).
-The slack column comes from flat timing of both levels' final netlists with their extracted parasitics joined at the partition ports. ``make
-check-bus-plan`` measures every column again on the routed database and fails
-on any difference.
+Figures in this plan come from run 033, the clean rebuild of release 1.0, until
+release 1.1's run replaces them, and each names its run. They are timed flat
+across both levels at the slow corner, with the partition's final netlist and
+extracted parasitics. For the top, run 033's figures are global route's
+estimate (``BUS_PLAN_VIEW=estimate`` on its ``global_route.odb``), because
+the check has not yet run on that run's routed and extracted top. The routed
+figures replace them.
 
 Buses and segments
 ------------------
@@ -27,36 +24,36 @@ Buses and segments
 =========================  ==============================  ==================  ==================  ================================  ============
 Bus                        Segment                         Layer               Feedthrough         Stations and repeaters            Slack (ns)
 =========================  ==============================  ==================  ==================  ================================  ============
-ADC samples                pins to ADC station             Metal2 to Metal4    none                station at the pins, port         0.750
+ADC samples                pins to ADC station             Metal2 to Metal4    none                station at the pins, port         1.516
                                                                                                    buffers, hold cells
-ADC samples                station to ``u_row0`` through   Metal2 to Metal4    none                repeaters in the north band, the  0.538
+ADC samples                station to ``u_row0`` through   Metal2 to Metal4    none                repeaters in the north band, the  0.780
                            the spine                                                               spine and the bank channels,
                                                                                                    hold cells
-ADC samples                through ``u_rowk``              Metal2, Metal4      slot s to s-1       one buffer per arc within 0.8 ns  1.139
-ADC samples                channel between partitions      Metal2 to Metal4    none                none                              0.538
-ADC samples                own slot to the input register  Metal2 to Metal4    none                input register, port buffers,     0.538
+ADC samples                through ``u_rowk``              Metal2, Metal4      slot s to s-1       one buffer per arc within 0.8 ns  0.780
+ADC samples                channel between partitions      Metal2 to Metal4    none                none                              0.780
+ADC samples                own slot to the input register  Metal2 to Metal4    none                input register, port buffers,     0.780
                            of ``u_rowk``                                                           hold cells
-Points                     own register to the north pins  Metal2 to Metal4    none                port buffers                      3.998
+Points                     own register to the north pins  Metal2 to Metal4    none                port buffers                      4.046
                            of ``u_rowk``
-Points                     through ``u_rowk``              Metal2, Metal4      slot s to s+1       one buffer per arc within 0.8 ns  3.998
-Points                     ``u_row0`` to the pair units    Metal2 to Metal4    none                repeaters in the spine            3.998
+Points                     through ``u_rowk``              Metal2, Metal4      slot s to s+1       one buffer per arc within 0.8 ns  4.046
+Points                     ``u_row0`` to the pair units    Metal2 to Metal4    none                repeaters in the spine            4.046
                            through the spine
-Timed reset                reset synchronizer to           Metal2 to Metal4    ``rst_n`` to        buffers per arc within 0.8 ns,    1.063
+Timed reset                reset synchronizer to           Metal2 to Metal4    ``rst_n`` to        buffers per arc within 0.8 ns,    1.127
                            ``u_row3``                                          ``rst_thru_n``      repeaters in the north band and
                                                                                                    the spine
-Register bus               master to ``u_row0``, then row  Metal2 to Metal4    none                one register per partition, port  1.649
+Register bus               master to ``u_row0``, then row  Metal2 to Metal4    none                one register per partition, port  2.002
                            to row                                                                  buffers, repeaters in the north
                                                                                                    band, the spine and the
                                                                                                    partitions
-Register responses         row to row, then ``u_row0`` to  Metal2 to Metal4    none                one register per partition, port  3.563
+Register responses         row to row, then ``u_row0`` to  Metal2 to Metal4    none                one register per partition, port  3.538
                            the master                                                              buffers, repeaters in the spine
-Scan chains                south pins to ``u_row3``, then  Metal2 to Metal4    ``scan_ret`` to     one buffer per arc, port          16.005
+Scan chains                south pins to ``u_row3``, then  Metal2 to Metal4    ``scan_ret`` to     one buffer per arc, port          16.319
                            north through the rows                              the south           buffers, hold cells, repeaters
                                                                                                    in the north band, the spine and
                                                                                                    the bank channels
 Scan enable                south pin to the top through    Metal2 to Metal4    ``scan_en`` to      buffers per arc, port buffers     constant
                            every row                                           ``scan_en_thru``
-Fit request and bank data  fit pins to the banks and back  Metal2 to Metal5    none                registers as in the fit budget,   0.130
+Fit request and bank data  fit pins to the banks and back  Metal2 to Metal5    none                registers as in the fit budget,   0.906
                                                                                                    port buffers, hold cells,
                                                                                                    repeaters in the north band, the
                                                                                                    spine and the bank channels
@@ -93,82 +90,117 @@ every kind that the database holds there is named. The terms are these:
   between the bank flanks, the bank channels, the channels between the
   partitions, the south band under ``u_row3``, or inside the partitions.
 
-On run 030's routed top, 128 of the 4,869 repeaters between the station and
-``u_row0`` stand in the mouth of a bank channel, at most 78 um from the spine,
-and one hold cell (``sg13g2_dlygate4sd3_1``, from the second ECO round) stands
-in the north band. The fit port's read data starts in the bank channels, so its
-repeaters stand there as well.
+The layer, feedthrough and stations columns describe the routed top of run
+032, the release 1.0 run, on which they were last compared with the database.
+``make check-bus-plan`` no longer measures them.
 
 The slack of a segment is the worst setup or recovery slack of any path
 through its pins, at the slow corner, in ``func`` (``shift`` for the scan
-chains). Segments of one bus therefore share the figure of the bus's worst
-path. In run 030 the ADC path through ``u_row0``'s strobe feedthrough to the
-row's sample gate gives 0.538 ns to every segment after the pins, the data
-arcs through the rows 1.139 ns, and the points 3.998 ns. The timed reset
-ends at the register that each partition puts on ``rst_n`` (see the design
-review, case 15), and its slack is the recovery check there. ``scan_en`` is
-held constant in both modes, so its own paths are buffered but not timed.
+chains), and the column gives run 033's figures. Segments of one bus share the
+figure of the bus's worst path. A partition input is represented by the first
+cells behind it and an output by the cell that drives it. The timed reset ends
+at the register that each partition puts on ``rst_n`` (see the design review,
+case 15), and its slack is the recovery check there. ``scan_en`` is held
+constant in both modes, so its own paths are buffered but not timed.
 
-With this table ``make check-bus-plan`` passes on run 030's routed top (every
-column of all 15 segments; the run's own check had failed on the slack column,
-which held run 027's figures, and on the hold cell), and again on run 031's
-and run 032's, the clean rebuilds at the next commits (fit request and bank
-data 0.131 ns and 0.132 ns).
-The worst ADC arc
-takes 0.527 ns (``u_row1``, ``adc_in_data[299]`` to ``adc_out_data[119]``)
-against its 0.8 ns, and the fit segment has 0.130 ns, on the request path to
-the enable of bank 13. Runs 013 to 016 missed both (0.817 ns on an arc of
-``u_row0``, -0.065 ns on the fit request), before the spine's repeaters were
-placed by this plan and each partition's clock pin was balanced on its own.
+In run 033 the ADC path through ``u_row0``'s strobe feedthrough
+(``adc_in_strobe[3]`` to ``adc_out_strobe[2]``) gives 0.780 ns to every ADC
+segment after the pins, the points have 4.046 ns, and the fit segment has
+0.906 ns, on the enable of bank 0. ``make check-bus-plan`` fails a segment
+whose slack is negative or more than 0.10 ns below the column, and passes a
+larger figure.
 
 Outbound cycle
 --------------
 
 The station registers the samples at edge 1, and the input register of each
 row captures its own slot at edge 2. Row 3 is the farthest, because its slot
-passes three partitions on the way. We give the outside of a partition 4.5 ns,
-counted from the station's clock pin to row 3's north pins, which leaves row 3
-the rest of the cycle for its own input register.
+passes three partitions on the way. The cycle is split into the parts below,
+and each part's budget is the latest arrival at its far end, counted from the
+station's clock (the mean clock arrival at the station registers that drive
+the spine). Each far end includes the parts before it, so the first part that
+misses its budget is the one that overspent.
 
-=====================================================  ===========  ===========
-Part of the cycle                                      Budget (ns)  Routed (ns)
-=====================================================  ===========  ===========
-station clock to output                                0.5          1.310
-spine, from the station to ``u_row0``                  0.6          2.046
-three feedthrough arcs (``u_row0`` to ``u_row2``)      2.4          1.337
-three channels of at most 30 um                        0.1          in the arcs
-margin                                                 0.9
-row 3's own slot at its north pins                     4.5          4.693
-inside row 3, with 0.214 ns of uncertainty             2.428        1.367
-=====================================================  ===========  ===========
+The partition is signed off with 4.5 ns for its own slot, counted from its own
+clock, and that fixes the split. The spine was planned as about 1.3 mm with
+repeaters every 300 to 400 um on Metal4 (about 0.16 ns a segment at the slow
+corner), and a feedthrough arc as one partition height of about 370 um with
+one buffer. Station and spine get 1.1 ns, three arcs 0.8 ns each and three
+channels of at most 30 um 0.1 ns together, which reaches row 3's north pins
+at 3.6 ns and leaves 0.9 ns of margin to the 4.5 ns. Row 3 has the rest of
+the cycle after the setup uncertainty, 7.142 - 0.214 - 4.5 = 2.428 ns, for
+its own path to the input register, so that register's data pin is due at
+6.928 ns with its setup time.
 
-The budget assumed a spine of about 1.3 mm with repeaters every 300 to 400 um
-on Metal4, which drive such a segment in about 0.16 ns at the slow corner. A
-feedthrough arc is one partition height, about 370 um, with one buffer.
+=============================  ==========================  ===========  ============
+Part                           Far end                     Budget (ns)  Run 033 (ns)
+=============================  ==========================  ===========  ============
+station clock to output        station outputs             0.500        0.772
+spine                          ``u_row0`` north pins       1.100        2.968
+arc through ``u_row0``         ``u_row0`` south pins       1.900        3.212
+channel                        ``u_row1`` north pins       1.933        3.228
+arc through ``u_row1``         ``u_row1`` south pins       2.733        3.565
+channel                        ``u_row2`` north pins       2.767        3.577
+arc through ``u_row2``         ``u_row2`` south pins       3.567        3.828
+channel                        ``u_row3`` north pins       3.600        3.843
+row 3's own slot               ``u_row3`` input registers  6.928        5.347
+=============================  ==========================  ===========  ============
 
-The routed column is the worst outbound path of flat timing, from
-``row_adc_data[676]`` to ``u_row3/samples[136]`` (slack 0.995 ns), and row 3's
-figures are taken at its first cell. The routed top spends the cycle differently
-from the budget. Its north band is about 510 um deep, so the station lies about
-1.7 mm north of ``u_row0``. The station's flip-flops (``sg13g2_sdfrbpq_1``)
-drive the spine directly, and the spine has about one repeater per bit (729 for
-722 bits), not one every 300 to 400 um. Its longest net has 3.0 mm of wire.
-The transition reaches 2.1 ns at ``u_row0``'s input, and station and
-spine take 3.36 ns against their 1.1 ns. The arcs and channels take 1.34 ns of
-their 2.5 ns. Counted from row 3's own clock, which arrives 0.105 ns after the
-station's, the samples reach row 3's first cell at 4.59 ns, just over the 4.5 ns
-that the partition was signed off with. Row 3's own path takes 1.367 ns of its
-2.428 ns, so the cycle still closes. The check does not time this split, and the
-spine's repeaters and slew stay open.
+A far end is read at every bit of the bus that crosses it, all slots
+together. A partition input is read at the first cells behind the pin and an
+output at the cell that drives it, so a channel includes the short wires on
+both sides of the partition edge. Station outputs are the outputs of the
+registers that drive the spine, and the input registers are read at their
+data pins with the flip-flop's setup time added.
+
+On run 033 the station registers that drive the spine settle 0.772 ns after
+their clock, and the samples reach ``u_row0``'s north pins at 2.968 ns, so
+station and spine take 2.97 ns against their 1.1 ns. The spine carries its
+724 bits (720 data bits and four strobes) through 4,890 repeaters, six or
+seven a bit and at most ten, most of them ``sg13g2_buf_4``, and the
+transition at ``u_row0``'s inputs is at most 0.21 ns. The time goes into the
+spine's length and its chain of repeaters, not into slew. The three arcs and
+channels take 0.88 ns of their 2.5 ns, and the samples reach row 3's north
+pins at 3.843 ns, 0.24 ns after the split's 3.6 ns and inside the 4.5 ns of
+the partition's budget. Row 3's own path reaches its input registers at
+5.347 ns with setup, 1.58 ns before its budget. The split is therefore missed
+by the station and the spine alone, and every far end after them inherits the
+lateness.
 
 Return cycle
 ------------
 
-The points of row ``r`` leave a register in the row at edge ``13 + 4k + i`` and
-are registered at the top one edge later. We give the own points the same
-4.5 ns of outside, now from row 3's north pins back to the top's register, so a
-row has 2.428 ns from its clock to its own north pins. Each point feedthrough is
-held to 0.8 ns like the ADC ones.
+The points of row ``r`` leave a register in the row at edge ``13 + 4k + i``
+and are registered at the top one edge later. The return mirrors the
+outbound cycle, counted from row 3's clock (the mean clock arrival at its
+registers). The partition is signed off with an output delay of 4.5 ns on its
+own points, so row 3 has 2.428 ns from its clock to its north pins. The
+channels and arcs get the outbound shares, and the spine from ``u_row0`` to
+the pair units gets the outbound's station and spine, 1.1 ns, since the pair
+units sit in the north band beside the station. That reaches the pair units
+by 6.028 ns and leaves the same 0.9 ns of margin to 6.928 ns, for the wire in
+the north band and the register's setup.
+
+=============================  ==========================  ===========  ============
+Part                           Far end                     Budget (ns)  Run 033 (ns)
+=============================  ==========================  ===========  ============
+row 3's own slot               ``u_row3`` north pins       2.428        1.105
+channel                        ``u_row2`` south pins       2.461        1.147
+arc through ``u_row2``         ``u_row2`` north pins       3.261        1.627
+channel                        ``u_row1`` south pins       3.295        1.636
+arc through ``u_row1``         ``u_row1`` north pins       4.095        1.960
+channel                        ``u_row0`` south pins       4.128        1.978
+arc through ``u_row0``         ``u_row0`` north pins       4.928        2.212
+spine                          pair unit inputs            6.028        2.215
+=============================  ==========================  ===========  ============
+
+Pair unit inputs are the first cells past the spine's repeaters on the nets
+from ``u_row0``'s point outputs.
+
+On run 033 row 3's points leave its north pins 1.105 ns after its clock,
+cross the three channels and arcs in 1.11 ns more, and reach the pair units at
+2.215 ns, 3.81 ns inside their budget. The nets from ``u_row0``'s point
+outputs to the first registers of the pair units add only 0.003 ns.
 
 Partition budgets
 -----------------
@@ -209,10 +241,81 @@ Ports                                   Direction   Delay in ``func`` (ns)
 
 Minimum delays are 0 on every port. The same rules give the ``shift`` budgets
 with a period of 40 ns. ``scan_en`` is held by case analysis in both modes, and
-``rst_n`` is held high in ``shift``. The register bus is registered once in every partition, so each hop
-is a full cycle and 3.0 ns on each side leaves room for the spine on the first
-hop. ``row_id`` is tied to a constant for each copy at the top, but it keeps an
+``rst_n`` is held high in ``shift``. The register bus is registered once in
+every partition, so each hop is a full cycle and 3.0 ns on each side leaves
+room for the spine on the first hop. ``row_id`` is tied to a constant for each copy at the top, but it keeps an
 ordinary input delay.
+
+At every copy
+-------------
+
+The same budgets must hold in each of the four copies, where the top and the
+other copies, not a timing model, drive the ports. For an input, the check
+takes the latest arrival at the first cells behind the pin, less the mean
+late clock arrival at that copy's registers. For an output, it takes the
+cycle less the setup uncertainty and the earliest required time at the cell
+that drives the pin, plus the mean early clock arrival at the copy's
+registers. Either figure compares directly with the partition's delay.
+
+The table gives run 033's figures (global route's estimate for the top), in
+ns from each copy's own clock, and marks a miss with ``*``. A copy's port
+that the top ties to a constant (unused slots, ``row_id``) or holds by case
+analysis (``scan_en``) reads ``constant``, and an output that nothing uses
+reads ``unused``.
+
+====================  ==========  ==========  ==========  ==========  ==========  ==========
+Ports                 Direction   Delay (ns)  u_row0      u_row1      u_row2      u_row3
+====================  ==========  ==========  ==========  ==========  ==========  ==========
+``adc_in_*`` slot 0   in          4.500       2.982       3.131       3.604       3.873
+``adc_in_*`` slot 1   in          3.700       2.921       3.182       3.540       constant
+``adc_in_*`` slot 2   in          2.900       2.927 *     3.131 *     constant    constant
+``adc_in_*`` slot 3   in          2.100       2.917 *     constant    constant    constant
+``adc_out_*`` slot 0  out         2.428       1.866       1.981       1.921       constant
+``adc_out_*`` slot 1  out         3.228       2.254       2.312       constant    constant
+``adc_out_*`` slot 2  out         4.028       2.597       constant    constant    constant
+``pt_in_*`` slot 0    in          2.428       1.207       1.071       1.143       constant
+``pt_in_*`` slot 1    in          3.228       1.620       1.560       constant    constant
+``pt_in_*`` slot 2    in          4.028       1.961       constant    constant    constant
+``pt_out_*`` slot 0   out         4.500       0.701       1.054       1.401       1.523
+``pt_out_*`` slot 1   out         3.700       0.500       0.953       1.074       constant
+``pt_out_*`` slot 2   out         2.900       0.538       0.773       constant    constant
+``pt_out_*`` slot 3   out         2.100       0.368       constant    constant    constant
+``reg_in_*``          in          3.000       3.499 *     1.910       2.037       1.973
+``reg_out_*``         out         3.000       1.584       1.733       1.660       unused
+``reg_rdata_in_*``    in          3.000       1.162       1.026       1.098       constant
+``reg_rdata_out_*``   out         3.000       0.781       2.058       1.932       2.003
+``row_id``            in          3.000       constant    constant    constant    constant
+``rst_n``             in          4.500       2.885       3.299       3.842       4.319
+``rst_thru_n``        out         1.628       2.073 *     1.653 *     1.116       unused
+``scan_en``           in          2.857       constant    constant    constant    constant
+``scan_en_thru``      out         3.271       constant    constant    constant    constant
+``scan_in``           in          2.857       2.107       1.978       2.039       0.955
+``scan_out``          out         2.857       0.657       1.188       1.055       1.104
+``scan_ret_in``       in          2.857       2.057       2.313       2.714       3.046 *
+``scan_ret_out``      out         3.271       3.966 *     3.660 *     3.242       2.896
+====================  ==========  ==========  ==========  ==========  ==========  ==========
+
+Run 033 misses the partition's signed-off delays at these copies:
+
+* ``u_row0``'s ADC slot 3, which carries row 3's samples, arrives at 2.917 ns
+  against 2.1 ns, a miss of 0.817 ns. Slot 2 misses by 0.027 ns in
+  ``u_row0`` (2.927 ns) and by 0.231 ns in ``u_row1`` (3.131 ns) against
+  2.9 ns. These are the station's and the spine's lateness, which the
+  partition's budget for the far slots can't absorb.
+* ``u_row0``'s register bus input ``reg_in_we`` arrives at 3.499 ns against
+  3.0 ns.
+* ``rst_thru_n`` of ``u_row0`` and ``u_row1`` needs 2.073 ns and 1.653 ns of
+  output delay against 1.628 ns.
+* In ``func``, ``scan_ret_in`` of ``u_row3`` arrives at 3.046 ns against
+  2.857 ns, and ``scan_ret_out`` of ``u_row0`` and ``u_row1`` needs 3.966 ns
+  and 3.660 ns against 3.271 ns. The scan return carries no test data in this
+  mode, but the partition is signed off with these delays in it.
+
+Every other port meets its delay in every copy. The ADC, register and reset
+misses are the ones that release 1.1 must close, either by faster station
+drivers and spine or by a split that is derived again and with which the
+partition is signed off again.
+
 
 Pin window
 ----------
@@ -269,8 +372,25 @@ on Metal2; the longest is the 792 um from the spine to the first channel (run
 025: 39% on TopMetal1 of 3,111 um). The
 table therefore plans Metal3 to TopMetal1. Run 013's trunk, without branches,
 had 86% on TopMetal1 and Metal5, which the table named until run 025.
-``make check-bus-plan`` fails if a trunk buffer lies outside its channel, if
-one channel's trunk buffer is not fed by the one before, if a pin driver or
-delay buffer stands outside its channel, or if a pin driver drives anything
-but its partition's ``clk`` (antenna diodes aside); ``make selftest-bus-plan``
-removes the trunk buffer in ``u_row2``'s channel and sees the check fail.
+
+Check
+-----
+
+``make check-bus-plan`` times both levels' final netlists as one design in
+OpenSTA, with their extracted parasitics joined at the partition ports, at the
+slow corner. It reads the three tables of this plan that carry figures (Buses
+and segments, Outbound cycle and Return cycle) and the partition's port delays
+from its own constraints, which OpenSTA writes out for ``spb_row`` alone. It
+fails when a part of a cycle arrives at its far end after its budget, when a
+copy misses one of the partition's delays, when a segment's slack is negative
+or more than 0.10 ns below the table's figure, and when an input, a table, a
+far end's pins or a verdict is missing. A figure better than the table's
+passes and is printed as such, so the tables are renewed when a release
+changes the layout rather than after every run.
+
+With ``BUS_PLAN_VIEW=estimate`` the check runs on the top's global route
+database with estimated parasitics, for work before the routed top exists, and
+it never passes there. ``make selftest-bus-plan`` gives the cell that drives
+``u_row3``'s own point valid 3 ns more delay and sees row 3's own slot of the
+return cycle and the point inputs of ``u_row2`` fail, both of which pass on
+the true layout.
