@@ -155,7 +155,7 @@ print-ci-steps:
 # signoff-row and signoff-top leave it as it is.
 SIGNOFF_STEPS := signoff-row views-row-final signoff-top handoff \
   check-flat-timing check-assembled-bench check-scan-shift,SCAN_LEVEL=row check-scan-shift,SCAN_LEVEL=top \
-  check-four-state,FOUR_STATE_VIEW=final check-bus-plan \
+  check-four-state,FOUR_STATE_VIEW=final check-bus-plan check-tie-load,TIE_LEVEL=spb_row check-tie-load,TIE_LEVEL=spb_top \
   check-grid-current,GRID_LEVEL=spb_row check-grid-current,GRID_LEVEL=spb_top \
   check-ir-budget,GRID_LEVEL=spb_row check-ir-budget,GRID_LEVEL=spb_top \
   check-plan-final,GRID_LEVEL=spb_row check-plan-final,GRID_LEVEL=spb_top

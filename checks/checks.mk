@@ -146,3 +146,54 @@ selftest-track-budget:
 	  > $(SELFTEST_DIR)/track_budget/narrow.log 2>&1
 	grep -q '^TRACK BUDGET FAIL: W3, banks 6, 7 needs' $(SELFTEST_DIR)/track_budget/narrow.log
 	@echo "track budget failed on the narrowed bank channel, as it must"
+
+# Tie nets against their tie cell's max_capacitance at slow, the pins' own load included. The
+# timer skips constant nets, so neither the flow's repair nor sign-off sees them.
+TIE_LEVEL ?= spb_row
+TIE_DB ?= $(BUILD)/$(TIE_LEVEL)/final.odb
+TIE_SPEF ?= $(BUILD)/$(TIE_LEVEL)/final_slow.spef
+TIE_DIR = $(CHECKS_DIR)/tie_load_$(TIE_LEVEL)
+TIE_KIT_LIBERTY := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+TIE_LIBERTY_spb_row := $(TIE_KIT_LIBERTY)
+TIE_LIBERTY_spb_top := $(TIE_KIT_LIBERTY) $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(SRAM)_slow_1p08V_125C.lib \
+  $(ROW_VIEWS)/spb_row_slow.lib
+TIE_OPENROAD := openroad -no_init -no_splash -threads $(CHECK_THREADS) -exit
+
+.PHONY: check-tie-load selftest-tie-load
+
+check-tie-load:
+	@test -n "$(TIE_LIBERTY_$(TIE_LEVEL))" || { echo "TIE LOAD FAIL: TIE_LEVEL must be spb_row or spb_top"; exit 1; }
+	mkdir -p $(TIE_DIR)
+	rm -f $(TIE_DIR)/ties.tsv
+	TIE_DB=$(TIE_DB) TIE_LIBERTY="$(TIE_LIBERTY_$(TIE_LEVEL))" TIE_TABLE=$(TIE_DIR)/ties.tsv \
+	  $(TIE_OPENROAD) checks/tie_load.tcl > $(TIE_DIR)/ties.log 2>&1 || \
+	  { grep '^TIE LOAD FAIL' $(TIE_DIR)/ties.log || echo "TIE LOAD FAIL: tie nets not read, see $(TIE_DIR)/ties.log"; exit 1; }
+	python3 checks/tie_load.py --table $(TIE_DIR)/ties.tsv --spef $(TIE_SPEF) --design $(TIE_LEVEL) \
+	  --out $(TIE_DIR)/report.txt
+
+# The bad input's low net carries eight sg13g2_buf_16 inputs (138 fF) and 180 fF of wire, each
+# under 300 fF alone, and its high net 25 fF. The check must fail the low net alone, then fail
+# on the same parasitics without the high net and with a capacitance that lacks its value.
+TIE_SELFTEST_DIR := $(SELFTEST_DIR)/tie_load
+TIE_CASE := tests/cases/checks_tie_load_over
+
+checks-selftest: selftest-tie-load
+
+selftest-tie-load:
+	mkdir -p $(TIE_SELFTEST_DIR)
+	OUT=$(TIE_SELFTEST_DIR)/case.odb $(TIE_OPENROAD) $(TIE_CASE).tcl > $(TIE_SELFTEST_DIR)/case.log 2>&1
+	! $(MAKE) --no-print-directory check-tie-load TIE_LEVEL=spb_row TIE_DIR=$(TIE_SELFTEST_DIR)/over \
+	  TIE_DB=$(TIE_SELFTEST_DIR)/case.odb TIE_SPEF=$(TIE_CASE).spef > $(TIE_SELFTEST_DIR)/over.log 2>&1
+	grep -q '^TIE LOAD FAIL: net low, tie cell sg13g2_tielo (low_tie), 318\.2 fF (pins 138\.2 fF, wire 180\.0 fF, 8 loads) against max_capacitance 300 fF at slow$$' \
+	  $(TIE_SELFTEST_DIR)/over/report.txt
+	test "$$(grep -c '^TIE LOAD FAIL: net ' $(TIE_SELFTEST_DIR)/over/report.txt)" -eq 1
+	grep -q '^TIE LOAD FAIL: 1 of 2 tie nets ' $(TIE_SELFTEST_DIR)/over/report.txt
+	sed '/^\*D_NET \*2 /,/^\*END/d' $(TIE_CASE).spef > $(TIE_SELFTEST_DIR)/no_high.spef
+	! python3 checks/tie_load.py --table $(TIE_SELFTEST_DIR)/over/ties.tsv --spef $(TIE_SELFTEST_DIR)/no_high.spef \
+	  --design tie_case --out $(TIE_SELFTEST_DIR)/no_high.txt > /dev/null
+	grep -q '^TIE LOAD FAIL: net high of high_tie has no parasitics in ' $(TIE_SELFTEST_DIR)/no_high.txt
+	sed 's/^\*CAP$$/*CAP\n1 *3:L_LO/' $(TIE_CASE).spef > $(TIE_SELFTEST_DIR)/unread.spef
+	! python3 checks/tie_load.py --table $(TIE_SELFTEST_DIR)/over/ties.tsv --spef $(TIE_SELFTEST_DIR)/unread.spef \
+	  --design tie_case --out $(TIE_SELFTEST_DIR)/unread.txt > /dev/null
+	grep -q '^TIE LOAD FAIL: .*unread.spef:[0-9]*: not read: 1 \*3:L_LO$$' $(TIE_SELFTEST_DIR)/unread.txt
+	@echo "tie load check failed on the overloaded tie net, on a net without parasitics and on an unread line, as it must"
