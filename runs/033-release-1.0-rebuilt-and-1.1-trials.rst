@@ -1,0 +1,160 @@
+Run 033: release 1.0 rebuilt on a new machine, and the first trials of release 1.1
+==================================================================================
+
+``make signoff THREADS=8`` started at 17:27 in a fresh clone of commit
+``9d28047`` (the flow of release 1.0, ``d3c9e7a``) with an empty build folder,
+on a machine that had none of the earlier build folders. Release 1.1's changes
+were written beside it and tried on its databases. The run was stopped in the
+top's detailed routing when the session ended, so it has no top sign-off of
+its own; release 1.0's sign-off figures stay those of run 032.
+
+Release 1.0 repeated
+--------------------
+
+Every stage that ended repeated run 032 to the last figure:
+
+=========================================  ==========  ==========
+Figure                                     Run 032     Run 033
+=========================================  ==========  ==========
+``spb_row`` sign-off                       28 passed   28 passed
+``spb_row`` setup / hold, sign-off (ns)    +0.170 /    +0.170 /
+                                           +0.026      +0.026
+top: hold buffers at the tree              1,806       1,806
+top: after the tree, setup / hold (ns)     +0.117 /    +0.117 /
+                                           -0.023      -0.023
+top GR: before repair / after the first    -1.260 /    -1.260 /
+repair / end (ns)                          +0.046 /    +0.046 /
+                                           -0.164      -0.164
+=========================================  ==========  ==========
+
+Tie nets on release 1.0's top
+-----------------------------
+
+``check-tie-load`` is new in release 1.1. The timer skips constant nets, so
+the check sums each tie net's load itself, from Liberty at slow (the
+partition's slow view for its pins) and from the extracted SPEF. On run 033's
+partition finals it passes (``TIE LOAD PASS: 1187 tie nets of spb_row, the
+worst 12.4 fF``), since every tie there has one load. The top's tie nets were
+read on its global-route database, pins alone: 61 of its 1,865 tie nets are
+over the 300 fF of ``sg13g2_tielo`` before any wire is counted, the worst
+711.6 fF on eight pins ``u_row3/pt_in_data[10..17]``. The others are
+``adc_in_data`` of ``u_row1`` to ``u_row3``, ``u_row3/pt_in_data``,
+``pt_in_done`` and ``reg_rdata_in_data``. The whole check (pins and extracted
+wire) did not run on release 1.0's top, because the run ended before its
+routed parasitics were written.
+
+The new ``share_ties`` adds pins to a tie only while the pins' load and a
+wire allowance stay within the limit. On a copy of run 033's grid database,
+through the top's global placement with only that change:
+
+=====================================  ==========  ==========
+Figure                                 Run 033     share_ties
+                                                   with loads
+=====================================  ==========  ==========
+tie cells                              1,864       1,954
+worst tie net, placement parasitics    715.2 fF    294.9 fF
+tie nets over 300 fF                   61          0
+setup / TNS after the stage (ns)       -0.244 /    -0.244 /
+                                       -5.861      -5.861
+=====================================  ==========  ==========
+
+The margin rests on the allowance (star wire from the tie to each pin, 10 um
+for legalization, the slow extraction's 1.12 and a factor of 2 for routing),
+which no routed layout has calibrated yet.
+
+Bus plan as a budget on release 1.0's top
+-----------------------------------------
+
+The reworked ``check-bus-plan`` holds each part of the outbound and return
+cycles to an arrival time at its far end and each partition copy to the
+delays that ``spb_row`` is signed off with. It ran on run 033's global-route
+database with estimated parasitics (``BUS_PLAN_VIEW=estimate``, which can never
+pass), since no routed top existed. It fails 14 items. Station and spine
+arrive at ``u_row0`` at 2.968 ns against the plan's 1.100 ns, and station to
+output at 0.772 ns against 0.500 ns. Row 3's input registers are reached at
+5.347 ns against 6.928 ns, and every return part passes. Seven ports miss the
+partition's delays at some copy (the table is in the bus plan), the worst
+``reg_in_we`` at ``u_row0`` (3.499 against 3.0 ns) and the ADC slots 2 and 3
+at ``u_row0`` and ``u_row1``. The self-test, which slows the driver of
+``u_row3/pt_out_valid[0]`` by 3 ns, failed as it must. Flat timing, which
+passed in run 032, times these paths whole, so the misses are in the budget
+split, not in the closed layout.
+
+Trial: the route-start change in the flow
+-----------------------------------------
+
+Commit ``556ea2d`` puts run 032's trial B into the flow: the repeaters of
+nets that only pass the bank field move from the bank channels into the
+spine after placement repair (176 to 233 of them), and global route repairs
+setup and hold once more after the antenna diodes. On a copy of run 033's
+partition finals and the top up to its grid, at 4 threads:
+
+=========================================  ==========  ==========
+Figure, end of global route                Run 033     Trial
+=========================================  ==========  ==========
+repeaters moved into the spine             --          233
+before repair: setup (ns)                  -1.260      -0.626
+after the first repair: setup (ns)         +0.046      -0.111
+after the antenna diodes: setup / TNS      -0.164 /    -0.237 /
+                                           -0.210      -0.827
+end: setup / TNS (ns)                      -0.164 /    +0.046 / 0
+                                           -0.210
+end: hold at fast (ns, estimate)           -0.231      -0.583
+overflow                                   62 gcells   none
+=========================================  ==========  ==========
+
+The trial meets the rule for starting detailed routing in the flow, as trial
+B did by hand in run 032. Its detailed routing was stopped at the third
+iteration (14,696 violations) to give the cores to the runs that matter more,
+so the time of its first ECO round's reroute, the open question of trial B,
+is still not measured.
+
+Trials: spare cells and the scan order
+--------------------------------------
+
+The partition with its 20 spare clusters (400 cells, commit ``7e44c01``
+without its scan-out buffer) went through the whole flow on its own, at 3
+threads. Its spares kept their places from global placement to the finals,
+all 40 spare flip-flops are on ``clk`` and in the chains (407 flip-flops a
+chain), and ``check-scan-shift`` passed. Sign-off failed one item only,
+``capacitance/func/slow_1p08V_125C: 1 pins over; worst samples[12]$_DFF_P_/Q
+303 fF (at most 300)``: the last flip-flop of chain 0 drove the wire to
+``scan_out[0]`` a millimetre away. A buffer beside each chain's last
+flip-flop now drives that wire (commit ``7e44c01``).
+
+=====================================  ==========  ==========
+Partition figure                       Run 033     Spares
+=====================================  ==========  ==========
+cell area, placed                      281,012     286,819
+                                       (50.4%)     (51.5%)
+cell area, final (um2)                 296,072     301,653
+                                       (53.1%)     (54.1%)
+after the tree: setup / hold (ns)      +0.163 /    +0.177 /
+                                       +0.054      +0.054
+sign-off setup / hold (ns)             +0.170 /    +0.174 /
+                                       +0.026      +0.024
+=====================================  ==========  ==========
+
+The top's new scan order enters each clock group once, through a lock-up
+latch, and the scan and the tree now share one classification of the clock
+groups. On a copy of run 033's placed top, scan and tree only:
+
+=====================================  ==========  ==========
+Figure after the tree                  Run 033     New order
+=====================================  ==========  ==========
+hold buffers at the tree               1,806       1,322
+lock-up latches in the chains          1           21
+setup / TNS (ns)                       +0.117 / 0  -0.077 /
+                                                   -0.107
+hold (ns)                              -0.023      -0.014
+=====================================  ==========  ==========
+
+Of the 1,806 hold buffers, 580 ended on scan inputs, and with the new order
+49 do. What remains is functional: about 480 on the banks' ``A_DIN`` from the
+bank write registers, 160 from the records into the bank write registers, 145
+into the records and 110 from the bank write registers into the address
+multiplexers. Run 029's 430 came before the records and bank writes had a
+late clock, so the order of the chains alone can't return to it. The setup
+miss after the tree is inside the records' group
+(``u_pair.g_record[8].z[5]`` to ``records[287]``), across 0.48 ns of skew
+between two leaves of that group's tree, and was not followed further.

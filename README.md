@@ -19,6 +19,16 @@ passes on both levels (`SIGNOFF PASS spb_row: 29 passed`, `SIGNOFF PASS
 spb_top: 31 passed`). One rule of the closure's method stays missed, the
 start of detailed routing with no overflow and setup within 2% of the
 period; see "Status".
+
+Release 1.1, the last change to the base layers before they are held for
+metal-only changes, is under way on `main` and is not released: its flow
+adds spare cells at both levels, keeps tie nets within the tie cell's limit,
+orders the scan chains by clock group with lock-up latches, moves the
+repeaters of passing nets out of the bank channels and repairs setup again
+after the antenna diodes. Its first clean `make signoff` (run 034) had not
+ended when this README was written; "Status" says how far it came. The
+figures below are release 1.0's unless a row names a later run.
+
 The picture shows the routed top of run 032 (the standard cells are too
 small to show at this scale): the north band, the 16 banks on both flanks of
 the bus spine, and the four row partitions. It is made by
@@ -57,7 +67,8 @@ no figure rests on a typical-only memory model.
 | Static IR drop, partition | 1% (of the 3% split) | 0.057% | `check-ir-budget` and sign-off, run 032 |
 | Static IR drop, top | 2% | 0.348% own drop (VSS); both levels 0.235% | `check-ir-budget` and sign-off `ir`, run 032 |
 | Grid current density | LEF DC limits | partition 11.36%; top 33.79% of the limit | `check-grid-current`, run 032 |
-| Bus plan against the routed top | every segment as planned | 15 of 15 segments | `check-bus-plan`, run 032 |
+| Bus plan against the routed top | every segment as planned | 15 of 15 segments with the check of release 1.0 (run 032); the budget check of release 1.1 fails 14 items on release 1.0's layout at global route (station and spine 2.968 ns against 1.100 ns, seven partition ports late at some copy) | `check-bus-plan`, runs 032 and 033 |
+| Tie nets, `spb_top` | within the tie cell's `max_capacitance` (300 fF at slow) | release 1.0: 61 tie nets over on pin load alone, worst 711.6 fF; the flow of release 1.1: none over on placement parasitics (worst 294.9 fF), not yet measured routed | `check-tie-load`, run 033 |
 | Scan shift, four-state reset | pass | pass on both levels, 4 chains | own checks, run 032 |
 | DRC, LVS, antennas, `spb_row` | no marker | none | sign-off, run 032 (also `--release`) |
 | DRC, LVS, antennas, `spb_top` | no marker | none (partition and banks as black boxes) | sign-off, run 032 (also `--release`) |
@@ -123,33 +134,61 @@ Closed:
   LEF, Liberty at slow, typical and fast, final netlist, SPEF at the three
   extraction corners and the SDC of `func` and `shift`.
 
-Open (each is a row of `signoff/pending`):
-- the rule for starting detailed routing: runs 030 to 032 reach the end of
-  global route with 62 gcells of overflow at the bank channels' mouths and
-  -0.164 ns of setup, against no overflow and 2% of the period; detailed
-  routing then ends clean in 66 min. Three attempts are recorded (the pending
-  row lists them). The third, a setup and hold repair after the antenna diodes
-  on a placement whose repeaters of passing nets leave the bank channels, met
-  the rule in a trial (no overflow, +0.010 ns) and its finals pass flat timing
-  and the top's sign-off (run 032's record; its bus plan check fails two slack
-  columns, where it has more slack than the plan's figures); it is not in the
-  release's flow, since the first ECO round's reroute on it kept the detailed
-  router busy for 1 h 47 min (43 iterations), and it needs a clean run of its
-  own first;
-- (not in the pending list) the tie cells at `u_row3`'s unused point inputs (eight partition pins each)
-  carry up to 716 fF on the flow's extraction against the 300 fF
-  `max_capacitance` of `sg13g2_tielo`; their nets are constant, and neither
-  the timer nor sign-off checks them.
+Release 1.1 on `main` (commits after `9d28047`), in the flow but not yet
+through a whole clean run:
+- spare cells at both levels (`flow/spares.tcl`): 20 clusters in the
+  partition on a grid of about 150 um and 18 at the top in the north band and
+  the spine, each of two inverters, two NAND2, two NOR2, an AOI21, an OAI21, a
+  MUX2, a `buf_8`, a delay cell, two antenna diodes and two scan flip-flops,
+  held in place from global placement on; the flip-flops are sinks of the
+  tree in the clock group of their neighbours and in the scan chains; a spare
+  map per level in the hand-off set, and the integration notes say how a
+  metal-only change uses them. The partition with its spares passes its
+  sign-off in run 034 (`SIGNOFF PASS spb_row: 28 passed`, setup +0.244 ns,
+  hold +0.022 ns);
+- `check-tie-load` and tie cells shared within their limit (run 033's
+  record);
+- scan chains that enter each clock group once, through a lock-up latch
+  (21 latches); the hold buffers at the tree fell from 1,806 (run 033) to
+  1,278 (run 034), and setup after the tree went from +0.117 ns to +0.142 ns;
+- the repeaters of passing nets out of the bank channels and a repair after
+  the antenna diodes: on run 033's partition this meets the rule for starting
+  detailed routing in the flow (no overflow, +0.046 ns);
+- the bus plan check as a budget (619 lines instead of 1,946), and each
+  routing stage writes its worst paths for `flow/route_trace.py`, which
+  compares global route with routing endpoint by endpoint;
+- flow comments without run history, and releases named by commit.
+
+Open:
+- run 034, the first clean `make signoff` of release 1.1, was still in the
+  top's routing when the session ended (see its record); nothing of release
+  1.1's top beyond global route is measured, and no release 1.1 is named;
+- the rule for starting detailed routing (row in `signoff/pending`): met in
+  the flow on trials only (run 033's record), not yet in a clean run to the
+  end; the time of the first ECO round's reroute after it, 2 h 32 min in run
+  032's trial B, is not yet measured or explained;
+- hold buffers at the tree: 1,278 with the new scan order (run 034) against
+  the aim of about 430; what remains is functional, on paths between the records' and
+  bank writes' late clock and the banks' early one (run 033's record);
+- the bus plan budgets: release 1.0's station and spine reach `u_row0` at
+  2.968 ns against 1.100 ns, and seven partition ports miss their signed-off
+  delay at some copy (global-route estimate, run 033); the station drivers and
+  spine, or the split and the partition's budgets, still have to be reworked,
+  and `make signoff` fails `check-bus-plan` until then;
+- the tie nets of release 1.1 are not yet measured on a routed top;
+- the route trace from global route to routing (layer RC against the
+  extraction, detours, vias, diodes) has its scripts but no complete table yet;
+- run time within about 5 hours and flat-timing slack no smaller than release
+  1.0's: not yet measured for release 1.1.
 
 Figures in this README come from the runs named in the table, at the commit
-that each run's record names. Runs 017 to 032 were made with `THREADS=8`, the
-count that `make signoff` uses unless told otherwise. Run 032 was one `make
-signoff THREADS=8` from a clean clone of `d3c9e7a` and an empty build folder,
-without a stop; it repeated run 031 to the last figure up to the top's
-second ECO round. The commits after `d3c9e7a` change only the run records,
-documents and `signoff/pending`, not the design or the flow. Earlier runs
-are described in `runs/`. CI passed on a clean clone of the final commit
-with an empty HOME.
+that each run's record names. Runs 017 to 034 were made with `THREADS=8`, the
+count that `make signoff` uses unless told otherwise; the trials in run 033's
+record at 2 to 4 threads. Run 032 was one `make signoff THREADS=8` from a
+clean clone of `d3c9e7a` and an empty build folder, without a stop, and run
+033 repeated it on a new machine to the last figure as far as it went.
+Earlier runs are described in `runs/`. CI passed on a clean clone of the
+final commit with an empty HOME.
 
 ## Building and testing
 
@@ -173,7 +212,8 @@ synthesized netlists. `.ci/run` installs what it needs and calls it.
 | `make check-grid-current`, `check-ir-budget`, `check-plan-final` | DC current density of the grid, IR drop per level and in all, utilization, channels, aspect and the top's pins against the pin specification (`GRID_LEVEL=spb_row` or `spb_top`) |
 | `make check-track-budget` | nets across the spine and each bank channel's mouth against the free tracks of each layer |
 | `make size-top` | the top's cells by unit |
-| `make check-bus-plan` | the bus plan against the routed top, with each segment's slack from flat timing |
+| `make check-bus-plan` | each part of the outbound and return cycles against its budgeted arrival time, and every partition copy against the port delays that `spb_row` is signed off with, on the routed top |
+| `make check-tie-load` | every tie net's load at slow, pins and extracted wire, against its tie cell's `max_capacitance` (`TIE_LEVEL=spb_row` or `spb_top`) |
 | `make selftest-…`, `checks-selftest`, `grid-selftest` | each check run once on a bad input, where it must fail |
 | `THREADS=N` | the thread count of every tool (default 8, the count the sign-off runs are made with) |
 
