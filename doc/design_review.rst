@@ -180,3 +180,61 @@ Found while deriving the specification
        flip-flops from that register, one edge after the top, still in the
        same cycle in every row.
      - placed timing of ``spb_row`` (run 002); bench run ``reset_clk``
+
+Release 1.1
+-----------
+
+These findings came from reading release 1.0's layout and the plan for its
+base-layer respin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 22 8 30 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A spare flip-flop with a tied clock breaks the scan chains now and
+       can't be clocked in a metal-only change, since no clock buffer can be
+       added then.
+     - serious
+     - Spare flip-flops are sinks of the tree in the clock group of the
+       logic beside them, with ``D`` tied, reset inactive, ``SCE`` on
+       ``scan_en`` and a place in the chains.
+     - ``check-scan-shift`` of the partition (run 033's trial); the top's
+       open (run 034 not ended)
+   * - 2
+     - The bus plan's budget for station and spine (1.1 ns) was already
+       missed, and a least-slack check can't show which part overspent.
+     - serious
+     - ``check-bus-plan`` holds each part to an arrival time at its far end
+       and every partition copy to the delays that ``spb_row`` is signed off
+       with. The drivers, spine or split are still to be reworked.
+     - ``selftest-bus-plan``; open, fails 14 items on release 1.0's layout
+       (run 033)
+   * - 3
+     - The route-start change might not fit a session, because its first ECO
+       round took 2 h 32 min in a trial.
+     - serious
+     - The change goes into the flow and one clean ``make signoff`` measures
+       its time. The loss from global route to routing is traced to the
+       wire models' capacitance.
+     - run 034 (global route met the rule; not ended); run 033's trace
+   * - 4
+     - Spares and margins can't carry a metal-only round if every release
+       1.0 ECO round added or resized cells.
+     - serious
+     - Clusters hold a ``buf_8``, a delay cell and two antenna diodes, and
+       flat-timing slack must not shrink from release 1.0's.
+     - open (run 034 not ended)
+   * - 5
+     - Tie nets at ``u_row3``'s unused point inputs carry up to 716 fF
+       against 300 fF, and the timer skips constant nets.
+     - moderate
+     - Tie cells are shared only within their limit, and
+       ``check-tie-load`` sums each tie net's load from Liberty and the
+       extracted parasitics.
+     - ``selftest-tie-load``; fails on release 1.0's routed top (run 033)

@@ -185,12 +185,14 @@ one clock. Capture at speed is not part of the constraints.
 
 There are four chains. Chain ``i`` enters at ``scan_in[i]``, passes ``u_row3``
 to ``u_row0``, then the top's own flip-flops, and returns south through the
-partitions to ``scan_out[i]``. Chain 0 ends with the 48 ``sc_clk`` flip-flops
-behind a lockup latch that is open while ``clk`` is low. The ten synchronizer
-flip-flops are not in any chain. Each partition holds 397 flip-flops of every
-chain (run 017), and the top's own segment of every chain holds 1,486, the 48
-``sc_clk`` flip-flops included in chain 0 (run 022). A chain is therefore
-3,074 flip-flops long. In ``func`` the ``scan_out`` pins show the last
+partitions to ``scan_out[i]``. At the top a chain enters each clock group of
+the tree once, through a lock-up latch that is open while the clock of the
+flip-flop before it is low, and chain 0 ends with the ``sc_clk`` flip-flops
+behind such a latch (21 latches in the four chains). The ten synchronizer
+flip-flops are not in any chain. Each partition holds 407 flip-flops of every
+chain, its 10 spare flip-flops included, and the top's own segment of every
+chain holds 1,495, its spares included (run 034). A chain is therefore 3,123
+flip-flops long. In ``func`` the ``scan_out`` pins show the last
 flip-flop of each chain and toggle, and ``scan_in`` is ignored.
 
 Power

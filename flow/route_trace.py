@@ -9,19 +9,17 @@ import sys
 
 
 def read_paths(prefix):
+    # the timer's warnings can come ahead of the report in the same file
     with open(prefix + ".json") as handle:
-        checks = json.load(handle)["checks"]
+        text = handle.read()
+    checks = json.loads(text[text.index("{"):])["checks"]
     paths = {}
     for check in checks:
         if check.get("path_type") != "max":
             continue
         points = check["source_path"]
-        start = check["startpoint"]
-        launch = 0.0
-        for point in points:
-            if point["pin"] == start:
-                launch = point["arrival"]
-                break
+        start = points[0]["pin"]
+        launch = points[0]["arrival"]
         cells = wires = 0.0
         started = False
         previous = None

@@ -39,9 +39,12 @@ read on its global-route database, pins alone: 61 of its 1,865 tie nets are
 over the 300 fF of ``sg13g2_tielo`` before any wire is counted, the worst
 711.6 fF on eight pins ``u_row3/pt_in_data[10..17]``. The others are
 ``adc_in_data`` of ``u_row1`` to ``u_row3``, ``u_row3/pt_in_data``,
-``pt_in_done`` and ``reg_rdata_in_data``. The whole check (pins and extracted
-wire) did not run on release 1.0's top, because the run ended before its
-routed parasitics were written.
+``pt_in_done`` and ``reg_rdata_in_data``. On the routed top (``route.odb``
+with its extraction at slow, whose tie nets the ECO does not change) the
+whole check fails as it must::
+
+    TIE LOAD FAIL: net net1669, tie cell sg13g2_tielo (u_row3_1670), 449.8 fF (pins 444.7 fF, wire 5.1 fF, 8 loads) against max_capacitance 300 fF at slow
+    TIE LOAD FAIL: 61 of 1865 tie nets of spb_top, the worst 715.9 fF on net1370 (sg13g2_tielo, 8 loads) against 300 fF
 
 The new ``share_ties`` adds pins to a tie only while the pins' load and a
 wire allowance stay within the limit. On a copy of run 033's grid database,
@@ -158,3 +161,52 @@ late clock, so the order of the chains alone can't return to it. The setup
 miss after the tree is inside the records' group
 (``u_pair.g_record[8].z[5]`` to ``records[287]``), across 0.48 ns of skew
 between two leaves of that group's tree, and was not followed further.
+
+Route trace: why release 1.0 lost 0.8 ns from global route to routing
+----------------------------------------------------------------------
+
+Run 033's top read -0.164 ns at the end of global route and -0.988 ns routed
+(before the ECO), as run 032 did. ``flow/route_trace.tcl`` reported the worst
+setup paths of both databases, the global route on its estimated parasitics
+and the routed top on the flow's extraction at slow, and
+``flow/route_trace.py`` compared them endpoint by endpoint (343 endpoints in
+both lists)::
+
+    endpoint                                  global   routed   launch    cells    wires  capture
+    u_fit_port.select_data[105]$_DFF_P_/D      0.076   -0.800   -0.002   +0.933   -0.125   -0.039
+    u_fit_port.select_data[16]$_DFF_P_/D       0.098   -0.613   +0.083   +0.569   +0.016   -0.031
+    u_fit_port.select_data[126]$_SDFF_PP0_/D   0.176   -0.588   +0.082   +0.648   -0.001   -0.038
+    u_fit_port.select_data[80]$_DFF_P_/D       0.134   -0.537   +0.083   +0.546   +0.005   -0.040
+
+The loss is in the cells, not in clocks, detours or wire delay. The worst
+routed path runs from ``u_fit_port.data_group[1][1]`` through a
+``sg13g2_buf_1`` on 925 um of wire (1.093 ns, slew 1.39 ns) and a
+``sg13g2_a22oi_1`` on 450 um (1.292 ns), weak drivers whose delay grows with
+their load. Their routes are as long as the global routes (the 57 nets over
+60 fF on the 40 worst routed paths: 33,991 um at global route, 31,209 um
+routed, and only 2 of 1,177 path nets over 1.25 times their global route's
+length), but their wire capacitance is 1.49 times the estimate. A least-squares
+fit of each layer's capacitance per um on those nets (wire load against the
+routed length on each layer) gives:
+
+=========  ===========  =============  ====================
+Layer      Estimate     Routed, slow   Share of the routed
+           (fF/um)      (fF/um)        length
+=========  ===========  =============  ====================
+Metal2     0.133        0.208          11%
+Metal3     0.170        0.229          38%
+Metal4     0.161        0.222          20%
+Metal5     0.084        0.233          30%
+TopMetal1  0.076        0.199          2%
+=========  ===========  =============  ====================
+
+The wire models of the flow take their layer values from the kit's
+correlation for OpenROAD, with Metal5 at a third of what the long buses of the
+spine carry once their neighbours are routed beside them, no value of their
+own for TopMetal1, and no corner: the extraction's slow corner has 1.12 times
+the nominal capacitance, and the estimates have the same value at every
+corner. So repair at global route sizes the spine's drivers for about two
+thirds of their load. The fix is a per-corner ``set_layer_rc`` calibrated to
+the extraction on a larger sample of nets (this fit rests on 57 long nets of
+the spine, where coupling is highest); it is not in the flow yet, and it
+needs a run of both levels, since the partition uses the same models.

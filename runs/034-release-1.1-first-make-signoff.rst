@@ -58,4 +58,15 @@ after the tree: setup / hold (ns)          +0.117 /    +0.142 /
 GR: before repair (ns)                     -1.260      -0.611
 GR: after the first repair (ns)            +0.046      -0.003
 GR: after the antenna diodes (ns)          -0.164      -0.017
+GR end: setup / TNS (ns)                   -0.164 /    +0.056 / 0
+                                           -0.210
+GR end: hold at fast (ns, estimate)        -0.231      -0.172
+GR overflow                                62 gcells   none
 =========================================  ==========  ==========
+
+Global route ends with no overflow and +0.056 ns, which meets the rule for
+starting detailed routing (no overflow, setup within 0.143 ns) for the first
+time in a clean run. Detailed routing started at 22:03 and had not
+ended when the session closed; its trace against the global route
+(``global_route_trace`` and ``route_trace`` in the build folder) and the
+time of the first ECO round are still to come.

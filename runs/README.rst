@@ -95,6 +95,12 @@ Run    Level    Stage reached        WNS      TNS      Hold     Overflow  DRC   
 032    spb_top  after ECO round 2    +0.061   0        -0.002   --        0      --
 032    spb_top  final, three ECOs    +0.061   0        +0.051   --        0      --
 032    spb_top  sign-off, whole      +0.206   0        +0.072   0         0      875,455
+033    spb_row  sign-off, whole      +0.170   --       +0.026   0         0      296,072
+033    spb_top  global route         -0.164   -0.210   -0.231   62        --     --
+033    spb_top  GR, trial in flow    +0.046   0        -0.583   0         --     --
+034    spb_row  sign-off, whole      +0.244   --       +0.022   0         0      302,065
+034    spb_top  after the tree       +0.142   0        -0.003   --        --     --
+034    spb_top  global route         +0.056   0        -0.172   0         --     --
 =====  =======  ===================  =======  =======  =======  ========  =====  ============
 
 Run 007 gave SIGNOFF PASS for ``spb_row``, and run 017 again at the frozen outline.
@@ -118,7 +124,11 @@ with ``--release``). Run 032 rebuilt both levels with one ``make signoff``
 from a clean clone of ``d3c9e7a`` without a stop, with three ECO rounds; both
 levels and every own check pass in it, and ``d3c9e7a`` is release 1.0. Its
 row "GR, trial B" is a trial beside it (the third attempt at the rule for
-starting detailed routing), not part of the run. The "final" rows are the
+starting detailed routing), not part of the run. Run 033 repeated run 032 on
+a new machine as far as the top's routing, where it was stopped, and its row
+"GR, trial in flow" is the route-start change of commit ``556ea2d`` on its
+partition. Run 034 is release 1.1's first ``make signoff`` at ``df4989f``,
+which had not ended when its record was written. The "final" rows are the
 flow's own report on its extraction. Global-route figures are after repair, except in the rows "before GR repair". The RTL is
 frozen from run 014 on, with one change since for a report (run 016). The top's area column counts the
 top's own cells only, without banks and partitions.

@@ -152,8 +152,9 @@ through a whole clean run:
   (21 latches); the hold buffers at the tree fell from 1,806 (run 033) to
   1,278 (run 034), and setup after the tree went from +0.117 ns to +0.142 ns;
 - the repeaters of passing nets out of the bank channels and a repair after
-  the antenna diodes: on run 033's partition this meets the rule for starting
-  detailed routing in the flow (no overflow, +0.046 ns);
+  the antenna diodes: run 034's global route ends with no overflow and
+  +0.056 ns, which meets the rule for starting detailed routing (release 1.0:
+  62 gcells, -0.164 ns);
 - the bus plan check as a budget (619 lines instead of 1,946), and each
   routing stage writes its worst paths for `flow/route_trace.py`, which
   compares global route with routing endpoint by endpoint;
@@ -175,9 +176,15 @@ Open:
   delay at some copy (global-route estimate, run 033); the station drivers and
   spine, or the split and the partition's budgets, still have to be reworked,
   and `make signoff` fails `check-bus-plan` until then;
-- the tie nets of release 1.1 are not yet measured on a routed top;
-- the route trace from global route to routing (layer RC against the
-  extraction, detours, vias, diodes) has its scripts but no complete table yet;
+- the tie nets of release 1.1 are not yet measured on a routed top (release
+  1.0's routed top fails `check-tie-load`, 61 of 1,865 tie nets, worst
+  715.9 fF, run 033);
+- the route trace: on release 1.0's top the loss from global route to routing
+  (-0.164 to -0.988 ns) is in the cells that drive the spine's long nets,
+  whose extracted wire capacitance is 1.49 times the estimate at the same
+  length (Metal5 0.233 against 0.084 fF/um, no corner scaling in the
+  estimates; run 033's record); calibrated per-corner layer values are the
+  next change and are not in the flow yet;
 - run time within about 5 hours and flat-timing slack no smaller than release
   1.0's: not yet measured for release 1.1.
 
