@@ -258,8 +258,8 @@ proc report_means {title} {
 report_means "mean latency at slow, before balancing:"
 
 # Each partition's clk pin is brought to the latest one by delay buffers in front of its pin
-# driver, since the trunk passes the partitions one after another and reached u_row3 0.63 ns
-# after u_row0 (run 016).
+# driver, since the trunk passes the partitions one after another and reaches u_row3 over
+# half a nanosecond after u_row0.
 proc partition_pin_latencies {} {
   set latencies {}
   dict for {name pin} $::partition_pins {
@@ -324,23 +324,20 @@ set bank_write_lag 0.4e-9
 # The pairing unit's last stage and the records take their clock later by the same margin, so
 # that the records keep their relation to the banks' write registers, and the paths into
 # them, from the table multiplexers and from the tilt register, gain it. Their own outputs
-# have the time to give (above). On run 029's placement, at 4 threads, the group took the end
-# of global route from -0.691 ns to -0.368 ns, for 1,933 hold buffers against 430 (3,700 um2
-# more), most of them where a scan chain steps into or out of the group. The chains now enter
-# each group once, through a lock-up latch (flow/top_scan.tcl), so the hold cells left at the
-# tree lie on the functional paths into and out of the late groups.
+# have the time to give (above). The late group costs hold buffers on the functional paths into
+# and out of it, while the chains enter each group once, through a lock-up latch
+# (flow/top_scan.tcl), and so add few.
 set records_lag 0.4e-9
 # The pairing unit's tilt register (eight flip-flops, named after the records' tangent, which
-# it drives) feeds the tilt multipliers of all 16 columns along the spine. In run 023 its
-# paths into the records held the worst slack at global route (-0.809 ns), with 1.4 ns of
-# buffers on its nets and its clock 0.38 ns later than the records'. Its own input is a
+# it drives) feeds the tilt multipliers of all 16 columns along the spine, through over a
+# nanosecond of buffers, so its paths into the records are among the longest. Its own input is a
 # select of the configuration's tilts, so its clock can run early by as much as the tree
 # allows up to this lead.
 set tilt_lead 0.6e-9
 # The pairing unit's column selects (a_select and b_select, a copy of the decoded unit for each
-# column and side) drive the table multiplexers of their columns, and in run 024 their paths
-# into the pair registers held the worst slack at global route (-0.361 ns), with their clock
-# about 0.37 ns later than that of the registers they feed, inside the one group. Their own
+# column and side) drive the table multiplexers of their columns, and their paths into the
+# pair registers are long, so a clock later than that of the registers they feed costs them
+# directly. Their own
 # input is the three-bit phase register through one gate, so they too can run early.
 set select_lead 0.5e-9
 dict for {group mean} [dict remove $means clock_banks] {
@@ -376,8 +373,8 @@ estimate_parasitics -placement
 # The banks' clock is left early on purpose: a bank's read data leaves it late, and the early
 # clock gives that path the time, at the cost of the requests into the bank. Delay buffers go in
 # front of the banks' head while the requests have less slack than the read data, so that
-# the advance splits the margin between the two (the fit request missed by 0.065 ns with the
-# clock 1.57 ns early in run 016).
+# the advance splits the margin between the two. Left at the tree's own advance of about
+# 1.5 ns, the fit request misses.
 set bank_inputs {}
 set bank_outputs {}
 foreach clock_pin [dict get $groups clock_banks] {

@@ -14,9 +14,9 @@ proc port_registers {} {
 }
 
 # Write registers beside the banks: flip-flops in the bank channels whose data does not come
-# from a bank. Their data comes from the pairing unit in the spine, and in run 021 these paths
-# held the worst setup slack (-0.659 ns), with 1 ns of wire and the register clocked 0.39 ns
-# before its start point, while the requests from them into the banks had 1.0 ns to spare.
+# from a bank. Their data comes from the pairing unit in the spine over about 1 ns of wire,
+# while the requests from them into the banks have about 1 ns to spare, so they take a late
+# clock.
 proc bank_write_register {inst field} {
   if {![beside_banks $inst $field] || [$inst findITerm D] eq "NULL"} {
     return 0
@@ -34,13 +34,11 @@ proc bank_write_register {inst field} {
 }
 
 # The pairing unit's last stage and the records: the pair registers (charge, position and z of
-# each column) and the record registers that take the tilt correction. In run 029 the paths
-# into them held the worst setup at global route (-0.715, -0.631 and -0.630 ns) and again on
-# the routed top after its ECO (records[255], -0.524 ns), each with 1 to 2 ns of wire and
-# repeaters across the spine. The paths out of the group (the records into the banks' write
-# registers and into the scan chain) had 2.4 ns to spare, and the pair registers feed the
-# records inside it. The record registers' name is that of the top's bus, the others lie in
-# u_pair.
+# each column) and the record registers that take the tilt correction. The paths into them are
+# the top's worst, each with 1 to 2 ns of wire and repeaters across the spine. The paths out
+# of the group (the records into the banks' write registers) have over 2 ns to spare, and the
+# pair registers feed the records inside it. The record registers' name is that of the top's
+# bus, the others lie in u_pair.
 proc pair_stage_register {inst} {
   set name [string map {\\ ""} [$inst getName]]
   return [expr {[string match {records\[*} $name] || [string match {u_pair.pair_charge\[*} $name]

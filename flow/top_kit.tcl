@@ -259,7 +259,7 @@ proc beside_banks {inst field} {
 
 # Nets with a pin on a bank or on a cell beside one. The bank flanks leave only TopMetal1 for
 # vertical wires, so repeaters on these nets, legalized into the channels of other banks, drew
-# their routes straight over the banks (run 018: 1,253 gcells of overflow over the east flank).
+# their routes straight over the banks, where over a thousand gcells overflow.
 proc bank_nets {} {
   set block [ord::get_db_block]
   set field [bank_field]
