@@ -25,13 +25,16 @@ def number(text, where):
         raise CheckError(f"{where}: {text} is not a number")
 
 
-def read_table(path):
-    nets = {}
+def open_input(path):
     try:
-        handle = open(path)
+        return open(path)
     except OSError as error:
         raise CheckError(f"missing {path} ({error.strerror})")
-    with handle:
+
+
+def read_table(path):
+    nets = {}
+    with open_input(path) as handle:
         for line_number, line in enumerate(handle, 1):
             fields = line.rstrip("\n").split("\t")
             if len(fields) != 7:
@@ -63,11 +66,7 @@ def read_spef(path, wanted):
             return names[head] + colon + tail
         return token
 
-    try:
-        handle = open(path)
-    except OSError as error:
-        raise CheckError(f"missing {path} ({error.strerror})")
-    with handle:
+    with open_input(path) as handle:
         for line_number, line in enumerate(handle, 1):
             fields = line.split()
             if not fields or fields[0].startswith("//"):
