@@ -14,6 +14,25 @@ read_liberty -corner fast $::env(ROW_VIEWS)/spb_row_fast.lib
 # left free like scan_en, so that its nets are buffered and shift paths get hold repair.
 proc read_top_checkpoint {odb} {
   read_checkpoint $odb
+
+  # Wire capacitance per layer that the global routes need to give the flow's extracted load,
+  # at each corner. The kit's correlated values put Metal5 at 0.086 fF/um against the 0.174
+  # that the spine's buses carry and have no corner, so repair at global route sized the spine's
+  # drivers for about two thirds of their routed load. Fitted on the global route lengths and
+  # extracted loads of 19,149 nets of a routed top. The command sets both values at once, so
+  # the resistance is repeated, TopMetal1's from its sheet resistance and width.
+  foreach {corner scale} {slow 1.12 fast 0.88} {
+    foreach {layer resistance capacitance} {
+      Metal2 2.53519e-3 1.499e-4
+      Metal3 1.54329e-3 1.702e-4
+      Metal4 6.31424e-4 1.882e-4
+      Metal5 6.84051e-4 1.741e-4
+      TopMetal1 1.28e-5 1.336e-4
+    } {
+      set_layer_rc -corner $corner -layer $layer -resistance $resistance -capacitance [expr {$capacitance * $scale}]
+    }
+  }
+
   unset_case_analysis [get_pins u_row*/scan_en_thru]
   set_false_path -setup -through [get_pins u_row*/scan_en_thru]
 }

@@ -201,12 +201,47 @@ TopMetal1  0.076        0.199          2%
 =========  ===========  =============  ====================
 
 The wire models of the flow take their layer values from the kit's
-correlation for OpenROAD, with Metal5 at a third of what the long buses of the
-spine carry once their neighbours are routed beside them, no value of their
-own for TopMetal1, and no corner: the extraction's slow corner has 1.12 times
-the nominal capacitance, and the estimates have the same value at every
-corner. So repair at global route sizes the spine's drivers for about two
-thirds of their load. The fix is a per-corner ``set_layer_rc`` calibrated to
-the extraction on a larger sample of nets (this fit rests on 57 long nets of
-the spine, where coupling is highest); it is not in the flow yet, and it
-needs a run of both levels, since the partition uses the same models.
+correlation for OpenROAD, with Metal5 at less than half of what the long
+buses of the spine carry once their neighbours are routed beside them, no
+value of their own for TopMetal1, and no corner: the extraction's slow corner
+has 1.12 times the nominal capacitance, and the estimates have the same value
+at every corner. So repair at global route sized the spine's drivers for
+about two thirds of their load.
+
+The top's stages now set each layer's capacitance per corner (in
+``read_top_checkpoint`` of ``flow/top_kit.tcl``), fitted by least squares on 19,149
+nets of run 033's routed top over 50 um: the extracted nominal load without
+the pins against each net's global-route length on each layer, since global
+routes are what the estimate measures (they are 20% longer than the routes on
+Metal2 and Metal3). The partition keeps its models, since its routed slack
+comes out above its global-route figure.
+
+==========  ==============  ==============
+Layer       Kit's value     Fitted, nominal
+            (fF/um)         (fF/um)
+==========  ==============  ==============
+Metal2      0.169           0.150
+Metal3      0.183           0.170
+Metal4      0.166           0.188
+Metal5      0.086           0.174
+TopMetal1   none            0.134
+==========  ==============  ==============
+
+Read again with these values, run 033's global-route database gives:
+
+=========================================  ==========  ==========  ==========
+Figure                                     Estimate,   Estimate,   Routed
+                                           kit         fitted
+=========================================  ==========  ==========  ==========
+worst setup (ns)                           -0.164      -0.680      -0.988
+TNS (ns)                                   -0.210      -19.053     -25.9
+load of the shared paths' nets (pF)        30.33       38.74       38.95
+=========================================  ==========  ==========  ==========
+
+The worst endpoint (``u_fit_port.select_data[59]``) is now the same in both
+views, and the gap at it falls from 0.82 ns to 0.31 ns; what is left is the
+spine's buses, whose coupling is above the average that the fit gives every
+net, and clock latency, which the fitted values now put 0.13 to 0.17 ns later
+than routed. No run has used the fitted values yet, so their effect on
+repair at global route, on routed slack and on the ECO is still to be
+measured.
