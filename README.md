@@ -188,7 +188,10 @@ Open:
   global route from -0.164 ns to -0.680 ns against -0.988 ns routed; no run
   has used them yet;
 - run time within about 5 hours and flat-timing slack no smaller than release
-  1.0's: not yet measured for release 1.1.
+  1.0's: not yet measured for release 1.1;
+- utilization: the partition with its spares is at 54.2% routed (run 034)
+  against the floorplan's 54%, and the top's is not yet measured routed (46.67%
+  placed with its spares, run 034).
 
 Figures in this README come from the runs named in the table, at the commit
 that each run's record names. Runs 017 to 034 were made with `THREADS=8`, the
