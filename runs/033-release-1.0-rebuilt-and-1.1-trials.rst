@@ -4,9 +4,10 @@ Run 033: release 1.0 rebuilt on a new machine, and the first trials of release 1
 ``make signoff THREADS=8`` started at 17:27 in a fresh clone of commit
 ``9d28047`` (the flow of release 1.0, ``d3c9e7a``) with an empty build folder,
 on a machine that had none of the earlier build folders. Release 1.1's changes
-were written beside it and tried on its databases. The run was stopped in the
-top's detailed routing when the session ended, so it has no top sign-off of
-its own; release 1.0's sign-off figures stay those of run 032.
+were written beside it and tried on its databases. Its detailed routing took
+2 h 7 min beside the other runs, and it was stopped in the top's first ECO
+round when the session ended, so it has no top sign-off of its own; release
+1.0's sign-off figures stay those of run 032.
 
 Release 1.0 repeated
 --------------------
@@ -25,6 +26,9 @@ top: after the tree, setup / hold (ns)     +0.117 /    +0.117 /
 top GR: before repair / after the first    -1.260 /    -1.260 /
 repair / end (ns)                          +0.046 /    +0.046 /
                                            -0.164      -0.164
+top routed, before the ECO: setup / TNS /  -0.988 /    -0.988 /
+hold (ns)                                  -25.9 /     -25.9 /
+                                           -0.088      -0.088
 =========================================  ==========  ==========
 
 Tie nets on release 1.0's top

@@ -66,7 +66,11 @@ GR overflow                                62 gcells   none
 
 Global route ends with no overflow and +0.056 ns, which meets the rule for
 starting detailed routing (no overflow, setup within 0.143 ns) for the first
-time in a clean run. Detailed routing started at 22:03 and had not
-ended when the session closed; its trace against the global route
-(``global_route_trace`` and ``route_trace`` in the build folder) and the
-time of the first ECO round are still to come.
+time in a clean run. Detailed routing started at 22:03, beside run 033's ECO,
+and was in its third iteration at 22:52 with 15,189 violations (release 1.0:
+15,279 at the same iteration) when the run was stopped for the session's end.
+Its trace against the global route (``global_route_trace`` and ``route_trace``
+in the build folder), the routed slack and the time of the first ECO round
+are still to come. The run predates the fitted wire models of the top, the
+tie check and the budget check of the bus plan, so the next clean run starts
+from a later commit.

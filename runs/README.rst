@@ -98,6 +98,7 @@ Run    Level    Stage reached        WNS      TNS      Hold     Overflow  DRC   
 033    spb_row  sign-off, whole      +0.170   --       +0.026   0         0      296,072
 033    spb_top  global route         -0.164   -0.210   -0.231   62        --     --
 033    spb_top  GR, trial in flow    +0.046   0        -0.583   0         --     --
+033    spb_top  routed, unrepaired   -0.988   -25.9    -0.088   --        0      --
 034    spb_row  sign-off, whole      +0.244   --       +0.022   0         0      302,065
 034    spb_top  after the tree       +0.142   0        -0.003   --        --     --
 034    spb_top  global route         +0.056   0        -0.172   0         --     --
@@ -125,7 +126,7 @@ from a clean clone of ``d3c9e7a`` without a stop, with three ECO rounds; both
 levels and every own check pass in it, and ``d3c9e7a`` is release 1.0. Its
 row "GR, trial B" is a trial beside it (the third attempt at the rule for
 starting detailed routing), not part of the run. Run 033 repeated run 032 on
-a new machine as far as the top's routing, where it was stopped, and its row
+a new machine as far as the top's first ECO round, where it was stopped, and its row
 "GR, trial in flow" is the route-start change of commit ``556ea2d`` on its
 partition. Run 034 is release 1.1's first ``make signoff`` at ``df4989f``,
 which had not ended when its record was written. The "final" rows are the
