@@ -41,6 +41,183 @@ proc split_ties {} {
   repair_tie_fanout -separation 2 $cell_library/sg13g2_tiehi/L_HI
 }
 
+proc tie_net {tie} {
+  foreach iterm [$tie getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  error "tie cell [$tie getName] has no output"
+}
+
+# After placement (at both levels), tied pins of the same value share a tie cell within one
+# square of side um,
+# and each tie cell moves to the centre of its pins for the legalization that follows. The pins
+# are grouped by where they are, not by where global placement left their tie cells, since a
+# tie cell with one load is pulled by nothing but density and can end up far from it (one in
+# the north band once served two banks' BIST pins 350 um apart). The other tie cells go.
+#
+# The timer skips constant nets, so the load is summed here. A group starts at the westernmost
+# pin left and takes the pin nearest its centre, up to max_loads, while the pins' capacitance at
+# slow and a wire allowance stay within the tie cell's max_capacitance at slow. A partition pin
+# brings the partition's own net, about 90 fF at u_row3's unused point inputs, so one tie cell
+# serves three of them at most. The allowance is the star from the centre to each pin plus
+# 10 um for legalization, at the signal wire's capacitance times the slow extraction's 1.12,
+# and doubled because routes come out up to twice as long as placed.
+proc share_ties {max_loads side} {
+  set block [ord::get_db_block]
+  set size [ord::microns_to_dbu $side]
+  set slow [sta::find_scene slow]
+  set wire_per_dbu [expr {[est::wire_signal_capacitance $slow] * 1.12 * 2 * 1e-6 / [ord::microns_to_dbu 1]}]
+  set stub [ord::microns_to_dbu 10]
+  if {$wire_per_dbu <= 0} {
+    error "share_ties: no wire model is set"
+  }
+
+  # max_capacitance of each tie cell at slow, or the library's default
+  set liberty_path $::cell_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+  set handle [open $liberty_path]
+  set liberty [read $handle]
+  close $handle
+  if {![regexp {capacitive_load_unit\s*\(\s*1\s*,\s*pf\s*\)} $liberty]
+      || ![regexp {default_max_capacitance\s*:\s*([0-9.eE+-]+)} $liberty -> default]} {
+    error "share_ties: $liberty_path gives no default_max_capacitance in pF"
+  }
+  set limits {}
+  foreach master {sg13g2_tielo sg13g2_tiehi} {
+    set start [string first "cell ($master)" $liberty]
+    if {$start < 0} {
+      error "share_ties: $liberty_path has no $master"
+    }
+    set body [string range $liberty $start [string first "cell (" $liberty [expr {$start + 1}]]]
+    set limit $default
+    regexp {max_capacitance\s*:\s*([0-9.eE+-]+)} $body -> limit
+    dict set limits $master [expr {$limit * 1e-12}]
+  }
+
+  # tied pins by value and square, with their capacitance at slow
+  set pool {}
+  set buckets {}
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![string match sg13g2_tie* $master]} continue
+    if {[llength [[tie_net $inst] getBTerms]] > 0} continue
+    dict lappend pool $master $inst
+    foreach iterm [[tie_net $inst] getITerms] {
+      if {![$iterm isInputSignal]} continue
+      lassign [$iterm getAvgXY] found x y
+      if {!$found} {
+        lassign [[$iterm getInst] getLocation] x y
+      }
+      set cell [sta::find_liberty_cell [[[$iterm getInst] getMaster] getName]]
+      set port [expr {$cell eq "NULL" ? "NULL" : [$cell find_liberty_port [[$iterm getMTerm] getName]]}]
+      if {$port eq "NULL"} {
+        error "share_ties: no Liberty pin for [$iterm getName]"
+      }
+      dict lappend buckets [list $master [expr {$x / $size}] [expr {$y / $size}]] \
+        [list $iterm $x $y [$port capacitance $slow max]]
+    }
+  }
+
+  # groups within the fanout and capacitance limits
+  set kept 0
+  set worst 0.0
+  set worst_net ""
+  dict for {key loads} $buckets {
+    set master [lindex $key 0]
+    set limit [dict get $limits $master]
+    set loads [lsort -integer -index 1 $loads]
+    while {[llength $loads] > 0} {
+      set group [lrange $loads 0 0]
+      set loads [lrange $loads 1 end]
+      lassign [lindex $group 0] iterm sum_x sum_y pins
+      set load [expr {$pins + $stub * $wire_per_dbu}]
+      while {[llength $group] < $max_loads && [llength $loads] > 0} {
+        set n [llength $group]
+        set best -1
+        set index 0
+        foreach candidate $loads {
+          lassign $candidate iterm x y
+          set distance [expr {abs($x * $n - $sum_x) + abs($y * $n - $sum_y)}]
+          if {$best < 0 || $distance < $nearest} {
+            set best $index
+            set nearest $distance
+          }
+          incr index
+        }
+        set candidate [lindex $loads $best]
+        lassign $candidate iterm x y capacitance
+        set centre_x [expr {($sum_x + $x) / ($n + 1)}]
+        set centre_y [expr {($sum_y + $y) / ($n + 1)}]
+        set star $stub
+        foreach member [concat $group [list $candidate]] {
+          lassign $member iterm member_x member_y
+          set star [expr {$star + abs($member_x - $centre_x) + abs($member_y - $centre_y)}]
+        }
+        set trial [expr {$pins + $capacitance + $star * $wire_per_dbu}]
+        if {$trial > $limit} break
+        lappend group $candidate
+        set loads [lreplace $loads $best $best]
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        set pins [expr {$pins + $capacitance}]
+        set load $trial
+      }
+
+      set ties [dict get $pool $master]
+      if {[llength $ties] == 0} {
+        error "share_ties: more groups of $master pins than tie cells"
+      }
+      set tie [lindex $ties 0]
+      dict set pool $master [lrange $ties 1 end]
+      incr kept
+      set net [tie_net $tie]
+      foreach member $group {
+        set iterm [lindex $member 0]
+        if {[$iterm getNet] ne $net} {
+          $iterm disconnect
+          $iterm connect $net
+        }
+      }
+      if {$load > $limit} {
+        puts [format "share_ties: %s alone is estimated at %.1f fF against %.0f fF" \
+          [[lindex $group 0 0] getName] [expr {$load * 1e15}] [expr {$limit * 1e15}]]
+      }
+      if {$load > $worst} {
+        set worst $load
+        set worst_net "[$net getName] ([llength $group] loads)"
+      }
+      set n [llength $group]
+      set width [[$tie getMaster] getWidth]
+      set height [[$tie getMaster] getHeight]
+      $tie setLocation [expr {$sum_x / $n - $width / 2}] [expr {$sum_y / $n - $height / 2}]
+      $tie setPlacementStatus PLACED
+    }
+  }
+
+  set removed 0
+  dict for {master ties} $pool {
+    foreach tie $ties {
+      set net [tie_net $tie]
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          error "share_ties: [$iterm getName] is left on an unused tie cell"
+        }
+      }
+      foreach iterm [$tie getITerms] {
+        $iterm disconnect
+      }
+      if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+        odb::dbNet_destroy $net
+      }
+      odb::dbInst_destroy $tie
+      incr removed
+    }
+  }
+  puts "$removed tie cells removed; $kept serve the tied pins, each at the centre of its pins"
+  puts [format "The heaviest tie net is %s, estimated at %.1f fF at slow" $worst_net [expr {$worst * 1e15}]]
+}
+
 # Tracks follow the cells' grid of 0.48 um across and 0.42 um along on Metal1 to Metal5, and
 # the kit's own pitches above. The tech LEF's defaults miss the cell pins and slow the router.
 proc make_cell_tracks {} {
