@@ -38,12 +38,6 @@ puts "Buffered $feedthroughs feedthroughs"
 set_placement_padding -global -left 1 -right 1
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
 
-# The floorplan gives every tied pin its own tie cell, about 1,290 of them, 1,225 on the reset
-# pins of flip-flops that have no reset (every scan flip-flop of the kit has one). They take
-# about 1.7% of the core. Placed pins within a square of 30 um share one, up to the kit's
-# fanout of 8, within the tie cell's capacitance at slow.
-share_ties 8 30
-
 estimate_parasitics -placement
 repair_design
 
