@@ -129,6 +129,48 @@ proc repair_with_repeaters {} {
   repair_design -slew_margin 50 -cap_margin 30
 }
 
+# Buffers of 1x to 4x that drive a net longer than min_length um (half its bounding box's
+# perimeter) become the kit's 8x buffer. repair_design spaces the spine's repeaters for slew
+# and capacitance and leaves mostly 4x and some 1x and 2x buffers there, which take about
+# 0.3 ns a segment at slow, 0.1 ns more than an 8x buffer on the same wire. The spine takes
+# six or seven segments on its way from the ADC station to u_row0, so it took about 2 ns of
+# the 1.1 ns that the bus plan gives station and spine.
+proc strengthen_repeaters {min_length} {
+  set block [ord::get_db_block]
+  set limit [ord::microns_to_dbu $min_length]
+  set strong [get_lib_cells sg13g2_buf_8]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^sg13g2_buf_(1|2|4)$} [[$inst getMaster] getName]]} continue
+    if {[$inst isFixed] || [string match spare_* [$inst getName]]} continue
+    set net [[$inst findITerm X] getNet]
+    if {$net eq "NULL"} continue
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] found x y
+      if {!$found} {
+        lassign [[$iterm getInst] getLocation] x y
+      }
+      lappend xs $x
+      lappend ys $y
+    }
+    foreach bterm [$net getBTerms] {
+      lassign [$bterm getFirstPinLocation] found x y
+      if {$found} {
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+    set xs [lsort -integer $xs]
+    set ys [lsort -integer $ys]
+    if {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0] <= $limit} continue
+    replace_cell [sta::find_instance [$inst getName]] $strong
+    incr count
+  }
+  puts "$count repeaters on wires longer than $min_length um became sg13g2_buf_8"
+}
+
 # the next drive strength of a kit cell's function, or "" where the kit has none
 proc stronger_cell {cell} {
   if {![regexp {^(sg13g2_.*)_(\d+)$} $cell -> function strength]} {
