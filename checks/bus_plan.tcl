@@ -436,6 +436,12 @@ if {![info exists row_period] || ![info exists row_uncertainty] || [dict size $d
 }
 
 if {$mode eq "func"} {
+  # The partition's delays count from clk. A path that sc_clk launches or captures is held by
+  # the top's path delay between the two clocks, which counts from neither clock's arrival, so
+  # it is left out of these figures and judged by the segment slack below. In func the scan
+  # return of chain 0 starts at such a register (u_cfg.request).
+  set_false_path -from [get_clocks sc_clk]
+  set_false_path -to [get_clocks sc_clk]
   puts ""
   puts [format "Port delays of spb_row (func, period %.3f ns, setup uncertainty %.3f ns) at every copy," $row_period $row_uncertainty]
   puts "against each copy's mean clock arrival at its registers"
@@ -472,7 +478,7 @@ if {$mode eq "func"} {
             set worst $value
             set worst_port $port
           }
-        } elseif {$state in {unused constant} || ($state eq "not timed" && [string match scan_* $port])} {
+        } elseif {$state in {unused constant} || ($state in {"not timed" "no arrival"} && [string match scan_* $port])} {
           dict set states $state 1
         } else {
           lappend misses "u_row$row/$port: $state"
@@ -497,6 +503,8 @@ if {$mode eq "func"} {
       puts "      and [expr {[llength $misses] - 5}] more"
     }
   }
+  unset_path_exceptions -from [get_clocks sc_clk]
+  unset_path_exceptions -to [get_clocks sc_clk]
 }
 
 # Segment slack

@@ -101,6 +101,8 @@ proc share_ties {max_loads side} {
   foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {![string match sg13g2_tie* $master]} continue
+    # held tie cells (the spare clusters' own, once held in place) keep their pins
+    if {[$inst isFixed]} continue
     if {[llength [[tie_net $inst] getBTerms]] > 0} continue
     dict lappend pool $master $inst
     foreach iterm [[tie_net $inst] getITerms] {
