@@ -255,7 +255,15 @@ takes the latest arrival at the first cells behind the pin, less the mean
 late clock arrival at that copy's registers. For an output, it takes the
 cycle less the setup uncertainty and the earliest required time at the cell
 that drives the pin, plus the mean early clock arrival at the copy's
-registers. Either figure compares directly with the partition's delay.
+registers. Either figure compares directly with the partition's delay. Only
+paths that ``clk`` launches and captures count, since the partition's delays
+count from ``clk``: a path that ``sc_clk`` launches or captures is held by the
+top's path delay between the two clocks, which counts from neither clock's
+arrival, and the segment slack below judges it. In ``func`` the scan return of
+chain 0 is such a path, from ``u_cfg.request`` to ``scan_out[0]``. A scan port
+that no path of ``clk`` reaches in ``func`` reads ``no arrival`` (an input) or
+``not timed`` (an output) and passes, since the scan ports carry no test data
+in that mode.
 
 The table gives run 033's figures (global route's estimate for the top), in
 ns from each copy's own clock, and marks a miss with ``*``. A copy's port
