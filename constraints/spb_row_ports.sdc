@@ -24,13 +24,19 @@ proc bus_bits {bus low high} {
 }
 
 # A feedthrough input gets the latest arrival that its slot can have in any copy, and its
-# output gets what is left of the cycle after one arc, so each arc is held to this budget.
-set through_budget 0.8
-proc feedthrough {inputs outputs arrival} {
+# output gets what is left of the cycle after one arc, so each arc is held to its budget. An
+# arc of a slotted bus is one buffer across the partition's height, which takes 0.30 to
+# 0.39 ns at slow here and 0.31 to 0.37 ns between copies at the top. Its budget of 0.5 ns
+# leaves the rest of the outbound cycle to the top's station and spine.
+set through_budget 0.5
+proc feedthrough {inputs outputs arrival {arc ""}} {
   upvar 1 outside outside period period setup_uncertainty setup_uncertainty through_budget through_budget
+  if {$arc eq ""} {
+    set arc $through_budget
+  }
   set_input_delay {*}$outside -max $arrival $inputs
   set_input_delay {*}$outside -min 0.0 $inputs
-  set_output_delay {*}$outside -max [expr {$period - $setup_uncertainty - $arrival - $through_budget}] $outputs
+  set_output_delay {*}$outside -max [expr {$period - $setup_uncertainty - $arrival - $arc}] $outputs
   set_output_delay {*}$outside -min 0.0 $outputs
 }
 
@@ -58,12 +64,17 @@ for {set slot 0} {$slot < 3} {incr slot} {
     [expr {$period - $setup_uncertainty - $own_budget + $slot * $through_budget}]
 }
 
-# The timed reset arrives with the own slot and passes on to the row below.
-feedthrough [get_ports rst_n] [get_ports rst_thru_n] $own_budget
+# The timed reset passes through every copy unregistered, so one pair of delays holds at all
+# four: its input delay is the latest arrival in any copy (u_row3's, after three arcs) and its
+# output delay what the copies below need at the latest (u_row0's, before three arcs and
+# u_row3's register). The arc through its port buffers and one repeater takes 0.47 ns here.
+feedthrough [get_ports rst_n] [get_ports rst_thru_n] 3.9 0.8
 
-# register bus, registered once in every partition
+# register bus, registered once in every partition; the request reaches u_row0 from the
+# register master in the north band over the spine
 set register_inputs [get_ports {reg_in_* reg_rdata_in_*}]
-set_input_delay {*}$outside -max 3.0 $register_inputs
+set_input_delay {*}$outside -max 3.6 [get_ports reg_in_*]
+set_input_delay {*}$outside -max 3.0 [get_ports reg_rdata_in_*]
 set_input_delay {*}$outside -min 0.0 $register_inputs
 set register_outputs [get_ports {reg_out_* reg_rdata_out_*}]
 set_output_delay {*}$outside -max 3.0 $register_outputs
@@ -74,10 +85,12 @@ set_input_delay {*}$outside -max 3.0 [get_ports row_id*]
 set_input_delay {*}$outside -min 0.0 [get_ports row_id*]
 
 # Scan ports take 40% of the period on each side of a channel. The scan enable and the
-# return path pass through on top of that.
+# return path pass through every copy, like the timed reset: they arrive at half the period
+# (u_row3's return, from the top's end of the chains over the spine and three arcs) and the
+# rest after an arc of 0.8 ns is left for the copies below.
 set scan_budget [expr {0.4 * $period}]
 set_input_delay {*}$outside -max $scan_budget [get_ports scan_in*]
 set_input_delay {*}$outside -min 0.0 [get_ports scan_in*]
 set_output_delay {*}$outside -max $scan_budget [get_ports scan_out*]
 set_output_delay {*}$outside -min 0.0 [get_ports scan_out*]
-feedthrough [get_ports {scan_en scan_ret_in*}] [get_ports {scan_en_thru scan_ret_out*}] $scan_budget
+feedthrough [get_ports {scan_en scan_ret_in*}] [get_ports {scan_en_thru scan_ret_out*}] [expr {0.5 * $period}] 0.8

@@ -36,11 +36,11 @@ output_ns = [0.0, 0.0]
 
 [[timing.port]]
 name = "rst_n"
-input_ns = [0.0, 4.5]
+input_ns = [0.0, 3.9]
 
 [[timing.port]]
 name = "reg_in_*"
-input_ns = [0.0, 3.0]
+input_ns = [0.0, 3.6]
 
 [[timing.port]]
 name = "reg_rdata_in_*"
