@@ -138,7 +138,7 @@ proc repair_with_repeaters {} {
 proc strengthen_repeaters {min_length} {
   set block [ord::get_db_block]
   set limit [ord::microns_to_dbu $min_length]
-  set strong [get_lib_cells sg13g2_buf_8]
+  set strong [lindex [get_lib_cells sg13g2_buf_8] 0]
   set count 0
   foreach inst [$block getInsts] {
     if {![regexp {^sg13g2_buf_(1|2|4)$} [[$inst getMaster] getName]]} continue
