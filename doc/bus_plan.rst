@@ -10,13 +10,14 @@ exactly one edge each way, so this plan splits those two cycles between the top,
 the partitions and the channels, and the partition budgets below follow from the
 split.
 
-Figures in this plan come from run 033, the clean rebuild of release 1.0, until
-release 1.1's run replaces them, and each names its run. They are timed flat
-across both levels at the slow corner, with the partition's final netlist and
-extracted parasitics. For the top, run 033's figures are global route's
-estimate (``BUS_PLAN_VIEW=estimate`` on its ``global_route.odb``), because
-the check has not yet run on that run's routed and extracted top. The routed
-figures replace them.
+Figures in this plan name their run: the cycles and the copies come from
+run 035, release 1.1's first clean run, and the segment slack still from
+run 033, the clean rebuild of release 1.0. They are timed flat across both levels at the slow
+corner, with the partition's final netlist and extracted parasitics. Where a
+table says so, the top's figures are global route's estimate
+(``BUS_PLAN_VIEW=estimate`` on its ``global_route.odb``, with the top's fitted
+wire models), because the check had not yet run on that run's routed and
+extracted top when the table was written.
 
 Buses and segments
 ------------------
@@ -122,50 +123,63 @@ the spine). Each far end includes the parts before it, so the first part that
 misses its budget is the one that overspent.
 
 The partition is signed off with 4.5 ns for its own slot, counted from its own
-clock, and that fixes the split. The spine was planned as about 1.3 mm with
-repeaters every 300 to 400 um on Metal4 (about 0.16 ns a segment at the slow
-corner), and a feedthrough arc as one partition height of about 370 um with
-one buffer. Station and spine get 1.1 ns, three arcs 0.8 ns each and three
-channels of at most 30 um 0.1 ns together, which reaches row 3's north pins
-at 3.6 ns and leaves 0.9 ns of margin to the 4.5 ns. Row 3 has the rest of
-the cycle after the setup uncertainty, 7.142 - 0.214 - 4.5 = 2.428 ns, for
-its own path to the input register, so that register's data pin is due at
-6.928 ns with its setup time.
+clock, which row 3's north pins must meet, and with 0.5 ns for each arc
+(see "Partition budgets"). Three arcs, each with the channel below it, take
+1.5 ns of that, so station and spine have until 3.0 ns to reach ``u_row0``'s
+north pins, and that is also the partition's delay for slot 3. Of those, the
+station registers get 0.8 ns from their clock to their outputs: the
+clock-to-output delay of ``sg13g2_sdfrbpq_2`` at slow with the spine's first
+wire is about 0.5 ns, and the registers of the station spread about 0.3 ns
+around their mean clock. The spine then has 2.2 ns for about 1.3 mm from the
+north band to ``u_row0``. Row 3 has the rest of the cycle after the setup
+uncertainty, 7.142 - 0.214 - 4.5 = 2.428 ns, for its own path to the input
+register, so that register's data pin is due at 6.928 ns with its setup time.
+
+Release 1.0's split gave station and spine 1.1 ns and each arc 0.8 ns, and
+left 0.9 ns of margin at row 3's north pins. The spine took 2.97 ns there
+(run 033) and every arc less than 0.4 ns, so the split was derived again for
+release 1.1 from the arcs that the partition measures. The budget has no
+margin at row 3's north pins now; the margin is in each part's own figure.
 
 =============================  ==========================  ===========  ============
-Part                           Far end                     Budget (ns)  Run 033 (ns)
+Part                           Far end                     Budget (ns)  Run 035 (ns)
 =============================  ==========================  ===========  ============
-station clock to output        station outputs             0.500        0.772
-spine                          ``u_row0`` north pins       1.100        2.968
-arc through ``u_row0``         ``u_row0`` south pins       1.900        3.212
-channel                        ``u_row1`` north pins       1.933        3.228
-arc through ``u_row1``         ``u_row1`` south pins       2.733        3.565
-channel                        ``u_row2`` north pins       2.767        3.577
-arc through ``u_row2``         ``u_row2`` south pins       3.567        3.828
-channel                        ``u_row3`` north pins       3.600        3.843
-row 3's own slot               ``u_row3`` input registers  6.928        5.347
+station clock to output        station outputs             0.800        0.785
+spine                          ``u_row0`` north pins       3.000        3.310
+arc through ``u_row0``         ``u_row0`` south pins       3.500        3.520
+channel                        ``u_row1`` north pins       3.500        3.539
+arc through ``u_row1``         ``u_row1`` south pins       4.000        3.850
+channel                        ``u_row2`` north pins       4.000        3.861
+arc through ``u_row2``         ``u_row2`` south pins       4.500        4.167
+channel                        ``u_row3`` north pins       4.500        4.181
+row 3's own slot               ``u_row3`` input registers  6.928        5.186
 =============================  ==========================  ===========  ============
 
 A far end is read at every bit of the bus that crosses it, all slots
 together. A partition input is read at the first cells behind the pin and an
 output at the cell that drives it, so a channel includes the short wires on
-both sides of the partition edge. Station outputs are the outputs of the
+both sides of the partition edge, and the partition's budget for an arc
+includes the channel below it. Station outputs are the outputs of the
 registers that drive the spine, and the input registers are read at their
 data pins with the flip-flop's setup time added.
 
-On run 033 the station registers that drive the spine settle 0.772 ns after
-their clock, and the samples reach ``u_row0``'s north pins at 2.968 ns, so
-station and spine take 2.97 ns against their 1.1 ns. The spine carries its
-724 bits (720 data bits and four strobes) through 4,890 repeaters, six or
-seven a bit and at most ten, most of them ``sg13g2_buf_4``, and the
-transition at ``u_row0``'s inputs is at most 0.21 ns. The time goes into the
-spine's length and its chain of repeaters, not into slew. The three arcs and
-channels take 0.88 ns of their 2.5 ns, and the samples reach row 3's north
-pins at 3.843 ns, 0.24 ns after the split's 3.6 ns and inside the 4.5 ns of
-the partition's budget. Row 3's own path reaches its input registers at
-5.347 ns with setup, 1.58 ns before its budget. The split is therefore missed
-by the station and the spine alone, and every far end after them inherits the
-lateness.
+The column gives run 035's figures on global route's estimate
+(``BUS_PLAN_VIEW=estimate``), which the routed figures replace. On run 035
+the station registers settle 0.785 ns after their clock, and the samples
+reach ``u_row0``'s north pins at 3.310 ns, 0.31 ns after the budget. The
+latest bit there is the strobe of slot 0: the strobe register drives all four
+slots' strobes and the event control beside it, and the hold repair at the
+tree put a delay cell of about 0.8 ns at slow on its output before the whole
+net (hold slack on the event control's registers 0.28 to 0.6 ns with it, on
+``u_row0``'s own slot 0.99 ns), so every slot's strobe carries the delay that
+only the local registers need. The data bits reach ``u_row0`` about 0.5 ns
+earlier. The spine's repeaters, most of them ``sg13g2_buf_4`` and some
+``sg13g2_buf_1`` and ``sg13g2_buf_2`` from placement, take about 0.3 ns a
+segment at slow, six or seven segments a bit. The arcs and channels take
+0.21 to 0.33 ns each, well inside their 0.5 ns, so the far ends after the
+spine inherit its lateness and still reach row 3's north pins at 4.181 ns,
+inside the partition's 4.5 ns. Row 3's own path reaches its input registers
+at 5.186 ns with setup, 1.74 ns before its budget.
 
 Return cycle
 ------------
@@ -174,33 +188,31 @@ The points of row ``r`` leave a register in the row at edge ``13 + 4k + i``
 and are registered at the top one edge later. The return mirrors the
 outbound cycle, counted from row 3's clock (the mean clock arrival at its
 registers). The partition is signed off with an output delay of 4.5 ns on its
-own points, so row 3 has 2.428 ns from its clock to its north pins. The
-channels and arcs get the outbound shares, and the spine from ``u_row0`` to
-the pair units gets the outbound's station and spine, 1.1 ns, since the pair
-units sit in the north band beside the station. That reaches the pair units
-by 6.028 ns and leaves the same 0.9 ns of margin to 6.928 ns, for the wire in
-the north band and the register's setup.
+own points, so row 3 has 2.428 ns from its clock to its north pins. Each arc
+with the channel below it gets 0.5 ns, as outbound, which reaches ``u_row0``'s
+north pins by 3.928 ns; the spine from ``u_row0`` to the pair units in the
+north band gets 2.1 ns, which leaves 0.9 ns to 6.928 ns for the wire in the
+north band and the register's setup.
 
 =============================  ==========================  ===========  ============
-Part                           Far end                     Budget (ns)  Run 033 (ns)
+Part                           Far end                     Budget (ns)  Run 035 (ns)
 =============================  ==========================  ===========  ============
-row 3's own slot               ``u_row3`` north pins       2.428        1.105
-channel                        ``u_row2`` south pins       2.461        1.147
-arc through ``u_row2``         ``u_row2`` north pins       3.261        1.627
-channel                        ``u_row1`` south pins       3.295        1.636
-arc through ``u_row1``         ``u_row1`` north pins       4.095        1.960
-channel                        ``u_row0`` south pins       4.128        1.978
-arc through ``u_row0``         ``u_row0`` north pins       4.928        2.212
-spine                          pair unit inputs            6.028        2.215
+row 3's own slot               ``u_row3`` north pins       2.428        1.116
+channel                        ``u_row2`` south pins       2.428        1.168
+arc through ``u_row2``         ``u_row2`` north pins       2.928        1.653
+channel                        ``u_row1`` south pins       2.928        1.664
+arc through ``u_row1``         ``u_row1`` north pins       3.428        1.987
+channel                        ``u_row0`` south pins       3.428        2.002
+arc through ``u_row0``         ``u_row0`` north pins       3.928        2.236
+spine                          pair unit inputs            6.028        2.396
 =============================  ==========================  ===========  ============
 
 Pair unit inputs are the first cells past the spine's repeaters on the nets
 from ``u_row0``'s point outputs.
 
-On run 033 row 3's points leave its north pins 1.105 ns after its clock,
-cross the three channels and arcs in 1.11 ns more, and reach the pair units at
-2.215 ns, 3.81 ns inside their budget. The nets from ``u_row0``'s point
-outputs to the first registers of the pair units add only 0.003 ns.
+On run 035's global route row 3's points leave its north pins 1.116 ns after
+its clock, cross the three channels and arcs in 1.12 ns more, and reach the
+pair units at 2.396 ns, 3.63 ns inside their budget.
 
 Partition budgets
 -----------------
@@ -209,42 +221,60 @@ Every copy of ``spb_row`` is the same design, so a port's budget covers the copy
 in which that port has the least room. For a feedthrough this is the latest
 arrival that its slot can have in any copy. Slot ``s`` of the ADC bus carries
 the samples of row ``k + s`` in ``u_rowk``, so it still has ``s`` arcs to go and
-arrives ``0.8 s`` ns before the own slot of row 3 would. The matching output
+arrives ``0.5 s`` ns before the own slot of row 3 would. The matching output
 then gets what is left of the cycle after one arc:
 
-    output delay = period - 0.214 - input delay - 0.8
+    output delay = period - 0.214 - input delay - 0.5
 
-which holds every arc to 0.8 ns without a timing exception. The point slots
+which holds every arc to 0.5 ns without a timing exception. The point slots
 run the other way, and input slot ``s`` arrives one arc later for every hop
 behind it. Budgets count from the mean clock arrival at the registers, so the
 insertion delay of the partition's tree cancels.
 
+Release 1.0 gave every arc 0.8 ns. An arc of a slotted bus is one buffer
+across the partition's height, and it takes 0.30 to 0.39 ns at slow in the
+partition's own sign-off and 0.31 to 0.37 ns between copies at the top
+(run 034's partition, on its own final parasitics and on global route's
+estimate of the top). Station and spine had 1.1 ns of the outbound cycle and
+took 2.968 ns in run 033, so release 1.1 derives the split again: 0.5 ns an arc,
+which leaves station and spine 3.0 ns up to ``u_row0``'s north pins.
+
+The timed reset, the scan return and the scan enable pass through all four
+copies without a register, so no slot tells their copies apart and one pair of
+delays holds at all four: the input delay is the latest arrival at any copy
+(``u_row3``'s, after three arcs) and the output delay what the copies below
+need at the latest (``u_row0``'s, before three arcs). Their arcs keep 0.8 ns,
+since the reset's arc through its port buffers and a repeater takes 0.47 ns.
+
 ======================================  ==========  =========================
 Ports                                   Direction   Delay in ``func`` (ns)
 ======================================  ==========  =========================
-``adc_in_*`` slot 0, ``rst_n``          in          4.5
-``adc_in_*`` slot 1, 2, 3               in          3.7, 2.9, 2.1
-``adc_out_*`` slot 0, 1, 2              out         2.428, 3.228, 4.028
+``adc_in_*`` slot 0                     in          4.5
+``adc_in_*`` slot 1, 2, 3               in          4.0, 3.5, 3.0
+``adc_out_*`` slot 0, 1, 2              out         2.428, 2.928, 3.428
 ``pt_out_*`` slot 0                     out         4.5
-``pt_in_*`` slot 0, 1, 2                in          2.428, 3.228, 4.028
-``pt_out_*`` slot 1, 2, 3               out         3.7, 2.9, 2.1
-``rst_thru_n``                          out         1.628
-``reg_in_*``, ``reg_rdata_in_*``        in          3.0
+``pt_in_*`` slot 0, 1, 2                in          2.428, 2.928, 3.428
+``pt_out_*`` slot 1, 2, 3               out         4.0, 3.5, 3.0
+``rst_n``                               in          3.9
+``rst_thru_n``                          out         2.228
+``reg_in_*``                            in          3.6
+``reg_rdata_in_*``                      in          3.0
 ``reg_out_*``, ``reg_rdata_out_*``      out         3.0
 ``row_id``                              in          3.0
-``scan_in``, ``scan_en``,               in          40% of the period
-``scan_ret_in``
+``scan_in``                             in          40% of the period
 ``scan_out``                            out         40% of the period
-``scan_en_thru``, ``scan_ret_out``      out         period - 0.214 - 40% of
+``scan_en``, ``scan_ret_in``            in          50% of the period
+``scan_en_thru``, ``scan_ret_out``      out         period - 0.214 - 50% of
                                                     the period - 0.8
 ======================================  ==========  =========================
 
 Minimum delays are 0 on every port. The same rules give the ``shift`` budgets
 with a period of 40 ns. ``scan_en`` is held by case analysis in both modes, and
 ``rst_n`` is held high in ``shift``. The register bus is registered once in
-every partition, so each hop is a full cycle and 3.0 ns on each side leaves
-room for the spine on the first hop. ``row_id`` is tied to a constant for each copy at the top, but it keeps an
-ordinary input delay.
+every partition, so each hop is a full cycle; a request gets 3.6 ns to reach
+``u_row0`` from the register master in the north band over the spine, and
+every other hop 3.0 ns on each side. ``row_id`` is tied to a constant for each
+copy at the top, but it keeps an ordinary input delay.
 
 At every copy
 -------------
@@ -265,64 +295,59 @@ that no path of ``clk`` reaches in ``func`` reads ``no arrival`` (an input) or
 ``not timed`` (an output) and passes, since the scan ports carry no test data
 in that mode.
 
-The table gives run 033's figures (global route's estimate for the top), in
-ns from each copy's own clock, and marks a miss with ``*``. A copy's port
-that the top ties to a constant (unused slots, ``row_id``) or holds by case
-analysis (``scan_en``) reads ``constant``, and an output that nothing uses
-reads ``unused``.
+The table gives run 035's figures on global route's estimate for the top,
+against the delays of the split derived again for release 1.1 (run 035's
+partition was signed off with release 1.0's delays), in ns from each copy's
+own clock, and marks a miss with ``*``. A copy's port that the top ties to a
+constant (unused slots, ``row_id``) or holds by case analysis (``scan_en``)
+reads ``constant``, and an output that nothing uses reads ``unused``.
 
 ====================  ==========  ==========  ==========  ==========  ==========  ==========
 Ports                 Direction   Delay (ns)  u_row0      u_row1      u_row2      u_row3
 ====================  ==========  ==========  ==========  ==========  ==========  ==========
-``adc_in_*`` slot 0   in          4.500       2.982       3.131       3.604       3.873
-``adc_in_*`` slot 1   in          3.700       2.921       3.182       3.540       constant
-``adc_in_*`` slot 2   in          2.900       2.927 *     3.131 *     constant    constant
-``adc_in_*`` slot 3   in          2.100       2.917 *     constant    constant    constant
-``adc_out_*`` slot 0  out         2.428       1.866       1.981       1.921       constant
-``adc_out_*`` slot 1  out         3.228       2.254       2.312       constant    constant
-``adc_out_*`` slot 2  out         4.028       2.597       constant    constant    constant
-``pt_in_*`` slot 0    in          2.428       1.207       1.071       1.143       constant
-``pt_in_*`` slot 1    in          3.228       1.620       1.560       constant    constant
-``pt_in_*`` slot 2    in          4.028       1.961       constant    constant    constant
-``pt_out_*`` slot 0   out         4.500       0.701       1.054       1.401       1.523
-``pt_out_*`` slot 1   out         3.700       0.500       0.953       1.074       constant
-``pt_out_*`` slot 2   out         2.900       0.538       0.773       constant    constant
-``pt_out_*`` slot 3   out         2.100       0.368       constant    constant    constant
-``reg_in_*``          in          3.000       3.499 *     1.910       2.037       1.973
-``reg_out_*``         out         3.000       1.584       1.733       1.660       unused
-``reg_rdata_in_*``    in          3.000       1.162       1.026       1.098       constant
-``reg_rdata_out_*``   out         3.000       0.781       2.058       1.932       2.003
+``adc_in_*`` slot 0   in          4.500       3.222       3.389       3.748       4.109
+``adc_in_*`` slot 1   in          4.000       3.180       3.365       3.782       constant
+``adc_in_*`` slot 2   in          3.500       3.167       3.395       constant    constant
+``adc_in_*`` slot 3   in          3.000       3.176 *     constant    constant    constant
+``adc_out_*`` slot 0  out         2.428       1.826       1.933       1.882       constant
+``adc_out_*`` slot 1  out         2.928       2.199       2.257       constant    constant
+``adc_out_*`` slot 2  out         3.428       2.539       constant    constant    constant
+``pt_in_*`` slot 0    in          2.428       1.219       1.092       1.161       constant
+``pt_in_*`` slot 1    in          2.928       1.645       1.591       constant    constant
+``pt_in_*`` slot 2    in          3.428       1.987       constant    constant    constant
+``pt_out_*`` slot 0   out         4.500       0.789       1.178       1.408       1.699
+``pt_out_*`` slot 1   out         4.000       0.577       0.964       1.217       constant
+``pt_out_*`` slot 2   out         3.500       0.558       0.932       constant    constant
+``pt_out_*`` slot 3   out         3.000       0.533       constant    constant    constant
+``reg_in_*``          in          3.600       3.257       1.890       2.008       1.955
+``reg_out_*``         out         3.000       1.604       1.743       1.679       unused
+``reg_rdata_in_*``    in          3.000       1.205       1.076       1.133       constant
+``reg_rdata_out_*``   out         3.000       0.685       2.050       1.932       1.993
 ``row_id``            in          3.000       constant    constant    constant    constant
-``rst_n``             in          4.500       2.885       3.299       3.842       4.319
-``rst_thru_n``        out         1.628       2.073 *     1.653 *     1.116       unused
-``scan_en``           in          2.857       constant    constant    constant    constant
-``scan_en_thru``      out         3.271       constant    constant    constant    constant
-``scan_in``           in          2.857       2.107       1.978       2.039       0.955
-``scan_out``          out         2.857       0.657       1.188       1.055       1.104
-``scan_ret_in``       in          2.857       2.057       2.313       2.714       3.046 *
-``scan_ret_out``      out         3.271       3.966 *     3.660 *     3.242       2.896
+``rst_n``             in          3.900       2.768       3.181       3.716       4.195 *
+``rst_thru_n``        out         2.228       2.085       1.664       1.134       unused
+``scan_en``           in          3.571       constant    constant    constant    constant
+``scan_en_thru``      out         2.557       constant    constant    constant    constant
+``scan_in``           in          2.857       1.728       1.608       1.660       0.945
+``scan_out``          out         2.857       0.517       1.132       1.004       1.044
+``scan_ret_in``       in          3.571       2.014       2.262       2.643       2.965
+``scan_ret_out``      out         2.557       1.489       1.197       0.800       0.467
 ====================  ==========  ==========  ==========  ==========  ==========  ==========
 
-Run 033 misses the partition's signed-off delays at these copies:
+Two items miss on run 035's global route:
 
-* ``u_row0``'s ADC slot 3, which carries row 3's samples, arrives at 2.917 ns
-  against 2.1 ns, a miss of 0.817 ns. Slot 2 misses by 0.027 ns in
-  ``u_row0`` (2.927 ns) and by 0.231 ns in ``u_row1`` (3.131 ns) against
-  2.9 ns. These are the station's and the spine's lateness, which the
-  partition's budget for the far slots can't absorb.
-* ``u_row0``'s register bus input ``reg_in_we`` arrives at 3.499 ns against
-  3.0 ns.
-* ``rst_thru_n`` of ``u_row0`` and ``u_row1`` needs 2.073 ns and 1.653 ns of
-  output delay against 1.628 ns.
-* In ``func``, ``scan_ret_in`` of ``u_row3`` arrives at 3.046 ns against
-  2.857 ns, and ``scan_ret_out`` of ``u_row0`` and ``u_row1`` needs 3.966 ns
-  and 3.660 ns against 3.271 ns. The scan return carries no test data in this
-  mode, but the partition is signed off with these delays in it.
+* ``u_row0``'s ADC slot 3 arrives at 3.176 ns against 3.0 ns. It is the
+  strobe, which carries the hold delay cell of the event control's registers
+  (see "Outbound cycle"); the data bits of the slot arrive earlier.
+* ``rst_n`` reaches ``u_row3`` at 4.195 ns against 3.9 ns: from the reset
+  synchronizer in the north band it takes the spine to ``u_row0`` (2.768 ns)
+  and three arcs of about 0.45 ns each. ``rst_thru_n`` of ``u_row0`` needs
+  2.085 ns of its 2.228 ns.
 
-Every other port meets its delay in every copy. The ADC, register and reset
-misses are the ones that release 1.1 must close, either by faster station
-drivers and spine or by a split that is derived again and with which the
-partition is signed off again.
+Every other port meets its delay in every copy, the register requests
+(3.257 ns against 3.6 ns) and the scan return (2.965 ns against 3.571 ns in
+``func``) included, which missed release 1.0's delays. Both misses are on
+the station's and the spine's side and are for the top's flow to close.
 
 
 Pin window

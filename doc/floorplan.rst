@@ -99,13 +99,16 @@ makes 5,772 ``sg13g2_tiehi`` and 1,916 ``sg13g2_tielo`` at the top. Those
 7,688 cells crowded the bank channels, so after global
 placement the pins that lie in one square of 30 um share one tie cell, up to
 the kit's fanout of 8, and the tie cell moves to the centre of its pins before
-legalization (``share_ties`` in ``flow/top_kit.tcl``, called from
-``flow/top_global_place.tcl``). The pins are grouped by where they are, not by
+legalization (``share_ties`` in ``flow/procs.tcl``, called from
+``flow/top_global_place.tcl`` at the top and from ``flow/detail_place.tcl`` in
+the partition, where it opens the detailed placement in a session of its own). The pins are grouped by where they are, not by
 where global placement left their tie cells, which in run 025 let one tie cell
 in the north band serve two banks' BIST pins 350 um apart. In run 026 this
 removes 5,871 of them and keeps 1,817 (run 025, grouped by the tie cells'
-place in squares of 20 um: 3,124). The partition does not share its ties. The pins they
-hold:
+place in squares of 20 um: 3,124). The partition shares its ties the same way
+since release 1.1: of its 1,187 tie cells (the spare clusters' own, which are
+held in place by then, keep theirs) 843 go and 344 stay in run 036, which saves 6,120 um2,
+1.1% of its core. The pins they hold:
 
 ======================================================  ======  ============  ===========
 Pin                                                     Tie     Top, run 022  Partition,
