@@ -167,12 +167,13 @@ The column gives run 035's figures on global route's estimate
 (``BUS_PLAN_VIEW=estimate``), which the routed figures replace. On run 035
 the station registers settle 0.785 ns after their clock, and the samples
 reach ``u_row0``'s north pins at 3.310 ns, 0.31 ns after the budget. The
-latest bit there is the strobe of slot 0: the strobe register drives all four
-slots' strobes and the event control beside it, and the hold repair at the
-tree put a delay cell of about 0.8 ns at slow on its output before the whole
-net (hold slack on the event control's registers 0.28 to 0.6 ns with it, on
-``u_row0``'s own slot 0.99 ns), so every slot's strobe carries the delay that
-only the local registers need. The data bits reach ``u_row0`` about 0.5 ns
+latest bit there is the strobe of slot 0: the strobe register drives one
+repeater, which feeds all four slots' strobes and the event control beside
+the station, and the hold repair at global route put a delay cell of about
+0.8 ns at slow between the register and that repeater (hold slack on the
+event control's registers 0.28 to 0.6 ns with it, on ``u_row0``'s own slot
+0.99 ns), so every slot's strobe carries the delay that only the local
+registers need. The data bits reach ``u_row0`` about 0.5 ns
 earlier. The spine's repeaters, most of them ``sg13g2_buf_4`` and some
 ``sg13g2_buf_1`` and ``sg13g2_buf_2`` from placement, take about 0.3 ns a
 segment at slow, six or seven segments a bit. The arcs and channels take
