@@ -174,14 +174,11 @@ proc share_ties {max_loads side} {
       dict set pool $master [lrange $ties 1 end]
       incr kept
       set net [tie_net $tie]
-      set sta_net [sta::find_net [$net getName]]
       foreach member $group {
         set iterm [lindex $member 0]
         if {[$iterm getNet] ne $net} {
-          # through the timer, so that its graph follows the change
-          set pin [sta::find_pin [$iterm getName]]
-          disconnect_pin [get_nets -of_objects $pin] $pin
-          connect_pin $sta_net $pin
+          $iterm disconnect
+          $iterm connect $net
         }
       }
       if {$load > $limit} {
@@ -209,11 +206,13 @@ proc share_ties {max_loads side} {
           error "share_ties: [$iterm getName] is left on an unused tie cell"
         }
       }
-      set sta_net [sta::find_net [$net getName]]
-      delete_instance [sta::find_instance [$tie getName]]
-      if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
-        delete_net $sta_net
+      foreach iterm [$tie getITerms] {
+        $iterm disconnect
       }
+      if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+        odb::dbNet_destroy $net
+      }
+      odb::dbInst_destroy $tie
       incr removed
     }
   }
