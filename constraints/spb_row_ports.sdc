@@ -26,9 +26,10 @@ proc bus_bits {bus low high} {
 # A feedthrough input gets the latest arrival that its slot can have in any copy, and its
 # output gets what is left of the cycle after one arc, so each arc is held to its budget. An
 # arc of a slotted bus is one buffer across the partition's height, which takes 0.30 to
-# 0.39 ns at slow here and 0.31 to 0.37 ns between copies at the top. Its budget of 0.5 ns
-# leaves the rest of the outbound cycle to the top's station and spine.
-set through_budget 0.5
+# 0.39 ns at slow here and 0.31 to 0.37 ns between copies at the top. Its budget of 0.55 ns
+# leaves the rest of the outbound cycle to the top's station and spine; at 0.5 ns the
+# partition's repair doubled the feedthrough buffers' area (run 036).
+set through_budget 0.55
 proc feedthrough {inputs outputs arrival {arc ""}} {
   upvar 1 outside outside period period setup_uncertainty setup_uncertainty through_budget through_budget
   if {$arc eq ""} {
