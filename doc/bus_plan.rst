@@ -123,14 +123,14 @@ the spine). Each far end includes the parts before it, so the first part that
 misses its budget is the one that overspent.
 
 The partition is signed off with 4.5 ns for its own slot, counted from its own
-clock, which row 3's north pins must meet, and with 0.5 ns for each arc
+clock, which row 3's north pins must meet, and with 0.55 ns for each arc
 (see "Partition budgets"). Three arcs, each with the channel below it, take
-1.5 ns of that, so station and spine have until 3.0 ns to reach ``u_row0``'s
+1.65 ns of that, so station and spine have until 2.85 ns to reach ``u_row0``'s
 north pins, and that is also the partition's delay for slot 3. Of those, the
 station registers get 0.8 ns from their clock to their outputs: the
 clock-to-output delay of ``sg13g2_sdfrbpq_2`` at slow with the spine's first
 wire is about 0.5 ns, and the registers of the station spread about 0.3 ns
-around their mean clock. The spine then has 2.2 ns for about 1.3 mm from the
+around their mean clock. The spine then has 2.05 ns for about 1.3 mm from the
 north band to ``u_row0``. Row 3 has the rest of the cycle after the setup
 uncertainty, 7.142 - 0.214 - 4.5 = 2.428 ns, for its own path to the input
 register, so that register's data pin is due at 6.928 ns with its setup time.
@@ -145,11 +145,11 @@ margin at row 3's north pins now; the margin is in each part's own figure.
 Part                           Far end                     Budget (ns)  Run 035 (ns)
 =============================  ==========================  ===========  ============
 station clock to output        station outputs             0.800        0.785
-spine                          ``u_row0`` north pins       3.000        3.310
-arc through ``u_row0``         ``u_row0`` south pins       3.500        3.520
-channel                        ``u_row1`` north pins       3.500        3.539
-arc through ``u_row1``         ``u_row1`` south pins       4.000        3.850
-channel                        ``u_row2`` north pins       4.000        3.861
+spine                          ``u_row0`` north pins       2.850        3.310
+arc through ``u_row0``         ``u_row0`` south pins       3.400        3.520
+channel                        ``u_row1`` north pins       3.400        3.539
+arc through ``u_row1``         ``u_row1`` south pins       3.950        3.850
+channel                        ``u_row2`` north pins       3.950        3.861
 arc through ``u_row2``         ``u_row2`` south pins       4.500        4.167
 channel                        ``u_row3`` north pins       4.500        4.181
 row 3's own slot               ``u_row3`` input registers  6.928        5.186
@@ -166,7 +166,7 @@ data pins with the flip-flop's setup time added.
 The column gives run 035's figures on global route's estimate
 (``BUS_PLAN_VIEW=estimate``), which the routed figures replace. On run 035
 the station registers settle 0.785 ns after their clock, and the samples
-reach ``u_row0``'s north pins at 3.310 ns, 0.31 ns after the budget. The
+reach ``u_row0``'s north pins at 3.310 ns, 0.46 ns after the budget. The
 latest bit there is the strobe of slot 0: the strobe register drives one
 repeater, which feeds all four slots' strobes and the event control beside
 the station, and the hold repair at global route put a delay cell of about
@@ -177,7 +177,7 @@ registers need. The data bits reach ``u_row0`` about 0.5 ns
 earlier. The spine's repeaters, most of them ``sg13g2_buf_4`` and some
 ``sg13g2_buf_1`` and ``sg13g2_buf_2`` from placement, take about 0.3 ns a
 segment at slow, six or seven segments a bit. The arcs and channels take
-0.21 to 0.33 ns each, well inside their 0.5 ns, so the far ends after the
+0.21 to 0.33 ns each, well inside their 0.55 ns, so the far ends after the
 spine inherit its lateness and still reach row 3's north pins at 4.181 ns,
 inside the partition's 4.5 ns. Row 3's own path reaches its input registers
 at 5.186 ns with setup, 1.74 ns before its budget.
@@ -190,9 +190,9 @@ and are registered at the top one edge later. The return mirrors the
 outbound cycle, counted from row 3's clock (the mean clock arrival at its
 registers). The partition is signed off with an output delay of 4.5 ns on its
 own points, so row 3 has 2.428 ns from its clock to its north pins. Each arc
-with the channel below it gets 0.5 ns, as outbound, which reaches ``u_row0``'s
-north pins by 3.928 ns; the spine from ``u_row0`` to the pair units in the
-north band gets 2.1 ns, which leaves 0.9 ns to 6.928 ns for the wire in the
+with the channel below it gets 0.55 ns, as outbound, which reaches ``u_row0``'s
+north pins by 4.078 ns; the spine from ``u_row0`` to the pair units in the
+north band gets 1.95 ns, which leaves 0.9 ns to 6.928 ns for the wire in the
 north band and the register's setup.
 
 =============================  ==========================  ===========  ============
@@ -200,11 +200,11 @@ Part                           Far end                     Budget (ns)  Run 035 
 =============================  ==========================  ===========  ============
 row 3's own slot               ``u_row3`` north pins       2.428        1.116
 channel                        ``u_row2`` south pins       2.428        1.168
-arc through ``u_row2``         ``u_row2`` north pins       2.928        1.653
-channel                        ``u_row1`` south pins       2.928        1.664
-arc through ``u_row1``         ``u_row1`` north pins       3.428        1.987
-channel                        ``u_row0`` south pins       3.428        2.002
-arc through ``u_row0``         ``u_row0`` north pins       3.928        2.236
+arc through ``u_row2``         ``u_row2`` north pins       2.978        1.653
+channel                        ``u_row1`` south pins       2.978        1.664
+arc through ``u_row1``         ``u_row1`` north pins       3.528        1.987
+channel                        ``u_row0`` south pins       3.528        2.002
+arc through ``u_row0``         ``u_row0`` north pins       4.078        2.236
 spine                          pair unit inputs            6.028        2.396
 =============================  ==========================  ===========  ============
 
@@ -222,12 +222,12 @@ Every copy of ``spb_row`` is the same design, so a port's budget covers the copy
 in which that port has the least room. For a feedthrough this is the latest
 arrival that its slot can have in any copy. Slot ``s`` of the ADC bus carries
 the samples of row ``k + s`` in ``u_rowk``, so it still has ``s`` arcs to go and
-arrives ``0.5 s`` ns before the own slot of row 3 would. The matching output
+arrives ``0.55 s`` ns before the own slot of row 3 would. The matching output
 then gets what is left of the cycle after one arc:
 
-    output delay = period - 0.214 - input delay - 0.5
+    output delay = period - 0.214 - input delay - 0.55
 
-which holds every arc to 0.5 ns without a timing exception. The point slots
+which holds every arc to 0.55 ns without a timing exception. The point slots
 run the other way, and input slot ``s`` arrives one arc later for every hop
 behind it. Budgets count from the mean clock arrival at the registers, so the
 insertion delay of the partition's tree cancels.
@@ -237,8 +237,11 @@ across the partition's height, and it takes 0.30 to 0.39 ns at slow in the
 partition's own sign-off and 0.31 to 0.37 ns between copies at the top
 (run 034's partition, on its own final parasitics and on global route's
 estimate of the top). Station and spine had 1.1 ns of the outbound cycle and
-took 2.968 ns in run 033, so release 1.1 derives the split again: 0.5 ns an arc,
-which leaves station and spine 3.0 ns up to ``u_row0``'s north pins.
+took 2.968 ns in run 033, so release 1.1 derives the split again: 0.55 ns an
+arc, which leaves station and spine 2.85 ns up to ``u_row0``'s north pins.
+At 0.5 ns an arc the partition's repair doubled the area of its feedthrough
+buffers (6,051 to 12,147 um2) and the routed partition came to 54.1%
+(run 036, trial P2).
 
 The timed reset, the scan return and the scan enable pass through all four
 copies without a register, so no slot tells their copies apart and one pair of
@@ -251,11 +254,11 @@ since the reset's arc through its port buffers and a repeater takes 0.47 ns.
 Ports                                   Direction   Delay in ``func`` (ns)
 ======================================  ==========  =========================
 ``adc_in_*`` slot 0                     in          4.5
-``adc_in_*`` slot 1, 2, 3               in          4.0, 3.5, 3.0
-``adc_out_*`` slot 0, 1, 2              out         2.428, 2.928, 3.428
+``adc_in_*`` slot 1, 2, 3               in          3.95, 3.4, 2.85
+``adc_out_*`` slot 0, 1, 2              out         2.428, 2.978, 3.528
 ``pt_out_*`` slot 0                     out         4.5
-``pt_in_*`` slot 0, 1, 2                in          2.428, 2.928, 3.428
-``pt_out_*`` slot 1, 2, 3               out         4.0, 3.5, 3.0
+``pt_in_*`` slot 0, 1, 2                in          2.428, 2.978, 3.528
+``pt_out_*`` slot 1, 2, 3               out         3.95, 3.4, 2.85
 ``rst_n``                               in          3.9
 ``rst_thru_n``                          out         2.228
 ``reg_in_*``                            in          3.6
@@ -307,19 +310,19 @@ reads ``constant``, and an output that nothing uses reads ``unused``.
 Ports                 Direction   Delay (ns)  u_row0      u_row1      u_row2      u_row3
 ====================  ==========  ==========  ==========  ==========  ==========  ==========
 ``adc_in_*`` slot 0   in          4.500       3.222       3.389       3.748       4.109
-``adc_in_*`` slot 1   in          4.000       3.180       3.365       3.782       constant
-``adc_in_*`` slot 2   in          3.500       3.167       3.395       constant    constant
-``adc_in_*`` slot 3   in          3.000       3.176 *     constant    constant    constant
+``adc_in_*`` slot 1   in          3.950       3.180       3.365       3.782       constant
+``adc_in_*`` slot 2   in          3.400       3.167       3.395       constant    constant
+``adc_in_*`` slot 3   in          2.850       3.176 *     constant    constant    constant
 ``adc_out_*`` slot 0  out         2.428       1.826       1.933       1.882       constant
-``adc_out_*`` slot 1  out         2.928       2.199       2.257       constant    constant
-``adc_out_*`` slot 2  out         3.428       2.539       constant    constant    constant
+``adc_out_*`` slot 1  out         2.978       2.199       2.257       constant    constant
+``adc_out_*`` slot 2  out         3.528       2.539       constant    constant    constant
 ``pt_in_*`` slot 0    in          2.428       1.219       1.092       1.161       constant
-``pt_in_*`` slot 1    in          2.928       1.645       1.591       constant    constant
-``pt_in_*`` slot 2    in          3.428       1.987       constant    constant    constant
+``pt_in_*`` slot 1    in          2.978       1.645       1.591       constant    constant
+``pt_in_*`` slot 2    in          3.528       1.987       constant    constant    constant
 ``pt_out_*`` slot 0   out         4.500       0.789       1.178       1.408       1.699
-``pt_out_*`` slot 1   out         4.000       0.577       0.964       1.217       constant
-``pt_out_*`` slot 2   out         3.500       0.558       0.932       constant    constant
-``pt_out_*`` slot 3   out         3.000       0.533       constant    constant    constant
+``pt_out_*`` slot 1   out         3.950       0.577       0.964       1.217       constant
+``pt_out_*`` slot 2   out         3.400       0.558       0.932       constant    constant
+``pt_out_*`` slot 3   out         2.850       0.533       constant    constant    constant
 ``reg_in_*``          in          3.600       3.257       1.890       2.008       1.955
 ``reg_out_*``         out         3.000       1.604       1.743       1.679       unused
 ``reg_rdata_in_*``    in          3.000       1.205       1.076       1.133       constant
@@ -337,7 +340,7 @@ Ports                 Direction   Delay (ns)  u_row0      u_row1      u_row2    
 
 Two items miss on run 035's global route:
 
-* ``u_row0``'s ADC slot 3 arrives at 3.176 ns against 3.0 ns. It is the
+* ``u_row0``'s ADC slot 3 arrives at 3.176 ns against 2.85 ns. It is the
   strobe, which carries the hold delay cell of the event control's registers
   (see "Outbound cycle"); the data bits of the slot arrive earlier.
 * ``rst_n`` reaches ``u_row3`` at 4.195 ns against 3.9 ns: from the reset
