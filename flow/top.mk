@@ -85,11 +85,14 @@ $(TOP_DIR)/pdn.odb: $(TOP_DIR)/pdn.key
 	$(TOP_ENV) IN=$(TOP_DIR)/floorplan.odb OUT=$@ $(OPENROAD) flow/top_pdn.tcl 2>&1 | tee $(TOP_DIR)/pdn.log
 
 $(TOP_DIR)/global_place.key: $(TOP_DIR)/pdn.odb FORCE
-	@$(KEY) $@ $< flow/top_global_place.tcl $(TOP_COMMON) $(TOP_SDC_FILES) -- $(TOP_PLACE_DENSITY)
+	@$(KEY) $@ $< flow/top_global_place.tcl flow/top_global_repair.tcl $(TOP_COMMON) $(TOP_SDC_FILES) -- $(TOP_PLACE_DENSITY)
 
+# global placement with the spares and shared ties, then its repair in a session of its own
 $(TOP_DIR)/global_place.odb: $(TOP_DIR)/global_place.key
-	$(TOP_ENV) IN=$(TOP_DIR)/pdn.odb OUT=$@ PLACE_DENSITY=$(TOP_PLACE_DENSITY) \
+	$(TOP_ENV) IN=$(TOP_DIR)/pdn.odb OUT=$(TOP_DIR)/global_place_ties.odb PLACE_DENSITY=$(TOP_PLACE_DENSITY) \
 	  $(OPENROAD) flow/top_global_place.tcl 2>&1 | tee $(TOP_DIR)/global_place.log
+	$(TOP_ENV) IN=$(TOP_DIR)/global_place_ties.odb OUT=$@ \
+	  $(OPENROAD) flow/top_global_repair.tcl 2>&1 | tee $(TOP_DIR)/global_repair.log
 
 $(TOP_DIR)/place.key: $(TOP_DIR)/global_place.odb FORCE
 	@$(KEY) $@ $< flow/top_detail_place.tcl $(TOP_COMMON) $(TOP_SDC_FILES)

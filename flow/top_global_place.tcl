@@ -1,4 +1,7 @@
-# Top level global placement with design repair, legalized for the checks that follow
+# Top level global placement, spare cells and shared tie cells. The design repair that follows
+# runs in a session of its own (flow/top_global_repair.tcl): after the timing-driven global
+# placement the resizer still holds the drivers it has seen, and with the removed tie cells among
+# them repair_design crashed in some runs (run 036).
 
 source flow/top_kit.tcl
 read_top_checkpoint $::env(IN)
@@ -25,63 +28,5 @@ place_top_spares
 # keeps each tie net under about 150 um of wire and never puts more than the kit's fanout of 8
 # on one.
 share_ties 8 30
-
-# Routed, the top's wires come out up to twice as long as placed, where they detour around the
-# crowded spine, and a long net then breaks the slew limit. Repair therefore works to half the
-# Liberty slew and two thirds of its capacitance, with a repeater every 400 um at most, as the
-# bus plan has it for the spine.
-estimate_parasitics -placement
-repair_with_repeaters
-
-# Repeaters of nets that only pass the bank field are legalized into the bank channels, whose
-# mouths then overflow at global route, and their wires run over the banks on TopMetal1. Each
-# buffer or inverter beside the banks whose nets reach no bank and no other logic beside the
-# banks moves to the nearer edge of the spine, at the same height.
-set field [bank_field]
-lassign $field spine_left spine_right
-set passing {}
-foreach inst [[ord::get_db_block] getInsts] {
-  if {![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} continue
-  if {![beside_banks $inst $field]} continue
-  set local 0
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-    foreach pin [$net getITerms] {
-      set other [$pin getInst]
-      if {$other eq $inst} continue
-      if {[[$other getMaster] isBlock] && [[$other getMaster] getName] ne "spb_row"} {
-        set local 1
-      } elseif {![regexp {^sg13g2_(buf|inv)_} [[$other getMaster] getName]] && [beside_banks $other $field]} {
-        set local 1
-      }
-    }
-  }
-  if {!$local} {
-    lappend passing $inst
-  }
-}
-set margin [ord::microns_to_dbu 2.0]
-foreach inst $passing {
-  lassign [$inst getLocation] x y
-  if {$x < $spine_left} {
-    $inst setLocation [expr {$spine_left + $margin}] $y
-  } else {
-    $inst setLocation [expr {$spine_right - $margin - [[$inst getMaster] getWidth]}] $y
-  }
-}
-puts "[llength $passing] repeaters of passing nets moved from the bank channels into the spine"
-
-# repeaters of long wires at 8x
-strengthen_repeaters 150
-
-# The partition was signed off with a 4x buffer at each input. A net that comes from farther
-# than a row's reach gets one beside the partition's pin, so the partition sees the
-# transition that it was timed with.
-buffer_partition_inputs
-
-set_placement_padding -global -left 0 -right 0
-detailed_placement
-check_placement -verbose
 
 save_stage
