@@ -49,9 +49,6 @@ foreach inst $passing {
 }
 puts "[llength $passing] repeaters of passing nets moved from the bank channels into the spine"
 
-# repeaters of long wires at 8x
-strengthen_repeaters 150
-
 # The partition was signed off with a 4x buffer at each input. A net that comes from farther
 # than a row's reach gets one beside the partition's pin, so the partition sees the
 # transition that it was timed with.

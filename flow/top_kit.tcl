@@ -134,7 +134,9 @@ proc repair_with_repeaters {} {
 # and capacitance and leaves mostly 4x and some 1x and 2x buffers there, which take about
 # 0.3 ns a segment at slow, 0.1 ns more than an 8x buffer on the same wire. The spine takes
 # six or seven segments on its way from the ADC station to u_row0, so it took about 2 ns of
-# the 1.1 ns that the bus plan gives station and spine.
+# the 1.1 ns that the bus plan gives station and spine. Not called by the flow yet: at 150 um
+# it met the bus plan at global route but took the top about two points over its utilization
+# (run 036, trial T1), and a cheaper setting is still being measured.
 proc strengthen_repeaters {min_length} {
   set block [ord::get_db_block]
   set limit [ord::microns_to_dbu $min_length]
