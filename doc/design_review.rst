@@ -212,9 +212,12 @@ base-layer respin.
      - serious
      - ``check-bus-plan`` holds each part to an arrival time at its far end
        and every partition copy to the delays that ``spb_row`` is signed off
-       with. The drivers, spine or split are still to be reworked.
-     - ``selftest-bus-plan``; open, fails 14 items on release 1.0's layout
-       (run 033)
+       with. The split is derived again from the measured arcs (0.55 ns an
+       arc, station and spine 2.85 ns); the spine's drivers are still to be
+       reworked within the top's utilization.
+     - ``selftest-bus-plan``; open: run 035's global route misses station
+       and spine and two ports at one copy; trial T1 meets every item at
+       about two points of the top's utilization (run 036)
    * - 3
      - The route-start change might not fit a session, because its first ECO
        round took 2 h 32 min in a trial.
@@ -222,14 +225,16 @@ base-layer respin.
      - The change goes into the flow and one clean ``make signoff`` measures
        its time. The loss from global route to routing is traced to the
        wire models' capacitance.
-     - run 034 (global route met the rule; not ended); run 033's trace
+     - runs 034 and 035 (global route met the rule; not ended); run 035
+       routed at -0.367 ns before its ECO, and its trace shows the routed
+       wires' load at 0.99 of global route's
    * - 4
      - Spares and margins can't carry a metal-only round if every release
        1.0 ECO round added or resized cells.
      - serious
      - Clusters hold a ``buf_8``, a delay cell and two antenna diodes, and
        flat-timing slack must not shrink from release 1.0's.
-     - open (run 034 not ended)
+     - open (runs 034 and 035 not ended)
    * - 5
      - Tie nets at ``u_row3``'s unused point inputs carry up to 716 fF
        against 300 fF, and the timer skips constant nets.

@@ -22,12 +22,15 @@ period; see "Status".
 
 Release 1.1, the last change to the base layers before they are held for
 metal-only changes, is under way on `main` and is not released: its flow
-adds spare cells at both levels, keeps tie nets within the tie cell's limit,
-orders the scan chains by clock group with lock-up latches, moves the
-repeaters of passing nets out of the bank channels and repairs setup again
-after the antenna diodes. Its first clean `make signoff` (run 034) had not
-ended when this README was written; "Status" says how far it came. The
-figures below are release 1.0's unless a row names a later run.
+adds spare cells at both levels, keeps tie nets within the tie cell's limit
+and shares the partition's tie cells as the top's, orders the scan chains by
+clock group with lock-up latches, moves the repeaters of passing nets out of
+the bank channels, repairs setup again after the antenna diodes, fits the
+top's wire models to its routed wires, and derives the bus plan's split
+between the top and the partitions again. Its second clean `make signoff`
+(run 035, at `7f9785c`) had not ended when this README was written, and the
+flow has changed since (run 036's trials); "Status" says how far each came.
+The figures below are release 1.0's unless a row names a later run.
 
 The picture shows the routed top of run 032 (the standard cells are too
 small to show at this scale): the north band, the 16 banks on both flanks of
@@ -62,12 +65,12 @@ no figure rests on a typical-only memory model.
 | Utilization, top (cells and banks outside the partitions) | 52% (within 2 points) | 53.61% routed | `check-plan-final`, run 032 |
 | Channels between partitions | at most 30 um | 26.46 um | `check-plan-final`, run 032 |
 | Bank channel mouths | nets within the usable tracks | at most 0.93 of the usable tracks (W0, 372 nets against 400) on run 030's placement, which runs 031 and 032 repeated; global route still overflowed there | `check-track-budget` on the placed top, run 030 |
-| Global-route overflow, `spb_top` | none before detailed routing | **miss**: 62 gcells at the bank channels' mouths, and setup -0.164 ns at the end of global route against the 2% rule (detailed routing ended clean); none in runs 021 to 029; met in a trial only (no overflow, +0.010 ns), not in the flow | flow, runs 030 to 032; trial B in run 032's record |
+| Global-route overflow, `spb_top` | none before detailed routing | release 1.0 **miss**: 62 gcells at the bank channels' mouths, and setup -0.164 ns at the end of global route against the 2% rule (detailed routing ended clean); release 1.1's flow: none, +0.056 ns (run 034) and +0.035 ns (run 035) | flow, runs 030 to 032, 034 and 035 |
 | Routing layers, partition | Metal1 to Metal4 | Metal1 to Metal4, supply pins on TopMetal1 | sign-off, run 032 |
 | Static IR drop, partition | 1% (of the 3% split) | 0.057% | `check-ir-budget` and sign-off, run 032 |
 | Static IR drop, top | 2% | 0.348% own drop (VSS); both levels 0.235% | `check-ir-budget` and sign-off `ir`, run 032 |
 | Grid current density | LEF DC limits | partition 11.36%; top 33.79% of the limit | `check-grid-current`, run 032 |
-| Bus plan against the routed top | every segment as planned | 15 of 15 segments with the check of release 1.0 (run 032); the budget check of release 1.1 fails 14 items on release 1.0's layout at global route (station and spine 2.968 ns against 1.100 ns, seven partition ports late at some copy) | `check-bus-plan`, runs 032 and 033 |
+| Bus plan against the routed top | every segment as planned | 15 of 15 segments with the check of release 1.0 (run 032); the budget check of release 1.1 on run 035's global route, against the split derived again: station and spine 3.310 ns against 2.85 ns, and two ports late at one copy (ADC slot 3 at `u_row0`, `rst_n` at `u_row3`); every item met in trial T1, at two points of the top's utilization | `check-bus-plan` (estimate), runs 032, 035 and 036 |
 | Tie nets, `spb_top` | within the tie cell's `max_capacitance` (300 fF at slow) | release 1.0: 61 tie nets over on pin load alone, worst 711.6 fF; the flow of release 1.1: none over on placement parasitics (worst 294.9 fF), not yet measured routed | `check-tie-load`, run 033 |
 | Scan shift, four-state reset | pass | pass on both levels, 4 chains | own checks, run 032 |
 | DRC, LVS, antennas, `spb_row` | no marker | none | sign-off, run 032 (also `--release`) |
@@ -144,54 +147,60 @@ through a whole clean run:
   tree in the clock group of their neighbours and in the scan chains; a spare
   map per level in the hand-off set, and the integration notes say how a
   metal-only change uses them. The partition with its spares passes its
-  sign-off in run 034 (`SIGNOFF PASS spb_row: 28 passed`, setup +0.244 ns,
-  hold +0.022 ns);
-- `check-tie-load` and tie cells shared within their limit (run 033's
-  record);
+  sign-off in runs 034 and 035 (`SIGNOFF PASS spb_row: 28 passed`, setup
+  +0.244 ns, hold +0.022 ns);
+- `check-tie-load` and tie cells shared within their limit at both levels:
+  the partition now shares its tie cells as the top does (1,187 to 344,
+  run 036), which takes it from 54.2% to 53.1% routed;
 - scan chains that enter each clock group once, through a lock-up latch
   (21 latches); the hold buffers at the tree fell from 1,806 (run 033) to
-  1,278 (run 034), and setup after the tree went from +0.117 ns to +0.142 ns;
-- the repeaters of passing nets out of the bank channels and a repair after
-  the antenna diodes: run 034's global route ends with no overflow and
-  +0.056 ns, which meets the rule for starting detailed routing (release 1.0:
-  62 gcells, -0.164 ns);
-- the bus plan check as a budget (619 lines instead of 1,946), and each
-  routing stage writes its worst paths for `flow/route_trace.py`, which
-  compares global route with routing endpoint by endpoint;
+  1,278 (runs 034 and 035), and setup after the tree went from +0.117 ns to
+  +0.142 ns;
+- the repeaters of passing nets out of the bank channels, a repair after the
+  antenna diodes and the top's wire models fitted per corner on release
+  1.0's routed top: run 035's global route ends with no overflow and
+  +0.035 ns (rule met), and its routed top reads -0.367 ns and TNS -2.59 ns
+  before the ECO (release 1.0: -0.988 ns and -25.9 ns). Over the 342
+  endpoints that both stages report, routing changes the slack by +0.080 ns
+  on average and the routed wires' load is 0.99 of global route's
+  (`flow/route_trace.py`, run 035's record);
+- the bus plan check as a budget (619 lines instead of 1,946); its copies
+  count only paths of `clk`, and the split between the top and the
+  partitions is derived again from the measured arcs: 0.55 ns an arc, which
+  gives station and spine 2.85 ns up to `u_row0` (release 1.0: 1.1 ns);
+- the top's global placement and its repair in two sessions, since the
+  repair crashed on the removed tie cells in some runs; the partition shares
+  its ties at the start of its detailed placement for the same reason;
+- a leaf net of the partition's clock tree whose sinks span more than 200 um
+  gets a buffer for its far half (a leaf of the samples' gated clock broke
+  the sign-off's 150 ps for clock pins once the ties were shared);
 - flow comments without run history, and releases named by commit.
 
 Open:
-- run 034, the first clean `make signoff` of release 1.1, was still in the
-  top's routing when the session ended (see its record); nothing of release
-  1.1's top beyond global route is measured, and no release 1.1 is named;
-- the rule for starting detailed routing (row in `signoff/pending`): met in
-  the flow on trials only (run 033's record), not yet in a clean run to the
-  end; the time of the first ECO round's reroute after it, 2 h 32 min in run
-  032's trial B, is not yet measured or explained;
-- hold buffers at the tree: 1,278 with the new scan order (run 034) against
-  the aim of about 430; what remains is functional, on paths between the records' and
-  bank writes' late clock and the banks' early one (run 033's record);
-- the bus plan budgets: release 1.0's station and spine reach `u_row0` at
-  2.968 ns against 1.100 ns, and seven partition ports miss their signed-off
-  delay at some copy (global-route estimate, run 033); the station drivers and
-  spine, or the split and the partition's budgets, still have to be reworked,
-  and `make signoff` fails `check-bus-plan` until then;
-- the tie nets of release 1.1 are not yet measured on a routed top (release
-  1.0's routed top fails `check-tie-load`, 61 of 1,865 tie nets, worst
-  715.9 fF, run 033);
-- the route trace: on release 1.0's top the loss from global route to routing
-  (-0.164 to -0.988 ns) is in the cells that drive the spine's long nets,
-  whose extracted wire capacitance is 1.49 times the estimate at the same
-  length (Metal5 about twice the estimate, and no corner scaling in the
-  estimates; run 033's record). The top's stages now use per-corner layer
-  values fitted on that routed top, which take the estimate of release 1.0's
-  global route from -0.164 ns to -0.680 ns against -0.988 ns routed; no run
-  has used them yet;
-- run time within about 5 hours and flat-timing slack no smaller than release
-  1.0's: not yet measured for release 1.1;
-- utilization: the partition with its spares is at 54.2% routed (run 034)
-  against the floorplan's 54%, and the top's is not yet measured routed (46.67%
-  placed with its spares, run 034).
+- no clean `make signoff` of the flow on `main` yet: run 035 (`7f9785c`)
+  RUN035_END; the partition's budgets, its shared ties and split clock
+  leaves and the top's two placement sessions came after it (run 036), and
+  no release 1.1 is named;
+- the bus plan: with the split derived again, run 035's global route still
+  misses `u_row0`'s ADC slot 3 (3.176 ns against 2.85 ns; the strobe carries
+  the hold delay cell of the event control beside the station) and `rst_n`
+  at `u_row3` (4.195 ns against 3.9 ns). Trial T1 (run 036), 8x repeaters on
+  every wire over 150 um, meets every part and every copy at global route
+  but takes the top to about 55.5% of its core against the 54% that the plan
+  check allows, so it is not in the flow; a cheaper setting (trial T2) was
+  not yet measured. `make signoff` fails `check-bus-plan` until one is;
+- the partition with its budgets derived again: at 0.5 ns an arc its repair
+  doubled the feedthrough buffers' area (54.1% routed, trial P2); P3_RESULT;
+- hold buffers at the tree: 1,278 (run 035) against the aim of about 430.
+  Of run 034's 1,278, 466 sit between the banks' own registers and the
+  SRAMs, 174 between the records and the banks' registers and 128 before
+  the `fit_rsp_data` outputs; trial T1's stronger repeaters left 840;
+- the time of the first ECO round's reroute after a clean global route (2 h
+  32 min in run 032's trial B) and the run time of a clean `make signoff`
+  on an unloaded machine: run 035 shared the machine with the trials;
+- flat-timing slack against release 1.0's, `check-tie-load` on a routed top
+  of release 1.1, and the top's routed utilization with its spares: not yet
+  measured.
 
 Figures in this README come from the runs named in the table, at the commit
 that each run's record names. Runs 017 to 034 were made with `THREADS=8`, the
