@@ -61,4 +61,54 @@ partition budgets, two ports: ``u_row0``'s ADC slot 3 (3.176 ns against
 Routing and after
 -----------------
 
+Detailed routing started at 01:05 and ended at 02:41 (1 h 29 min in the
+router, 8 h 33 min of processor time), with no violation left and 163 nets
+over the antenna rule for the finish. Before the ECO the routed top reads
+(``eco1_before.txt``)::
+
+    worst slack max -0.367
+    tns max -2.590
+    worst slack min -0.135
+
+against -0.988 ns, -25.9 ns and -0.088 ns for release 1.0 (run 033). The
+drop from global route's end is 0.40 ns, against the aim of about 0.3 ns.
+``flow/route_trace.py`` on the two stages' traces (``global_route_trace`` and
+``route_trace`` in the build folder) gives::
+
+    342 shared endpoints, mean change from global route to routed (ns): slack +0.080,
+      launch clock -0.144, cells -0.051, wires -0.008, capture clock -0.113, setup time -0.002
+    1291 nets on both views' paths: load 32.31 pF at global route, 31.99 pF routed (0.990);
+      wire 128.26 mm and 106.52 mm (0.831)
+    5 nets routed over 1.25 times their global route's length, with +0.00 pF of the -0.32 pF change
+
+With the fitted wire models the routed load of the traced nets is within 1%
+of global route's (release 1.0: 1.49 times), and on average the endpoints
+gain slack. The worst endpoints lose it in their cells and their clocks:
+
+=========================================  ======  ======  ======  ======  ======  =======
+Endpoint                                   global  routed  launch  cells   wires   capture
+=========================================  ======  ======  ======  ======  ======  =======
+``u_fit_port.select_data[55]``             0.117   -0.235  -0.075  +0.304  +0.005  -0.120
+``u_fit_port.select_data[119]``            0.178   -0.225  -0.075  +0.339  -0.005  -0.129
+``u_pair.pair_charge[6][6]``               0.070   -0.215  -0.050  +0.189  +0.011  -0.139
+``u_pair.g_record[6].z[1]``                0.126   -0.198  -0.050  +0.201  +0.031  -0.139
+=========================================  ======  ======  ======  ======  ======  =======
+
+(slack in ns at each stage, and the change in launch clock, cell delays,
+wire delays and capture clock from global route to routing, where a
+positive change of a delay costs slack). On these paths the routed cells are
+0.19 to 0.34 ns slower and the capture clock arrives 0.12 to 0.14 ns
+earlier than global route estimated. Which cells and clock nets make up
+those differences was not traced further in this run.
+
+The first ECO round repaired the routed top to +0.069 ns, TNS 0 and hold
++0.050 ns before its reroute (150 cells changed, 288 nets routed again, 276
+of them guided over their pins' box). Its reroute ran the router's first
+four iterations in 13 minutes at about seven threads (3,808, 1,222, 1,208
+and 83 violations), and then went on in the router's "guides tiles"
+iterations, which worked on the last 72 violations at about one thread:
+the fourth iteration took 16 min 42 s of elapsed time for 19 min 16 s of
+processor time. Whether run 032's trial B spent its 1 h 47 min of reroute in
+the same iterations was not read here.
+
 RESULT_ROUTE
