@@ -5,8 +5,8 @@ read_top_checkpoint $::env(IN)
 
 # Routed, the top's wires come out up to twice as long as placed, where they detour around the
 # crowded spine, and a long net then breaks the slew limit. Repair therefore works to half the
-# Liberty slew and two thirds of its capacitance, with a repeater every 400 um at most, as the
-# bus plan has it for the spine.
+# Liberty slew and two thirds of its capacitance, with a repeater every 800 um at most on the
+# spine's nets.
 estimate_parasitics -placement
 repair_with_repeaters
 
@@ -48,6 +48,9 @@ foreach inst $passing {
   }
 }
 puts "[llength $passing] repeaters of passing nets moved from the bank channels into the spine"
+
+# repeaters of long wires at 8x
+strengthen_repeaters 300
 
 # The partition was signed off with a 4x buffer at each input. A net that comes from farther
 # than a row's reach gets one beside the partition's pin, so the partition sees the

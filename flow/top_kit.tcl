@@ -4,7 +4,7 @@ source flow/kit.tcl
 source flow/plan.tcl
 
 # the spine's repeater spacing in the bus plan
-set spine_repeater_spacing 400
+set spine_repeater_spacing 800
 
 read_lef $::env(ROW_VIEWS)/spb_row.lef
 read_liberty -corner slow $::env(ROW_VIEWS)/spb_row_slow.lib
@@ -134,9 +134,10 @@ proc repair_with_repeaters {} {
 # and capacitance and leaves mostly 4x and some 1x and 2x buffers there, which take about
 # 0.3 ns a segment at slow, 0.1 ns more than an 8x buffer on the same wire. The spine takes
 # six or seven segments on its way from the ADC station to u_row0, so it took about 2 ns of
-# the 1.1 ns that the bus plan gives station and spine. Not called by the flow yet: at 150 um
-# it met the bus plan at global route but took the top about two points over its utilization
-# (run 036, trial T1), and a cheaper setting is still being measured.
+# the 1.1 ns that the bus plan gives station and spine. With repeaters every 800 um and 8x
+# buffers on nets over 300 um the samples reach u_row0 1.2 ns after the station's outputs at
+# global route, and the top's cells take less area than with 4x buffers every 400 um (run 036,
+# trial T2); 8x buffers on every net over 150 um at 400 um took two points more (trial T1).
 proc strengthen_repeaters {min_length} {
   set block [ord::get_db_block]
   set limit [ord::microns_to_dbu $min_length]

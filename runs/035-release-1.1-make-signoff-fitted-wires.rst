@@ -106,9 +106,30 @@ The first ECO round repaired the routed top to +0.069 ns, TNS 0 and hold
 of them guided over their pins' box). Its reroute ran the router's first
 four iterations in 13 minutes at about seven threads (3,808, 1,222, 1,208
 and 83 violations), and then went on in the router's "guides tiles"
-iterations, which worked on the last 72 violations at about one thread:
-the fourth iteration took 16 min 42 s of elapsed time for 19 min 16 s of
-processor time. Whether run 032's trial B spent its 1 h 47 min of reroute in
+iterations, which worked on the last 72 violations at about one thread.
+The router alternates them with its "stubborn tiles" iterations:
+
+=========  ==============  ==========  ==========  ===============
+Iteration  Kind            Violations  Elapsed     Processor time
+=========  ==============  ==========  ==========  ===============
+4          guides tiles    72          16 min 42   19 min 16
+5          guides tiles    70          14 min 15   14 min 15
+6          guides tiles    70          18 min 10   17 min 33
+7          stubborn tiles  55          2 min 35    14 min 33
+8          guides tiles    55          13 min 23   13 min 22
+9          stubborn tiles  55          1 min 02    5 min 58
+=========  ==============  ==========  ==========  ===============
+
+The guides-tiles iterations run on one thread and take 13 to 18 minutes
+each for at most two violations; the stubborn-tiles iterations use the
+threads and remove more in a few minutes. That is where the first ECO
+round's reroute spends its time. Whether run 032's trial B spent its 1 h 47 min of reroute in
 the same iterations was not read here.
 
-RESULT_ROUTE
+At 04:28, when this record was written, the first ECO round was in its
+tenth iteration (55 violations) after 1 h 30 min of reroute, so the run has
+no top figures after it: the later ECO rounds, the finals, the top's
+sign-off, flat timing, ``check-tie-load`` and ``check-bus-plan`` on the
+routed top, and the run's total time are not measured. It shared the
+machine throughout, so its stage times are not those of a clean machine
+either.

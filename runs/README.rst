@@ -107,7 +107,9 @@ Run    Level    Stage reached        WNS      TNS      Hold     Overflow  DRC   
 035    spb_top  global route         +0.035   0        -0.216   0         --     --
 035    spb_top  routed, unrepaired   -0.367   -2.590   -0.135   --        0      --
 036    spb_row  final, P1 shared     -0.003   -0.003   +0.024   --        0      295,979
+036    spb_row  final, P3 split      +0.066   0        +0.011   --        0      300,944
 036    spb_top  GR, trial T1         +0.004   0        -0.178   0         --     --
+036    spb_top  GR, trial T2         +0.024   0        -0.090   0         --     --
 =====  =======  ===================  =======  =======  =======  ========  =====  ============
 
 Run 007 gave SIGNOFF PASS for ``spb_row``, and run 017 again at the frozen outline.
@@ -138,7 +140,9 @@ partition. Run 034 is release 1.1's first ``make signoff`` at ``df4989f``,
 which had not ended when its record was written, and run 035 its second at
 ``7f9785c``, which had not ended either. Run 036 holds trials beside run 035:
 the partition with shared ties (P1; its sign-off failed the clock pins' slew
-at typical) and the top's spine with strong repeaters (T1). The "final" rows are the
+at typical), with the split derived again (P2 at 0.5 ns an arc, P3 at 0.55 ns
+with split clock leaves) and the top's spine with strong repeaters (T1, and
+T2 at 800 um, the flow on ``main``). The "final" rows are the
 flow's own report on its extraction. Global-route figures are after repair, except in the rows "before GR repair". The RTL is
 frozen from run 014 on, with one change since for a report (run 016). The top's area column counts the
 top's own cells only, without banks and partitions.

@@ -70,7 +70,7 @@ no figure rests on a typical-only memory model.
 | Static IR drop, partition | 1% (of the 3% split) | 0.057% | `check-ir-budget` and sign-off, run 032 |
 | Static IR drop, top | 2% | 0.348% own drop (VSS); both levels 0.235% | `check-ir-budget` and sign-off `ir`, run 032 |
 | Grid current density | LEF DC limits | partition 11.36%; top 33.79% of the limit | `check-grid-current`, run 032 |
-| Bus plan against the routed top | every segment as planned | 15 of 15 segments with the check of release 1.0 (run 032); the budget check of release 1.1 on run 035's global route, against the split derived again: station and spine 3.310 ns against 2.85 ns, and two ports late at one copy (ADC slot 3 at `u_row0`, `rst_n` at `u_row3`); every item met in trial T1, at two points of the top's utilization | `check-bus-plan` (estimate), runs 032, 035 and 036 |
+| Bus plan against the routed top | every segment as planned | 15 of 15 segments with the check of release 1.0 (run 032); the budget check of release 1.1 on run 035's global route, against the split derived again: station and spine 3.310 ns against 2.85 ns, and two ports late at one copy (ADC slot 3 at `u_row0`, `rst_n` at `u_row3`); on trial T2's global route (the flow on `main`) two items: the station's outputs at 0.949 ns against 0.8 ns and `rst_n` at `u_row3` at 4.106 ns against 3.9 ns | `check-bus-plan` (estimate), runs 032, 035 and 036 |
 | Tie nets, `spb_top` | within the tie cell's `max_capacitance` (300 fF at slow) | release 1.0: 61 tie nets over on pin load alone, worst 711.6 fF; the flow of release 1.1: none over on placement parasitics (worst 294.9 fF), not yet measured routed | `check-tie-load`, run 033 |
 | Scan shift, four-state reset | pass | pass on both levels, 4 chains | own checks, run 032 |
 | DRC, LVS, antennas, `spb_row` | no marker | none | sign-off, run 032 (also `--release`) |
@@ -127,7 +127,7 @@ Closed:
   clock advance set from the slack of their requests and read data (run 019),
   the pair stage and the records on a clock 0.4 ns late (run 030), and a clock
   pin on a branch net over 0.21 ns at slow given a buffer of its own (run 030);
-- the bus plan's repeaters every 400 um and a buffer at each partition input,
+- the bus plan's repeaters (every 400 um in release 1.0) and a buffer at each partition input,
   scripted in the top's placement; tie cells shared by the place of their
   pins; the flow's shared procedures;
 - `make handoff` inside `make signoff`, and the plan check holding the top's
@@ -151,7 +151,8 @@ through a whole clean run:
   +0.244 ns, hold +0.022 ns);
 - `check-tie-load` and tie cells shared within their limit at both levels:
   the partition now shares its tie cells as the top does (1,187 to 344,
-  run 036), which takes it from 54.2% to 53.1% routed;
+  run 036), which takes it from 54.2% to 53.1% routed with release 1.0's
+  port budgets (trial P1);
 - scan chains that enter each clock group once, through a lock-up latch
   (21 latches); the hold buffers at the tree fell from 1,806 (run 033) to
   1,278 (runs 034 and 035), and setup after the tree went from +0.117 ns to
@@ -168,6 +169,12 @@ through a whole clean run:
   count only paths of `clk`, and the split between the top and the
   partitions is derived again from the measured arcs: 0.55 ns an arc, which
   gives station and spine 2.85 ns up to `u_row0` (release 1.0: 1.1 ns);
+- the spine's repeaters every 800 um, and 8x buffers on every net over
+  300 um: on trial T2's global route (run 036) the samples reach `u_row0`
+  at 2.169 ns (run 035: 3.310 ns), the top's cells and banks take 52.4% of
+  its core outside the partitions (run 035: 53.4%), the hold buffers at the
+  tree are 853 (1,278), and global route ends with no overflow at
+  +0.024 ns;
 - the top's global placement and its repair in two sessions, since the
   repair crashed on the removed tie cells in some runs; the partition shares
   its ties at the start of its detailed placement for the same reason;
@@ -178,34 +185,50 @@ through a whole clean run:
 
 Open:
 - no clean `make signoff` of the flow on `main` yet: run 035 (`7f9785c`)
-  RUN035_END; the partition's budgets, its shared ties and split clock
-  leaves and the top's two placement sessions came after it (run 036), and
-  no release 1.1 is named;
-- the bus plan: with the split derived again, run 035's global route still
-  misses `u_row0`'s ADC slot 3 (3.176 ns against 2.85 ns; the strobe carries
-  the hold delay cell of the event control beside the station) and `rst_n`
-  at `u_row3` (4.195 ns against 3.9 ns). Trial T1 (run 036), 8x repeaters on
-  every wire over 150 um, meets every part and every copy at global route
-  but takes the top to about 55.5% of its core against the 54% that the plan
-  check allows, so it is not in the flow; a cheaper setting (trial T2) was
-  not yet measured. `make signoff` fails `check-bus-plan` until one is;
+  was in its first ECO round's reroute when this README was written (its
+  partition passed as in run 034; its top routed at -0.367 ns and was
+  repaired to +0.069 ns, TNS 0, hold +0.050 ns before that reroute). The
+  partition's budgets, its shared ties and split clock leaves, and the top's
+  repeaters and two placement sessions came after it (run 036), and no
+  release 1.1 is named;
+- the first ECO round's reroute: in run 035 the router's "guides tiles"
+  iterations ran on one thread for 13 to 18 minutes each and removed at most
+  two of the last 72 violations, between its threaded "stubborn tiles"
+  iterations (run 035's record); the reroute had taken 1 h 30 min when the
+  session ended;
+- the bus plan: on trial T2's global route (the flow on `main`, estimate)
+  two items still miss: the station's registers settle 0.949 ns after their
+  clock against 0.8 ns, now that they drive 800 um of spine, and `rst_n`
+  reaches `u_row3` at 4.106 ns against 3.9 ns (the reset's own path from
+  its synchronizer through the spine and three arcs). Every other part and
+  every other port at every copy passes. `make signoff` fails
+  `check-bus-plan` until both are closed and measured on a routed top;
 - the partition with its budgets derived again: at 0.5 ns an arc its repair
-  doubled the feedthrough buffers' area (54.1% routed, trial P2); P3_RESULT;
-- hold buffers at the tree: 1,278 (run 035) against the aim of about 430.
+  doubled the feedthrough buffers' area (54.1% routed, trial P2); at 0.55 ns
+  (trial P3, the flow on `main`) every sign-off item passes but the record of
+  the changed figures (setup +0.148 ns, hold +0.011 ns), at 54.01% routed,
+  one hundredth of a point over the floorplan's 54%, since the feedthrough
+  buffers still come out at nearly twice their area;
+- `share_ties` gave one tie net of trial P3 nine pins, one over the kit's
+  fanout of 8 (the tie check sums capacitance and passes, 59.9 fF; the
+  sign-off's fanout check leaves constant nets out); the cause is not yet
+  found;
+- hold buffers at the tree: 853 in trial T2 (1,278 in run 035) against the
+  aim of about 430.
   Of run 034's 1,278, 466 sit between the banks' own registers and the
   SRAMs, 174 between the records and the banks' registers and 128 before
-  the `fit_rsp_data` outputs; trial T1's stronger repeaters left 840;
-- the time of the first ECO round's reroute after a clean global route (2 h
-  32 min in run 032's trial B) and the run time of a clean `make signoff`
-  on an unloaded machine: run 035 shared the machine with the trials;
+  the `fit_rsp_data` outputs; why the stronger repeaters of trials T1 and
+  T2 leave about 430 fewer was not traced;
+- the run time of a clean `make signoff` on an unloaded machine: run 035
+  shared the machine with the trials;
 - flat-timing slack against release 1.0's, `check-tie-load` on a routed top
   of release 1.1, and the top's routed utilization with its spares: not yet
   measured.
 
 Figures in this README come from the runs named in the table, at the commit
-that each run's record names. Runs 017 to 034 were made with `THREADS=8`, the
-count that `make signoff` uses unless told otherwise; the trials in run 033's
-record at 2 to 4 threads. Run 032 was one `make signoff THREADS=8` from a
+that each run's record names. Runs 017 to 035 were made with `THREADS=8`, the
+count that `make signoff` uses unless told otherwise; the trials in the
+records of runs 033 and 036 at 2 to 4 threads. Run 032 was one `make signoff THREADS=8` from a
 clean clone of `d3c9e7a` and an empty build folder, without a stop, and run
 033 repeated it on a new machine to the last figure as far as it went.
 Earlier runs are described in `runs/`. CI passed on a clean clone of the
