@@ -182,6 +182,14 @@ spine inherit its lateness and still reach row 3's north pins at 4.181 ns,
 inside the partition's 4.5 ns. Row 3's own path reaches its input registers
 at 5.186 ns with setup, 1.74 ns before its budget.
 
+The flow on ``main`` spaces the spine's repeaters 800 um apart and makes
+every 1x to 4x buffer on a net over 300 um an ``sg13g2_buf_8``. On its
+global route (run 036, trial T2, same estimate) the samples reach
+``u_row0``'s north pins at 2.169 ns, row 3's north pins at 3.133 ns and its
+input registers at 4.553 ns, every far end after the station within its
+budget. The station registers, which now drive the first 800 um of the
+spine, settle at 0.949 ns against their 0.8 ns.
+
 Return cycle
 ------------
 
@@ -347,6 +355,9 @@ Two items miss on run 035's global route:
   synchronizer in the north band it takes the spine to ``u_row0`` (2.768 ns)
   and three arcs of about 0.45 ns each. ``rst_thru_n`` of ``u_row0`` needs
   2.085 ns of its 2.228 ns.
+
+On trial T2's global route (run 036), the flow on ``main``, only ``rst_n``
+at ``u_row3`` still misses (4.106 ns); slot 3 arrives at 2.102 ns.
 
 Every other port meets its delay in every copy, the register requests
 (3.257 ns against 3.6 ns) and the scan return (2.965 ns against 3.571 ns in
