@@ -138,7 +138,7 @@ gives::
 Its heaviest net holds nine tied pins (the timed reset register's ``D``
 and ``SCD`` and seven ``RESET_B``), one more than the kit's fanout of 8 that
 ``share_ties`` is given; neither the tie check, which sums capacitance, nor
-the sign-off's fanout check, which leaves constant nets out, reports it. The
+the sign-off's electrical items, which passed, report it. The
 floorplan gives that register's two pins one tie cell, and how the group
 came to nine pins in ``share_ties`` was not found in this run.
 

@@ -210,9 +210,8 @@ Open:
   one hundredth of a point over the floorplan's 54%, since the feedthrough
   buffers still come out at nearly twice their area;
 - `share_ties` gave one tie net of trial P3 nine pins, one over the kit's
-  fanout of 8 (the tie check sums capacitance and passes, 59.9 fF; the
-  sign-off's fanout check leaves constant nets out); the cause is not yet
-  found;
+  fanout of 8 (the tie check sums capacitance and passes, 59.9 fF, and the
+  sign-off's electrical items passed on it); the cause is not yet found;
 - hold buffers at the tree: 853 in trial T2 (1,278 in run 035) against the
   aim of about 430.
   Of run 034's 1,278, 466 sit between the banks' own registers and the
