@@ -25,13 +25,33 @@ module spb_bank_writer (
 
   logic [1:0][15:0][6:0] count;
 
+  // A freed buffer keeps its counts for five edges after a new event takes it,
+  // because a count read of the released event can still be waiting that long.
+  logic [4:0] clear_delay;
+  logic [4:0] clear_buffer_delay;
+  logic       clear;
+  logic       clear_buffer;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clear_delay <= 5'd0;
+      clear_buffer_delay <= 5'd0;
+    end else begin
+      clear_delay <= {clear_delay[3:0], count_clear};
+      clear_buffer_delay <= {clear_buffer_delay[3:0], count_clear_buffer};
+    end
+  end
+
+  assign clear = clear_delay[4];
+  assign clear_buffer = clear_buffer_delay[4];
+
   for (genvar c = 0; c < 16; c++) begin : g_column
     // counts
     for (genvar b = 0; b < 2; b++) begin : g_buffer
       always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
           count[b][c] <= 7'd0;
-        end else if (count_clear & (count_clear_buffer == b)) begin
+        end else if (clear & (clear_buffer == b)) begin
           count[b][c] <= 7'd0;
         end else if (record_valid[c] & (frame_buffer == b)) begin
           count[b][c] <= count[b][c] + 7'd1;

@@ -30,7 +30,7 @@ module spb_event_ctrl (
   output logic       count_clear,
   output logic       count_clear_buffer,
 
-  output logic       read_buffer,
+  output logic       take_buffer,
   output logic       dropped_event,
   output logic       discarded_bin,
   output logic [5:0] status
@@ -38,6 +38,7 @@ module spb_event_ctrl (
 
   logic            done_pin;
   logic            taken;
+  logic            read_buffer;
   logic            open;
   logic            open_buffer;
   logic [4:0]      bin_count;
@@ -171,6 +172,9 @@ module spb_event_ctrl (
 
   assign count_clear = new_event;
   assign count_clear_buffer = next_buffer;
+
+  // buffer for a fit request taken at the next edge
+  assign take_buffer = read_buffer ^ take;
 
   assign status = {next_buffer, read_buffer, fit_event_ready, open, held};
 

@@ -4,6 +4,8 @@
 // register and tries again at every later edge, while a request taken behind
 // it stays in the pin register. fit_req_ready is low while the holding register
 // is occupied, and responses leave four edges after the banks are clocked.
+// Each request carries the buffer of the event it was taken for, so a release
+// while it waits does not move it to the next event.
 module spb_fit_port (
   input  logic              clk,
   input  logic              rst_n,
@@ -17,7 +19,7 @@ module spb_fit_port (
   output logic              fit_rsp_valid,
   output logic [127:0]      fit_rsp_data,
 
-  input  logic              read_buffer,
+  input  logic              take_buffer,
   input  logic [111:0]      counts0,
   input  logic [111:0]      counts1,
 
@@ -33,18 +35,21 @@ module spb_fit_port (
   logic [3:0] pin_col;
   logic [6:0] pin_index;
   logic       pin_count;
+  logic       pin_buffer;
 
   // holding register
   logic       hold_valid;
   logic [3:0] hold_col;
   logic [6:0] hold_index;
   logic       hold_count;
+  logic       hold_buffer;
 
   // request at the banks
   logic        request_valid;
   logic [3:0]  request_col;
   logic [6:0]  request_index;
   logic        request_count;
+  logic        request_buffer;
   logic [15:0] covered;
   logic        conflict;
   logic        access;
@@ -54,6 +59,7 @@ module spb_fit_port (
   assign request_col = hold_valid ? hold_col : pin_col;
   assign request_index = hold_valid ? hold_index : pin_index;
   assign request_count = hold_valid ? hold_count : pin_count;
+  assign request_buffer = hold_valid ? hold_buffer : pin_buffer;
 
   always_comb begin
     for (int b = 0; b < 16; b++) begin
@@ -68,7 +74,7 @@ module spb_fit_port (
   // Banks that the request covers are read even when another of its banks is
   // written, so the bank enables do not wait for the conflict decision.
   assign read_enable = {16{request_valid & ~request_count}} & covered & ~write_enable;
-  assign read_address = {read_buffer, request_index};
+  assign read_address = {request_buffer, request_index};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -91,11 +97,13 @@ module spb_fit_port (
       pin_col <= fit_req_col;
       pin_index <= fit_req_index;
       pin_count <= fit_req_count;
+      pin_buffer <= take_buffer;
     end
     if (~hold_valid | access) begin
       hold_col <= pin_col;
       hold_index <= pin_index;
       hold_count <= pin_count;
+      hold_buffer <= pin_buffer;
     end
   end
 
@@ -125,7 +133,7 @@ module spb_fit_port (
   always_ff @(posedge clk) begin
     read_count <= request_count;
     read_col <= request_col;
-    read_count_buffer <= read_buffer;
+    read_count_buffer <= request_buffer;
     data_count <= read_count;
     data_count_buffer <= read_count_buffer;
     data_rotate <= read_col[1:0];

@@ -147,7 +147,7 @@ module spb_top (
   logic [6:0] tag_head;
   logic       count_clear;
   logic       count_clear_buffer;
-  logic       read_buffer;
+  logic       take_buffer;
 
   spb_event_ctrl u_event_ctrl (
     .clk                (clk),
@@ -165,7 +165,7 @@ module spb_top (
     .tag_bin            (tag_bin),
     .count_clear        (count_clear),
     .count_clear_buffer (count_clear_buffer),
-    .read_buffer        (read_buffer),
+    .take_buffer        (take_buffer),
     .dropped_event      (dropped_event),
     .discarded_bin      (discarded_bin),
     .status             (status)
@@ -473,7 +473,7 @@ module spb_top (
     .fit_req_count (fit_req_count),
     .fit_rsp_valid (fit_rsp_valid),
     .fit_rsp_data  (fit_rsp_data),
-    .read_buffer   (read_buffer),
+    .take_buffer   (take_buffer),
     .counts0       (counts0),
     .counts1       (counts1),
     .write_enable  (write_enable),
