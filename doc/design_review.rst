@@ -84,8 +84,10 @@ Plan review
      - The fit outputs' 3.6 ns budget seemed to be eaten by the clock
        insertion delay.
      - moderate
-     - Port budgets count from the mean clock arrival at the port registers,
-       which must also lie within the port-skew window. See case 10.
+     - Port budgets count from the clock pin of the register nearest the
+       mean clock arrival over the top's own registers, the banks left out,
+       and the port registers must lie within the port-skew window. See
+       case 10.
      - sign-off timing of ``spb_top``, run 032 at the frozen outline, a
        clean ``make signoff``: the slack and clocks checks pass (setup
        +0.206 ns, hold +0.072 ns, every port register within the port-skew

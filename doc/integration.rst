@@ -9,13 +9,11 @@ outside. This page collects what is needed to place and connect the block. The
 port functions are in the Broach-SPB interface specification, and the pin order
 in the Broach-SPB pin specification.
 
-The block is not signed off (see Open limits below). The outline is frozen,
-and every position and size here is measured on the databases of run 022,
-which took the top at that outline through global routing. The routed top of
-this outline went through whole sign-off runs in runs 025 and 027; timing and power
-figures come from the run records and carry their run. Those of runs 013 and 015 belong to the old
-outline of 1,459.20 x 3,356.16 um. A figure that rests on the partition's
-abstract or timing views at the top is marked as an estimate.
+Release 1.0 (commit ``d3c9e7a``) is signed off and handed over (see Open limits
+below). The outline is frozen, and every position and size here is measured on
+the databases of run 022, whose floorplan release 1.0 keeps. Timing and power
+figures come from the run records and carry their run. A figure that rests on
+the partition's abstract or timing views at the top is marked as an estimate.
 
 Outline
 -------
@@ -277,8 +275,7 @@ Timing views and corners
 
 ``make handoff`` writes the views of both levels from their final databases
 into ``build/handoff/``, with a manifest that names the database and command
-behind each file and a checksum of each file. The top's final database of the
-frozen outline does not exist yet, so this hand-off has not been built.
+behind each file and a checksum of each file. Run 032 wrote release 1.0's set.
 
 ==============  ======================================  ===============================
 View            ``spb_top``                             ``spb_row``
@@ -324,12 +321,17 @@ figure that closes a path through a partition.
 Port budgets
 ------------
 
-Every budget counts from the mean clock arrival at the block's port registers,
-not from the ``clk`` pin. The chip's tree must therefore deliver ``clk`` to the
-block's pin earlier than to the ADC bank and the fit unit by the port
-registers' insertion delay, or the budgets below move by the difference. That
-delay is not measured on the routed top of the frozen outline yet. On the old
-outline it was 2.638 ns at slow and 1.093 ns at fast (run 013, estimates).
+Every budget counts from the clock pin of one register of its clock, not from
+the block's clock pin. The constraints take each register's arrival midway
+between early and late, average it over all the top's own registers with the
+banks left out, and choose the register whose arrival differs least from that
+mean, by the larger of its differences at slow and at fast. The hand-off's SDC
+files name that clock pin as the reference pin of every port delay. The chip's
+tree must therefore deliver ``clk`` to the block's pin earlier than to the ADC
+bank and the fit unit by that register's insertion delay, or the budgets below
+move by the difference. Run 032's record gives no figure for this delay on
+release 1.0's final database, so it must be read at the reference pin from the
+handed-over netlist and SPEF.
 Every input is modelled as driven by ``sg13g2_buf_4`` and every output loads
 10 fF. Minimum delays are 0.
 

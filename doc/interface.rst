@@ -153,12 +153,12 @@ then. Counting the closing strobe's edge as edge 1, ``fit_event_ready`` then
 rises at an edge from 2 to 38, and never before edge ``W + 1`` of the last bin.
 
 ``fit_event_done`` is taken when it is sampled high at edge *n* while
-``fit_event_ready`` is high at edge *n*. The buffer is then free, and
-``fit_event_ready`` is low at edges *n + 1* and *n + 2* at least, so the fit
-unit can always tell the next event from the one it released. A done sampled
-at edge *n* while ``fit_event_ready`` is low at edge *n* is ignored. The fit unit must
-assert done for one cycle only and wait until it has seen ``fit_event_ready``
-low before it starts the next event.
+``fit_event_ready`` is high at edge *n*. The buffer is then free.
+``fit_event_ready`` is low at edges *n + 1* and *n + 2*, and follows the rule
+above from *n + 3*, so the fit unit can always tell the next event from the
+one it released. A done sampled at edge *n* while ``fit_event_ready`` is low at
+edge *n* is ignored. The fit unit must assert done for one cycle only and wait
+until it has seen ``fit_event_ready`` low before it starts the next event.
 
 An event whose ``adc_event`` strobe is sampled at the same edge as a taken
 ``fit_event_done``, or later, may use the buffer that the done frees.
@@ -166,16 +166,21 @@ An event whose ``adc_event`` strobe is sampled at the same edge as a taken
 Fit port
 --------
 
-A request is taken at edge *t* when ``fit_req_valid`` and ``fit_req_ready``
-are both high. It reads the buffer of the oldest unreleased event, which is the
-offered one while ``fit_event_ready`` is high.
+A request is taken at edge *t* when ``fit_req_valid`` is sampled high at edge
+*t* and ``fit_req_ready`` is high at edge *t - 1*. It reads the event that was
+the oldest unreleased one at its take edge (the offered one while
+``fit_event_ready`` is high), however long it waits. A request taken at the edge
+of a taken ``fit_event_done`` reads the released event. With no unreleased
+event the response data is free.
 
 * With ``fit_req_count`` low, response bits ``32k+31 : 32k`` (``k`` = 0 to 3)
   hold the record at index ``fit_req_index`` of column ``(c + k) mod 16``.
   Indices past the column's count return whatever the bank holds there.
 * With ``fit_req_count`` high, bits ``7c+6 : 7c`` hold the record count of
   column ``c`` (0 to 96) for ``c`` = 0 to 15, and bits 127:112 are zero.
-  ``fit_req_col`` and ``fit_req_index`` are ignored.
+  ``fit_req_col`` and ``fit_req_index`` are ignored. For an open event the
+  count word counts every record written by the edge at which the request
+  reaches the banks, and may count those written up to two edges later.
 
 ``fit_rsp_valid`` is high for one cycle per request, in request order, and
 ``fit_rsp_data`` holds its value until the next response. A record read
@@ -183,8 +188,8 @@ accesses its four banks at edge *t + 1*. If a record write holds any of those
 banks at that edge, writes win and the read waits in a one-entry holding
 register, trying again at each later edge. It then reads the banks as the
 writes left them. A request that meets no write is answered at edge *t + 4*
-(the fit unit samples it at *t + 5*), so the latency is 5 cycles. Count reads
-never meet a write and always take 5 cycles.
+(the fit unit samples it at *t + 5*), so the latency is 5 cycles. A count read
+never waits for a write itself, but behind a waiting request it waits with it.
 
 While ``fit_event_ready`` is low the oldest unreleased event may still be
 open, and a read of it can then meet a write to the same address. For example,
@@ -193,13 +198,13 @@ if all three pair units write column 6 in one bin, at edges ``W - 2`` to
 ``W - 3``, waits three edges, reaches the banks at ``W + 1`` and returns unit
 0's new record after 8 cycles.
 
-``fit_req_ready`` is low while the holding register is occupied, and during
-reset. Requests behind a waiting one stay in order, and a request taken on the
-edge after a waiting one reaches the banks one edge after it. A bank is written
-at most on three consecutive edges of each bin (``W - 2`` to ``W``), and bins
-are at least 14 cycles apart, so a read waits at most three edges. The worst
-contended latency is therefore 8 cycles, for the waiting request and for the
-one taken behind it.
+``fit_req_ready`` is low at every edge at which a request taken at an earlier
+edge has not yet reached the banks, and during reset. Requests behind a waiting
+one stay in order, and a request taken on the edge after a waiting one reaches
+the banks one edge after it. A bank is written at most on three consecutive
+edges of each bin (``W - 2`` to ``W``), and bins are at least 14 cycles apart,
+so a read waits at most three edges. The worst contended latency is therefore
+8 cycles, for the waiting request and for the one taken behind it.
 
 Register port
 -------------
@@ -243,12 +248,17 @@ resource, and the testbench run (``+test=NAME``) that checks it.
        returns the new record.
      - ``fit_contention``, ``workload``, ``last_round_column``
    * - Count read on a write edge
-     - Never waits, answered after 5 cycles.
+     - Does not wait for the write itself. Behind a waiting request it waits
+       with it, and is answered after 8 cycles at most.
      - ``last_round_column``
    * - Two fit requests, the first one waiting
      - Answered in request order. A request taken on the edge after a
        waiting one reaches the banks one edge after it.
      - ``last_round_column``, ``fit_contention``
+   * - Fit request in flight when ``fit_event_done`` releases its event, or
+       when an ``adc_event`` takes the freed buffer
+     - Returns the released event's records and counts.
+     - none
    * - Register write and counter increment in the same cycle
      - The counter takes the written value plus that cycle's increment,
        saturating at 65535. Seen from the ports, the write takes effect at an
@@ -305,11 +315,12 @@ Resets
 ``rst_n`` alone resets the whole ``clk`` domain, rows included. Open and
 offered events are lost, both buffers are free, the counters and registers of
 the ``clk`` domain take their reset values, and requests in the fit pipeline
-get no response. The banks keep their contents. ``fit_req_ready`` and
-``fit_event_ready`` are low during the reset, and ``fit_req_ready`` is high
-from the third ``clk`` edge after ``rst_n`` rises. A register access that the
-``clk`` side has not acknowledged when ``rst_n`` falls is carried out after the
-``clk`` domain leaves reset, and ``cfg_ack`` stays low until then. One that it
+get no response. ``rst_n`` clears ``fit_rsp_data``. The banks keep their
+contents. ``fit_req_ready`` and ``fit_event_ready`` are low during the reset,
+and ``fit_req_ready`` is high from the third ``clk`` edge after ``rst_n``
+rises. A register access that the ``clk`` side has not acknowledged when
+``rst_n`` falls is carried out after the ``clk`` domain leaves reset, and
+``cfg_ack`` stays low until then. One that it
 has already acknowledged completes with ``cfg_ack`` as usual, and a write
 completed so is cleared by the reset like every other register. The ``clk``
 side takes no request for 15 cycles after its reset ends, so that an
@@ -399,7 +410,8 @@ refer to them.
    * - ``reg_in_*``, ``reg_out_*``
      - in, out
      - 30
-     - register request, registered once per partition
+     - register request, registered once per partition. Every request is
+       passed on, the row's own included.
    * - ``reg_rdata_out_*``, ``reg_rdata_in_*``
      - out, in
      - 17

@@ -26,7 +26,9 @@ Address    Name                 Access  Reset   Bits
 0x010      ``UNMATCHED``        RW      0       points of rows 0 to 2 in stored
                                                 bins without a partner
 0x011      ``DROPPED_EVENTS``   RW      0       events that found no free buffer
-0x012      ``DISCARDED_BINS``   RW      0       strobes outside an open event
+0x012      ``DISCARDED_BINS``   RW      0       strobes outside an open event,
+                                                a dropped event's first strobe
+                                                included
 0x013      ``STATUS``           RO      0       see below
 =========  ===================  ======  ======  ===================================
 
@@ -39,7 +41,8 @@ Bit   Meaning
 1     buffer 1 holds an event that is not yet released
 2     an event is open
 3     ``fit_event_ready``
-4     buffer of the oldest unreleased event (the one the fit port reads)
+4     buffer of the oldest unreleased event (the one the fit port
+      reads), bit 5 when no event is unreleased
 5     buffer that the next event will take
 ====  ==========================================================
 

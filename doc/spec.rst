@@ -173,7 +173,8 @@ run of time bins that the fit unit reads as one.
   buffer if it is free. Buffers are taken in turn (0, 1, 0, ...), which is
   exact because the fit unit releases them in order. If the next buffer is not
   free, the whole event is dropped, ``DROPPED_EVENTS`` grows by one, and all
-  its bins are discarded.
+  its bins, the first included, are discarded and counted in
+  ``DISCARDED_BINS``.
 * Bins are numbered from 0 within an event. An event closes after
   ``EVENT_BINS + 1`` bins (1 to 32), so the 5-bit bin number never wraps.
 * A strobe that finds no open event (after a close by length, inside a dropped
