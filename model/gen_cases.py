@@ -100,6 +100,7 @@ class Builder:
         self.release_margin = model.RELEASE_MARGIN
         self.idle = IDLE
         self.settings = []
+        self.plan = []
 
     # A write made after some bins goes in the gap before the next one.
     def write(self, address, data):
@@ -191,7 +192,8 @@ class Builder:
         self.bins[-1] = Bin(last.rows, last.event, last_gap)
 
     def case(self):
-        return model.Case(self.lanes, list(self.writes), list(self.bins), self.release, self.idle)
+        return model.Case(self.lanes, list(self.writes), list(self.bins), self.release, self.idle,
+                          tuple(self.plan))
 
 
 def quiet_rows():
@@ -645,15 +647,158 @@ def build_fit_contention(b):
         shortest[index - 1] = gaps[index - 1] + 1
         index -= 1
     b.finish()
+    add_release_trials(b)
+
+
+# Release trials of fit_contention, one for each event of a chain. Event A
+# has two bins and is closed by the adc_event of the next event B, whose
+# first bin writes banks 4, 6 and 8 (and 10) while the fit unit reads A and
+# releases it. A trial (wait, done, column, index, next) takes a record read
+# of A that waits that many edges for B's writes, a count read on the edge
+# before or after it, and the done that many edges after the record read.
+# The adc_event after B comes that many edges after the done and takes A's
+# buffer. A wait of 0 stands for a record read and three count reads on the
+# edges up to the done.
+RELEASE_TRIALS = (
+    (3, 1, 4, 1, 4),
+    (3, 2, 4, 1, 0),
+    (3, 3, 6, 0, 4),
+    (3, 4, 8, 2, 0),
+    (3, 0, 2, 1, 4),
+    (2, 0, 5, 0, 4),
+    (2, 1, 3, 2, 0),
+    (2, 2, 4, 1, 4),
+    (2, 3, 7, 1, 0),
+    (1, 0, 4, 2, 0),
+    (1, 1, 1, 1, 4),
+    (1, 2, 8, 0, 0),
+    (0, 0, 4, 4, 0),
+    (0, 0, 6, 3, 1),
+)
+TRIAL_PADS = (5, 7, 9, 11)
+
+
+def add_release_trials(b):
+    latency = model.write_edge(b.lanes)
+    pads = TRIAL_PADS[:min(len(TRIAL_PADS), 3 * b.lanes)]
+    existing = timing_run(b, b.release)
+    first = len(existing.events)
+
+    # EVENT_BINS = 31 once the last event is out, and the chain after its release
+    start = max(event.release for event in existing.events) + model.RELEASE_MARGIN
+    gap = start - existing.strobes[-1]
+    require(latency + 60 <= gap <= 255, "fit_contention: no gap of %d cycles before the trials" % gap)
+    b.bins[-1] = b.bins[-1]._replace(gap=gap)
+    b.write(model.EVENT_BINS, 31)
+
+    # First strobes of the chain's events. B needs two bins before the next
+    # adc_event, which may come a little after the done with LANES = 1.
+    strobes = [start, start + 2 * STROBE_GAP]
+    releases = []
+    for wait, done, _, _, following in RELEASE_TRIALS:
+        if wait:
+            releases.append(strobes[-1] + latency - 1 - wait + done)
+        else:
+            releases.append(strobes[-1] + latency + 4)
+        strobes.append(max(releases[-1] + following, strobes[-1] + 2 * STROBE_GAP))
+        step = strobes[-1] - strobes[-2]
+        require(2 * STROBE_GAP <= step <= STROBE_GAP + latency - model.CLOSE_MARGIN,
+                "fit_contention: trial strobes %d cycles apart" % step)
+
+    # The last event closes by length once EVENT_BINS is lowered.
+    for number in range(len(strobes)):
+        b.add([b.row(row, pads) for row in range(model.ROWS)], event=True)
+        if number < len(strobes) - 1:
+            b.add([b.row(row, pads) for row in range(model.ROWS)],
+                  gap=strobes[number + 1] - strobes[number] - STROBE_GAP)
+        else:
+            b.finish(latency + 90)
+            b.write(model.EVENT_BINS, 1)
+            b.add([b.row(row, pads) for row in range(model.ROWS)])
+    b.finish()
+
+    b.plan = []
+    for number, (wait, done, column, index, _) in enumerate(RELEASE_TRIALS):
+        offer = strobes[number] + STROBE_GAP + latency + 1
+        release = releases[number]
+        if wait:
+            take = strobes[number + 1] + latency - 1 - wait
+            reads = [(take, model.RECORD_READ), (take - 1 if done == 0 else take + 1, model.COUNT_READ)]
+        else:
+            reads = [(release - 3, model.RECORD_READ)] + [(release - before, model.COUNT_READ)
+                                                            for before in (2, 1, 0)]
+        for edge, kind in sorted(reads):
+            b.plan.append(model.PlanStep(first + number, edge - offer, kind, column, index, 0))
+        b.plan.append(model.PlanStep(first + number, release - offer, model.DONE, 0, 0, 0))
+
+    outcome = run(b)
+    timing = model.plan_timing(outcome, b.plan)
+    b.plan = [step._replace(latency=timing[number][2]) if number in timing else step
+              for number, step in enumerate(b.plan)]
+    b.release_margin = 0
+
+
+def check_release_trials(b, outcome):
+    latency = model.write_edge(b.lanes)
+    problems = model.check_plan(outcome, b.plan)
+    require(not problems, "fit_contention: %s" % "; ".join(problems))
+    timing = model.plan_timing(outcome, b.plan)
+    chain = outcome.events[-len(RELEASE_TRIALS) - 2:]
+    near = set()
+    for number, (wait, done, column, index, following) in enumerate(RELEASE_TRIALS):
+        event, after, taker = chain[number:number + 3]
+        require((event.bins, event.closed_by) == (2, "event"), "fit_contention: trial events of two bins")
+        require(event.offer == outcome.strobes[event.first_bin + 1] + latency + 1,
+                "fit_contention: trial event %d not offered on time" % event.index)
+        start = outcome.strobes[taker.first_bin]
+        following = max(following, outcome.strobes[after.first_bin] + 2 * STROBE_GAP - event.release)
+        require(start == event.release + following and taker.buffer == event.buffer,
+                "fit_contention: the adc_event after trial event %d" % event.index)
+        if following < model.RELEASE_MARGIN:
+            near.add(taker.first_bin)
+
+        # what a read of B's buffer would give instead
+        first_bin = [[word for word in records if word & 0x1F == 0] for records in after.columns]
+        counts = event.counts()
+        require(counts != [len(records) for records in first_bin] and max(counts) > 0,
+                "fit_contention: trial event %d has the counts of its neighbours" % event.index)
+        steps = [(n, step) for n, step in enumerate(b.plan) if step.event == event.index]
+        reads = [(n, step) for n, step in steps if step.kind == model.RECORD_READ]
+        require(len(reads) == 1, "fit_contention: one record read in trial %d" % number)
+        n, step = reads[0]
+        taken, access, answer = timing[n]
+        group = [(step.column + lane) % model.COLUMNS for lane in range(4)]
+        compared = [col for col in group if step.index < counts[col]]
+        require(compared, "fit_contention: the record read of trial %d compares nothing" % number)
+        if wait:
+            require(any(step.index < len(first_bin[col])
+                        and event.columns[col][step.index] != first_bin[col][step.index]
+                        for col in compared),
+                    "fit_contention: the record read of trial %d would not tell the events apart" % number)
+            require(answer == model.FIT_LATENCY + wait and taken <= event.release <= access,
+                    "fit_contention: the record read of trial %d does not wait for the done" % number)
+        else:
+            edges = [timing[n][0] for n, step in steps if step.kind == model.COUNT_READ]
+            require(event.release in edges and event.release - 1 in edges,
+                    "fit_contention: count reads of trial %d" % number)
+
+    # Apart from those of the trials, adc_event strobes stay clear of releases.
+    starts = [outcome.strobes[index] for index, current in enumerate(b.bins)
+              if current.event and index not in near]
+    require(all(abs(start - event.release) >= model.RELEASE_MARGIN
+                for start in starts for event in outcome.events),
+            "fit_contention: adc_event strobes near a release")
 
 
 def check_fit_contention(b, outcome):
-    require(len(outcome.events) == 6 and outcome.counters[1:3] == [0, 0],
-            "fit_contention: six stored events")
+    events = len(outcome.events) - len(RELEASE_TRIALS) - 2
+    require(events == 6 and outcome.counters[1:3] == [0, 0],
+            "fit_contention: six stored events before the trials")
+    check_release_trials(b, outcome)
     latency = model.write_edge(b.lanes)
-    for event in outcome.events:
+    for event in outcome.events[:events]:
         require(min(event.counts()) > 0 or b.lanes == 1, "fit_contention: records in every column")
-    for event, following in zip(outcome.events[0::2], outcome.events[1::2]):
+    for event, following in zip(outcome.events[0:events:2], outcome.events[1:events:2]):
         strobes = outcome.strobes[following.first_bin:following.first_bin + following.bins]
         writes = [strobe + latency - 1 - step for strobe in strobes for step in range(3)]
         # a single lane leaves too few records for a long pass of reads
@@ -870,6 +1015,7 @@ def case_files(case, outcome):
         "bins.hex": [model.encode_bin(current) for current in case.bins],
         "events.hex": [line for event in outcome.events for line in model.event_lines(event)],
         "counters.hex": ["%04x" % value for value in outcome.counters],
+        "plan.hex": [model.encode_step(step) for step in case.plan],
     }
     return {name: "".join(line + "\n" for line in lines) for name, lines in files.items()}
 
@@ -886,7 +1032,9 @@ def verify_folder(folder, case, outcome):
     expected, counters = model.read_expected(folder)
     problems.extend(model.compare(again, expected, counters))
 
-    widths = {"regs.hex": 11, "bins.hex": 184, "counters.hex": 4, "meta.hex": 8}
+    problems.extend(model.check_plan(again, read.plan))
+
+    widths = {"regs.hex": 11, "bins.hex": 184, "counters.hex": 4, "meta.hex": 8, "plan.hex": 11}
     for name, width in widths.items():
         with open(os.path.join(folder, name)) as handle:
             if any(len(line.rstrip("\n")) != width for line in handle):

@@ -291,7 +291,9 @@ class Event:
         return [len(records) for records in self.columns]
 
 
-Outcome = namedtuple("Outcome", "events open_event counters strobes status warnings")
+# writes holds (edge, column) for every record written, unit u of a bin
+# whose strobe is sampled at edge S writing at S + W - 3 + u
+Outcome = namedtuple("Outcome", "events open_event counters strobes status warnings writes")
 
 # Cases keep adc_event strobes this far from a release, so that an offer a
 # few edges late shows as a latency failure and not as a dropped event. The
@@ -303,11 +305,13 @@ CLOSE_MARGIN = 4
 OFFER_BOUND = 37
 
 
-def simulate(bins, registers, lanes, release_delay, release_margin=RELEASE_MARGIN, later=()):
+def simulate(bins, registers, lanes, release_delay, release_margin=RELEASE_MARGIN, later=(),
+             releases=None):
     """Runs bins through the event control. The registers object is updated.
 
     later holds (bin, address, data) register writes made in the gap before
-    that bin's strobe, with no bin in flight.
+    that bin's strobe, with no bin in flight. releases maps an event number
+    to its own release delay in place of release_delay.
     """
     latency = write_edge(lanes)
     events = []
@@ -319,6 +323,7 @@ def simulate(bins, registers, lanes, release_delay, release_margin=RELEASE_MARGI
     strobes = []
     status = []
     warnings = []
+    writes = []
     previous = None
     edge = 0
 
@@ -334,9 +339,10 @@ def simulate(bins, registers, lanes, release_delay, release_margin=RELEASE_MARGI
         if last_done is not None:
             event.ready = max(event.ready, last_done + 3)
             event.ready_latest = max(event.ready_latest, last_done_latest + 3)
+        delay = (releases or {}).get(len(events), release_delay)
         event.offer = event.ready + 1
-        event.release = event.offer + release_delay
-        event.release_latest = event.ready_latest + 1 + release_delay
+        event.release = event.offer + delay
+        event.release_latest = event.ready_latest + 1 + delay
         last_done = event.release
         last_done_latest = event.release_latest
         events.append(event)
@@ -375,6 +381,7 @@ def simulate(bins, registers, lanes, release_delay, release_margin=RELEASE_MARGI
             registers.count(UNMATCHED, result.unmatched)
             for col, unit, word in result.writes:
                 open_event.columns[col].append(word)
+                writes.append((edge + latency - 3 + unit, col))
                 if len(open_event.columns[col]) > MAX_RECORDS:
                     raise AssertionError("column %d past %d records" % (col, MAX_RECORDS))
             # A lowered EVENT_BINS closes the open event with its next bin.
@@ -397,7 +404,84 @@ def simulate(bins, registers, lanes, release_delay, release_margin=RELEASE_MARGI
             if event.release - release_margin < strobes[index] < event.release_latest + release_margin:
                 warnings.append("bin %d: adc_event at edge %d, release of event %d at edge %d"
                                 % (index, strobes[index], event.index, event.release))
-    return Outcome(events, open_event, registers.counters(), strobes, status, warnings)
+    return Outcome(events, open_event, registers.counters(), strobes, status, warnings, writes)
+
+
+# Fit plan
+#
+# A plan gives the fit unit's own requests and done for some events, in
+# edges after the offer edge (the first edge at which the fit unit sees
+# fit_event_ready high). Events without a done step are read in full and
+# released after the case's release delay.
+
+PlanStep = namedtuple("PlanStep", "event offset kind column index latency")
+RECORD_READ = 0
+COUNT_READ = 1
+DONE = 2
+FIT_LATENCY = 5
+
+
+def plan_releases(plan):
+    return {step.event: step.offset for step in plan if step.kind == DONE}
+
+
+def plan_timing(outcome, plan):
+    """Take edge, bank access edge and latency of every read of the plan.
+
+    A record read reaches its four banks one edge after it is taken, or at
+    the first later edge at which no record write holds one of them. A
+    request taken behind a waiting one reaches the banks one edge after it.
+    The fit unit samples the response four edges after the access.
+    """
+    written = {}
+    for edge, col in outcome.writes:
+        written.setdefault(edge, set()).add(col)
+    reads = sorted((outcome.events[step.event].offer + step.offset, number)
+                   for number, step in enumerate(plan)
+                   if step.kind != DONE and step.event < len(outcome.events))
+    timing = {}
+    last_access = None
+    for taken, number in reads:
+        step = plan[number]
+        access = taken + 1
+        if last_access is not None:
+            access = max(access, last_access + 1)
+        if step.kind == RECORD_READ:
+            banks = {(step.column + lane) % COLUMNS for lane in range(4)}
+            while written.get(access, set()) & banks:
+                access += 1
+        timing[number] = (taken, access, access - taken + FIT_LATENCY - 1)
+        last_access = access
+    return timing
+
+
+def check_plan(outcome, plan):
+    """Problems with a plan that the fit port cannot carry out as written."""
+    problems = []
+    timing = plan_timing(outcome, plan)
+    releases = plan_releases(plan)
+    for number, step in enumerate(plan):
+        if step.event >= len(outcome.events):
+            problems.append("plan step %d: no event %d" % (number, step.event))
+            continue
+        event = outcome.events[step.event]
+        if step.kind == DONE:
+            if event.release_latest != event.release:
+                problems.append("event %d: released in a window" % step.event)
+            continue
+        taken, access, latency = timing[number]
+        if step.event not in releases or step.offset > releases[step.event]:
+            problems.append("plan step %d: a read after the done or without one" % number)
+        if step.latency != latency:
+            problems.append("plan step %d: latency %d, the port gives %d"
+                            % (number, step.latency, latency))
+        # fit_req_ready is low at every edge at which a request taken
+        # earlier has not reached the banks
+        for other, (other_taken, other_access, _) in timing.items():
+            if other_taken < taken - 1 < other_access:
+                problems.append("plan step %d: fit_req_ready low at edge %d" % (number, taken - 1))
+                break
+    return problems
 
 
 # Case files
@@ -405,7 +489,7 @@ def simulate(bins, registers, lanes, release_delay, release_margin=RELEASE_MARGI
 BIN_DIGITS = 184
 RECORD_LINES = COLUMNS * MAX_RECORDS
 EVENT_LINES = COLUMNS + RECORD_LINES
-Case = namedtuple("Case", "lanes writes bins release idle")
+Case = namedtuple("Case", "lanes writes bins release idle plan", defaults=((),))
 
 
 def encode_bin(current):
@@ -421,6 +505,18 @@ def encode_bin(current):
     word |= int(bool(current.event)) << 720
     word |= current.gap << 728
     return "%0*x" % (BIN_DIGITS, word)
+
+
+def encode_step(step):
+    return "%03x%03x%x%x%02x%x" % step
+
+
+def decode_step(text):
+    if len(text) != 11:
+        raise ValueError("plan line of %d digits" % len(text))
+    word = int(text, 16)
+    return PlanStep(word >> 32, (word >> 20) & 0xFFF, (word >> 16) & 0xF, (word >> 12) & 0xF,
+                    (word >> 4) & 0xFF, word & 0xF)
 
 
 def decode_bin(text):
@@ -448,9 +544,10 @@ def read_case(folder):
         word = int(line, 16)
         writes.append((word >> 28, (word >> 16) & 0xFFF, word & 0xFFFF))
     bins = [decode_bin(line) for line in _lines(os.path.join(folder, "bins.hex"))]
+    plan = tuple(decode_step(line) for line in _lines(os.path.join(folder, "plan.hex")))
     if len(writes) != write_count or len(bins) != bin_count:
         raise ValueError("%s: meta.hex does not match regs.hex or bins.hex" % folder)
-    return Case(lanes, writes, bins, release, idle), event_count
+    return Case(lanes, writes, bins, release, idle, plan), event_count
 
 
 def read_expected(folder):
@@ -484,7 +581,8 @@ def run_case(case, release_margin=RELEASE_MARGIN):
         if bin_index == 0:
             registers.write(address, data)
     later = [write for write in case.writes if write[0] > 0]
-    return simulate(case.bins, registers, case.lanes, case.release, release_margin, later)
+    return simulate(case.bins, registers, case.lanes, case.release, release_margin, later,
+                    plan_releases(case.plan))
 
 
 def compare(outcome, expected, counters):
@@ -524,6 +622,20 @@ def show_case(folder, check):
             print("  offered at %d at the latest, released by %d"
                   % (event.ready_latest + 1, event.release_latest))
         print("  counts %s" % " ".join(str(count) for count in event.counts()))
+    timing = plan_timing(outcome, case.plan)
+    for number, step in enumerate(case.plan):
+        if step.event >= len(outcome.events):
+            continue
+        edge = outcome.events[step.event].offer + step.offset
+        if step.kind == DONE:
+            print("plan: event %d done at edge %d" % (step.event, edge))
+        else:
+            what = ("count read" if step.kind == COUNT_READ
+                    else "record read of columns %d+ at index %d" % (step.column, step.index))
+            print("plan: event %d %s taken at edge %d, banks at %d, latency %d"
+                  % (step.event, what, edge, timing[number][1], step.latency))
+    for problem in check_plan(outcome, case.plan):
+        print("note: %s" % problem)
     if outcome.open_event is not None:
         print("event from bin %d is still open" % outcome.open_event.first_bin)
     for name, value in zip(COUNTER_NAMES, outcome.counters):

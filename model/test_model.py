@@ -276,6 +276,44 @@ def test_counters():
     assert outcome.counters[0] == 8
 
 
+def test_own_release():
+    registers = model.Registers()
+    bins = simple_bins([(True, 14), (True, 14), (True, 14), (False, 14)])
+    outcome = model.simulate(bins, registers, 2, 50, releases={0: 9})
+    assert [(event.offer, event.release) for event in outcome.events] == [(31, 40), (45, 95)]
+
+
+def test_plan_timing():
+    # Event 1's only bin writes bank 2 at edges 41 to 43 while event 0 is read.
+    rows = quiet_rows()
+    for row in range(model.ROWS):
+        rows[row][2:5] = [40, 200 + 10 * row, 60]
+    registers = model.Registers()
+    bins = [Bin(quiet_rows(), True, 14), Bin(rows, True, 14), Bin(quiet_rows(), True, 14)]
+    plan = [model.PlanStep(0, 9, model.RECORD_READ, 0, 0, 8),
+            model.PlanStep(0, 10, model.COUNT_READ, 0, 0, 8),
+            model.PlanStep(0, 10, model.DONE, 0, 0, 0)]
+    outcome = model.simulate(bins, registers, 2, 50, releases=model.plan_releases(plan))
+    assert outcome.events[0].offer == 31 and outcome.events[0].release == 41
+    assert [edge for edge, col in outcome.writes] == [41, 42, 43]
+    timing = model.plan_timing(outcome, plan)
+    assert timing == {0: (40, 44, 8), 1: (41, 45, 8)}
+    assert model.check_plan(outcome, plan) == []
+
+    # columns 3 to 6 are not written, and a request two edges after a waiting one is refused
+    plan[0] = plan[0]._replace(column=3)
+    plan[1] = plan[1]._replace(offset=11)
+    problems = model.check_plan(outcome, plan)
+    assert any("latency 8, the port gives 5" in problem for problem in problems)
+    assert any("a read after the done" in problem for problem in problems)
+    plan[0] = plan[0]._replace(column=0)
+    assert any("fit_req_ready low at edge 41" in problem for problem in model.check_plan(outcome, plan))
+
+    text = model.encode_step(model.PlanStep(21, 0x123, model.COUNT_READ, 15, 95, 8))
+    assert text == "0151231f5f8"
+    assert model.decode_step(text) == (21, 0x123, 1, 15, 95, 8)
+
+
 def test_case_encoding():
     rows = [[(row * 18 + ch) * 7 for ch in range(model.SAMPLES)] for row in range(model.ROWS)]
     current = Bin(rows, True, 200)

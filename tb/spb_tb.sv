@@ -21,6 +21,11 @@ module spb_tb;
   localparam int CFG_TIMEOUT  = 400;
   localparam int MAX_FAILURES = 20;
   localparam int MARK_SLOTS   = 4096;
+  localparam int MAX_PLAN     = 1024;
+
+  // plan.hex step kinds, 0 being a record read
+  localparam int PLAN_COUNT = 1;
+  localparam int PLAN_DONE  = 2;
 
   localparam int ACCESS_DONE    = 0;
   localparam int ACCESS_CUT     = 1;
@@ -70,6 +75,7 @@ module spb_tb;
   logic [31:0]  event_words [0:MAX_EVENTS*EVENT_WORDS-1];
   logic [15:0]  counters [0:6];
   logic [31:0]  bins_with_records [0:MAX_EVENTS-1];
+  logic [43:0]  plan_steps [0:MAX_PLAN-1];
 
   int lanes = 0;
   int reg_count = 0;
@@ -80,6 +86,7 @@ module spb_tb;
   int last_write = 0;
   int cycle_budget = 0;
   int writes_applied = 0;
+  int plan_count = 0;
   int strobe_edges [0:MAX_BINS-1];
   int strobes_driven = 0;
 
@@ -757,6 +764,89 @@ module spb_tb;
     end
   endtask
 
+  // Planned events
+  //
+  // For some events the case gives the fit unit's requests and done edge by
+  // edge, counted from the edge at which it first sees fit_event_ready. Their
+  // reads may still be in flight at the done, so they are answered after
+  // the release and must return the released event.
+  int plan_reads_sent = 0;
+  int plan_reads_due = 0;
+
+  function automatic int events_with_plan();
+    int count;
+    count = 0;
+    for (int k = 0; k < event_count; k++) count += int'(plan_release(k) >= 0);
+    return count;
+  endfunction
+
+  function automatic int plan_release(input int k);
+    for (int s = 0; s < plan_count; s++) begin
+      if (int'(plan_steps[s][43:32]) == k && int'(plan_steps[s][19:16]) == PLAN_DONE) begin
+        return int'(plan_steps[s][31:20]);
+      end
+    end
+    return -1;
+  endfunction
+
+  // Presents the request of one step for the next edge, which must take it.
+  task automatic plan_request(input int k, input logic [43:0] step);
+    logic [127:0] expected;
+    logic [127:0] mask;
+    int column;
+    int index;
+    bit count_read;
+    count_read = int'(step[19:16]) == PLAN_COUNT;
+    index = int'(step[11:4]);
+    expected = '0;
+    mask = '0;
+    if (count_read) begin
+      for (int c = 0; c < COLUMNS; c++) expected[7*c +: 7] = 7'(expected_count(k, c));
+      mask = '1;
+    end else begin
+      for (int lane = 0; lane < 4; lane++) begin
+        column = (int'(step[15:12]) + lane) % COLUMNS;
+        if (index < expected_count(k, column)) begin
+          expected[32*lane +: 32] = expected_record(k, column, index);
+          mask[32*lane +: 32] = '1;
+        end
+      end
+    end
+    fit_req_count = count_read;
+    fit_req_col = step[15:12];
+    fit_req_index = 7'(index);
+    if (!fit_req_ready) begin
+      fail($sformatf("event %0d: fit_req_ready low at edge %0d, before the planned request at edge %0d",
+                     k, edge_count, next_edge()));
+      fit_req_valid = 1'b0;
+      return;
+    end
+    fit_req_valid = 1'b1;
+    pending.push_back('{next_edge(), count_read, int'(step[15:12]), index, k, expected, mask, int'(step[3:0])});
+    plan_reads_sent++;
+  endtask
+
+  // Requests up to the release edge. One due at that edge is left on the port
+  // for the done cycle.
+  task automatic run_plan(input int k, input int seen_edge, input int release_at);
+    int due;
+    for (int s = 0; s < plan_count; s++) begin
+      if (int'(plan_steps[s][43:32]) != k || int'(plan_steps[s][19:16]) == PLAN_DONE) continue;
+      due = seen_edge + int'(plan_steps[s][31:20]);
+      if (due < next_edge() || due > release_at) begin
+        fail($sformatf("event %0d: planned request for edge %0d cannot be made", k, due));
+        continue;
+      end
+      while (next_edge() < due) @(negedge clk);
+      if (due == release_at) fit_event_done = 1'b1;
+      plan_request(k, plan_steps[s]);
+      if (due < release_at) begin
+        @(negedge clk);
+        fit_req_valid = 1'b0;
+      end
+    end
+  endtask
+
   // Offer latency against the closing strobe. An event closed by a later
   // adc_event counts against that strobe when it came too late for the
   // last writes, and is then left out of the figure.
@@ -878,11 +968,13 @@ module spb_tb;
     int seen_edge;
     int release_at;
     int waited;
+    bit planned;
 
     fit_busy = 1'b1;
     k = events_read;
     seen_edge = next_edge();
-    release_at = seen_edge + release_delay;
+    planned = plan_release(k) >= 0;
+    release_at = seen_edge + (planned ? plan_release(k) : release_delay);
     if (k < MAX_EVENTS) begin
       release_edges[k] = release_at;
       release_count = k + 1;
@@ -892,12 +984,17 @@ module spb_tb;
       fail($sformatf("event %0d offered, the case expects %0d", k, event_count));
     end else begin
       measure_offer(k, seen_edge);
-      read_records(k, release_at);
+      if (planned) begin
+        run_plan(k, seen_edge, release_at);
+      end else begin
+        read_records(k, release_at);
+      end
     end
 
     while (next_edge() < release_at) @(negedge clk);
     fit_event_done = 1'b1;
     @(negedge clk);
+    fit_req_valid = 1'b0;
     if (!fit_event_ready) begin
       fail($sformatf("event %0d: fit_event_ready fell before its release", k));
     end
@@ -905,10 +1002,10 @@ module spb_tb;
     // A second done cycle, sampled while fit_event_ready is low, must be ignored.
     if (test_name == "buffers_full" && k == 0) @(negedge clk);
     fit_event_done = 1'b0;
-    if (k < event_count && release_at - last_response_edge < tightest_margin) begin
+    if (k < event_count && !planned && release_at - last_response_edge < tightest_margin) begin
       tightest_margin = release_at - last_response_edge;
     end
-    if (pending.size() != 0 || last_response_edge > release_at) begin
+    if (!planned && (pending.size() != 0 || last_response_edge > release_at)) begin
       fail($sformatf("event %0d: responses still due at its release, edge %0d (%0d pending, last response at edge %0d)",
                      k, release_at, pending.size(), last_response_edge));
     end
@@ -969,12 +1066,34 @@ module spb_tb;
     return 1'b1;
   endfunction
 
+  task automatic load_plan();
+    int fd;
+    logic [43:0] step;
+    plan_count = 0;
+    fd = $fopen({case_dir, "plan.hex"}, "r");
+    while (plan_count < MAX_PLAN && $fscanf(fd, "%h\n", step) == 1) begin
+      if (int'(step[43:32]) >= event_count || int'(step[19:16]) > PLAN_DONE) begin
+        fail($sformatf("case %s: plan.hex line %0d out of range", test_name, plan_count + 1));
+        $finish;
+      end
+      plan_steps[plan_count] = step;
+      if (int'(step[19:16]) != PLAN_DONE) plan_reads_due++;
+      plan_count++;
+    end
+    if (!$feof(fd)) begin
+      fail($sformatf("case %s: plan.hex not read to its end", test_name));
+      $finish;
+    end
+    $fclose(fd);
+  endtask
+
   task automatic load_case();
     int count;
     int gaps;
     case_dir = {"tests/cases/", test_name, "/"};
     if (!readable({case_dir, "meta.hex"}) || !readable({case_dir, "regs.hex"}) || !readable({case_dir, "bins.hex"})
-        || !readable({case_dir, "events.hex"}) || !readable({case_dir, "counters.hex"})) begin
+        || !readable({case_dir, "events.hex"}) || !readable({case_dir, "counters.hex"})
+        || !readable({case_dir, "plan.hex"})) begin
       $finish;
     end
     $readmemh({case_dir, "meta.hex"}, meta);
@@ -995,6 +1114,7 @@ module spb_tb;
     if (bin_count > 0) $readmemh({case_dir, "bins.hex"}, bin_words, 0, bin_count - 1);
     if (event_count > 0) $readmemh({case_dir, "events.hex"}, event_words, 0, event_count * EVENT_WORDS - 1);
     $readmemh({case_dir, "counters.hex"}, counters);
+    load_plan();
 
     for (int k = 0; k < event_count; k++) begin
       bins_with_records[k] = '0;
@@ -1571,10 +1691,17 @@ module spb_tb;
 
     phase = "end";
     if (pending.size() != 0) fail($sformatf("%0d fit requests without a response", pending.size()));
+    if (plan_reads_sent != plan_reads_due) begin
+      fail($sformatf("%0d of the %0d planned fit requests made", plan_reads_sent, plan_reads_due));
+    end
     report_figures();
     $display("%s: %0d events read, %0d records compared, %0d fit requests (%0d contended), %0d register accesses",
              test_name, events_read, records_read, uncontended_requests + contended_requests, contended_requests,
              register_accesses);
+    if (plan_reads_due > 0) begin
+      $display("%s: %0d planned fit requests around the releases of %0d events", test_name, plan_reads_sent,
+               events_with_plan());
+    end
     if (events_read > 0) begin
       $display("%s: the last response came at least %0d cycles before the release", test_name, tightest_margin);
     end
