@@ -258,7 +258,7 @@ resource, and the testbench run (``+test=NAME``) that checks it.
    * - Fit request in flight when ``fit_event_done`` releases its event, or
        when an ``adc_event`` takes the freed buffer
      - Returns the released event's records and counts.
-     - none
+     - ``fit_contention``
    * - Register write and counter increment in the same cycle
      - The counter takes the written value plus that cycle's increment,
        saturating at 65535. Seen from the ports, the write takes effect at an
