@@ -24,7 +24,7 @@ module spb_fit_port (
   input  logic [111:0]      counts1,
 
   // banks
-  input  logic [15:0]       write_enable,
+  input  logic [15:0]       record_valid,
   output logic [15:0]       read_enable,
   output logic [7:0]        read_address,
   input  logic [15:0][31:0] bank_data
@@ -67,13 +67,26 @@ module spb_fit_port (
     end
   end
 
-  assign conflict = ~request_count & ((covered & write_enable) != 16'd0);
+  // Our own copy of the bank writer's write enables, set from the same records. The
+  // conflict test then stays beside the request registers instead of going down to the
+  // banks and back within one cycle.
+  logic [15:0] write_next;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_next <= 16'd0;
+    end else begin
+      write_next <= record_valid;
+    end
+  end
+
+  assign conflict = ~request_count & ((covered & write_next) != 16'd0);
   assign access = request_valid & ~conflict;
   assign hold_next = hold_valid ? (~access | pin_valid) : (pin_valid & conflict);
 
   // Banks that the request covers are read even when another of its banks is
   // written, so the bank enables do not wait for the conflict decision.
-  assign read_enable = {16{request_valid & ~request_count}} & covered & ~write_enable;
+  assign read_enable = {16{request_valid & ~request_count}} & covered & ~write_next;
   assign read_address = {request_buffer, request_index};
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -476,7 +476,7 @@ module spb_top (
     .take_buffer   (take_buffer),
     .counts0       (counts0),
     .counts1       (counts1),
-    .write_enable  (write_enable),
+    .record_valid  (record_valid),
     .read_enable   (read_enable),
     .read_address  (read_address),
     .bank_data     (bank_data)
