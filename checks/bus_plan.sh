@@ -1,6 +1,6 @@
 #!/bin/bash
-# Usage: VIEW=final|estimate ROW_NETLIST=... ROW_SPEF=... TOP_NETLIST=... TOP_SPEF=... | TOP_DB=...
-#        [MODES="func shift"] [CASE=...] checks/bus_plan.sh OUT_DIR
+# Usage: VIEW=final|estimate ROW_NETLIST=... ROW_SPEF=... ROW_DB=... TOP_NETLIST=... TOP_SPEF=... TOP_DB=...
+#        [MODES="func shift"] [CASE=...] [LAYOUT_CASE=...] checks/bus_plan.sh OUT_DIR
 set -o pipefail
 out=$1
 mkdir -p "$out"
@@ -32,7 +32,8 @@ EOF
   *) fail "VIEW must be final or estimate, not '$VIEW'" ;;
 esac
 
-for file in "$ROW_NETLIST" "$ROW_SPEF" "$TOP_NETLIST" "$TOP_SPEF" doc/bus_plan.rst ${CASE:+"$CASE"}; do
+for file in "$ROW_NETLIST" "$ROW_SPEF" "$ROW_DB" "$TOP_NETLIST" "$TOP_SPEF" "$TOP_DB" doc/bus_plan.rst ${CASE:+"$CASE"} \
+    ${LAYOUT_CASE:+"$LAYOUT_CASE"}; do
   [ -f "$file" ] || fail "missing $file"
 done
 
@@ -53,13 +54,15 @@ EOF
 OUT=$out timeout 600 sta -no_init -no_splash -exit "$out/row_sdc.tcl" > "$out/row_sdc.log" 2>&1 \
   && [ -s "$out/row_func.sdc" ] || fail "spb_row's constraints could not be written, see $out/row_sdc.log"
 
-# func and shift side by side, one thread each
+# func and shift side by side, one thread each, and the layout of both databases beside them
 modes=${MODES:-func shift}
 for mode in $modes; do
   MODE=$mode VIEW=$VIEW PLAN=doc/bus_plan.rst ROW_SDC=$out/row_func.sdc SPEF=$out/flat_slow.spef \
     TOP_NETLIST=$TOP_NETLIST CASE=$CASE \
     timeout 3600 sta -threads 1 -no_init -no_splash -exit checks/bus_plan.tcl > "$out/$mode.log" 2>&1 &
 done
+VIEW=$VIEW PLAN=doc/bus_plan.rst ROW_SDC=$out/row_func.sdc OUT=$out LAYOUT_CASE=$LAYOUT_CASE \
+  timeout 3600 openroad -threads 1 -no_init -exit checks/bus_plan_layout.tcl > "$out/layout.log" 2>&1 &
 wait
 
 failed=0
@@ -75,6 +78,15 @@ for mode in $modes; do
   fi
   grep -q "^BUS PLAN PASS $mode\$" "$out/$mode.log" || failed=1
 done
+grep -v '^\[INFO ODB' "$out/layout.log"
+if [ "$VIEW" = final ]; then
+  grep -q '^BUS PLAN PASS layout$' "$out/layout.log" || failed=1
+else
+  grep -q '^BUS PLAN ESTIMATE layout: ' "$out/layout.log" || failed=1
+fi
+if ! grep -q '^BUS PLAN \(PASS\|ESTIMATE\|FAIL\) layout' "$out/layout.log"; then
+  echo "BUS PLAN FAIL layout: openroad ended without a verdict, see $out/layout.log"
+fi
 [ $failed -eq 0 ] || fail "see the items above"
 [ "$VIEW" = final ] || fail "estimate view, not a sign-off figure"
 echo "BUS PLAN PASS"
