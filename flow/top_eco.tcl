@@ -259,7 +259,8 @@ proc split_long_nets {candidates} {
 # path, as the first or last flip-flop of a scan chain can: sign-off holds a port register to
 # 0.5 ns of the mean clock arrival, and such a register can come about 0.6 ns early. Such
 # a register moves to the nearest leaf of the registers' tree that has room, and both clock
-# nets are routed again.
+# nets are routed again. The groups are told by register name as well as by clock net, since
+# a far register hangs on a clock_reach_* buffer of its own.
 proc port_registers_on_early_clocks {} {
   set block [ord::get_db_block]
   set ports {}
@@ -271,7 +272,9 @@ proc port_registers_on_early_clocks {} {
     set clk [$inst findITerm CLK]
     if {$clk eq "NULL" || [$clk getNet] eq "NULL"} continue
     set clock_net [[$clk getNet] getName]
-    if {![string match *clock_selects* $clock_net] && ![string match *clock_tilt* $clock_net]} continue
+    set name [$inst getName]
+    if {![string match *clock_selects* $clock_net] && ![string match *clock_tilt* $clock_net]
+        && ![string match "u_pair.*tangent*" $name] && ![string match {u_pair.[ab]_select*} $name]} continue
     set cell [get_cells [$inst getName]]
     set inputs [get_pins -of_objects $cell -filter "direction == input"]
     set outputs [get_pins -of_objects $cell -filter "direction == output"]
@@ -331,19 +334,23 @@ proc move_to_register_tree {insts} {
 
 # The first chain ends at scan_out[0] behind the top's own scan segment in the sc_clk domain,
 # which sign-off's shift mode holds against the main clock's mean arrival. Its hold at fast
-# misses by about 0.1 ns, with 3 ns of setup to spare, so a delay cell goes in front of the
-# port's output buffer.
-proc delay_scan_out {port} {
+# can miss by about 0.35 ns, with 3 ns of setup to spare at slow, so a chain of delay cells
+# (about 0.26 ns each at fast and 0.7 ns at slow) goes in front of the port's output buffer.
+proc delay_scan_out {port cells} {
   set net [get_nets $port]
   set driver [get_pins -of_objects $net -filter "direction == output"]
   set buffer [get_cells -of_objects $driver]
-  set input [get_pins -of_objects $buffer -filter "direction == input"]
   set inst [sta::sta_to_db_inst $buffer]
   lassign [$inst getLocation] x y
-  insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $input \
-    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-    -buffer_name eco_scan_out_delay -net_name eco_scan_out_delay_net
-  puts "delay cell in front of [get_full_name $buffer], which drives $port"
+  set front $buffer
+  for {set cell 1} {$cell <= $cells} {incr cell} {
+    set input [get_pins -of_objects $front -filter "direction == input"]
+    insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $input \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name eco_scan_out_delay_$cell -net_name eco_scan_out_delay_net_$cell
+    set front [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $input] -filter "direction == output"]]
+  }
+  puts "$cells delay cells in front of [get_full_name $buffer], which drives $port"
 }
 
 # Signal nets that have pins to connect and no wire: those that unroute_changed has just cleared.
@@ -472,7 +479,7 @@ if {$missed} {
 
   move_to_register_tree [port_registers_on_early_clocks]
   if {$eco_round == 1} {
-    delay_scan_out {scan_out[0]}
+    delay_scan_out {scan_out[0]} 3
     buffer_branch_sinks
   }
   strengthen_electrical
