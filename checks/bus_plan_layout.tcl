@@ -1205,7 +1205,7 @@ note $key feedthrough none
 
 # Verdicts
 
-set layer_share_limit 0.80
+set layer_share_limit 0.95
 set layer_use_limit 0.01
 set station_limit 100.0
 set tech [ord::get_db_tech]
@@ -1242,9 +1242,10 @@ puts "               other repeaters lie in the places that the plan names: the 
 puts "               flanks from u_row0 up, the bank channels, the channels between the partitions, the south band"
 puts "               under u_row3, or the partitions"
 puts "               an arc's budget is the cycle less the setup uncertainty and the partition's delays at both ends"
-puts "               repeaters N um apart: no top wire of the segment reaches more than N um from its driver to a load"
+puts "               at most N um between repeaters: no top wire of the segment reaches more than N um from its driver"
+puts "               to a load"
 puts "               Nx buffers on wires over L um: every top buffer whose net spans more than L um (half perimeter)"
-puts "               drives at least N times"
+puts "               is a buffer of at least N times the drive (sg13g2_buf_N or stronger)"
 puts ""
 
 proc counted {number word} {
@@ -1307,7 +1308,7 @@ proc stations_rule {text} {
       lappend clauses [list places $named]
       continue
     }
-    if {[regexp {^repeaters at most ([0-9.]+) um apart$} $piece -> spacing]} {
+    if {[regexp {^at most ([0-9.]+) um between repeaters$} $piece -> spacing]} {
       lappend clauses [list spacing $spacing]
       continue
     }

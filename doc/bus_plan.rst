@@ -17,59 +17,66 @@ corner, with the partition's final netlist and extracted parasitics. Where a
 table says so, the top's figures are global route's estimate
 (``BUS_PLAN_VIEW=estimate`` on its ``global_route.odb``, with the top's fitted
 wire models), because the check had not yet run on that run's routed and
-extracted top when the table was written.
+extracted top when the table was written. The layer, feedthrough and stations
+columns of the segment table describe the routed top of run 037.
 
 Buses and segments
 ------------------
 
-=========================  ==============================  ==================  ==================  ================================  ============
-Bus                        Segment                         Layer               Feedthrough         Stations and repeaters            Slack (ns)
-=========================  ==============================  ==================  ==================  ================================  ============
-ADC samples                pins to ADC station             Metal2 to Metal4    none                station at the pins, port         1.516
-                                                                                                   buffers, hold cells
-ADC samples                station to ``u_row0`` through   Metal2 to Metal4    none                repeaters in the north band, the  0.780
-                           the spine                                                               spine and the bank channels,
-                                                                                                   hold cells
-ADC samples                through ``u_rowk``              Metal2, Metal4      slot s to s-1       one buffer per arc within 0.8 ns  0.780
-ADC samples                channel between partitions      Metal2 to Metal4    none                none                              0.780
-ADC samples                own slot to the input register  Metal2 to Metal4    none                input register, port buffers,     0.780
-                           of ``u_rowk``                                                           hold cells
-Points                     own register to the north pins  Metal2 to Metal4    none                port buffers                      4.046
+=========================  ==============================  ===================  ==================  ==========================================  ============
+Bus                        Segment                         Layer                Feedthrough         Stations and repeaters                      Slack (ns)
+=========================  ==============================  ===================  ==================  ==========================================  ============
+ADC samples                pins to ADC station             Metal2 to Metal4     none                station at the pins, port buffers, hold     1.516
+                                                                                                    cells
+ADC samples                station to ``u_row0`` through   Metal2 to TopMetal1  none                repeaters in the north band and the spine,  0.780
+                           the spine                                                                at most 800 um between repeaters, 8x
+                                                                                                    buffers on wires over 300 um, partition
+                                                                                                    input buffers
+ADC samples                through ``u_rowk``              Metal2 to Metal4     slot s to s-1       one buffer per arc within 0.55 ns           0.780
+ADC samples                channel between partitions      Metal2 to Metal4     none                none                                        0.780
+ADC samples                own slot to the input register  Metal2 to Metal4     none                input register, port buffers, hold cells,   0.780
+                           of ``u_rowk``                                                            repeaters in the partitions
+Points                     own register to the north pins  Metal2 to Metal4     none                port buffers                                4.046
                            of ``u_rowk``
-Points                     through ``u_rowk``              Metal2, Metal4      slot s to s+1       one buffer per arc within 0.8 ns  4.046
-Points                     ``u_row0`` to the pair units    Metal2 to Metal4    none                repeaters in the spine            4.046
+Points                     through ``u_rowk``              Metal2 to Metal4     slot s to s+1       one buffer per arc within 0.55 ns           4.046
+Points                     ``u_row0`` to the pair units    Metal2 to TopMetal1  none                none                                        4.046
                            through the spine
-Timed reset                reset synchronizer to           Metal2 to Metal4    ``rst_n`` to        buffers per arc within 0.8 ns,    1.127
-                           ``u_row3``                                          ``rst_thru_n``      repeaters in the north band and
-                                                                                                   the spine
-Register bus               master to ``u_row0``, then row  Metal2 to Metal4    none                one register per partition, port  2.002
-                           to row                                                                  buffers, repeaters in the north
-                                                                                                   band, the spine and the
-                                                                                                   partitions
-Register responses         row to row, then ``u_row0`` to  Metal2 to Metal4    none                one register per partition, port  3.538
-                           the master                                                              buffers, repeaters in the spine
-Scan chains                south pins to ``u_row3``, then  Metal2 to Metal4    ``scan_ret`` to     one buffer per arc, port          16.319
-                           north through the rows                              the south           buffers, hold cells, repeaters
-                                                                                                   in the north band, the spine and
-                                                                                                   the bank channels
-Scan enable                south pin to the top through    Metal2 to Metal4    ``scan_en`` to      buffers per arc, port buffers     constant
-                           every row                                           ``scan_en_thru``
-Fit request and bank data  fit pins to the banks and back  Metal2 to Metal5    none                registers as in the fit budget,   0.906
-                                                                                                   port buffers, hold cells,
-                                                                                                   repeaters in the north band, the
-                                                                                                   spine and the bank channels
-Clock                      trunk over the partitions       Metal3 to           none                one buffer in each channel, pin   no data path
-                                                           TopMetal1                               drivers, delay buffers
-=========================  ==============================  ==================  ==================  ================================  ============
+Timed reset                reset synchronizer to           Metal2 to Metal4     ``rst_n`` to        buffers per arc within 0.8 ns, partition    1.127
+                           ``u_row3``                                           ``rst_thru_n``      input buffers, repeaters in the north band
+                                                                                                    and the spine, at most 800 um between
+                                                                                                    repeaters, 8x buffers on wires over 300 um
+Register bus               master to ``u_row0``, then row  Metal2 to Metal4     none                one register per partition, port buffers,   2.002
+                           to row                                                                   partition input buffers, repeaters in the
+                                                                                                    north band, the spine and the partitions,
+                                                                                                    at most 800 um between repeaters, 8x
+                                                                                                    buffers on wires over 300 um
+Register responses         row to row, then ``u_row0`` to  Metal2 to Metal4     none                one register per partition, port buffers,   3.538
+                           the master                                                               hold cells
+Scan chains                south pins to ``u_row3``, then  Metal2 to Metal4     ``scan_ret`` to     one buffer per arc within 0.8 ns, port      16.319
+                           north through the rows                               the south           buffers, hold cells, partition input
+                                                                                                    buffers, repeaters in the north band, the
+                                                                                                    spine and the bank channels, at most 800
+                                                                                                    um between repeaters, 8x buffers on wires
+                                                                                                    over 300 um
+Scan enable                south pin to the top through    Metal2 to Metal4     ``scan_en`` to      buffers per arc within 0.8 ns, port         constant
+                           every row                                            ``scan_en_thru``    buffers
+Fit request and bank data  fit pins to the banks and back  Metal2 to Metal5     none                registers as in the fit budget, port        0.906
+                                                                                                    buffers, hold cells, repeaters in the
+                                                                                                    north band, the spine and the bank
+                                                                                                    channels, 8x buffers on wires over 300 um
+Clock                      trunk over the partitions       Metal3 to TopMetal1  none                one buffer in each channel, pin drivers,    no data path
+                                                                                                    delay buffers
+=========================  ==============================  ===================  ==================  ==========================================  ============
 
 A layer range such as Metal2 to Metal4 includes the layers between. The
-feedthrough arcs keep at least 94% of their length on the vertical Metal2 and
-Metal4, as planned. Every other segment also takes Metal3, where it turns
-across the north band, a partition, a channel or a bank channel. The top
-obstructs Metal2 to Metal4 beside the partitions, so a top net crosses a
-partition only on Metal5 or TopMetal1. In the spine and on the register bus the
-router still puts up to 13% of the length on Metal5 and TopMetal1, which the
-table leaves out.
+feedthroughs run mostly on the vertical Metal2 and Metal4 (91% of the points'
+and 93% of the samples' wire in run 037) and turn on Metal3. Every other
+segment also takes Metal3, where it turns across the north band, a partition, a
+channel or a bank channel. The top obstructs Metal2 to Metal4 beside the
+partitions, so a top net crosses a partition only on Metal5 or TopMetal1. In
+the spine the router puts 7% of the samples' length and 7% of the points' on
+Metal5 and TopMetal1, so those two segments name every signal layer of the top.
+Elsewhere the layers outside the range carry 3% at most.
 
 The stations and repeaters column names the kinds of cell on a segment, and
 every kind that the database holds there is named. The terms are these:
@@ -80,20 +87,57 @@ every kind that the database holds there is named. The terms are these:
   budget.
 * A port buffer is the buffer that the flow puts on every switching port of its
   level, the top's pins or a partition's ports.
-* A hold cell is a delay cell from hold repair. Hold repair places it on the
-  port side of a port buffer, as on every ADC pin, every ``scan_in`` pin and
-  most inputs of each row's own slot.
+* A hold cell is a delay cell from hold repair.
+* A partition input buffer is a buffer at the top whose only load is one
+  partition input. The top's repair after global placement puts a 4x buffer
+  beside every partition input whose net comes from more than 40 um away, so
+  that the partition sees the transition it was signed off with. Every ADC
+  input of ``u_row0`` has one.
 * An arc buffer is one of the cells that carry a feedthrough from a
   partition's input to its output. The ADC, point and ``scan_ret`` arcs have
   one buffer each. The ``rst_n`` arc has its port buffers and one repeater, and
   the ``scan_en`` arc runs through the partition's buffer tree of ``scan_en``.
+  An arc's budget is what the partition's own port delays leave it of the
+  cycle: 0.55 ns for the ADC and point slots, and 0.8 ns for the timed reset
+  and both scan arcs (see "Partition budgets").
 * Any other repeater is named by where it stands: the north band, the spine
   between the bank flanks, the bank channels, the channels between the
   partitions, the south band under ``u_row3``, or inside the partitions.
 
-The layer, feedthrough and stations columns describe the routed top of run
-032, the release 1.0 run, on which they were last compared with the database.
-``make check-bus-plan`` no longer measures them.
+The top's repair after global placement spaces the repeaters of every net but
+the banks' own at most 800 um apart, and moves each repeater of a net that
+only passes the bank field from its bank channel into the spine, at the same
+height. It then makes every 1x to 4x buffer on a wire longer than 300 um an 8x
+buffer (``sg13g2_buf_8``). In the table, at most 800 um between repeaters
+means that no wire of the segment at the top reaches more than 800 um from its
+driver to a load, counted from pin to pin along x and y. 8x buffers on wires
+over 300 um means that every buffer at the top whose net spans more than
+300 um (half the perimeter of its pins) drives at least as strongly as
+``sg13g2_buf_8``.
+
+On run 037's routed top 13 of the 15 rows agree with the database, and two
+miss their stations. The repairs of the clock tree and global route stages add
+repeaters that are neither moved nor made 8x, and 18 repeaters of the repair
+after global placement stand at the mouth of the bank channel between banks 0
+and 1, where global placement's database already has them:
+
+=========================  ================================  ==============================================
+Segment                    Planned                           Measured in run 037
+=========================  ================================  ==============================================
+ADC samples, station to    repeaters in the north band and   also 18 repeaters (8x) in the bank channel
+``u_row0``                 the spine                         between banks 0 and 1, at most 18.5 um from
+                                                             the spine
+ADC samples, station to    at most 800 um between repeaters  813 um from a repeater in the north band to
+``u_row0``                                                   one of those 18
+ADC samples, station to    8x buffers on wires over 300 um   five 4x buffers in the north band on wires of
+``u_row0``                                                   377 to 389 um, from the clock tree stage
+Fit request and bank data  8x buffers on wires over 300 um   seven 1x to 4x buffers on wires of 302 to
+                                                             554 um, from the clock tree and global route
+                                                             stages
+=========================  ================================  ==============================================
+
+Both misses are for the top's flow to close. The table keeps the flow's own
+rules rather than these exceptions.
 
 The slack of a segment is the worst setup or recovery slack of any path
 through its pins, at the slow corner, in ``func`` (``shift`` for the scan
@@ -436,9 +480,43 @@ far end's pins or a verdict is missing. A figure better than the table's
 passes and is printed as such, so the tables are renewed when a release
 changes the layout rather than after every run.
 
+Beside the timing, the check opens the top's routed database and the
+partition's own (``final.odb`` of each level) in OpenROAD and measures every
+row of the segment table. It follows each segment from the pins or registers
+that the row names through buffers, inverters and delay cells, at the top and
+inside one copy of the partition, and sorts every cell it passes into the
+kinds above. A row passes when its layers, its feedthrough and its stations all
+agree with the database:
+
+* The named layers carry at least 95% of the segment's routed length and each
+  of them at least 1%. Vias are not counted, and a partition net counts once in
+  each copy. A top wire outside Metal1 to TopMetal1, or a partition wire
+  outside Metal1 to Metal4, fails the row as well.
+* The feedthrough names the partition ports that the segment passes, in the
+  table's words (slot s to s-1, ``rst_n`` to ``rst_thru_n``, none).
+* Every kind of cell that the stations column names is found on the segment,
+  and no other kind. A station at the pins lies within 100 um of its pin. The
+  register bus is registered once in the partition, and the fit request and
+  read data pass the registers of the Broach-SPB specification (section Fit
+  read), with the read data register in its bank's channel. An arc has the
+  named number of buffers, and the partition's port delays leave it exactly the
+  named budget. The spacing and the 8x buffers are measured as stated above.
+
+Each row is printed with its planned and measured values and PASS or FAIL, and
+the repeaters of every segment are listed in ``bus_plan_repeaters.txt`` beside
+the log. The check reads the table of this document itself, so the document
+and the check cannot drift apart. It fails on a row that it doesn't know, a
+segment that the table leaves out, a clause it can't read, a net without
+routed wires, and text in the table that docutils would reject or read as a
+row of its own.
+
 With ``BUS_PLAN_VIEW=estimate`` the check runs on the top's global route
 database with estimated parasitics, for work before the routed top exists, and
-it never passes there. ``make selftest-bus-plan`` gives the cell that drives
-``u_row3``'s own point valid 3 ns more delay and sees row 3's own slot of the
-return cycle and the point inputs of ``u_row2`` fail, both of which pass on
-the true layout.
+it never passes there. Nets without routed wires are then measured on their
+global route guides, and such a layer item reads ``ESTIMATE``.
+``make selftest-bus-plan`` gives the cell that drives ``u_row3``'s own point
+valid 3 ns more delay and sees row 3's own slot of the return cycle and the
+point inputs of ``u_row2`` fail. In the same run it takes the buffer out of the
+arc to ``adc_out_data[0]`` in the partition's database as read, and sees the
+stations of the ADC feedthroughs fail on one arc without a buffer. All three
+items pass on the true layout.
