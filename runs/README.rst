@@ -110,6 +110,12 @@ Run    Level    Stage reached        WNS      TNS      Hold     Overflow  DRC   
 036    spb_row  final, P3 split      +0.066   0        +0.011   --        0      300,944
 036    spb_top  GR, trial T1         +0.004   0        -0.178   0         --     --
 036    spb_top  GR, trial T2         +0.024   0        -0.090   0         --     --
+037    spb_row  sign-off, whole      +0.148   --       +0.011   0         0      300,940
+037    spb_top  after the tree       +0.095   0        --       --        --     --
+037    spb_top  global route         -0.563   -6.462   -0.253   1 gcell   --     --
+037    spb_top  routed, unrepaired   -0.302   -4.480   -0.154   --        0      --
+037    spb_top  final, two ECOs      +0.050   0        +0.046   --        0      --
+037    spb_top  sign-off, whole      +0.269   0        -0.073   0         0      842,980
 =====  =======  ===================  =======  =======  =======  ========  =====  ============
 
 Run 007 gave SIGNOFF PASS for ``spb_row``, and run 017 again at the frozen outline.
