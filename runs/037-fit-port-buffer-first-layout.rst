@@ -1,5 +1,5 @@
 Run 037: the fit port's buffer per request, first layout
-=======================================================
+========================================================
 
 Run 037 was the first layout after the fit port learned to keep the buffer of
 the event that each request was taken for. It started at 11:37 in a fresh
