@@ -10,15 +10,11 @@ exactly one edge each way, so this plan splits those two cycles between the top,
 the partitions and the channels, and the partition budgets below follow from the
 split.
 
-Figures in this plan name their run: the cycles and the copies come from
-run 035, release 1.1's first clean run, and the segment slack still from
-run 033, the clean rebuild of release 1.0. They are timed flat across both levels at the slow
-corner, with the partition's final netlist and extracted parasitics. Where a
-table says so, the top's figures are global route's estimate
-(``BUS_PLAN_VIEW=estimate`` on its ``global_route.odb``, with the top's fitted
-wire models), because the check had not yet run on that run's routed and
-extracted top when the table was written. The layer, feedthrough and stations
-columns of the segment table describe the routed top of run 037.
+Figures in this plan come from run 038, the layout of ``main`` with the fit
+port's repair, unless a table names another run. They are timed flat across
+both levels at the slow corner, with both levels' final netlists and
+extracted parasitics, and the layer, feedthrough and stations columns of the
+segment table are compared with that run's routed top.
 
 Buses and segments
 ------------------
@@ -26,33 +22,33 @@ Buses and segments
 =========================  ==============================  ===================  ==================  ==========================================  ============
 Bus                        Segment                         Layer                Feedthrough         Stations and repeaters                      Slack (ns)
 =========================  ==============================  ===================  ==================  ==========================================  ============
-ADC samples                pins to ADC station             Metal2 to Metal4     none                station at the pins, port buffers, hold     1.516
+ADC samples                pins to ADC station             Metal2 to Metal4     none                station at the pins, port buffers, hold     1.414
                                                                                                     cells
-ADC samples                station to ``u_row0`` through   Metal2 to TopMetal1  none                repeaters in the north band and the spine,  0.780
+ADC samples                station to ``u_row0`` through   Metal2 to TopMetal1  none                repeaters in the north band and the spine,  2.365
                            the spine                                                                at most 800 um between repeaters, 8x
                                                                                                     buffers on wires over 300 um, partition
                                                                                                     input buffers
-ADC samples                through ``u_rowk``              Metal2 to Metal4     slot s to s-1       one buffer per arc within 0.55 ns           0.780
-ADC samples                channel between partitions      Metal2 to Metal4     none                none                                        0.780
-ADC samples                own slot to the input register  Metal2 to Metal4     none                input register, port buffers, hold cells,   0.780
+ADC samples                through ``u_rowk``              Metal2 to Metal4     slot s to s-1       one buffer per arc within 0.55 ns           2.365
+ADC samples                channel between partitions      Metal2 to Metal4     none                none                                        2.365
+ADC samples                own slot to the input register  Metal2 to Metal4     none                input register, port buffers, hold cells,   2.365
                            of ``u_rowk``                                                            repeaters in the partitions
-Points                     own register to the north pins  Metal2 to Metal4     none                port buffers                                4.046
+Points                     own register to the north pins  Metal2 to Metal4     none                port buffers                                4.095
                            of ``u_rowk``
-Points                     through ``u_rowk``              Metal2 to Metal4     slot s to s+1       one buffer per arc within 0.55 ns           4.046
-Points                     ``u_row0`` to the pair units    Metal2 to TopMetal1  none                none                                        4.046
+Points                     through ``u_rowk``              Metal2 to Metal4     slot s to s+1       one buffer per arc within 0.55 ns           4.095
+Points                     ``u_row0`` to the pair units    Metal2 to Metal5     none                none                                        4.095
                            through the spine
-Timed reset                reset synchronizer to           Metal2 to Metal4     ``rst_n`` to        buffers per arc within 0.8 ns, partition    1.127
+Timed reset                reset synchronizer to           Metal2 to Metal4     ``rst_n`` to        buffers per arc within 0.8 ns, partition    2.037
                            ``u_row3``                                           ``rst_thru_n``      input buffers, repeaters in the north band
                                                                                                     and the spine, at most 800 um between
                                                                                                     repeaters, 8x buffers on wires over 300 um
-Register bus               master to ``u_row0``, then row  Metal2 to Metal4     none                one register per partition, port buffers,   2.002
+Register bus               master to ``u_row0``, then row  Metal2 to Metal4     none                one register per partition, port buffers,   2.959
                            to row                                                                   partition input buffers, repeaters in the
                                                                                                     north band, the spine and the partitions,
                                                                                                     at most 800 um between repeaters, 8x
                                                                                                     buffers on wires over 300 um
-Register responses         row to row, then ``u_row0`` to  Metal2 to Metal4     none                one register per partition, port buffers,   3.538
-                           the master                                                               hold cells
-Scan chains                south pins to ``u_row3``, then  Metal2 to Metal4     ``scan_ret`` to     one buffer per arc within 0.8 ns, port      16.319
+Register responses         row to row, then ``u_row0`` to  Metal2 to Metal4     none                one register per partition, port buffers,   3.934
+                           the master                                                               repeaters in the spine
+Scan chains                south pins to ``u_row3``, then  Metal2 to Metal5     ``scan_ret`` to     one buffer per arc within 0.8 ns, port      16.337
                            north through the rows                               the south           buffers, hold cells, partition input
                                                                                                     buffers, repeaters in the north band, the
                                                                                                     spine and the bank channels, at most 800
@@ -60,7 +56,7 @@ Scan chains                south pins to ``u_row3``, then  Metal2 to Metal4     
                                                                                                     over 300 um
 Scan enable                south pin to the top through    Metal2 to Metal4     ``scan_en`` to      buffers per arc within 0.8 ns, port         constant
                            every row                                            ``scan_en_thru``    buffers
-Fit request and bank data  fit pins to the banks and back  Metal2 to Metal5     none                registers as in the fit budget, port        0.906
+Fit request and bank data  fit pins to the banks and back  Metal2 to Metal5     none                registers as in the fit budget, port        1.024
                                                                                                     buffers, hold cells, repeaters in the
                                                                                                     north band, the spine and the bank
                                                                                                     channels, 8x buffers on wires over 300 um
@@ -70,13 +66,15 @@ Clock                      trunk over the partitions       Metal3 to TopMetal1  
 
 A layer range such as Metal2 to Metal4 includes the layers between. The
 feedthroughs run mostly on the vertical Metal2 and Metal4 (91% of the points'
-and 93% of the samples' wire in run 037) and turn on Metal3. Every other
+and 93% of the samples' wire in run 038) and turn on Metal3. Every other
 segment also takes Metal3, where it turns across the north band, a partition, a
 channel or a bank channel. The top obstructs Metal2 to Metal4 beside the
 partitions, so a top net crosses a partition only on Metal5 or TopMetal1. In
-the spine the router puts 7% of the samples' length and 7% of the points' on
-Metal5 and TopMetal1, so those two segments name every signal layer of the top.
-Elsewhere the layers outside the range carry 3% at most.
+the spine the router puts 8% of the samples' length on Metal5 and TopMetal1,
+so that segment names every signal layer of the top. The points' spine
+segment and the scan chains put 6% to 7% on Metal5 and under 1% on
+TopMetal1, and name Metal2 to Metal5. Elsewhere the layers outside the range
+carry 3% at most.
 
 The stations and repeaters column names the kinds of cell on a segment, and
 every kind that the database holds there is named. The terms are these:
@@ -115,43 +113,45 @@ over 300 um means that every buffer at the top whose net spans more than
 300 um (half the perimeter of its pins) drives at least as strongly as
 ``sg13g2_buf_8``.
 
-On run 037's routed top 13 of the 15 rows agree with the database, and two
-miss their stations. The repairs of the clock tree and global route stages add
-repeaters that are neither moved nor made 8x, and 18 repeaters of the repair
-after global placement stand at the mouth of the bank channel between banks 0
-and 1, where global placement's database already has them:
+On run 038's routed top 10 of the 15 rows agree with the database, once the
+layer column of the points' spine segment and the scan chains names Metal5
+and the register responses name their two repeaters in the spine. Three rows
+miss a rule of the flow's own, which the table keeps rather than the
+exceptions:
 
 =========================  ================================  ==============================================
-Segment                    Planned                           Measured in run 037
+Segment                    Planned                           Measured in run 038
 =========================  ================================  ==============================================
-ADC samples, station to    repeaters in the north band and   also 18 repeaters (8x) in the bank channel
-``u_row0``                 the spine                         between banks 0 and 1, at most 18.5 um from
-                                                             the spine
-ADC samples, station to    at most 800 um between repeaters  813 um from a repeater in the north band to
-``u_row0``                                                   one of those 18
-ADC samples, station to    8x buffers on wires over 300 um   five 4x buffers in the north band on wires of
-``u_row0``                                                   377 to 389 um, from the clock tree stage
-Fit request and bank data  8x buffers on wires over 300 um   seven 1x to 4x buffers on wires of 302 to
-                                                             554 um, from the clock tree and global route
-                                                             stages
+ADC samples, station to    repeaters in the north band and   also 19 repeaters in the bank channels, at
+``u_row0``                 the spine                         most 13.7 um from the spine
+ADC samples, station to    at most 800 um between repeaters  812.2 um (``net46421``)
+``u_row0``
+ADC samples, station to    8x buffers on wires over 300 um   nine 4x buffers on wires of 378 to 389 um,
+``u_row0``                                                   from the repairs after the clock tree stage
+Register bus               at most 800 um between repeaters  808.7 um (``net43414``)
+Scan chains                at most 800 um between repeaters  979.5 um (``net45154``)
 =========================  ================================  ==============================================
 
-Both misses are for the top's flow to close. The table keeps the flow's own
-rules rather than these exceptions.
+The repair after global placement spaces repeaters by routed wire length,
+which the check's pin-to-pin reach can exceed by a few micrometres, and the
+repairs of the clock tree and global route stages add repeaters that are
+neither moved nor made 8x. The 19 repeaters at the bank channels' mouths are
+in global placement's database already. These misses are for the top's flow
+to close.
 
 The slack of a segment is the worst setup or recovery slack of any path
 through its pins, at the slow corner, in ``func`` (``shift`` for the scan
-chains), and the column gives run 033's figures. Segments of one bus share the
+chains), and the column gives run 038's figures. Segments of one bus share the
 figure of the bus's worst path. A partition input is represented by the first
 cells behind it and an output by the cell that drives it. The timed reset ends
 at the register that each partition puts on ``rst_n`` (see the design review,
 case 15), and its slack is the recovery check there. ``scan_en`` is held
 constant in both modes, so its own paths are buffered but not timed.
 
-In run 033 the ADC path through ``u_row0``'s strobe feedthrough
-(``adc_in_strobe[3]`` to ``adc_out_strobe[2]``) gives 0.780 ns to every ADC
-segment after the pins, the points have 4.046 ns, and the fit segment has
-0.906 ns, on the enable of bank 0. ``make check-bus-plan`` fails a segment
+In run 038 the ADC path through ``u_row0``'s strobe feedthrough
+(``adc_in_strobe[3]`` to ``adc_out_strobe[2]``) gives 2.365 ns to every ADC
+segment after the pins, the points have 4.095 ns, and the fit segment has
+1.024 ns, on the enable of bank 7. ``make check-bus-plan`` fails a segment
 whose slack is negative or more than 0.10 ns below the column, and passes a
 larger figure.
 
@@ -186,17 +186,17 @@ release 1.1 from the arcs that the partition measures. The budget has no
 margin at row 3's north pins now; the margin is in each part's own figure.
 
 =============================  ==========================  ===========  ============
-Part                           Far end                     Budget (ns)  Run 035 (ns)
+Part                           Far end                     Budget (ns)  Run 038 (ns)
 =============================  ==========================  ===========  ============
-station clock to output        station outputs             0.800        0.785
-spine                          ``u_row0`` north pins       2.850        3.310
-arc through ``u_row0``         ``u_row0`` south pins       3.400        3.520
-channel                        ``u_row1`` north pins       3.400        3.539
-arc through ``u_row1``         ``u_row1`` south pins       3.950        3.850
-channel                        ``u_row2`` north pins       3.950        3.861
-arc through ``u_row2``         ``u_row2`` south pins       4.500        4.167
-channel                        ``u_row3`` north pins       4.500        4.181
-row 3's own slot               ``u_row3`` input registers  6.928        5.186
+station clock to output        station outputs             0.800        0.996 *
+spine                          ``u_row0`` north pins       2.850        2.236
+arc through ``u_row0``         ``u_row0`` south pins       3.400        2.453
+channel                        ``u_row1`` north pins       3.400        2.482
+arc through ``u_row1``         ``u_row1`` south pins       3.950        2.688
+channel                        ``u_row2`` north pins       3.950        2.699
+arc through ``u_row2``         ``u_row2`` south pins       4.500        2.915
+channel                        ``u_row3`` north pins       4.500        2.921
+row 3's own slot               ``u_row3`` input registers  6.928        4.280
 =============================  ==========================  ===========  ============
 
 A far end is read at every bit of the bus that crosses it, all slots
@@ -207,32 +207,16 @@ includes the channel below it. Station outputs are the outputs of the
 registers that drive the spine, and the input registers are read at their
 data pins with the flip-flop's setup time added.
 
-The column gives run 035's figures on global route's estimate
-(``BUS_PLAN_VIEW=estimate``), which the routed figures replace. On run 035
-the station registers settle 0.785 ns after their clock, and the samples
-reach ``u_row0``'s north pins at 3.310 ns, 0.46 ns after the budget. The
-latest bit there is the strobe of slot 0: the strobe register drives one
-repeater, which feeds all four slots' strobes and the event control beside
-the station, and the hold repair at global route put a delay cell of about
-0.8 ns at slow between the register and that repeater (hold slack on the
-event control's registers 0.28 to 0.6 ns with it, on ``u_row0``'s own slot
-0.99 ns), so every slot's strobe carries the delay that only the local
-registers need. The data bits reach ``u_row0`` about 0.5 ns
-earlier. The spine's repeaters, most of them ``sg13g2_buf_4`` and some
-``sg13g2_buf_1`` and ``sg13g2_buf_2`` from placement, take about 0.3 ns a
-segment at slow, six or seven segments a bit. The arcs and channels take
-0.21 to 0.33 ns each, well inside their 0.55 ns, so the far ends after the
-spine inherit its lateness and still reach row 3's north pins at 4.181 ns,
-inside the partition's 4.5 ns. Row 3's own path reaches its input registers
-at 5.186 ns with setup, 1.74 ns before its budget.
-
-The flow on ``main`` spaces the spine's repeaters 800 um apart and makes
-every 1x to 4x buffer on a net over 300 um an ``sg13g2_buf_8``. On its
-global route (run 036, trial T2, same estimate) the samples reach
-``u_row0``'s north pins at 2.169 ns, row 3's north pins at 3.133 ns and its
-input registers at 4.553 ns, every far end after the station within its
-budget. The station registers, which now drive the first 800 um of the
-spine, settle at 0.949 ns against their 0.8 ns.
+The column gives run 038's routed figures and marks a miss with ``*``. The
+station registers drive the first 800 um of the spine and settle 0.996 ns
+after their clock, against their 0.8 ns, the latest being a data bit of
+``u_row3``'s slot. The spine then takes 1.24 ns, so the samples reach
+``u_row0``'s north pins at 2.236 ns, 0.61 ns inside the budget, and every far
+end after the station meets its own. The arcs take 0.21 to 0.22 ns each and
+the channels at most 0.03 ns, row 3's north pins see the samples at
+2.921 ns, and its input registers at 4.280 ns with setup, 2.65 ns before the
+budget. The miss at the station outputs is thus spent within the station's and
+the spine's 2.85 ns together, and it stays open for the top's flow to close.
 
 Return cycle
 ------------
@@ -248,24 +232,24 @@ north band gets 1.95 ns, which leaves 0.9 ns to 6.928 ns for the wire in the
 north band and the register's setup.
 
 =============================  ==========================  ===========  ============
-Part                           Far end                     Budget (ns)  Run 035 (ns)
+Part                           Far end                     Budget (ns)  Run 038 (ns)
 =============================  ==========================  ===========  ============
-row 3's own slot               ``u_row3`` north pins       2.428        1.116
-channel                        ``u_row2`` south pins       2.428        1.168
+row 3's own slot               ``u_row3`` north pins       2.428        1.223
+channel                        ``u_row2`` south pins       2.428        1.287
 arc through ``u_row2``         ``u_row2`` north pins       2.978        1.653
-channel                        ``u_row1`` south pins       2.978        1.664
-arc through ``u_row1``         ``u_row1`` north pins       3.528        1.987
-channel                        ``u_row0`` south pins       3.528        2.002
-arc through ``u_row0``         ``u_row0`` north pins       4.078        2.236
-spine                          pair unit inputs            6.028        2.396
+channel                        ``u_row1`` south pins       2.978        1.666
+arc through ``u_row1``         ``u_row1`` north pins       3.528        2.011
+channel                        ``u_row0`` south pins       3.528        2.031
+arc through ``u_row0``         ``u_row0`` north pins       4.078        2.307
+spine                          pair unit inputs            6.028        2.313
 =============================  ==========================  ===========  ============
 
 Pair unit inputs are the first cells past the spine's repeaters on the nets
 from ``u_row0``'s point outputs.
 
-On run 035's global route row 3's points leave its north pins 1.116 ns after
-its clock, cross the three channels and arcs in 1.12 ns more, and reach the
-pair units at 2.396 ns, 3.63 ns inside their budget.
+In run 038 row 3's points leave its north pins 1.223 ns after its clock,
+cross the three channels and arcs in 1.08 ns more, and reach the pair units
+at 2.313 ns, 3.7 ns inside their budget.
 
 Partition budgets
 -----------------
@@ -351,62 +335,46 @@ that no path of ``clk`` reaches in ``func`` reads ``no arrival`` (an input) or
 ``not timed`` (an output) and passes, since the scan ports carry no test data
 in that mode.
 
-The table gives run 035's figures on global route's estimate for the top,
-against the delays of the split derived again for release 1.1 (run 035's
-partition was signed off with release 1.0's delays), in ns from each copy's
-own clock, and marks a miss with ``*``. A copy's port that the top ties to a
-constant (unused slots, ``row_id``) or holds by case analysis (``scan_en``)
-reads ``constant``, and an output that nothing uses reads ``unused``.
+The table gives run 038's routed figures, in ns from each copy's own clock.
+A copy's port that the top ties to a constant (unused slots, ``row_id``) or
+holds by case analysis (``scan_en``) reads ``constant``, and an output that
+nothing uses reads ``unused``.
 
 ====================  ==========  ==========  ==========  ==========  ==========  ==========
 Ports                 Direction   Delay (ns)  u_row0      u_row1      u_row2      u_row3
 ====================  ==========  ==========  ==========  ==========  ==========  ==========
-``adc_in_*`` slot 0   in          4.500       3.222       3.389       3.748       4.109
-``adc_in_*`` slot 1   in          3.950       3.180       3.365       3.782       constant
-``adc_in_*`` slot 2   in          3.400       3.167       3.395       constant    constant
-``adc_in_*`` slot 3   in          2.850       3.176 *     constant    constant    constant
-``adc_out_*`` slot 0  out         2.428       1.826       1.933       1.882       constant
-``adc_out_*`` slot 1  out         2.978       2.199       2.257       constant    constant
-``adc_out_*`` slot 2  out         3.528       2.539       constant    constant    constant
-``pt_in_*`` slot 0    in          2.428       1.219       1.092       1.161       constant
-``pt_in_*`` slot 1    in          2.978       1.645       1.591       constant    constant
-``pt_in_*`` slot 2    in          3.528       1.987       constant    constant    constant
-``pt_out_*`` slot 0   out         4.500       0.789       1.178       1.408       1.699
-``pt_out_*`` slot 1   out         3.950       0.577       0.964       1.217       constant
-``pt_out_*`` slot 2   out         3.400       0.558       0.932       constant    constant
-``pt_out_*`` slot 3   out         2.850       0.533       constant    constant    constant
-``reg_in_*``          in          3.600       3.257       1.890       2.008       1.955
-``reg_out_*``         out         3.000       1.604       1.743       1.679       unused
-``reg_rdata_in_*``    in          3.000       1.205       1.076       1.133       constant
-``reg_rdata_out_*``   out         3.000       0.685       2.050       1.932       1.993
+``adc_in_*`` slot 0   in          4.500       1.963       2.202       2.481       2.711
+``adc_in_*`` slot 1   in          3.950       1.984       2.133       2.483       constant
+``adc_in_*`` slot 2   in          3.400       1.858       2.189       constant    constant
+``adc_in_*`` slot 3   in          2.850       1.933       constant    constant    constant
+``adc_out_*`` slot 0  out         2.428       1.856       1.939       1.886       constant
+``adc_out_*`` slot 1  out         2.978       2.087       2.117       constant    constant
+``adc_out_*`` slot 2  out         3.528       2.252       constant    constant    constant
+``pt_in_*`` slot 0    in          2.428       1.318       1.225       1.280       constant
+``pt_in_*`` slot 1    in          2.978       1.634       1.596       constant    constant
+``pt_in_*`` slot 2    in          3.528       1.989       constant    constant    constant
+``pt_out_*`` slot 0   out         4.500       0.454       0.826       1.120       1.404
+``pt_out_*`` slot 1   out         3.950       0.253       0.698       0.970       constant
+``pt_out_*`` slot 2   out         3.400       0.263       0.723       constant    constant
+``pt_out_*`` slot 3   out         2.850       0.265       constant    constant    constant
+``reg_in_*``          in          3.600       2.224       1.485       1.580       1.522
+``reg_out_*``         out         3.000       1.691       1.784       1.715       unused
+``reg_rdata_in_*``    in          3.000       1.529       1.436       1.491       constant
+``reg_rdata_out_*``   out         3.000       0.750       1.410       1.324       1.384
 ``row_id``            in          3.000       constant    constant    constant    constant
-``rst_n``             in          3.900       2.768       3.181       3.716       4.195 *
-``rst_thru_n``        out         2.228       2.085       1.664       1.134       unused
+``rst_n``             in          3.900       1.998       2.411       2.943       3.419
+``rst_thru_n``        out         2.228       2.139       1.678       1.130       unused
 ``scan_en``           in          3.571       constant    constant    constant    constant
 ``scan_en_thru``      out         2.557       constant    constant    constant    constant
-``scan_in``           in          2.857       1.728       1.608       1.660       0.945
-``scan_out``          out         2.857       0.517       1.132       1.004       1.044
-``scan_ret_in``       in          3.571       2.014       2.262       2.643       2.965
-``scan_ret_out``      out         2.557       1.489       1.197       0.800       0.467
+``scan_in``           in          2.857       1.580       1.487       1.549       1.601
+``scan_out``          out         2.857       0.344       1.091       0.989       1.033
+``scan_ret_in``       in          3.571       1.487       1.987       2.486       2.924
+``scan_ret_out``      out         2.557       1.790       1.380       0.890       0.464
 ====================  ==========  ==========  ==========  ==========  ==========  ==========
 
-Two items miss on run 035's global route:
-
-* ``u_row0``'s ADC slot 3 arrives at 3.176 ns against 2.85 ns. It is the
-  strobe, which carries the hold delay cell of the event control's registers
-  (see "Outbound cycle"); the data bits of the slot arrive earlier.
-* ``rst_n`` reaches ``u_row3`` at 4.195 ns against 3.9 ns: from the reset
-  synchronizer in the north band it takes the spine to ``u_row0`` (2.768 ns)
-  and three arcs of about 0.45 ns each. ``rst_thru_n`` of ``u_row0`` needs
-  2.085 ns of its 2.228 ns.
-
-On trial T2's global route (run 036), the flow on ``main``, only ``rst_n``
-at ``u_row3`` still misses (4.106 ns); slot 3 arrives at 2.102 ns.
-
-Every other port meets its delay in every copy, the register requests
-(3.257 ns against 3.6 ns) and the scan return (2.965 ns against 3.571 ns in
-``func``) included, which missed release 1.0's delays. Both misses are on
-the station's and the spine's side and are for the top's flow to close.
+Every port meets its delay in every copy in run 038. The tightest are
+``rst_n`` at ``u_row3`` (3.419 ns against 3.9 ns), after the spine and three
+arcs, and ``rst_thru_n`` of ``u_row0`` (2.139 ns against 2.228 ns).
 
 
 Pin window

@@ -3,32 +3,32 @@ spb_row,bench_clusters_per_lane_bin,3
 spb_row,bench_fit_latency_contended_cycles,8
 spb_row,bench_fit_latency_cycles,5
 spb_row,bench_write_latency_cycles,30
-spb_row,cell_area_um2,296072
+spb_row,cell_area_um2,300944
 spb_row,core_area_um2,557206
 spb_row,die_area_um2,572287
 spb_row,excepted_endpoints,0
 spb_row,exceptions,3
-spb_row,hold_slack_ns,0.025715
+spb_row,hold_slack_ns,0.011239
 spb_row,period_ns,7.142
-spb_row,power_mw,13.9969
-spb_row,setup_slack_ns,0.169725
+spb_row,power_mw,14.5937
+spb_row,setup_slack_ns,0.14753
 spb_row,synth_cells,21097
-spb_row,timed_endpoints,8274
-spb_row,wire_length_um,1.20987e+06
+spb_row,timed_endpoints,8354
+spb_row,wire_length_um,1.25084e+06
 spb_top,bench_clusters_per_lane_bin,3
 spb_top,bench_fit_latency_contended_cycles,8
 spb_top,bench_fit_latency_cycles,5
 spb_top,bench_write_latency_cycles,30
-spb_top,cell_area_um2,875455
+spb_top,cell_area_um2,844774
 spb_top,core_area_um2,5.39915e+06
 spb_top,die_area_um2,5.44675e+06
-spb_top,excepted_endpoints,169
+spb_top,excepted_endpoints,171
 spb_top,exceptions,16
-spb_top,hold_slack_ns,0.072085
+spb_top,hold_slack_ns,0.06913
 spb_top,max_delays_ns,32.142
 spb_top,period_ns,7.142
-spb_top,power_mw,106.081
-spb_top,setup_slack_ns,0.205883
-spb_top,synth_cells,27104
-spb_top,timed_endpoints,28166
-spb_top,wire_length_um,5.2689e+06
+spb_top,power_mw,109.326
+spb_top,setup_slack_ns,0.236983
+spb_top,synth_cells,26991
+spb_top,timed_endpoints,28417
+spb_top,wire_length_um,5.183e+06
