@@ -7,9 +7,7 @@ clocks and estimated wires, global-route figures the router's estimates, and
 sign-off figures the sign-off command's own extraction. A dash means the
 stage did not produce the figure. Each run has a record of its own in this
 folder, and ``signoff.csv`` holds the figures that the sign-off command
-recorded for ``spb_row`` (runs 026, 028, 031 and 032) and ``spb_top`` (run
-032; runs 031 and 027 before it, and the figures of runs 028, 029 and 030 were not taken
-over, since their top failed).
+recorded for both levels in run 038 (before it, run 032's, release 1.0's).
 
 =====  =======  ===================  =======  =======  =======  ========  =====  ============
 Run    Level    Stage reached        WNS      TNS      Hold     Overflow  DRC    Cell area
@@ -116,6 +114,12 @@ Run    Level    Stage reached        WNS      TNS      Hold     Overflow  DRC   
 037    spb_top  routed, unrepaired   -0.302   -4.480   -0.154   --        0      --
 037    spb_top  final, two ECOs      +0.050   0        +0.046   --        0      --
 037    spb_top  sign-off, whole      +0.269   0        -0.073   0         0      842,980
+038    spb_row  sign-off, whole      +0.148   --       +0.011   0         0      300,944
+038    spb_top  after the tree       +0.133   0        +0.020   --        --     --
+038    spb_top  global route         +0.006   0        -0.129   1 gcell   --     --
+038    spb_top  routed, unrepaired   -0.295   -1.249   -0.070   --        0      --
+038    spb_top  final, two ECOs      +0.063   0        +0.051   --        0      --
+038    spb_top  sign-off, whole      +0.237   0        +0.069   0         0      844,774
 =====  =======  ===================  =======  =======  =======  ========  =====  ============
 
 Run 007 gave SIGNOFF PASS for ``spb_row``, and run 017 again at the frozen outline.
@@ -148,7 +152,13 @@ which had not ended when its record was written, and run 035 its second at
 the partition with shared ties (P1; its sign-off failed the clock pins' slew
 at typical), with the split derived again (P2 at 0.5 ns an arc, P3 at 0.55 ns
 with split clock leaves) and the top's spine with strong repeaters (T1, and
-T2 at 800 um, the flow on ``main``). The "final" rows are the
+T2 at 800 um). Run 037 was the first layout with the fit port's buffer per
+request (``00c41c9``), and its global route showed the conflict test's round
+trip to the banks; run 038 is the layout of ``main`` with the fit port's own
+write enables (``d57362d``) and the ECO that mends run 037's two sign-off
+misses (``9a0c445``), and its ``make signoff`` at ``93f9048`` passes both
+levels and every own check but the bus plan. The "final" rows are the
 flow's own report on its extraction. Global-route figures are after repair, except in the rows "before GR repair". The RTL is
-frozen from run 014 on, with one change since for a report (run 016). The top's area column counts the
+frozen from run 014 on, with one change for a report (run 016) and the fit
+port's repair (runs 037 and 038). The top's area column counts the
 top's own cells only, without banks and partitions.
