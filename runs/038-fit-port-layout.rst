@@ -131,4 +131,6 @@ What it decided
 * The top's flow from synthesis to GDS takes about 1 h 50 min on an
   unloaded machine at ``THREADS=8`` (58 minutes to the routed top, 48 for
   two ECO rounds), and ``make signoff``'s checks 40 minutes more.
-* ``signoff run --release`` was not run; release 1.1 is not named.
+* ``signoff run --release`` in the run's checkout after ``make signoff``
+  passes on both levels (``SIGNOFF PASS spb_row: 29 passed``,
+  ``SIGNOFF PASS spb_top: 31 passed``); release 1.1 is not named.

@@ -104,7 +104,9 @@ Closed:
   flat timing of both levels in `func` and `shift` at slow and fast, the
   assembled bench (30, 5 and 8 cycles, 3.0 clusters), scan shift through every
   chain of both levels, four-state reset, the tie check, grid current, IR
-  budget, plan-final of both levels and the hand-off pass; the top took two
+  budget, plan-final of both levels and the hand-off pass, and `signoff run
+  --release` in the run's checkout passes on both levels (29 and 31 passed);
+  the top took two
   ECO rounds, and its flow from synthesis to GDS took about 1 h 50 min at
   `THREADS=8` (run 038's record);
 - the top's repair on the routed database is a scripted ECO stage
@@ -151,8 +153,7 @@ Open:
   kit's fanout of 8 (the tie check sums capacitance and passes, 59.9 fF, and
   the sign-off's electrical items pass on it); the cause is not yet found;
 - hold buffers at the tree: 937 in run 038 against the aim of about 430;
-- release 1.1 is not named, and `signoff run --release` was not run on
-  run 038.
+- release 1.1 is not named.
 
 Figures in this README come from the runs named in the table, at the commit
 that each run's record names. Runs 017 to 038 were made with `THREADS=8`, the
