@@ -106,9 +106,8 @@ Closed:
   chain of both levels, four-state reset, the tie check, grid current, IR
   budget, plan-final of both levels and the hand-off pass, and `signoff run
   --release` in the run's checkout passes on both levels (29 and 31 passed);
-  the top took two
-  ECO rounds, and its flow from synthesis to GDS took about 1 h 50 min at
-  `THREADS=8` (run 038's record);
+  the top took two ECO rounds, and its flow from synthesis to GDS took about
+  1 h 50 min at `THREADS=8` (run 038's record);
 - the top's repair on the routed database is a scripted ECO stage
   (`flow/top_eco.tcl`) of up to three rounds. Its rounds after the first also
   take every driver within 3% of its capacitance limit, it puts three delay
