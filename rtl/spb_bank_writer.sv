@@ -25,8 +25,11 @@ module spb_bank_writer (
 
   logic [1:0][15:0][6:0] count;
 
-  // A freed buffer keeps its counts for five edges after a new event takes it,
-  // because a count read of the released event can still be waiting that long.
+  // A released buffer's counts are cleared at the sixth edge after the edge at
+  // which the done that frees it is taken. A count read of the released event
+  // taken at that edge reaches the banks up to four edges later and still sees
+  // them; an event that takes the buffer is the oldest unreleased one four edges
+  // after that edge at the earliest, so its first count read sees only its own.
   logic [4:0] clear_delay;
   logic [4:0] clear_buffer_delay;
   logic       clear;

@@ -26,7 +26,7 @@ module spb_event_ctrl (
   output logic       tag_buffer,
   output logic [4:0] tag_bin,
 
-  // column counts of a newly assigned buffer
+  // column counts of a released buffer
   output logic       count_clear,
   output logic       count_clear_buffer,
 
@@ -170,8 +170,8 @@ module spb_event_ctrl (
     end
   end
 
-  assign count_clear = new_event;
-  assign count_clear_buffer = next_buffer;
+  assign count_clear = take;
+  assign count_clear_buffer = read_buffer;
 
   // buffer for a fit request taken at the next edge
   assign take_buffer = read_buffer ^ take;
