@@ -286,6 +286,7 @@ class Event:
         self.release_latest = None
         self.index = None
         self.columns = [[] for _ in range(COLUMNS)]
+        self.writes = []
 
     def counts(self):
         return [len(records) for records in self.columns]
@@ -306,12 +307,13 @@ OFFER_BOUND = 37
 
 
 def simulate(bins, registers, lanes, release_delay, release_margin=RELEASE_MARGIN, later=(),
-             releases=None):
+             releases=None, early_releases=None):
     """Runs bins through the event control. The registers object is updated.
 
     later holds (bin, address, data) register writes made in the gap before
     that bin's strobe, with no bin in flight. releases maps an event number
-    to its own release delay in place of release_delay.
+    to its own release delay in place of release_delay. early_releases maps
+    an event number to its done edge counted from its first strobe instead.
     """
     latency = write_edge(lanes)
     events = []
@@ -343,6 +345,9 @@ def simulate(bins, registers, lanes, release_delay, release_margin=RELEASE_MARGI
         event.offer = event.ready + 1
         event.release = event.offer + delay
         event.release_latest = event.ready_latest + 1 + delay
+        if len(events) in (early_releases or {}):
+            event.release = event.start + early_releases[len(events)]
+            event.release_latest = event.release + event.ready_latest - event.ready
         last_done = event.release
         last_done_latest = event.release_latest
         events.append(event)
@@ -381,6 +386,7 @@ def simulate(bins, registers, lanes, release_delay, release_margin=RELEASE_MARGI
             registers.count(UNMATCHED, result.unmatched)
             for col, unit, word in result.writes:
                 open_event.columns[col].append(word)
+                open_event.writes.append((edge + latency - 3 + unit, col))
                 writes.append((edge + latency - 3 + unit, col))
                 if len(open_event.columns[col]) > MAX_RECORDS:
                     raise AssertionError("column %d past %d records" % (col, MAX_RECORDS))
@@ -413,16 +419,36 @@ def simulate(bins, registers, lanes, release_delay, release_margin=RELEASE_MARGI
 # edges after the offer edge (the first edge at which the fit unit sees
 # fit_event_ready high). Events without a done step are read in full and
 # released after the case's release delay.
+#
+# Two kinds act before the fit unit has seen the offer, and their edges count
+# from the strobe of the event's first bin. An early count read is taken while
+# the event is the oldest unreleased one, and its count word holds the event's
+# records of the bins below the step's index. An early done is sampled at the
+# edge at which fit_event_ready rises, so the next event becomes the oldest
+# unreleased one an edge before the fit unit could otherwise release it.
 
 PlanStep = namedtuple("PlanStep", "event offset kind column index latency")
 RECORD_READ = 0
 COUNT_READ = 1
 DONE = 2
+EARLY_COUNT_READ = 3
+EARLY_DONE = 4
 FIT_LATENCY = 5
 
 
 def plan_releases(plan):
     return {step.event: step.offset for step in plan if step.kind == DONE}
+
+
+def plan_early_releases(plan):
+    return {step.event: step.offset for step in plan if step.kind == EARLY_DONE}
+
+
+def step_edge(outcome, step):
+    event = outcome.events[step.event]
+    if step.kind in (EARLY_COUNT_READ, EARLY_DONE):
+        return event.start + step.offset
+    return event.offer + step.offset
 
 
 def plan_timing(outcome, plan):
@@ -436,9 +462,9 @@ def plan_timing(outcome, plan):
     written = {}
     for edge, col in outcome.writes:
         written.setdefault(edge, set()).add(col)
-    reads = sorted((outcome.events[step.event].offer + step.offset, number)
+    reads = sorted((step_edge(outcome, step), number)
                    for number, step in enumerate(plan)
-                   if step.kind != DONE and step.event < len(outcome.events))
+                   if step.kind not in (DONE, EARLY_DONE) and step.event < len(outcome.events))
     timing = {}
     last_access = None
     for taken, number in reads:
@@ -455,22 +481,53 @@ def plan_timing(outcome, plan):
     return timing
 
 
+def early_counts(event, access, bins):
+    """Count word of an event read before its offer, or None when it is not exact.
+
+    The word counts every record written by the access edge and may count
+    those written up to two edges later, so no record may fall there.
+    """
+    if any(access < edge <= access + 2 for edge, _ in event.writes):
+        return None
+    counts = [0] * COLUMNS
+    for edge, col in event.writes:
+        if edge <= access:
+            counts[col] += 1
+    expected = [sum(1 for word in records if word & 0x1F < bins) for records in event.columns]
+    return counts if counts == expected else None
+
+
 def check_plan(outcome, plan):
     """Problems with a plan that the fit port cannot carry out as written."""
     problems = []
     timing = plan_timing(outcome, plan)
     releases = plan_releases(plan)
+    early = plan_early_releases(plan)
     for number, step in enumerate(plan):
         if step.event >= len(outcome.events):
             problems.append("plan step %d: no event %d" % (number, step.event))
             continue
         event = outcome.events[step.event]
-        if step.kind == DONE:
+        if step.kind in (DONE, EARLY_DONE):
             if event.release_latest != event.release:
                 problems.append("event %d: released in a window" % step.event)
+            if step.kind == EARLY_DONE and event.release != event.ready:
+                problems.append("event %d: early done at edge %d, fit_event_ready rises at %d"
+                                % (step.event, event.release, event.ready))
+            if step.event in releases and step.event in early:
+                problems.append("event %d: two done steps" % step.event)
             continue
         taken, access, latency = timing[number]
-        if step.event not in releases or step.offset > releases[step.event]:
+        if step.kind == EARLY_COUNT_READ:
+            previous = outcome.events[step.event - 1].release if step.event > 0 else None
+            if taken <= event.start or (previous is not None and taken <= previous) \
+                    or taken >= event.offer or taken > event.release:
+                problems.append("plan step %d: event %d is not the oldest unreleased one "
+                                "before its offer at edge %d" % (number, step.event, taken))
+            elif early_counts(event, access, step.index) is None:
+                problems.append("plan step %d: the count word at edge %d is not that of bins "
+                                "below %d" % (number, access, step.index))
+        elif step.event not in releases or step.offset > releases[step.event]:
             problems.append("plan step %d: a read after the done or without one" % number)
         if step.latency != latency:
             problems.append("plan step %d: latency %d, the port gives %d"
@@ -582,7 +639,7 @@ def run_case(case, release_margin=RELEASE_MARGIN):
             registers.write(address, data)
     later = [write for write in case.writes if write[0] > 0]
     return simulate(case.bins, registers, case.lanes, case.release, release_margin, later,
-                    plan_releases(case.plan))
+                    plan_releases(case.plan), plan_early_releases(case.plan))
 
 
 def compare(outcome, expected, counters):
@@ -626,11 +683,14 @@ def show_case(folder, check):
     for number, step in enumerate(case.plan):
         if step.event >= len(outcome.events):
             continue
-        edge = outcome.events[step.event].offer + step.offset
-        if step.kind == DONE:
-            print("plan: event %d done at edge %d" % (step.event, edge))
+        edge = step_edge(outcome, step)
+        if step.kind in (DONE, EARLY_DONE):
+            print("plan: event %d %sdone at edge %d"
+                  % (step.event, "early " if step.kind == EARLY_DONE else "", edge))
         else:
             what = ("count read" if step.kind == COUNT_READ
+                    else "early count read of bins below %d" % step.index
+                    if step.kind == EARLY_COUNT_READ
                     else "record read of columns %d+ at index %d" % (step.column, step.index))
             print("plan: event %d %s taken at edge %d, banks at %d, latency %d"
                   % (step.event, what, edge, timing[number][1], step.latency))

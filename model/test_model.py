@@ -314,6 +314,46 @@ def test_plan_timing():
     assert model.decode_step(text) == (21, 0x123, 1, 15, 95, 8)
 
 
+def test_early_steps():
+    # One-bin events that write bank 2 at strobe + 27 to 29. Event 0's done
+    # at 41 meets event 1's first write, event 1 is released by an early done
+    # at 44, the edge at which fit_event_ready rises for it, and event 2's
+    # strobe at 44 takes event 0's buffer.
+    rows = quiet_rows()
+    for row in range(model.ROWS):
+        rows[row][2:5] = [40, 200 + 10 * row, 60]
+    registers = model.Registers()
+    registers.write(model.EVENT_BINS, 0)
+    bins = [Bin(rows, True, 14), Bin(rows, True, 30), Bin(rows, True, 14)]
+    plan = [model.PlanStep(0, 10, model.DONE, 0, 0, 0),
+            model.PlanStep(1, 30, model.EARLY_DONE, 0, 0, 0),
+            model.PlanStep(2, 1, model.EARLY_COUNT_READ, 0, 0, 5),
+            model.PlanStep(2, 29, model.EARLY_COUNT_READ, 0, 1, 5)]
+    outcome = model.simulate(bins, registers, 2, 50, releases=model.plan_releases(plan),
+                             early_releases=model.plan_early_releases(plan))
+    events = outcome.events
+    assert [(event.buffer, event.start, event.ready, event.release) for event in events] == \
+        [(0, 0, 30, 41), (1, 14, 44, 44), (0, 44, 74, 125)]
+    assert events[2].writes == [(71, 2), (72, 2), (73, 2)]
+    assert model.plan_timing(outcome, plan) == {2: (45, 46, 5), 3: (73, 74, 5)}
+    assert model.early_counts(events[2], 46, 0) == [0] * model.COLUMNS
+    assert model.early_counts(events[2], 74, 1)[2] == 3
+    assert model.check_plan(outcome, plan) == []
+
+    # a read on the strobe's edge, one whose count is still moving, and a
+    # done before fit_event_ready rises
+    plan[2] = plan[2]._replace(offset=0)
+    plan[3] = plan[3]._replace(offset=26, index=0)
+    problems = model.check_plan(outcome, plan)
+    assert any("event 2 is not the oldest unreleased one" in problem for problem in problems)
+    assert any("count word at edge 71 is not that of bins below 0" in problem for problem in problems)
+    plan[1] = plan[1]._replace(offset=29)
+    outcome = model.simulate(bins, registers, 2, 50, releases=model.plan_releases(plan),
+                             early_releases=model.plan_early_releases(plan))
+    problems = model.check_plan(outcome, plan)
+    assert any("early done at edge 43, fit_event_ready rises at 44" in problem for problem in problems)
+
+
 def test_case_encoding():
     rows = [[(row * 18 + ch) * 7 for ch in range(model.SAMPLES)] for row in range(model.ROWS)]
     current = Bin(rows, True, 200)
