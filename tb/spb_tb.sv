@@ -24,8 +24,10 @@ module spb_tb;
   localparam int MAX_PLAN     = 1024;
 
   // plan.hex step kinds, 0 being a record read
-  localparam int PLAN_COUNT = 1;
-  localparam int PLAN_DONE  = 2;
+  localparam int PLAN_COUNT       = 1;
+  localparam int PLAN_DONE        = 2;
+  localparam int PLAN_EARLY_COUNT = 3;
+  localparam int PLAN_EARLY_DONE  = 4;
 
   localparam int ACCESS_DONE    = 0;
   localparam int ACCESS_CUT     = 1;
@@ -76,6 +78,7 @@ module spb_tb;
   logic [15:0]  counters [0:6];
   logic [31:0]  bins_with_records [0:MAX_EVENTS-1];
   logic [43:0]  plan_steps [0:MAX_PLAN-1];
+  bit           plan_made [0:MAX_PLAN-1];
 
   int lanes = 0;
   int reg_count = 0;
@@ -557,6 +560,7 @@ module spb_tb;
   bit event_open = 1'b0;
   int first_strobe_edge = 0;
 
+  int first_strobe [0:MAX_EVENTS];
   int last_strobe [0:MAX_EVENTS];
   int close_strobe [0:MAX_EVENTS];
   int event_bins [0:MAX_EVENTS];
@@ -599,6 +603,7 @@ module spb_tb;
         event_bins[k] = 0;
         close_strobe[k] = 0;
         closed_by_length[k] = 1'b0;
+        first_strobe[k] = strobe_edge;
         store_bin(k, strobe_edge);
       end
     end else if (event_open) begin
@@ -777,6 +782,7 @@ module spb_tb;
     int count;
     count = 0;
     for (int k = 0; k < event_count; k++) count += int'(plan_release(k) >= 0);
+    for (int s = 0; s < plan_count; s++) count += int'(int'(plan_steps[s][19:16]) == PLAN_EARLY_DONE);
     return count;
   endfunction
 
@@ -831,7 +837,7 @@ module spb_tb;
   task automatic run_plan(input int k, input int seen_edge, input int release_at);
     int due;
     for (int s = 0; s < plan_count; s++) begin
-      if (int'(plan_steps[s][43:32]) != k || int'(plan_steps[s][19:16]) == PLAN_DONE) continue;
+      if (int'(plan_steps[s][43:32]) != k || int'(plan_steps[s][19:16]) >= PLAN_DONE) continue;
       due = seen_edge + int'(plan_steps[s][31:20]);
       if (due < next_edge() || due > release_at) begin
         fail($sformatf("event %0d: planned request for edge %0d cannot be made", k, due));
@@ -845,6 +851,88 @@ module spb_tb;
         fit_req_valid = 1'b0;
       end
     end
+  endtask
+
+  // Early steps
+  //
+  // Steps for the oldest unreleased event before the fit unit has seen its
+  // offer, at edges counted from the strobe of its first bin. An early count
+  // read must return the event's records of the bins below the step's index,
+  // and an early done is sampled at the edge at which fit_event_ready rises.
+  bit early_request = 1'b0;
+  int early_release_event = -1;
+  int early_release_edge = 0;
+
+  function automatic int records_below(input int k, input int column, input int below);
+    int count;
+    count = 0;
+    for (int i = 0; i < expected_count(k, column); i++) begin
+      if (int'(expected_record(k, column, i) & 32'h1F) < below) count++;
+    end
+    return count;
+  endfunction
+
+  // Returns with offer_taken high when an early done has released the offered event.
+  task automatic early_steps(output bit offer_taken);
+    int k;
+    int kind;
+    int due;
+    bit requested;
+    logic [127:0] expected;
+    offer_taken = 1'b0;
+
+    if (early_release_event >= 0) begin
+      k = early_release_event;
+      early_release_event = -1;
+      fit_event_done = 1'b0;
+      if (!fit_event_ready) begin
+        fail($sformatf("event %0d: fit_event_ready low at edge %0d, the edge of its early done", k, early_release_edge));
+      end else begin
+        measure_offer(k, early_release_edge + 1);
+        events_read++;
+        offer_taken = 1'b1;
+      end
+    end
+
+    requested = 1'b0;
+    for (int s = 0; s < plan_count; s++) begin
+      k = int'(plan_steps[s][43:32]);
+      kind = int'(plan_steps[s][19:16]);
+      if (kind < PLAN_EARLY_COUNT || plan_made[s] || k >= stored_events) continue;
+      due = first_strobe[k] + int'(plan_steps[s][31:20]);
+      if (due > next_edge()) continue;
+      plan_made[s] = 1'b1;
+      if (due < next_edge() || k != events_read) begin
+        fail($sformatf("event %0d: early step for edge %0d cannot be made", k, due));
+        continue;
+      end
+
+      if (kind == PLAN_EARLY_DONE) begin
+        release_edges[k] = due;
+        release_count = k + 1;
+        fit_event_done = 1'b1;
+        early_release_event = k;
+        early_release_edge = due;
+        continue;
+      end
+
+      if (!fit_req_ready) begin
+        fail($sformatf("event %0d: fit_req_ready low at edge %0d, before the early count read at edge %0d",
+                       k, edge_count, due));
+        continue;
+      end
+      expected = '0;
+      for (int c = 0; c < COLUMNS; c++) expected[7*c +: 7] = 7'(records_below(k, c, int'(plan_steps[s][11:4])));
+      fit_req_valid = 1'b1;
+      fit_req_count = 1'b1;
+      fit_req_col = plan_steps[s][15:12];
+      fit_req_index = 7'(plan_steps[s][11:4]);
+      pending.push_back('{due, 1'b1, 0, 0, k, expected, '1, int'(plan_steps[s][3:0])});
+      plan_reads_sent++;
+      requested = 1'b1;
+    end
+    if (early_request && !requested) fit_req_valid = 1'b0;
+    early_request = requested;
   endtask
 
   // Offer latency against the closing strobe. An event closed by a later
@@ -1041,9 +1129,14 @@ module spb_tb;
   endtask
 
   initial begin : fit_unit
+    bit offer_taken;
     forever begin
       @(negedge clk);
-      if (fit_unit_on && rst_n && fit_event_ready) begin
+      offer_taken = 1'b0;
+      if (fit_unit_on && rst_n) early_steps(offer_taken);
+      if (offer_taken) begin
+        continue;
+      end else if (fit_unit_on && rst_n && fit_event_ready) begin
         read_event();
       end else if (early_done_edge > 0 && next_edge() == early_done_edge) begin
         done_before_offer();
@@ -1072,12 +1165,13 @@ module spb_tb;
     plan_count = 0;
     fd = $fopen({case_dir, "plan.hex"}, "r");
     while (plan_count < MAX_PLAN && $fscanf(fd, "%h\n", step) == 1) begin
-      if (int'(step[43:32]) >= event_count || int'(step[19:16]) > PLAN_DONE) begin
+      if (int'(step[43:32]) >= event_count || int'(step[19:16]) > PLAN_EARLY_DONE) begin
         fail($sformatf("case %s: plan.hex line %0d out of range", test_name, plan_count + 1));
         $finish;
       end
       plan_steps[plan_count] = step;
-      if (int'(step[19:16]) != PLAN_DONE) plan_reads_due++;
+      plan_made[plan_count] = 1'b0;
+      if (int'(step[19:16]) != PLAN_DONE && int'(step[19:16]) != PLAN_EARLY_DONE) plan_reads_due++;
       plan_count++;
     end
     if (!$feof(fd)) begin
@@ -1693,6 +1787,11 @@ module spb_tb;
     if (pending.size() != 0) fail($sformatf("%0d fit requests without a response", pending.size()));
     if (plan_reads_sent != plan_reads_due) begin
       fail($sformatf("%0d of the %0d planned fit requests made", plan_reads_sent, plan_reads_due));
+    end
+    for (int s = 0; s < plan_count; s++) begin
+      if (int'(plan_steps[s][19:16]) == PLAN_EARLY_DONE && !plan_made[s]) begin
+        fail($sformatf("event %0d: early done not made", int'(plan_steps[s][43:32])));
+      end
     end
     report_figures();
     $display("%s: %0d events read, %0d records compared, %0d fit requests (%0d contended), %0d register accesses",
