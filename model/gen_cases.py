@@ -648,6 +648,7 @@ def build_fit_contention(b):
         index -= 1
     b.finish()
     add_release_trials(b)
+    add_new_event_trials(b)
 
 
 # Release trials of fit_contention, one for each event of a chain. Event A
@@ -743,7 +744,7 @@ def check_release_trials(b, outcome):
     problems = model.check_plan(outcome, b.plan)
     require(not problems, "fit_contention: %s" % "; ".join(problems))
     timing = model.plan_timing(outcome, b.plan)
-    chain = outcome.events[-len(RELEASE_TRIALS) - 2:]
+    chain = outcome.events[CONTENTION_EVENTS:CONTENTION_EVENTS + len(RELEASE_TRIALS) + 2]
     near = set()
     for number, (wait, done, column, index, following) in enumerate(RELEASE_TRIALS):
         event, after, taker = chain[number:number + 3]
@@ -783,6 +784,7 @@ def check_release_trials(b, outcome):
                     "fit_contention: count reads of trial %d" % number)
 
     # Apart from those of the trials, adc_event strobes stay clear of releases.
+    near |= check_new_event_trials(b, outcome)
     starts = [outcome.strobes[index] for index, current in enumerate(b.bins)
               if current.event and index not in near]
     require(all(abs(start - event.release) >= model.RELEASE_MARGIN
@@ -790,9 +792,115 @@ def check_release_trials(b, outcome):
             "fit_contention: adc_event strobes near a release")
 
 
+# New event trials of fit_contention, after the release trials, with
+# EVENT_BINS = 0, so that every event has one bin and closes by length. Each
+# trial has events A, B and C, and C takes the buffer that A's done frees.
+#
+# * spaced: A and B released 9 edges after their offers, C's strobe 30 edges
+#   after B's done, and count reads of C on the six edges after its strobe
+#   and once its bin is written,
+# * fastest: A's done and a count read of A on B's first write edge, B's done
+#   three edges later, where fit_event_ready rises for it, C's strobe on that
+#   edge, and count reads of C on the six edges after it,
+# * waiting: a record read of A that B's writes hold for three edges, a count
+#   read behind it on A's done edge, and C's strobe on that edge.
+NEW_EVENT_TRIALS = ("spaced", "fastest", "waiting")
+CONTENTION_EVENTS = 6
+EARLY_READS = 6
+
+
+def add_new_event_trials(b):
+    latency = model.write_edge(b.lanes)
+    pads = TRIAL_PADS[:min(len(TRIAL_PADS), 3 * b.lanes)]
+    existing = run(b)
+    first = len(existing.events)
+    released = max(event.release for event in existing.events)
+    gap = released + model.RELEASE_MARGIN - existing.strobes[-1]
+    require(latency + 60 <= gap <= 255, "fit_contention: no gap of %d cycles before the new event trials" % gap)
+    b.bins[-1] = b.bins[-1]._replace(gap=gap)
+    b.write(model.EVENT_BINS, 0)
+
+    # each trial once the events before it are released
+    trials = list(b.plan)
+    steps = []
+    start = released + model.RELEASE_MARGIN
+    for number, name in enumerate(NEW_EVENT_TRIALS):
+        event_a, event_b, event_c = (first + 3 * number + position for position in range(3))
+        offer = start + latency + 1
+        if name == "spaced":
+            strobes = [start, start + 60, start + 130]
+            steps.append(model.PlanStep(event_a, 9, model.DONE, 0, 0, 0))
+            steps.append(model.PlanStep(event_b, 9, model.DONE, 0, 0, 0))
+            steps.extend(model.PlanStep(event_c, edge, model.EARLY_COUNT_READ, 0, 0, 0)
+                         for edge in range(1, EARLY_READS + 1))
+            steps.append(model.PlanStep(event_c, latency - 1, model.EARLY_COUNT_READ, 0, 1, 0))
+        else:
+            done = start + STROBE_GAP + latency - 3
+            if name == "fastest":
+                strobes = [start, start + STROBE_GAP, done + 3]
+                steps.append(model.PlanStep(event_a, done - offer, model.COUNT_READ, 0, 0, 0))
+                steps.append(model.PlanStep(event_b, done + 3 - strobes[1], model.EARLY_DONE, 0, 0, 0))
+                steps.extend(model.PlanStep(event_c, edge, model.EARLY_COUNT_READ, 0, 0, 0)
+                             for edge in range(1, EARLY_READS + 1))
+            else:
+                strobes = [start, start + STROBE_GAP, done]
+                steps.append(model.PlanStep(event_a, done - 1 - offer, model.RECORD_READ, 4, 1, 0))
+                steps.append(model.PlanStep(event_a, done - offer, model.COUNT_READ, 0, 0, 0))
+            steps.append(model.PlanStep(event_a, done - offer, model.DONE, 0, 0, 0))
+        for position, edge in enumerate(strobes):
+            if position > 0:
+                b.bins[-1] = b.bins[-1]._replace(gap=edge - previous)
+            b.add([b.row(row, pads) for row in range(model.ROWS)], event=True)
+            previous = edge
+        b.plan = trials + steps
+        outcome = timing_run(b, b.release)
+        start = max(event.release for event in outcome.events) + model.RELEASE_MARGIN
+        b.bins[-1] = b.bins[-1]._replace(gap=start - previous)
+    b.finish()
+
+    outcome = run(b)
+    timing = model.plan_timing(outcome, b.plan)
+    b.plan = [step._replace(latency=timing[number][2]) if number in timing else step
+              for number, step in enumerate(b.plan)]
+
+
+def check_new_event_trials(b, outcome):
+    """Checks each trial's edges and returns the bins whose strobes come near a release."""
+    timing = model.plan_timing(outcome, b.plan)
+    first = CONTENTION_EVENTS + len(RELEASE_TRIALS) + 2
+    near = set()
+    for number, name in enumerate(NEW_EVENT_TRIALS):
+        a, after, taker = outcome.events[first + 3 * number:first + 3 * number + 3]
+        require(all((event.bins, event.closed_by) == (1, "length") for event in (a, after, taker)),
+                "fit_contention: new event trial %s, events of one bin" % name)
+        require(taker.buffer == a.buffer and after.release < taker.release,
+                "fit_contention: new event trial %s, C takes A's buffer" % name)
+        require(max(a.counts()) > 0, "fit_contention: new event trial %s, A holds no record" % name)
+        reads = sorted(timing[n][0] for n, step in enumerate(b.plan)
+                       if step.event == taker.index and step.kind == model.EARLY_COUNT_READ)
+        if name == "spaced":
+            require(after.release < taker.start and reads[:EARLY_READS] == list(
+                        range(taker.start + 1, taker.start + EARLY_READS + 1)),
+                    "fit_contention: new event trial spaced, reads of C")
+        elif name == "fastest":
+            require(after.release == a.release + 3 and a.release <= taker.start <= after.release
+                    and reads == list(range(a.release + 4, a.release + 4 + EARLY_READS)),
+                    "fit_contention: new event trial fastest, reads of C from A's done + 4")
+            near.add(taker.first_bin)
+        else:
+            waiting = [timing[n] for n, step in enumerate(b.plan)
+                       if step.event == a.index and step.kind == model.COUNT_READ]
+            require(waiting == [(a.release, a.release + 4, model.FIT_LATENCY + 3)]
+                    and taker.start == a.release,
+                    "fit_contention: new event trial waiting, count read on A's done edge")
+            near.add(taker.first_bin)
+    return near
+
+
 def check_fit_contention(b, outcome):
-    events = len(outcome.events) - len(RELEASE_TRIALS) - 2
-    require(events == 6 and outcome.counters[1:3] == [0, 0],
+    events = CONTENTION_EVENTS
+    require(len(outcome.events) == events + len(RELEASE_TRIALS) + 2 + 3 * len(NEW_EVENT_TRIALS)
+            and outcome.counters[1:3] == [0, 0],
             "fit_contention: six stored events before the trials")
     check_release_trials(b, outcome)
     latency = model.write_edge(b.lanes)
