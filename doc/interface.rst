@@ -257,7 +257,9 @@ resource, and the testbench run (``+test=NAME``) that checks it.
      - ``last_round_column``, ``fit_contention``
    * - Fit request in flight when ``fit_event_done`` releases its event, or
        when an ``adc_event`` takes the freed buffer
-     - Returns the released event's records and counts.
+     - Returns the released event's records and counts. A count read of the
+       event that takes the freed buffer counts only that event's own
+       records, from the first edge at which it is the oldest unreleased one.
      - ``fit_contention``
    * - Register write and counter increment in the same cycle
      - The counter takes the written value plus that cycle's increment,
