@@ -185,8 +185,8 @@ run of time bins that the fit unit reads as one.
   number of records already in that column for this event. A column receives
   at most three records per bin and an event has at most 32 bins, so a column
   never holds more than 96 records, and no record is ever dropped for space.
-  The 16 column counts of each buffer are cleared when the buffer is
-  assigned.
+  The 16 column counts of a buffer are cleared at the sixth edge after the
+  done that releases it, before the next event in that buffer can be read.
 * A closed event is offered to the fit unit once its last record is written,
   which is at most 37 cycles after its closing bin's strobe. The fit unit
   reads it and releases the buffer with ``fit_event_done``.
