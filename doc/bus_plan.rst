@@ -10,11 +10,12 @@ exactly one edge each way, so this plan splits those two cycles between the top,
 the partitions and the channels, and the partition budgets below follow from the
 split.
 
-Figures in this plan come from run 038, the layout of ``main`` with the fit
-port's repair, unless a table names another run. They are timed flat across
-both levels at the slow corner, with both levels' final netlists and
-extracted parasitics, and the layer, feedthrough and stations columns of the
-segment table are compared with that run's routed top.
+Figures in this plan come from run 039 unless a table names another run.
+Run 039 is the layout of ``main`` with the repair of the top's event control
+and bank writer, and it reuses run 038's ``spb_row`` unchanged. The figures
+are timed flat across both levels at the slow corner, with both levels' final
+netlists and extracted parasitics, and the layer, feedthrough and stations
+columns of the segment table are compared with that run's routed top.
 
 Buses and segments
 ------------------
@@ -22,33 +23,34 @@ Buses and segments
 =========================  ==============================  ===================  ==================  ==========================================  ============
 Bus                        Segment                         Layer                Feedthrough         Stations and repeaters                      Slack (ns)
 =========================  ==============================  ===================  ==================  ==========================================  ============
-ADC samples                pins to ADC station             Metal2 to Metal4     none                station at the pins, port buffers, hold     1.414
+ADC samples                pins to ADC station             Metal2 to Metal4     none                station at the pins, port buffers, hold     1.458
                                                                                                     cells
-ADC samples                station to ``u_row0`` through   Metal2 to TopMetal1  none                repeaters in the north band and the spine,  2.365
+ADC samples                station to ``u_row0`` through   Metal2 to TopMetal1  none                repeaters in the north band and the spine,  2.271
                            the spine                                                                at most 800 um between repeaters, 8x
                                                                                                     buffers on wires over 300 um, partition
                                                                                                     input buffers
-ADC samples                through ``u_rowk``              Metal2 to Metal4     slot s to s-1       one buffer per arc within 0.55 ns           2.365
-ADC samples                channel between partitions      Metal2 to Metal4     none                none                                        2.365
-ADC samples                own slot to the input register  Metal2 to Metal4     none                input register, port buffers, hold cells,   2.365
+ADC samples                through ``u_rowk``              Metal2 to Metal4     slot s to s-1       one buffer per arc within 0.55 ns           2.271
+ADC samples                channel between partitions      Metal2 to Metal4     none                none                                        2.271
+ADC samples                own slot to the input register  Metal2 to Metal4     none                input register, port buffers, hold cells,   2.271
                            of ``u_rowk``                                                            repeaters in the partitions
-Points                     own register to the north pins  Metal2 to Metal4     none                port buffers                                4.095
+Points                     own register to the north pins  Metal2 to Metal4     none                port buffers                                3.997
                            of ``u_rowk``
-Points                     through ``u_rowk``              Metal2 to Metal4     slot s to s+1       one buffer per arc within 0.55 ns           4.095
-Points                     ``u_row0`` to the pair units    Metal2 to Metal5     none                none                                        4.095
+Points                     through ``u_rowk``              Metal2 to Metal4     slot s to s+1       one buffer per arc within 0.55 ns           3.997
+Points                     ``u_row0`` to the pair units    Metal2 to Metal5     none                none                                        3.997
                            through the spine
-Timed reset                reset synchronizer to           Metal2 to Metal4     ``rst_n`` to        buffers per arc within 0.8 ns, partition    2.037
-                           ``u_row3``                                           ``rst_thru_n``      input buffers, repeaters in the north band
-                                                                                                    and the spine, at most 800 um between
-                                                                                                    repeaters, 8x buffers on wires over 300 um
-Register bus               master to ``u_row0``, then row  Metal2 to Metal4     none                one register per partition, port buffers,   2.959
+Timed reset                reset synchronizer to           Metal2 to TopMetal1  ``rst_n`` to        buffers per arc within 0.8 ns, partition    1.381
+                           ``u_row3``                                           ``rst_thru_n``      input buffers, repeaters in the north
+                                                                                                    band, the spine and the bank channels, at
+                                                                                                    most 800 um between repeaters, 8x buffers
+                                                                                                    on wires over 300 um
+Register bus               master to ``u_row0``, then row  Metal2 to Metal4     none                one register per partition, port buffers,   2.539
                            to row                                                                   partition input buffers, repeaters in the
                                                                                                     north band, the spine and the partitions,
                                                                                                     at most 800 um between repeaters, 8x
                                                                                                     buffers on wires over 300 um
-Register responses         row to row, then ``u_row0`` to  Metal2 to Metal4     none                one register per partition, port buffers,   3.934
-                           the master                                                               repeaters in the spine
-Scan chains                south pins to ``u_row3``, then  Metal2 to Metal5     ``scan_ret`` to     one buffer per arc within 0.8 ns, port      16.337
+Register responses         row to row, then ``u_row0`` to  Metal2 to Metal4     none                one register per partition, port buffers    3.948
+                           the master
+Scan chains                south pins to ``u_row3``, then  Metal2 to Metal5     ``scan_ret`` to     one buffer per arc within 0.8 ns, port      16.454
                            north through the rows                               the south           buffers, hold cells, partition input
                                                                                                     buffers, repeaters in the north band, the
                                                                                                     spine and the bank channels, at most 800
@@ -56,7 +58,7 @@ Scan chains                south pins to ``u_row3``, then  Metal2 to Metal5     
                                                                                                     over 300 um
 Scan enable                south pin to the top through    Metal2 to Metal4     ``scan_en`` to      buffers per arc within 0.8 ns, port         constant
                            every row                                            ``scan_en_thru``    buffers
-Fit request and bank data  fit pins to the banks and back  Metal2 to Metal5     none                registers as in the fit budget, port        1.024
+Fit request and bank data  fit pins to the banks and back  Metal2 to Metal5     none                registers as in the fit budget, port        1.373
                                                                                                     buffers, hold cells, repeaters in the
                                                                                                     north band, the spine and the bank
                                                                                                     channels, 8x buffers on wires over 300 um
@@ -66,15 +68,16 @@ Clock                      trunk over the partitions       Metal3 to TopMetal1  
 
 A layer range such as Metal2 to Metal4 includes the layers between. The
 feedthroughs run mostly on the vertical Metal2 and Metal4 (91% of the points'
-and 93% of the samples' wire in run 038) and turn on Metal3. Every other
+and 93% of the samples' wire in run 039) and turn on Metal3. Every other
 segment also takes Metal3, where it turns across the north band, a partition, a
 channel or a bank channel. The top obstructs Metal2 to Metal4 beside the
 partitions, so a top net crosses a partition only on Metal5 or TopMetal1. In
-the spine the router puts 8% of the samples' length on Metal5 and TopMetal1,
-so that segment names every signal layer of the top. The points' spine
-segment and the scan chains put 6% to 7% on Metal5 and under 1% on
-TopMetal1, and name Metal2 to Metal5. Elsewhere the layers outside the range
-carry 3% at most.
+the spine the router puts 7% of the samples' length on Metal5 and TopMetal1, so
+that segment names every signal layer of the top. The timed reset puts 14% of
+its 4,711 um on Metal5 and 2% on TopMetal1, and names every signal layer as
+well. The points' spine segment and the scan chains put 3% to 5% on Metal5 and
+at most 1% on TopMetal1, and name Metal2 to Metal5. Elsewhere the layers
+outside the range carry 4% at most (TopMetal1 on the register bus).
 
 The stations and repeaters column names the kinds of cell on a segment, and
 every kind that the database holds there is named. The terms are these:
@@ -113,47 +116,52 @@ over 300 um means that every buffer at the top whose net spans more than
 300 um (half the perimeter of its pins) drives at least as strongly as
 ``sg13g2_buf_8``.
 
-On run 038's routed top 10 of the 15 rows agree with the database, once the
-layer column of the points' spine segment and the scan chains names Metal5
-and the register responses name their two repeaters in the spine. Three rows
-miss a rule of the flow's own, which the table keeps rather than the
-exceptions:
+On run 039's routed top 13 of the 15 rows agree with the database, once the
+timed reset names Metal5, TopMetal1 and its buffer in the bank channels, and
+the register responses name no repeater at the top (their longest top net is
+668 um). Two rows miss a rule of the flow's own, which the table keeps rather
+than the exceptions:
 
 =========================  ================================  ==============================================
-Segment                    Planned                           Measured in run 038
+Segment                    Planned                           Measured in run 039
 =========================  ================================  ==============================================
 ADC samples, station to    repeaters in the north band and   also 19 repeaters in the bank channels, at
-``u_row0``                 the spine                         most 13.7 um from the spine
-ADC samples, station to    at most 800 um between repeaters  812.2 um (``net46421``)
+``u_row0``                 the spine                         most 13.7 um from the spine (``place39558``
+                                                             on ``net39557`` and 18 more)
+ADC samples, station to    at most 800 um between repeaters  1075.1 um (``net39842``)
 ``u_row0``
-ADC samples, station to    8x buffers on wires over 300 um   nine 4x buffers on wires of 378 to 389 um,
-``u_row0``                                                   from the repairs after the clock tree stage
-Register bus               at most 800 um between repeaters  808.7 um (``net43414``)
-Scan chains                at most 800 um between repeaters  979.5 um (``net45154``)
+ADC samples, station to    8x buffers on wires over 300 um   three 4x buffers on wires of 382 to 385 um
+``u_row0``                                                   (``net46169``, ``net46170``, ``net46173``)
+Timed reset                repeaters in the spine            none, ``net38922`` runs from the bank
+                                                             channels to ``u_row0`` without a repeater
+Timed reset                at most 800 um between repeaters  1431.1 um (``net38922``)
 =========================  ================================  ==============================================
 
-The repair after global placement spaces repeaters by routed wire length,
-which the check's pin-to-pin reach can exceed by a few micrometres, and the
-repairs of the clock tree and global route stages add repeaters that are
-neither moved nor made 8x. The 19 repeaters at the bank channels' mouths are
-in global placement's database already. These misses are for the top's flow
-to close.
+The 19 repeaters at the bank channels' mouths and the driver of ``net39842``
+(``place39843`` at the spine's west edge, which drives a partition input buffer
+of ``u_row0``) are in global placement's database already. The three 4x buffers
+come from the repair at the clock tree stage, which neither moves repeaters nor
+makes them 8x. The timed reset's ``net38922`` also feeds the reset of
+``g_bank[8].u_bank.write`` beside bank 8, so the flow's repairs count it among
+the banks' own nets, which they repair for slew and capacitance only, and its
+driver stays in the bank channels. That costs the reset its budget at
+``u_row3`` (see "At every copy"). These misses are for the top's flow to close.
 
 The slack of a segment is the worst setup or recovery slack of any path
 through its pins, at the slow corner, in ``func`` (``shift`` for the scan
-chains), and the column gives run 038's figures. Segments of one bus share the
+chains), and the column gives run 039's figures. Segments of one bus share the
 figure of the bus's worst path. A partition input is represented by the first
 cells behind it and an output by the cell that drives it. The timed reset ends
 at the register that each partition puts on ``rst_n`` (see the design review,
 case 15), and its slack is the recovery check there. ``scan_en`` is held
 constant in both modes, so its own paths are buffered but not timed.
 
-In run 038 the ADC path through ``u_row0``'s strobe feedthrough
-(``adc_in_strobe[3]`` to ``adc_out_strobe[2]``) gives 2.365 ns to every ADC
-segment after the pins, the points have 4.095 ns, and the fit segment has
-1.024 ns, on the enable of bank 7. ``make check-bus-plan`` fails a segment
-whose slack is negative or more than 0.10 ns below the column, and passes a
-larger figure.
+In run 039 the ADC path through ``u_row0``'s strobe feedthrough
+(``adc_in_strobe[3]`` to ``adc_out_strobe[2]``) gives 2.271 ns to every ADC
+segment after the pins, the points have 3.997 ns, and the fit segment has
+1.373 ns, at the read data register ``u_fit_port.bank_data_q[467]``.
+``make check-bus-plan`` fails a segment whose slack is negative or more than
+0.10 ns below the column, and passes a larger figure.
 
 Outbound cycle
 --------------
@@ -186,17 +194,17 @@ release 1.1 from the arcs that the partition measures. The budget has no
 margin at row 3's north pins now; the margin is in each part's own figure.
 
 =============================  ==========================  ===========  ============
-Part                           Far end                     Budget (ns)  Run 038 (ns)
+Part                           Far end                     Budget (ns)  Run 039 (ns)
 =============================  ==========================  ===========  ============
-station clock to output        station outputs             0.800        0.996 *
-spine                          ``u_row0`` north pins       2.850        2.236
-arc through ``u_row0``         ``u_row0`` south pins       3.400        2.453
-channel                        ``u_row1`` north pins       3.400        2.482
-arc through ``u_row1``         ``u_row1`` south pins       3.950        2.688
-channel                        ``u_row2`` north pins       3.950        2.699
-arc through ``u_row2``         ``u_row2`` south pins       4.500        2.915
-channel                        ``u_row3`` north pins       4.500        2.921
-row 3's own slot               ``u_row3`` input registers  6.928        4.280
+station clock to output        station outputs             0.800        0.983 *
+spine                          ``u_row0`` north pins       2.850        2.217
+arc through ``u_row0``         ``u_row0`` south pins       3.400        2.449
+channel                        ``u_row1`` north pins       3.400        2.495
+arc through ``u_row1``         ``u_row1`` south pins       3.950        2.739
+channel                        ``u_row2`` north pins       3.950        2.751
+arc through ``u_row2``         ``u_row2`` south pins       4.500        2.979
+channel                        ``u_row3`` north pins       4.500        3.021
+row 3's own slot               ``u_row3`` input registers  6.928        4.494
 =============================  ==========================  ===========  ============
 
 A far end is read at every bit of the bus that crosses it, all slots
@@ -207,16 +215,16 @@ includes the channel below it. Station outputs are the outputs of the
 registers that drive the spine, and the input registers are read at their
 data pins with the flip-flop's setup time added.
 
-The column gives run 038's routed figures and marks a miss with ``*``. The
-station registers drive the first 800 um of the spine and settle 0.996 ns
-after their clock, against their 0.8 ns, the latest being a data bit of
-``u_row3``'s slot. The spine then takes 1.24 ns, so the samples reach
-``u_row0``'s north pins at 2.236 ns, 0.61 ns inside the budget, and every far
-end after the station meets its own. The arcs take 0.21 to 0.22 ns each and
-the channels at most 0.03 ns, row 3's north pins see the samples at
-2.921 ns, and its input registers at 4.280 ns with setup, 2.65 ns before the
-budget. The miss at the station outputs is thus spent within the station's and
-the spine's 2.85 ns together, and it stays open for the top's flow to close.
+The column gives run 039's routed figures and marks a miss with ``*``. The
+station registers drive the first 800 um of the spine and settle 0.983 ns after
+their clock, against their 0.8 ns, the latest being a data bit of ``u_row0``'s
+own slot (``row_adc_data[87]``). The spine then takes 1.235 ns, so the samples
+reach ``u_row0``'s north pins at 2.217 ns, 0.63 ns inside the budget, and every
+far end after the station meets its own. The arcs take 0.23 to 0.24 ns each and
+the channels at most 0.05 ns, row 3's north pins see the samples at 3.021 ns,
+and its input registers at 4.494 ns with setup, 2.43 ns before the budget. The
+miss at the station outputs is thus spent within the station's and the spine's
+2.85 ns together, and it stays open for the top's flow to close.
 
 Return cycle
 ------------
@@ -232,24 +240,24 @@ north band gets 1.95 ns, which leaves 0.9 ns to 6.928 ns for the wire in the
 north band and the register's setup.
 
 =============================  ==========================  ===========  ============
-Part                           Far end                     Budget (ns)  Run 038 (ns)
+Part                           Far end                     Budget (ns)  Run 039 (ns)
 =============================  ==========================  ===========  ============
 row 3's own slot               ``u_row3`` north pins       2.428        1.223
 channel                        ``u_row2`` south pins       2.428        1.287
-arc through ``u_row2``         ``u_row2`` north pins       2.978        1.653
-channel                        ``u_row1`` south pins       2.978        1.666
-arc through ``u_row1``         ``u_row1`` north pins       3.528        2.011
-channel                        ``u_row0`` south pins       3.528        2.031
-arc through ``u_row0``         ``u_row0`` north pins       4.078        2.307
-spine                          pair unit inputs            6.028        2.313
+arc through ``u_row2``         ``u_row2`` north pins       2.978        1.650
+channel                        ``u_row1`` south pins       2.978        1.663
+arc through ``u_row1``         ``u_row1`` north pins       3.528        2.007
+channel                        ``u_row0`` south pins       3.528        2.026
+arc through ``u_row0``         ``u_row0`` north pins       4.078        2.386
+spine                          pair unit inputs            6.028        2.402
 =============================  ==========================  ===========  ============
 
 Pair unit inputs are the first cells past the spine's repeaters on the nets
 from ``u_row0``'s point outputs.
 
-In run 038 row 3's points leave its north pins 1.223 ns after its clock,
-cross the three channels and arcs in 1.08 ns more, and reach the pair units
-at 2.313 ns, 3.7 ns inside their budget.
+In run 039 row 3's points leave its north pins 1.223 ns after its clock,
+cross the three channels and arcs in 1.16 ns more, and reach the pair units
+at 2.402 ns, 3.6 ns inside their budget.
 
 Partition budgets
 -----------------
@@ -335,46 +343,54 @@ that no path of ``clk`` reaches in ``func`` reads ``no arrival`` (an input) or
 ``not timed`` (an output) and passes, since the scan ports carry no test data
 in that mode.
 
-The table gives run 038's routed figures, in ns from each copy's own clock.
+The table gives run 039's routed figures, in ns from each copy's own clock.
 A copy's port that the top ties to a constant (unused slots, ``row_id``) or
-holds by case analysis (``scan_en``) reads ``constant``, and an output that
-nothing uses reads ``unused``.
+holds by case analysis (``scan_en``) reads ``constant``, an output that
+nothing uses reads ``unused``, and a miss is marked with ``*``.
 
 ====================  ==========  ==========  ==========  ==========  ==========  ==========
 Ports                 Direction   Delay (ns)  u_row0      u_row1      u_row2      u_row3
 ====================  ==========  ==========  ==========  ==========  ==========  ==========
-``adc_in_*`` slot 0   in          4.500       1.963       2.202       2.481       2.711
-``adc_in_*`` slot 1   in          3.950       1.984       2.133       2.483       constant
-``adc_in_*`` slot 2   in          3.400       1.858       2.189       constant    constant
-``adc_in_*`` slot 3   in          2.850       1.933       constant    constant    constant
-``adc_out_*`` slot 0  out         2.428       1.856       1.939       1.886       constant
-``adc_out_*`` slot 1  out         2.978       2.087       2.117       constant    constant
-``adc_out_*`` slot 2  out         3.528       2.252       constant    constant    constant
-``pt_in_*`` slot 0    in          2.428       1.318       1.225       1.280       constant
-``pt_in_*`` slot 1    in          2.978       1.634       1.596       constant    constant
-``pt_in_*`` slot 2    in          3.528       1.989       constant    constant    constant
-``pt_out_*`` slot 0   out         4.500       0.454       0.826       1.120       1.404
-``pt_out_*`` slot 1   out         3.950       0.253       0.698       0.970       constant
-``pt_out_*`` slot 2   out         3.400       0.263       0.723       constant    constant
-``pt_out_*`` slot 3   out         2.850       0.265       constant    constant    constant
-``reg_in_*``          in          3.600       2.224       1.485       1.580       1.522
-``reg_out_*``         out         3.000       1.691       1.784       1.715       unused
-``reg_rdata_in_*``    in          3.000       1.529       1.436       1.491       constant
-``reg_rdata_out_*``   out         3.000       0.750       1.410       1.324       1.384
+``adc_in_*`` slot 0   in          4.500       2.001       2.269       2.469       2.863
+``adc_in_*`` slot 1   in          3.950       1.968       2.095       2.590       constant
+``adc_in_*`` slot 2   in          3.400       1.911       2.201       constant    constant
+``adc_in_*`` slot 3   in          2.850       2.007       constant    constant    constant
+``adc_out_*`` slot 0  out         2.428       1.868       1.939       1.883       constant
+``adc_out_*`` slot 1  out         2.978       2.101       2.115       constant    constant
+``adc_out_*`` slot 2  out         3.528       2.262       constant    constant    constant
+``pt_in_*`` slot 0    in          2.428       1.303       1.224       1.284       constant
+``pt_in_*`` slot 1    in          2.978       1.616       1.595       constant    constant
+``pt_in_*`` slot 2    in          3.528       1.973       constant    constant    constant
+``pt_out_*`` slot 0   out         4.500       0.509       0.809       1.122       1.421
+``pt_out_*`` slot 1   out         3.950       0.243       0.691       0.944       constant
+``pt_out_*`` slot 2   out         3.400       0.326       0.822       constant    constant
+``pt_out_*`` slot 3   out         2.850       0.350       constant    constant    constant
+``reg_in_*``          in          3.600       2.672       1.501       1.578       1.517
+``reg_out_*``         out         3.000       1.709       1.791       1.718       unused
+``reg_rdata_in_*``    in          3.000       1.515       1.432       1.497       constant
+``reg_rdata_out_*``   out         3.000       0.419       1.403       1.331       1.392
 ``row_id``            in          3.000       constant    constant    constant    constant
-``rst_n``             in          3.900       1.998       2.411       2.943       3.419
-``rst_thru_n``        out         2.228       2.139       1.678       1.130       unused
+``rst_n``             in          3.900       2.608       3.048       3.580       4.057 *
+``rst_thru_n``        out         2.228       2.148       1.674       1.128       unused
 ``scan_en``           in          3.571       constant    constant    constant    constant
 ``scan_en_thru``      out         2.557       constant    constant    constant    constant
-``scan_in``           in          2.857       1.580       1.487       1.549       1.601
-``scan_out``          out         2.857       0.344       1.091       0.989       1.033
-``scan_ret_in``       in          3.571       1.487       1.987       2.486       2.924
-``scan_ret_out``      out         2.557       1.790       1.380       0.890       0.464
+``scan_in``           in          2.857       1.565       1.492       1.553       1.617
+``scan_out``          out         2.857       0.358       1.084       0.995       1.038
+``scan_ret_in``       in          3.571       1.475       1.877       2.376       2.811
+``scan_ret_out``      out         2.557       1.802       1.380       0.890       0.465
 ====================  ==========  ==========  ==========  ==========  ==========  ==========
 
-Every port meets its delay in every copy in run 038. The tightest are
-``rst_n`` at ``u_row3`` (3.419 ns against 3.9 ns), after the spine and three
-arcs, and ``rst_thru_n`` of ``u_row0`` (2.139 ns against 2.228 ns).
+In run 039 every port meets its delay in every copy except ``rst_n`` at
+``u_row3``, which arrives at 4.057 ns against 3.9 ns, after the spine and three
+arcs. The reset net ``net38922`` is driven by ``place38923``, an
+``sg13g2_buf_8`` at (1199.0, 2857.7) um in the bank channels, which stands
+there because the same net also feeds the reset pin of
+``g_bank[8].u_bank.write`` beside bank 8. From that driver the net runs
+1,431 um to ``partition_input_75545819``, the buffer in front of
+``u_row0/rst_n`` at (1016.2, 1610.3) um, with no repeater in the spine. The reset therefore reaches
+``u_row0`` at 2.608 ns, and each arc with its channel adds 0.44 to 0.53 ns. The
+tightest port that passes is ``rst_thru_n`` of ``u_row0`` (2.148 ns against
+2.228 ns).
 
 
 Pin window
