@@ -7,7 +7,7 @@ clocks and estimated wires, global-route figures the router's estimates, and
 sign-off figures the sign-off command's own extraction. A dash means the
 stage did not produce the figure. Each run has a record of its own in this
 folder, and ``signoff.csv`` holds the figures that the sign-off command
-recorded for both levels in run 038 (before it, run 032's, release 1.0's).
+recorded for both levels in run 039 (before it, run 038's).
 
 =====  =======  ===================  =======  =======  =======  ========  =====  ============
 Run    Level    Stage reached        WNS      TNS      Hold     Overflow  DRC    Cell area
@@ -120,6 +120,12 @@ Run    Level    Stage reached        WNS      TNS      Hold     Overflow  DRC   
 038    spb_top  routed, unrepaired   -0.295   -1.249   -0.070   --        0      --
 038    spb_top  final, two ECOs      +0.063   0        +0.051   --        0      --
 038    spb_top  sign-off, whole      +0.237   0        +0.069   0         0      844,774
+039    spb_row  sign-off, whole      +0.148   --       +0.011   0         0      300,944
+039    spb_top  after the tree       +0.026   0        +0.037   --        --     --
+039    spb_top  global route         -0.024   -0.033   -0.188   1 gcell   --     --
+039    spb_top  routed, unrepaired   -0.352   -1.380   -0.085   --        0      --
+039    spb_top  final, two ECOs      +0.012   0        +0.014   --        0      --
+039    spb_top  sign-off, whole      +0.195   0        +0.053   0         0      850,714
 =====  =======  ===================  =======  =======  =======  ========  =====  ============
 
 Run 007 gave SIGNOFF PASS for ``spb_row``, and run 017 again at the frozen outline.
@@ -157,8 +163,11 @@ request (``00c41c9``), and its global route showed the conflict test's round
 trip to the banks; run 038 is the layout of ``main`` with the fit port's own
 write enables (``d57362d``) and the ECO that mends run 037's two sign-off
 misses (``9a0c445``), and its ``make signoff`` at ``93f9048`` passes both
-levels and every own check but the bus plan. The "final" rows are the
+levels and every own check but the bus plan. Run 039 is the layout of
+``main`` with a released buffer's count clear timed from its release
+(``01a136b``), and its ``make signoff`` at ``d7e46e1`` passes both levels and
+every own check but the bus plan. The "final" rows are the
 flow's own report on its extraction. Global-route figures are after repair, except in the rows "before GR repair". The RTL is
 frozen from run 014 on, with one change for a report (run 016) and the fit
-port's repair (runs 037 and 038). The top's area column counts the
+port's repair (runs 037 to 039). The top's area column counts the
 top's own cells only, without banks and partitions.
