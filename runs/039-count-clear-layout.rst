@@ -167,5 +167,8 @@ What it decided
   bank field's registers, so that its repeaters stay in the spine. This is
   for the top's flow to close, beside the station's budget and the three
   segments that break the flow's repeater rules.
+* ``signoff run --release`` in the run's checkout after ``make signoff``
+  passes on both levels (``SIGNOFF PASS spb_row: 29 passed``,
+  ``SIGNOFF PASS spb_top: 31 passed``); release 1.1 is not named.
 * The margins are thinner than run 038's (flat setup +0.012 ns, hold at fast
   +0.014 ns) from the same flow, with 302 more hold buffers at the tree.

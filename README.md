@@ -15,22 +15,22 @@ from a clean clone of that commit with an empty build folder, gives
 in it, and `signoff run --release` in that run's checkout passes on both
 levels.
 
-The layout of `main` is run 038, from a clean clone with an empty build
-folder: every stage's inputs are those of commit `93f9048`, at which its
+The layout of `main` is run 039, from a clean clone with an empty build
+folder: every stage's inputs are those of commit `d7e46e1`, at which its
 `make signoff THREADS=8` ran (its record says which stage ran at which
-commit). Beside release 1.0 it has the fit port's repair (a fit
-request returns the event that was the oldest unreleased one at its take
-edge, and the conflict test uses the fit port's own copy of the write
+commit). Beside release 1.0 it has the fit port's repair (a fit request
+returns the event that was the oldest unreleased one at its take edge, a
+released buffer's counts are cleared before the next event in it can be
+read, and the conflict test uses the fit port's own copy of the write
 enables) and the flow of the work towards release 1.1, which is not named:
 spare cells at both levels, shared tie cells, scan chains ordered by clock
 group, the bus plan as budgets with its layout comparison, and the spine's
-repeaters every 800 um. It gives `SIGNOFF PASS spb_row: 28 passed` and `SIGNOFF PASS spb_top: 30 passed`
-(setup +0.237 ns, hold +0.069 ns), and every own check passes in it but the
-bus plan, which misses the station's clock-to-output budget and three of the
-flow's own repeater rules (see "Status"). The figures below are run 038's
-unless a row names another run.
+repeaters every 800 um. It gives `SIGNOFF PASS spb_row: 28 passed` and
+`SIGNOFF PASS spb_top: 30 passed` (setup +0.195 ns, hold +0.053 ns), and
+every own check passes in it but the bus plan (see "Status"). The figures
+below are run 039's unless a row names another run.
 
-The picture shows the routed top of run 038 (the standard cells are too
+The picture shows the routed top of run 039 (the standard cells are too
 small to show at this scale): the north band, the 16 banks on both flanks of
 the bus spine, and the four row partitions. It is made by
 `flow/top_picture.tcl` with `IMAGE_WIDTH=320` from the final database.
@@ -38,58 +38,67 @@ the bus spine, and the four row partitions. It is made by
 ## Targets and measured results
 
 Figures come from the runs named, each made at the commit that its record in
-`runs/` names (run 038 at `93f9048`, run 032 at `d3c9e7a`). "Sign-off" means the `signoff` command's own measurement. Figures
+`runs/` names (run 039 at `d7e46e1`, run 032 at `d3c9e7a`). "Sign-off" means the `signoff` command's own measurement. Figures
 marked as estimates rest on the partition's abstract and timing views at the
 top. The kit gives the SRAM's Liberty at the slow, typical and fast corners, so
 no figure rests on a typical-only memory model.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Main clock, setup at slow, `spb_row` | 7.142 ns, slack >= 0 | +0.148 ns in `func` and in `shift` | sign-off, run 038 |
-| Hold at fast and slow, `spb_row` | slack >= 0 | +0.011 ns (worst of all hold items, modes and corners) | sign-off, run 038 |
-| Main clock, setup at slow, `spb_top` | 7.142 ns, slack >= 0 | +0.237 ns (worst of both modes); +0.063 ns on the flow's own extraction (final report and flat timing) | sign-off and flow, run 038 |
-| Hold, `spb_top` | slack >= 0 | +0.069 ns (worst of both modes and all corners); +0.051 ns at fast on the flow's own extraction | sign-off and flow, run 038 |
-| Slew and capacitance, `spb_top` | Liberty, SDC and SRAM pin limits | met | sign-off, run 038 |
-| Power, `spb_top` with four partitions | no limit | 109.3 mW (an estimate: each partition counts with the 14.6 mW of its own sign-off run, and glitch power is left out) | sign-off, run 038 |
+| Main clock, setup at slow, `spb_row` | 7.142 ns, slack >= 0 | +0.148 ns in `func` and in `shift` | sign-off, run 039 |
+| Hold at fast and slow, `spb_row` | slack >= 0 | +0.011 ns (worst of all hold items, modes and corners) | sign-off, run 039 |
+| Main clock, setup at slow, `spb_top` | 7.142 ns, slack >= 0 | +0.195 ns (worst of both modes); +0.012 ns on the flow's own extraction (final report and flat timing) | sign-off and flow, run 039 |
+| Hold, `spb_top` | slack >= 0 | +0.053 ns (worst of both modes and all corners); +0.014 ns at fast on the flow's own extraction | sign-off and flow, run 039 |
+| Slew and capacitance, `spb_top` | Liberty, SDC and SRAM pin limits | met | sign-off, run 039 |
+| Power, `spb_top` with four partitions | no limit | 110.0 mW (an estimate: each partition counts with the 14.6 mW of its own sign-off run, and glitch power is left out) | sign-off, run 039 |
 | Clock pins of the four partitions | balanced | within 0.051 ns at slow (0.630 ns in run 016) | flow, run 019 |
-| Flat timing across both levels | slack >= 0 in every mode and corner | `func` and `shift`, slow and fast: pass (setup +0.063 ns at `func` slow, hold +0.045 ns at fast and +0.112 ns at slow) | `check-flat-timing`, run 038 |
-| Write latency | at most 37 cycles | 30 cycles (RTL) | bench `workload`, sign-off run 038 |
-| Fit read latency, no contention | at most 5 cycles | 5 cycles (RTL); 8 contended | bench `workload`, sign-off run 038 |
-| Clusters per lane and bin | at least 3 | 3.0 (RTL) | bench `workload`, sign-off run 038 |
-| Latencies on the assembled netlist | as above | 30, 5 and 8 cycles, 3.0 clusters | `check-assembled-bench`, run 038 |
-| Outline, `spb_top` | at most 5,460,000 um2, 1:2.3, north short | 1,538.88 x 3,539.43 um, 5,446,750 um2 (1:2.300) | sign-off and `check-plan-final`, run 038 |
-| Outline, `spb_row` | at most 575,000 um2 | 1,529.28 x 374.22 um, 572,287 um2 | sign-off, run 038 |
-| Utilization, partition | 54% | 54.01% routed, **over by 0.01 points** (within the plan check's 2 points) | `check-plan-final`, run 038 |
-| Utilization, top (cells and banks outside the partitions) | 52% (within 2 points) | 52.62% routed | `check-plan-final`, run 038 |
-| Channels between partitions | at most 30 um | 26.46 um | `check-plan-final`, run 038 |
+| Flat timing across both levels | slack >= 0 in every mode and corner | `func` and `shift`, slow and fast: pass (setup +0.012 ns at `func` slow, hold +0.014 ns at fast and +0.076 ns at slow) | `check-flat-timing`, run 039 |
+| Write latency | at most 37 cycles | 30 cycles (RTL) | bench `workload`, sign-off run 039 |
+| Fit read latency, no contention | at most 5 cycles | 5 cycles (RTL); 8 contended | bench `workload`, sign-off run 039 |
+| Clusters per lane and bin | at least 3 | 3.0 (RTL) | bench `workload`, sign-off run 039 |
+| Latencies on the assembled netlist | as above | 30, 5 and 8 cycles, 3.0 clusters | `check-assembled-bench`, run 039 |
+| Outline, `spb_top` | at most 5,460,000 um2, 1:2.3, north short | 1,538.88 x 3,539.43 um, 5,446,750 um2 (1:2.300) | sign-off and `check-plan-final`, run 039 |
+| Outline, `spb_row` | at most 575,000 um2 | 1,529.28 x 374.22 um, 572,287 um2 | sign-off, run 039 |
+| Utilization, partition | 54% | 54.01% routed, **over by 0.01 points** (within the plan check's 2 points) | `check-plan-final`, run 039 |
+| Utilization, top (cells and banks outside the partitions) | 52% (within 2 points) | 52.81% routed | `check-plan-final`, run 039 |
+| Channels between partitions | at most 30 um | 26.46 um | `check-plan-final`, run 039 |
 | Bank channel mouths | nets within the usable tracks | at most 0.93 of the usable tracks (W0, 372 nets against 400) on run 030's placement | `check-track-budget` on the placed top, run 030 |
-| Global-route overflow, `spb_top` | none before detailed routing, setup within 2% | **miss**: +0.006 ns and TNS 0, but one gcell of overflow (20 nets through one free track at the west edge of bank 8) after the last incremental route; detailed routing ended clean | flow, run 038 |
-| Routing layers, partition | Metal1 to Metal4 | Metal1 to Metal4, supply pins on TopMetal1 | sign-off, run 038 |
-| Static IR drop, partition | 1% (of the 3% split) | 0.058% | `check-ir-budget` and sign-off, run 038 |
-| Static IR drop, top | 2% | 0.198% own drop (VSS); both levels 0.183% | `check-ir-budget` and sign-off `ir`, run 038 |
-| Grid current density | LEF DC limits | partition 13.50%; top 26.60% of the limit | `check-grid-current`, run 038 |
-| Bus plan against the routed top | every segment as planned, every budget met | **miss**: 12 of 15 segments agree; 3 break the flow's repeater rules (812.2, 808.7 and 979.5 um against 800 um between repeaters, nine 4x buffers, 19 repeaters at the bank channels' mouths); the station's clock to output 0.996 ns against 0.8 ns; every other part of both cycles and every port of every copy within budget | `check-bus-plan`, run 038 |
-| Tie nets | within the tie cell's `max_capacitance` (300 fF at slow) | `spb_top` 2,080 nets, worst 296.0 fF; `spb_row` 456 nets, worst 59.9 fF | `check-tie-load`, run 038 |
-| Scan shift, four-state reset | pass | pass on both levels, 4 chains | own checks, run 038 |
-| DRC, LVS, antennas, `spb_row` | no marker | none | sign-off, run 038 |
-| DRC, LVS, antennas, `spb_top` | no marker | none (partition and banks as black boxes) | sign-off, run 038 |
-| Cells, `spb_row` | 36,000 planned | 21,097 synthesized, 22,879 placed | sign-off, run 038 |
-| Cells, `spb_top` own logic | 30,000 planned | 26,991 synthesized; 47,866 routed (4,681 antenna diodes) | sign-off and flow, run 038 |
-| Coverage and mutants, `spb_row` | 90% lines and branches; 85% and 70% mutants | 100% lines and branches; mutants pass | sign-off, run 038 |
-| Coverage and mutants, `spb_top` | as above | 100% lines and branches; mutants pass | sign-off, run 038 |
+| Global-route overflow, `spb_top` | none before detailed routing, setup within 2% | **miss**: -0.024 ns and TNS -0.033 ns (within 2%), but one gcell of overflow (8 nets through one free track at the west edge of bank 8) after the last incremental route; detailed routing ended clean | flow, run 039 |
+| Routing layers, partition | Metal1 to Metal4 | Metal1 to Metal4, supply pins on TopMetal1 | sign-off, run 039 |
+| Static IR drop, partition | 1% (of the 3% split) | 0.058% | `check-ir-budget` and sign-off, run 039 |
+| Static IR drop, top | 2% | 0.221% own drop (VDD); both levels 0.200% | `check-ir-budget` and sign-off `ir`, run 039 |
+| Grid current density | LEF DC limits | partition 13.50%; top 38.46% of the limit | `check-grid-current`, run 039 |
+| Bus plan against the routed top | every segment as planned, every budget met | **miss**: 13 of 15 segments agree; ADC samples and the timed reset break the flow's repeater rules (1,075.1 and 1,431.1 um between repeaters against 800 um, no repeater in the spine on the reset, three 4x buffers, 19 repeaters at the bank channels' mouths); the station's clock to output 0.983 ns against 0.8 ns; `rst_n` at `u_row3` 4.057 ns against the partition's 3.9 ns; every other part of both cycles and every other port of every copy within budget | `check-bus-plan` on run 039's finals with the plan's table of `78c5515` |
+| Tie nets | within the tie cell's `max_capacitance` (300 fF at slow) | `spb_top` 2,092 nets, worst 296.0 fF; `spb_row` 456 nets, worst 59.9 fF | `check-tie-load`, run 039 |
+| Scan shift, four-state reset | pass | pass on both levels, 4 chains | own checks, run 039 |
+| DRC, LVS, antennas, `spb_row` | no marker | none | sign-off, run 039 |
+| DRC, LVS, antennas, `spb_top` | no marker | none (partition and banks as black boxes) | sign-off, run 039 |
+| Cells, `spb_row` | 36,000 planned | 21,097 synthesized, 22,879 placed | sign-off, run 039 |
+| Cells, `spb_top` own logic | 30,000 planned | 26,962 synthesized; 48,214 routed (4,948 antenna diodes) | sign-off and flow, run 039 |
+| Coverage and mutants, `spb_row` | 90% lines and branches; 85% and 70% mutants | 100% lines and branches; mutants pass | sign-off, run 039 |
+| Coverage and mutants, `spb_top` | as above | 100% lines and branches; mutants pass | sign-off, run 039 |
 
 `LANES` is 2 (run 001).
 
 ## Status
 
 The RTL changed after release 1.0 in the fit port, the event control and the
-bank writer alone (commits `00c41c9` and `d57362d`): a fit request carries the buffer of the event it was taken
-for through the pin and holding registers, a freed buffer's counts are
-cleared five edges after a new event takes it, and the conflict test uses the
-fit port's own copy of the write enables. The bench's `fit_contention` run
-holds 14 release trials in which reads wait while their event is released
-and the next event takes its buffer; each trial fails on the RTL before the
-repair (`tests/cases/bench_request_after_release.patch`).
+bank writer alone (commits `00c41c9`, `d57362d` and `01a136b`). A fit request
+carries the buffer of the event it was taken for through the pin and holding
+registers, and the conflict test uses the fit port's own copy of the write
+enables. A released buffer's counts are cleared at the sixth edge after the
+done that releases it, so a count read of the released event still sees them
+and the next event in that buffer counts only its own records. The bench's
+`fit_contention` run holds 14 release trials, in which reads wait while their
+event is released and the next event takes its buffer, and three new event
+trials, in which count reads of that next event start on the first edge at
+which it is the oldest unreleased one. The release trials fail on the RTL
+before the repair (`tests/cases/bench_request_after_release.patch`), and the
+new event trials fail with the clear timed from the new event's strobe
+(`tests/cases/bench_new_event_stale_counts.patch`). Run 039 laid out this
+RTL from synthesis on. Its only ECO is the flow's own stage
+(`flow/top_eco.tcl` at `01a136b`), and no separate ECO script or metal
+change exists for it or for any earlier layout of `main`.
 
 Closed:
 - the specification, interface (with the outcome of every case where requests
@@ -100,14 +109,14 @@ Closed:
   the RTL with every FIGURE goal met and 100% line and branch coverage;
 - release 1.0 (`d3c9e7a`, run 032): both levels and every own check pass in
   one clean `make signoff`, also with `--release`;
-- the layout of `main` (run 038): both levels pass the sign-off command, and
+- the layout of `main` (run 039): both levels pass the sign-off command, and
   flat timing of both levels in `func` and `shift` at slow and fast, the
   assembled bench (30, 5 and 8 cycles, 3.0 clusters), scan shift through every
   chain of both levels, four-state reset, the tie check, grid current, IR
   budget, plan-final of both levels and the hand-off pass, and `signoff run
   --release` in the run's checkout passes on both levels (29 and 31 passed);
   the top took two ECO rounds, and its flow from synthesis to GDS took about
-  1 h 50 min at `THREADS=8` (run 038's record);
+  2 h at `THREADS=8` (run 039's record);
 - the top's repair on the routed database is a scripted ECO stage
   (`flow/top_eco.tcl`) of up to three rounds. Its rounds after the first also
   take every driver within 3% of its capacitance limit, it puts three delay
@@ -125,37 +134,40 @@ Closed:
   SDC of `func` and `shift` and the spare map, in `build/handoff/`.
 
 Open:
-- the bus plan (`check-bus-plan` on run 038): the station registers, which
-  drive the first 800 um of the spine, settle 0.996 ns after their clock
+- the bus plan (`check-bus-plan` on run 039): the station registers, which
+  drive the first 800 um of the spine, settle 0.983 ns after their clock
   against their 0.8 ns (station and spine together reach `u_row0` at
-  2.236 ns against 2.85 ns); three segments break the flow's own repeater
-  rules: 812.2 um (ADC samples), 808.7 um (register bus) and 979.5 um (scan
-  chains) between repeaters against 800 um, nine 4x buffers on ADC spine
-  wires over 300 um that the repairs after the clock tree add, and 19 ADC
-  repeaters at the bank channels' mouths, at most 13.7 um from the spine.
-  `make signoff` fails `check-bus-plan` on these, and `signoff/pending` lists
-  them;
-- the rule for starting detailed routing: run 038 ends global route at
-  +0.006 ns with TNS 0 but one gcell of overflow, where the incremental route
-  after the repair sends 20 nets of the fit port's select logic through one
-  free track at the west edge of bank 8 (`signoff/pending`, with the three
-  earlier attempts);
+  2.217 ns against 2.85 ns). The timed reset reaches `u_row3` at 4.057 ns
+  against the 3.9 ns that `spb_row` is signed off with (flat timing of the
+  reset passes), because its net to the partitions also feeds a register
+  beside bank 8, so the repairs keep its driver in the bank channels and
+  give it no repeater in the spine (1,431.1 um). The ADC samples break the
+  flow's repeater rules with 1,075.1 um between repeaters, three 4x buffers
+  on spine wires over 300 um from the repair at the clock tree stage, and 19
+  repeaters at the bank channels' mouths. `make signoff` fails
+  `check-bus-plan` on these, and `signoff/pending` lists them;
+- the rule for starting detailed routing: run 039 ends global route at
+  -0.024 ns (TNS -0.033 ns), within 2% of the period, but with one gcell of
+  overflow, where the incremental route after the repair sends 8 nets
+  through one free track at the west edge of bank 8 (run 038 had 20 there at
+  +0.006 ns; `signoff/pending`, with the three earlier attempts);
 - the partition at 54.01% routed against the floorplan's 54%, since the
   repair nearly doubles the feedthrough buffers' area at 0.55 ns an arc;
-- flat-timing hold at fast is +0.045 ns against release 1.0's +0.051 ns
-  (setup +0.063 ns against +0.061 ns);
-- the ECO's search for early port registers also finds, by name, a register
-  that an earlier round already moved onto the register tree, and moves it to
-  the leaf it is on, which routes that clock net again for nothing (run 038's
-  second round, `u_pair.b_select[31]`);
+- thin margins on the flow's own extraction: flat timing gives +0.012 ns of
+  setup and +0.014 ns of hold at fast, against release 1.0's +0.061 ns and
+  +0.051 ns, with 1,239 hold buffers at the tree (937 in run 038, against the
+  aim of about 430);
+- the ECO's search for early port registers finds them also by name, so a
+  register that an earlier round already moved onto the register tree can be
+  moved to the leaf it is on, which routes that clock net again for nothing
+  (run 038's second round, `u_pair.b_select[31]`; run 039 found none to move);
 - `share_ties` gives one tie net of the partition nine pins, one over the
   kit's fanout of 8 (the tie check sums capacitance and passes, 59.9 fF, and
   the sign-off's electrical items pass on it); the cause is not yet found;
-- hold buffers at the tree: 937 in run 038 against the aim of about 430;
 - release 1.1 is not named.
 
 Figures in this README come from the runs named in the table, at the commit
-that each run's record names. Runs 017 to 038 were made with `THREADS=8`, the
+that each run's record names. Runs 017 to 039 were made with `THREADS=8`, the
 count that `make signoff` uses unless told otherwise. Earlier runs are
 described in `runs/`. CI passed on a clean clone of the final commit with an
 empty HOME.
