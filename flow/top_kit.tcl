@@ -69,6 +69,16 @@ proc buffer_partition_inputs {} {
   puts "$count partition inputs get a buffer beside their pin"
 }
 
+# whether a net reaches an input of a partition
+proc partition_net {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] eq "spb_row"} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # spine edges and the bank field's height, in database units
 proc bank_field {} {
   set block [ord::get_db_block]
@@ -100,9 +110,21 @@ proc beside_banks {inst field} {
   return [expr {($x < $spine_left || $x >= $spine_right) && $y >= $bottom && $y < $top}]
 }
 
+# whether a net reaches an input of a partition
+proc partition_net {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] eq "spb_row"} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Nets with a pin on a bank or on a cell beside one. The bank flanks leave only TopMetal1 for
 # vertical wires, so repeaters on these nets, legalized into the channels of other banks, drew
-# their routes straight over the banks, where over a thousand gcells overflow.
+# their routes straight over the banks, where over a thousand gcells overflow. A net that
+# reaches a partition input belongs to the spine and is never one of these, even where it
+# also feeds a cell beside the banks (see spine_partition_nets).
 proc bank_nets {} {
   set block [ord::get_db_block]
   set field [bank_field]
@@ -111,12 +133,159 @@ proc bank_nets {} {
     if {![beside_banks $inst $field]} continue
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && ![partition_net $net]} {
         dict set nets [$net getName] 1
       }
     }
   }
   return [get_nets [dict keys $nets]]
+}
+
+# Buffers and inverters beside the banks whose nets reach no bank and no other logic beside
+# the banks: the repeaters of nets that only pass the bank field.
+proc passing_repeaters {} {
+  set field [bank_field]
+  set passing {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} continue
+    if {![beside_banks $inst $field]} continue
+    set local 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+      foreach pin [$net getITerms] {
+        set other [$pin getInst]
+        if {$other eq $inst} continue
+        if {[[$other getMaster] isBlock] && [[$other getMaster] getName] ne "spb_row"} {
+          set local 1
+        } elseif {![regexp {^sg13g2_(buf|inv)_} [[$other getMaster] getName]] && [beside_banks $other $field]} {
+          set local 1
+        }
+      }
+    }
+    if {!$local} {
+      lappend passing $inst
+    }
+  }
+  return $passing
+}
+
+# the point nearest to (x, y), in database units, where a cell of the given width stands in
+# the spine at least 2 um inside its edges
+proc into_spine {x y width} {
+  lassign [bank_field] spine_left spine_right
+  set margin [ord::microns_to_dbu 2.0]
+  set x [expr {max($x, $spine_left + $margin)}]
+  set x [expr {min($x, $spine_right - $margin - $width)}]
+  return [list $x $y]
+}
+
+# Moves each repeater of a passing net from the bank channels to the nearer edge of the spine,
+# at the same height, and returns how many moved. Legalized into the bank channels, these
+# repeaters made the channels' mouths overflow at global route, and their wires ran over the
+# banks on TopMetal1.
+proc move_passing_repeaters {} {
+  set passing [passing_repeaters]
+  foreach inst $passing {
+    lassign [$inst getLocation] x y
+    $inst setLocation {*}[into_spine $x $y [[$inst getMaster] getWidth]]
+  }
+  return [llength $passing]
+}
+
+# Nets that reach a partition input with a pin on a cell beside the banks, by name.
+proc partition_nets_beside_banks {} {
+  set field [bank_field]
+  set found {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "SIGNAL" || ![partition_net $net]} continue
+    foreach iterm [$net getITerms] {
+      if {[beside_banks [$iterm getInst] $field]} {
+        lappend found [$net getName]
+        break
+      }
+    }
+  }
+  return $found
+}
+
+# the output and input of a non-inverting buffer beside the banks that drives a net, or ""
+proc buffer_beside_banks {net field} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {![regexp {^sg13g2_buf_} [[$inst getMaster] getName]] || ![beside_banks $inst $field]} {
+      return ""
+    }
+    return [list $iterm [$inst findITerm A]]
+  }
+  return ""
+}
+
+# Stops the flow where a net that reaches a partition has a pin beside the banks.
+proc check_partition_nets {} {
+  set left [partition_nets_beside_banks]
+  if {[llength $left] > 0} {
+    error "[llength $left] partition nets have a pin beside the banks: [lrange $left 0 9]"
+  }
+}
+
+# Partition nets take their repeaters in the spine, as the bus plan gives them. Global
+# placement's timing repair leaves buffers where their loads pull them: in the bank channels
+# for a net that runs from the north band past the bank field to a partition, and beside a
+# bank for a reset or select net that also feeds a register there. First the repeaters of
+# passing nets move into the spine. A partition net that still has a pin beside the banks then
+# gets a buffer in the spine of its own that drives its partition inputs alone, so that the
+# partitions' branch is a net of its own, which the repair spaces with repeaters. The branch
+# starts before the buffers beside the banks that drive the net, at the height of the first
+# driver outside them. A partition net left with a pin beside the banks stops the flow.
+proc spine_partition_nets {} {
+  set block [ord::get_db_block]
+  set field [bank_field]
+  set width [[[ord::get_db] findMaster sg13g2_buf_4] getWidth]
+  set moved [move_passing_repeaters]
+  set count 0
+  foreach name [partition_nets_beside_banks] {
+    set net [$block findNet $name]
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] eq "spb_row"} {
+        lappend loads [sta::find_pin [$iterm getName]]
+        set first $iterm
+      }
+    }
+    # the net before the buffers beside the banks, and its driver
+    set tap $net
+    while {[set stage [buffer_beside_banks $tap $field]] ne ""} {
+      set tap [[lindex $stage 1] getNet]
+    }
+    set driver ""
+    foreach iterm [$tap getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq ""} {
+      error "partition net $name has no driving cell"
+    }
+    lassign [$driver getAvgXY] found x y
+    lassign [into_spine $x $y $width] x y
+    incr count
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name partition_branch_$count -net_name partition_branch_$count
+    if {$tap ne $net} {
+      # the new buffer drives the first partition input; its input moves to the tap
+      set branch [$first getNet]
+      foreach iterm [$branch getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set input [[$iterm getInst] findITerm A]
+          $input disconnect
+          $input connect $tap
+        }
+      }
+    }
+  }
+  check_partition_nets
+  puts "$moved repeaters of passing nets moved into the spine, $count partition branches split from nets beside the banks"
 }
 
 # Design repair with the bus plan's repeater spacing on every net but the banks' own, which
