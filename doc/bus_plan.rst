@@ -108,7 +108,12 @@ every kind that the database holds there is named. The terms are these:
 The top's repair after global placement spaces the repeaters of every net but
 the banks' own at most 800 um apart, and moves each repeater of a net that
 only passes the bank field from its bank channel into the spine, at the same
-height. It then makes every 1x to 4x buffer on a wire longer than 300 um an 8x
+height, both before the repair and after it. A net that reaches a partition
+input is never one of the banks' own: where such a net also feeds a cell
+beside the banks, as the timed reset feeds the reset of a bank's write
+register, its partition inputs get a buffer of their own in the spine, fed
+from the net before the buffers beside the banks that drive it, and the flow
+stops if a partition net keeps a pin beside the banks. It then makes every 1x to 4x buffer on a wire longer than 300 um an 8x
 buffer (``sg13g2_buf_8``). In the table, at most 800 um between repeaters
 means that no wire of the segment at the top reaches more than 800 um from its
 driver to a load, counted from pin to pin along x and y. 8x buffers on wires
