@@ -290,6 +290,44 @@ proc port_registers_on_early_clocks {} {
   return $found
 }
 
+# Registers on a port path whose clock comes more than margin ns after the mean clock arrival
+# at slow, and that hang on another tree than the registers'. The last flip-flop of a scan chain
+# can be a bank writer's register, whose tree runs about 0.5 ns late (g_bank[15].u_bank.write
+# before scan_out[2], 0.524 ns in run 040). Such a register moves to the registers' tree as the
+# early ones do.
+proc port_registers_on_late_clocks {margin} {
+  set registers {}
+  set inputs [get_ports -quiet {scan_in* adc_* fit_* cfg_* reg_*} -filter "direction == input"]
+  foreach pin [get_fanout -flat -endpoints_only -from $inputs] {
+    if {![$pin is_top_level_port]} {
+      dict set registers [sta::sta_to_db_inst [$pin instance]] 1
+    }
+  }
+  set outputs [get_ports -quiet {scan_out* adc_* fit_* cfg_* reg_*} -filter "direction == output"]
+  foreach pin [get_fanin -flat -startpoints_only -to $outputs] {
+    if {![$pin is_top_level_port]} {
+      dict set registers [sta::sta_to_db_inst [$pin instance]] 1
+    }
+  }
+  sta::worst_slack_cmd max
+  set mean [mean_clock_arrival clk slow]
+  set found {}
+  foreach inst [dict keys $registers] {
+    set clk [$inst findITerm CLK]
+    if {$clk eq "NULL" || [$clk getNet] eq "NULL"} continue
+    if {[string match *_clock_registers [[$clk getNet] getName]]} continue
+    set pin [sta::find_pin [$clk getName]]
+    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {![dict exists $times clk slow]} continue
+    set late [expr {[dict get $times clk slow] * 1e9 - $mean}]
+    if {$late > $margin} {
+      puts [format "%s is a port register %.3f ns after the mean clock arrival" [$inst getName] $late]
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
 proc move_to_register_tree {insts} {
   set block [ord::get_db_block]
   set leaves {}
@@ -471,13 +509,17 @@ if {$eco_round >= 2 && !$missed && [llength [near_capacitance_limit $capacitance
   puts "ECO: drivers near their capacitance limit, a round follows"
   set missed 1
 }
+if {!$missed && [llength [port_registers_on_late_clocks 0.4]] > 0} {
+  puts "ECO: port registers on late clocks, a round follows"
+  set missed 1
+}
 if {$missed} {
   remove_fillers
   set before [cell_states $block]
   global_route -start_incremental
   grt::set_congestion_iterations 3
 
-  move_to_register_tree [port_registers_on_early_clocks]
+  move_to_register_tree [concat [port_registers_on_early_clocks] [port_registers_on_late_clocks 0.4]]
   if {$eco_round == 1} {
     delay_scan_out {scan_out[0]} 3
     buffer_branch_sinks
