@@ -10,9 +10,10 @@ exactly one edge each way, so this plan splits those two cycles between the top,
 the partitions and the channels, and the partition budgets below follow from the
 split.
 
-Figures in this plan come from run 039 unless a table names another run.
-Run 039 is the layout of ``main`` with the repair of the top's event control
-and bank writer, and it reuses run 038's ``spb_row`` unchanged. The figures
+Figures in this plan come from run 041 unless a table names another run.
+Run 041 is the layout of ``main``: the top of run 040, laid out with the
+repair rule for partition nets described below, with its ECO stage run again,
+and run 039's ``spb_row`` unchanged. The figures
 are timed flat across both levels at the slow corner, with both levels' final
 netlists and extracted parasitics, and the layer, feedthrough and stations
 columns of the segment table are compared with that run's routed top.
@@ -23,34 +24,34 @@ Buses and segments
 =========================  ==============================  ===================  ==================  ==========================================  ============
 Bus                        Segment                         Layer                Feedthrough         Stations and repeaters                      Slack (ns)
 =========================  ==============================  ===================  ==================  ==========================================  ============
-ADC samples                pins to ADC station             Metal2 to Metal4     none                station at the pins, port buffers, hold     1.458
+ADC samples                pins to ADC station             Metal2 to Metal4     none                station at the pins, port buffers, hold     0.801
                                                                                                     cells
-ADC samples                station to ``u_row0`` through   Metal2 to TopMetal1  none                repeaters in the north band and the spine,  2.271
+ADC samples                station to ``u_row0`` through   Metal2 to TopMetal1  none                repeaters in the north band and the spine,  2.252
                            the spine                                                                at most 800 um between repeaters, 8x
                                                                                                     buffers on wires over 300 um, partition
                                                                                                     input buffers
-ADC samples                through ``u_rowk``              Metal2 to Metal4     slot s to s-1       one buffer per arc within 0.55 ns           2.271
-ADC samples                channel between partitions      Metal2 to Metal4     none                none                                        2.271
-ADC samples                own slot to the input register  Metal2 to Metal4     none                input register, port buffers, hold cells,   2.271
+ADC samples                through ``u_rowk``              Metal2 to Metal4     slot s to s-1       one buffer per arc within 0.55 ns           2.252
+ADC samples                channel between partitions      Metal2 to Metal4     none                none                                        2.252
+ADC samples                own slot to the input register  Metal2 to Metal4     none                input register, port buffers, hold cells,   2.252
                            of ``u_rowk``                                                            repeaters in the partitions
-Points                     own register to the north pins  Metal2 to Metal4     none                port buffers                                3.997
+Points                     own register to the north pins  Metal2 to Metal4     none                port buffers                                4.003
                            of ``u_rowk``
-Points                     through ``u_rowk``              Metal2 to Metal4     slot s to s+1       one buffer per arc within 0.55 ns           3.997
-Points                     ``u_row0`` to the pair units    Metal2 to Metal5     none                none                                        3.997
+Points                     through ``u_rowk``              Metal2 to Metal4     slot s to s+1       one buffer per arc within 0.55 ns           4.003
+Points                     ``u_row0`` to the pair units    Metal2 to Metal5     none                none                                        4.003
                            through the spine
-Timed reset                reset synchronizer to           Metal2 to TopMetal1  ``rst_n`` to        buffers per arc within 0.8 ns, partition    1.381
+Timed reset                reset synchronizer to           Metal2 to TopMetal1  ``rst_n`` to        buffers per arc within 0.8 ns, partition    1.655
                            ``u_row3``                                           ``rst_thru_n``      input buffers, repeaters in the north
-                                                                                                    band, the spine and the bank channels, at
-                                                                                                    most 800 um between repeaters, 8x buffers
-                                                                                                    on wires over 300 um
-Register bus               master to ``u_row0``, then row  Metal2 to Metal4     none                one register per partition, port buffers,   2.539
+                                                                                                    band and the spine, at most 800 um
+                                                                                                    between repeaters, 8x buffers on wires
+                                                                                                    over 300 um
+Register bus               master to ``u_row0``, then row  Metal2 to Metal4     none                one register per partition, port buffers,   2.715
                            to row                                                                   partition input buffers, repeaters in the
                                                                                                     north band, the spine and the partitions,
                                                                                                     at most 800 um between repeaters, 8x
                                                                                                     buffers on wires over 300 um
-Register responses         row to row, then ``u_row0`` to  Metal2 to Metal4     none                one register per partition, port buffers    3.948
+Register responses         row to row, then ``u_row0`` to  Metal2 to Metal4     none                one register per partition, port buffers    3.940
                            the master
-Scan chains                south pins to ``u_row3``, then  Metal2 to Metal5     ``scan_ret`` to     one buffer per arc within 0.8 ns, port      16.454
+Scan chains                south pins to ``u_row3``, then  Metal2 to Metal5     ``scan_ret`` to     one buffer per arc within 0.8 ns, port      16.792
                            north through the rows                               the south           buffers, hold cells, partition input
                                                                                                     buffers, repeaters in the north band, the
                                                                                                     spine and the bank channels, at most 800
@@ -58,7 +59,7 @@ Scan chains                south pins to ``u_row3``, then  Metal2 to Metal5     
                                                                                                     over 300 um
 Scan enable                south pin to the top through    Metal2 to Metal4     ``scan_en`` to      buffers per arc within 0.8 ns, port         constant
                            every row                                            ``scan_en_thru``    buffers
-Fit request and bank data  fit pins to the banks and back  Metal2 to Metal5     none                registers as in the fit budget, port        1.373
+Fit request and bank data  fit pins to the banks and back  Metal2 to Metal5     none                registers as in the fit budget, port        1.391
                                                                                                     buffers, hold cells, repeaters in the
                                                                                                     north band, the spine and the bank
                                                                                                     channels, 8x buffers on wires over 300 um
@@ -68,14 +69,14 @@ Clock                      trunk over the partitions       Metal3 to TopMetal1  
 
 A layer range such as Metal2 to Metal4 includes the layers between. The
 feedthroughs run mostly on the vertical Metal2 and Metal4 (91% of the points'
-and 93% of the samples' wire in run 039) and turn on Metal3. Every other
+and 93% of the samples' wire in run 041) and turn on Metal3. Every other
 segment also takes Metal3, where it turns across the north band, a partition, a
 channel or a bank channel. The top obstructs Metal2 to Metal4 beside the
 partitions, so a top net crosses a partition only on Metal5 or TopMetal1. In
 the spine the router puts 7% of the samples' length on Metal5 and TopMetal1, so
-that segment names every signal layer of the top. The timed reset puts 14% of
-its 4,711 um on Metal5 and 2% on TopMetal1, and names every signal layer as
-well. The points' spine segment and the scan chains put 3% to 5% on Metal5 and
+that segment names every signal layer of the top. The timed reset puts 15% of
+its 3,951 um on TopMetal1 and 1% on Metal5, and names every signal layer as
+well. The points' spine segment and the scan chains put 3% to 6% on Metal5 and
 at most 1% on TopMetal1, and name Metal2 to Metal5. Elsewhere the layers
 outside the range carry 4% at most (TopMetal1 on the register bus).
 
@@ -121,50 +122,51 @@ over 300 um means that every buffer at the top whose net spans more than
 300 um (half the perimeter of its pins) drives at least as strongly as
 ``sg13g2_buf_8``.
 
-On run 039's routed top 13 of the 15 rows agree with the database, once the
-timed reset names Metal5, TopMetal1 and its buffer in the bank channels, and
-the register responses name no repeater at the top (their longest top net is
-668 um). Two rows miss a rule of the flow's own, which the table keeps rather
-than the exceptions:
+On run 041's routed top 14 of the 15 rows agree with the database. The
+register responses name no repeater at the top, since their longest top net is
+672 um. The ADC samples' spine segment misses three rules of the flow's own.
+The segment table keeps those rules, and the misses are these:
 
 =========================  ================================  ==============================================
-Segment                    Planned                           Measured in run 039
+Segment                    Planned                           Measured in run 041
 =========================  ================================  ==============================================
-ADC samples, station to    repeaters in the north band and   also 19 repeaters in the bank channels, at
-``u_row0``                 the spine                         most 13.7 um from the spine (``place39558``
-                                                             on ``net39557`` and 18 more)
-ADC samples, station to    at most 800 um between repeaters  1075.1 um (``net39842``)
+ADC samples, station to    at most 800 um between repeaters  804.6 um (``net47655``)
 ``u_row0``
 ADC samples, station to    8x buffers on wires over 300 um   three 4x buffers on wires of 382 to 385 um
-``u_row0``                                                   (``net46169``, ``net46170``, ``net46173``)
-Timed reset                repeaters in the spine            none, ``net38922`` runs from the bank
-                                                             channels to ``u_row0`` without a repeater
-Timed reset                at most 800 um between repeaters  1431.1 um (``net38922``)
+``u_row0``                                                   (``wire46178``, ``wire46179``, ``wire46182``)
+ADC samples, station to    repeaters in the north band and   also 19 repeaters in the bank channels, at
+``u_row0``                 the spine                         most 13.7 um from the spine (``place39558``
+                                                             and 18 more)
 =========================  ================================  ==============================================
 
-The 19 repeaters at the bank channels' mouths and the driver of ``net39842``
-(``place39843`` at the spine's west edge, which drives a partition input buffer
-of ``u_row0``) are in global placement's database already. The three 4x buffers
-come from the repair at the clock tree stage, which neither moves repeaters nor
-makes them 8x. The timed reset's ``net38922`` also feeds the reset of
-``g_bank[8].u_bank.write`` beside bank 8, so the flow's repairs count it among
-the banks' own nets, which they repair for slew and capacitance only, and its
-driver stays in the bank channels. That costs the reset its budget at
-``u_row3`` (see "At every copy"). These misses are for the top's flow to close.
+The 19 repeaters in the bank channels are on nets that only pass the bank
+field. The top's repair after global placement moves them to the spine's edge
+before it runs and again after, and the legalization of detailed placement
+then puts them back a few um inside the channels' mouths. ``net47655`` is
+driven by ``wire47656``, an ``sg13g2_buf_8`` in the north band that the repair
+at global route inserts, and after the legalization that follows that repair
+its wire reaches 4.6 um past the limit. The three 4x buffers come from the
+repair at the clock tree stage, which neither moves repeaters nor makes them
+8x. These misses are for the top's flow to close.
 
 The slack of a segment is the worst setup or recovery slack of any path
 through its pins, at the slow corner, in ``func`` (``shift`` for the scan
-chains), and the column gives run 039's figures. Segments of one bus share the
+chains), and the column gives run 041's figures. Segments of one bus share the
 figure of the bus's worst path. A partition input is represented by the first
 cells behind it and an output by the cell that drives it. The timed reset ends
 at the register that each partition puts on ``rst_n`` (see the design review,
 case 15), and its slack is the recovery check there. ``scan_en`` is held
 constant in both modes, so its own paths are buffered but not timed.
 
-In run 039 the ADC path through ``u_row0``'s strobe feedthrough
-(``adc_in_strobe[3]`` to ``adc_out_strobe[2]``) gives 2.271 ns to every ADC
-segment after the pins, the points have 3.997 ns, and the fit segment has
-1.373 ns, at the read data register ``u_fit_port.bank_data_q[467]``.
+In run 041 the ADC path through ``u_row0``'s strobe feedthrough
+(``adc_in_strobe[3]`` to ``adc_out_strobe[2]``) gives 2.252 ns to every ADC
+segment after the pins, the points have 4.003 ns, and the fit segment has
+1.391 ns, at the read data register ``u_fit_port.bank_data_q[286]``. The ADC
+segment from the pins has the least slack of the buses, 0.801 ns, on
+``adc_strobe`` to the enable of the sample gate
+(``u_adc_station.u_sample_gate.u_cell/GATE``). A hold cell (``hold48337``, an
+``sg13g2_dlygate4sd3_1``) stands on that path, and the top's own timing with
+its final parasitics gives it 0.739 ns.
 ``make check-bus-plan`` fails a segment whose slack is negative or more than
 0.10 ns below the column, and passes a larger figure.
 
@@ -199,17 +201,17 @@ release 1.1 from the arcs that the partition measures. The budget has no
 margin at row 3's north pins now; the margin is in each part's own figure.
 
 =============================  ==========================  ===========  ============
-Part                           Far end                     Budget (ns)  Run 039 (ns)
+Part                           Far end                     Budget (ns)  Run 041 (ns)
 =============================  ==========================  ===========  ============
-station clock to output        station outputs             0.800        0.983 *
-spine                          ``u_row0`` north pins       2.850        2.217
-arc through ``u_row0``         ``u_row0`` south pins       3.400        2.449
-channel                        ``u_row1`` north pins       3.400        2.495
-arc through ``u_row1``         ``u_row1`` south pins       3.950        2.739
-channel                        ``u_row2`` north pins       3.950        2.751
-arc through ``u_row2``         ``u_row2`` south pins       4.500        2.979
-channel                        ``u_row3`` north pins       4.500        3.021
-row 3's own slot               ``u_row3`` input registers  6.928        4.494
+station clock to output        station outputs             0.800        0.979 *
+spine                          ``u_row0`` north pins       2.850        2.199
+arc through ``u_row0``         ``u_row0`` south pins       3.400        2.531
+channel                        ``u_row1`` north pins       3.400        2.577
+arc through ``u_row1``         ``u_row1`` south pins       3.950        2.712
+channel                        ``u_row2`` north pins       3.950        2.726
+arc through ``u_row2``         ``u_row2`` south pins       4.500        3.012
+channel                        ``u_row3`` north pins       4.500        3.053
+row 3's own slot               ``u_row3`` input registers  6.928        4.351
 =============================  ==========================  ===========  ============
 
 A far end is read at every bit of the bus that crosses it, all slots
@@ -220,14 +222,14 @@ includes the channel below it. Station outputs are the outputs of the
 registers that drive the spine, and the input registers are read at their
 data pins with the flip-flop's setup time added.
 
-The column gives run 039's routed figures and marks a miss with ``*``. The
-station registers drive the first 800 um of the spine and settle 0.983 ns after
-their clock, against their 0.8 ns, the latest being a data bit of ``u_row0``'s
-own slot (``row_adc_data[87]``). The spine then takes 1.235 ns, so the samples
-reach ``u_row0``'s north pins at 2.217 ns, 0.63 ns inside the budget, and every
-far end after the station meets its own. The arcs take 0.23 to 0.24 ns each and
-the channels at most 0.05 ns, row 3's north pins see the samples at 3.021 ns,
-and its input registers at 4.494 ns with setup, 2.43 ns before the budget. The
+The column gives run 041's routed figures and marks a miss with ``*``. The
+station registers drive the first 800 um of the spine and settle 0.979 ns after
+their clock, against their 0.8 ns, the latest being a data bit of row 3's
+samples (``row_adc_data[617]``). The spine then takes 1.221 ns, so the samples reach
+``u_row0``'s north pins at 2.199 ns, 0.65 ns inside the budget, and every far
+end after the station meets its own. The arcs take 0.14 to 0.33 ns each and
+the channels at most 0.05 ns, row 3's north pins see the samples at 3.053 ns,
+and its input registers at 4.351 ns with setup, 2.58 ns before the budget. The
 miss at the station outputs is thus spent within the station's and the spine's
 2.85 ns together, and it stays open for the top's flow to close.
 
@@ -245,24 +247,24 @@ north band gets 1.95 ns, which leaves 0.9 ns to 6.928 ns for the wire in the
 north band and the register's setup.
 
 =============================  ==========================  ===========  ============
-Part                           Far end                     Budget (ns)  Run 039 (ns)
+Part                           Far end                     Budget (ns)  Run 041 (ns)
 =============================  ==========================  ===========  ============
 row 3's own slot               ``u_row3`` north pins       2.428        1.223
 channel                        ``u_row2`` south pins       2.428        1.287
-arc through ``u_row2``         ``u_row2`` north pins       2.978        1.650
-channel                        ``u_row1`` south pins       2.978        1.663
-arc through ``u_row1``         ``u_row1`` north pins       3.528        2.007
-channel                        ``u_row0`` south pins       3.528        2.026
-arc through ``u_row0``         ``u_row0`` north pins       4.078        2.386
-spine                          pair unit inputs            6.028        2.402
+arc through ``u_row2``         ``u_row2`` north pins       2.978        1.653
+channel                        ``u_row1`` south pins       2.978        1.666
+arc through ``u_row1``         ``u_row1`` north pins       3.528        2.011
+channel                        ``u_row0`` south pins       3.528        2.031
+arc through ``u_row0``         ``u_row0`` north pins       4.078        2.381
+spine                          pair unit inputs            6.028        2.395
 =============================  ==========================  ===========  ============
 
 Pair unit inputs are the first cells past the spine's repeaters on the nets
 from ``u_row0``'s point outputs.
 
-In run 039 row 3's points leave its north pins 1.223 ns after its clock,
-cross the three channels and arcs in 1.16 ns more, and reach the pair units
-at 2.402 ns, 3.6 ns inside their budget.
+In run 041 row 3's points leave its north pins 1.223 ns after its clock,
+cross the three channels and arcs in 1.15 ns more, and reach the pair units
+at 2.395 ns, 3.6 ns inside their budget.
 
 Partition budgets
 -----------------
@@ -348,7 +350,7 @@ that no path of ``clk`` reaches in ``func`` reads ``no arrival`` (an input) or
 ``not timed`` (an output) and passes, since the scan ports carry no test data
 in that mode.
 
-The table gives run 039's routed figures, in ns from each copy's own clock.
+The table gives run 041's routed figures, in ns from each copy's own clock.
 A copy's port that the top ties to a constant (unused slots, ``row_id``) or
 holds by case analysis (``scan_en``) reads ``constant``, an output that
 nothing uses reads ``unused``, and a miss is marked with ``*``.
@@ -356,46 +358,46 @@ nothing uses reads ``unused``, and a miss is marked with ``*``.
 ====================  ==========  ==========  ==========  ==========  ==========  ==========
 Ports                 Direction   Delay (ns)  u_row0      u_row1      u_row2      u_row3
 ====================  ==========  ==========  ==========  ==========  ==========  ==========
-``adc_in_*`` slot 0   in          4.500       2.001       2.269       2.469       2.863
-``adc_in_*`` slot 1   in          3.950       1.968       2.095       2.590       constant
-``adc_in_*`` slot 2   in          3.400       1.911       2.201       constant    constant
-``adc_in_*`` slot 3   in          2.850       2.007       constant    constant    constant
-``adc_out_*`` slot 0  out         2.428       1.868       1.939       1.883       constant
-``adc_out_*`` slot 1  out         2.978       2.101       2.115       constant    constant
-``adc_out_*`` slot 2  out         3.528       2.262       constant    constant    constant
-``pt_in_*`` slot 0    in          2.428       1.303       1.224       1.284       constant
-``pt_in_*`` slot 1    in          2.978       1.616       1.595       constant    constant
-``pt_in_*`` slot 2    in          3.528       1.973       constant    constant    constant
-``pt_out_*`` slot 0   out         4.500       0.509       0.809       1.122       1.421
-``pt_out_*`` slot 1   out         3.950       0.243       0.691       0.944       constant
-``pt_out_*`` slot 2   out         3.400       0.326       0.822       constant    constant
-``pt_out_*`` slot 3   out         2.850       0.350       constant    constant    constant
-``reg_in_*``          in          3.600       2.672       1.501       1.578       1.517
-``reg_out_*``         out         3.000       1.709       1.791       1.718       unused
-``reg_rdata_in_*``    in          3.000       1.515       1.432       1.497       constant
-``reg_rdata_out_*``   out         3.000       0.419       1.403       1.331       1.392
+``adc_in_*`` slot 0   in          4.500       1.933       2.326       2.535       2.872
+``adc_in_*`` slot 1   in          3.950       1.975       2.124       2.538       constant
+``adc_in_*`` slot 2   in          3.400       1.928       2.216       constant    constant
+``adc_in_*`` slot 3   in          2.850       1.953       constant    constant    constant
+``adc_out_*`` slot 0  out         2.428       1.857       1.938       1.886       constant
+``adc_out_*`` slot 1  out         2.978       2.088       2.117       constant    constant
+``adc_out_*`` slot 2  out         3.528       2.253       constant    constant    constant
+``pt_in_*`` slot 0    in          2.428       1.315       1.226       1.280       constant
+``pt_in_*`` slot 1    in          2.978       1.634       1.596       constant    constant
+``pt_in_*`` slot 2    in          3.528       1.987       constant    constant    constant
+``pt_out_*`` slot 0   out         4.500       0.541       0.840       1.154       1.414
+``pt_out_*`` slot 1   out         3.950       0.278       0.696       1.027       constant
+``pt_out_*`` slot 2   out         3.400       0.325       0.886       constant    constant
+``pt_out_*`` slot 3   out         2.850       0.393       constant    constant    constant
+``reg_in_*``          in          3.600       2.695       1.488       1.576       1.522
+``reg_out_*``         out         3.000       1.696       1.788       1.717       unused
+``reg_rdata_in_*``    in          3.000       1.524       1.433       1.493       constant
+``reg_rdata_out_*``   out         3.000       0.429       1.419       1.330       1.386
 ``row_id``            in          3.000       constant    constant    constant    constant
-``rst_n``             in          3.900       2.608       3.048       3.580       4.057 *
-``rst_thru_n``        out         2.228       2.148       1.674       1.128       unused
+``rst_n``             in          3.900       2.422       2.838       3.370       3.846
+``rst_thru_n``        out         2.228       2.142       1.677       1.132       unused
 ``scan_en``           in          3.571       constant    constant    constant    constant
 ``scan_en_thru``      out         2.557       constant    constant    constant    constant
-``scan_in``           in          2.857       1.565       1.492       1.553       1.617
-``scan_out``          out         2.857       0.358       1.084       0.995       1.038
-``scan_ret_in``       in          3.571       1.475       1.877       2.376       2.811
-``scan_ret_out``      out         2.557       1.802       1.380       0.890       0.465
+``scan_in``           in          2.857       1.576       1.493       1.549       1.601
+``scan_out``          out         2.857       0.391       1.090       0.993       1.032
+``scan_ret_in``       in          3.571       1.512       1.780       2.206       2.566
+``scan_ret_out``      out         2.557       1.809       1.395       0.906       0.479
 ====================  ==========  ==========  ==========  ==========  ==========  ==========
 
-In run 039 every port meets its delay in every copy except ``rst_n`` at
-``u_row3``, which arrives at 4.057 ns against 3.9 ns, after the spine and three
-arcs. The reset net ``net38922`` is driven by ``place38923``, an
-``sg13g2_buf_8`` at (1199.0, 2857.7) um in the bank channels, which stands
-there because the same net also feeds the reset pin of
-``g_bank[8].u_bank.write`` beside bank 8. From that driver the net runs
-1,431 um to ``partition_input_75545819``, the buffer in front of
-``u_row0/rst_n`` at (1016.2, 1610.3) um, with no repeater in the spine. The reset therefore reaches
-``u_row0`` at 2.608 ns, and each arc with its channel adds 0.44 to 0.53 ns. The
-tightest port that passes is ``rst_thru_n`` of ``u_row0`` (2.148 ns against
-2.228 ns).
+In run 041 every port meets its delay at every copy. The timed reset leaves
+the reset gate ``_40961_`` in the north band and passes
+``partition_branch_142164`` (an ``sg13g2_buf_8`` at (1114.8, 3419.0) um in the
+north band) and two ``sg13g2_buf_8`` in the spine (``wire42172`` and
+``wire42171``) on its way to ``partition_input_75545842``, the buffer in front
+of ``u_row0/rst_n``. No cell of the segment stands in the bank channels, and
+its longest top wire is 726 um (``net42170``). The reset reaches ``u_row0`` at
+2.422 ns, ``u_row1`` at 2.838 ns, ``u_row2`` at 3.370 ns and ``u_row3`` at
+3.846 ns, so each arc with its channel adds 0.42 to 0.53 ns. The tightest
+ports are ``rst_n`` at ``u_row3``, 0.054 ns inside its 3.9 ns, and
+``rst_thru_n`` of ``u_row0`` (2.142 ns against 2.228 ns).
 
 
 Pin window
