@@ -329,10 +329,10 @@ mean, by the larger of its differences at slow and at fast. The hand-off's SDC
 files name that clock pin as the reference pin of every port delay. The chip's
 tree must therefore deliver ``clk`` to the block's pin earlier than to the ADC
 bank and the fit unit by that register's insertion delay, or the budgets below
-move by the difference. On the layout of ``main`` (run 039) that register is
-``u_pair.point_data[6]``, whose clock arrives 3.346 ns after the block's
-``clk`` pin at slow and 1.481 ns at fast, and the ``sc_clk`` reference is
-``cfg_rdata[15]`` at 0.520 and 0.215 ns. Release 1.0's figure was not
+move by the difference. On the layout of ``main`` (run 041) that register is
+``reg_wdata[7]``, whose clock arrives 3.331 ns after the block's ``clk`` pin
+at slow and 1.465 ns at fast, and the ``sc_clk`` reference is
+``cfg_rdata[15]`` at 0.519 and 0.215 ns. Release 1.0's figure was not
 recorded, so for that release it must be read at the reference pin from the
 handed-over netlist and SPEF.
 Every input is modelled as driven by ``sg13g2_buf_4`` and every output loads

@@ -19,16 +19,16 @@ spb_top,bench_clusters_per_lane_bin,3
 spb_top,bench_fit_latency_contended_cycles,8
 spb_top,bench_fit_latency_cycles,5
 spb_top,bench_write_latency_cycles,30
-spb_top,cell_area_um2,850714
+spb_top,cell_area_um2,851155
 spb_top,core_area_um2,5.39915e+06
 spb_top,die_area_um2,5.44675e+06
 spb_top,excepted_endpoints,169
 spb_top,exceptions,16
-spb_top,hold_slack_ns,0.053147
+spb_top,hold_slack_ns,0.072071
 spb_top,max_delays_ns,32.142
 spb_top,period_ns,7.142
-spb_top,power_mw,109.987
-spb_top,setup_slack_ns,0.195025
+spb_top,power_mw,110.014
+spb_top,setup_slack_ns,0.122467
 spb_top,synth_cells,26962
 spb_top,timed_endpoints,28416
-spb_top,wire_length_um,5.17248e+06
+spb_top,wire_length_um,5.15392e+06
