@@ -62,7 +62,8 @@ Sign-off and checks
 
 The worst port register is now the ADC station's, 0.428 ns before the mean
 (the clock check's figure ``port_skew_ns``). ``signoff run --release`` in the
-run's checkout after ``make signoff`` gave RELEASE_FIXME.
+run's checkout after ``make signoff`` passed on both levels
+(``SIGNOFF PASS spb_row: 29 passed``, ``SIGNOFF PASS spb_top: 31 passed``).
 
 ======================================  ============  ============
 Own check                               Run 039       Run 041

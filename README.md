@@ -15,22 +15,26 @@ from a clean clone of that commit with an empty build folder, gives
 in it, and `signoff run --release` in that run's checkout passes on both
 levels.
 
-The layout of `main` is run 039, from a clean clone with an empty build
-folder: every stage's inputs are those of commit `d7e46e1`, at which its
-`make signoff THREADS=8` ran (its record says which stage ran at which
-commit). Beside release 1.0 it has the fit port's repair (a fit request
-returns the event that was the oldest unreleased one at its take edge, a
-released buffer's counts are cleared before the next event in it can be
-read, and the conflict test uses the fit port's own copy of the write
-enables) and the flow of the work towards release 1.1, which is not named:
-spare cells at both levels, shared tie cells, scan chains ordered by clock
-group, the bus plan as budgets with its layout comparison, and the spine's
-repeaters every 800 um. It gives `SIGNOFF PASS spb_row: 28 passed` and
-`SIGNOFF PASS spb_top: 30 passed` (setup +0.195 ns, hold +0.053 ns), and
-every own check passes in it but the bus plan (see "Status"). The figures
-below are run 039's unless a row names another run.
+The layout of `main` is run 041. Its top up to detailed routing is run
+040's, from a clean clone of commit `2446c54` with the partition and the
+top's synthesis carried over from run 039 under the same content keys, and
+run 041 ran the top's ECO stage and finals again on run 040's routed
+database at `218d545`, at which its `make signoff THREADS=8` ran (the
+records say which stage ran at which commit). Beside release 1.0 it has
+the fit port's repair (a fit request returns the event that was the oldest
+unreleased one at its take edge, a released buffer's counts are cleared
+before the next event in it can be read, and the conflict test uses the fit
+port's own copy of the write enables) and the flow of the work towards
+release 1.1, which is not named: spare cells at both levels, shared tie
+cells, scan chains ordered by clock group, the bus plan as budgets with its
+layout comparison, the spine's repeaters every 800 um, partition nets that
+take their repeaters in the spine, and an ECO that moves port registers on
+late clock trees to the registers' tree. It gives `SIGNOFF PASS spb_row: 28
+passed` and `SIGNOFF PASS spb_top: 30 passed` (setup +0.122 ns, hold
++0.072 ns), and every own check passes in it but the bus plan (see
+"Status"). The figures below are run 041's unless a row names another run.
 
-The picture shows the routed top of run 039 (the standard cells are too
+The picture shows the routed top of run 041 (the standard cells are too
 small to show at this scale): the north band, the 16 banks on both flanks of
 the bus spine, and the four row partitions. It is made by
 `flow/top_picture.tcl` with `IMAGE_WIDTH=320` from the final database.
@@ -38,45 +42,45 @@ the bus spine, and the four row partitions. It is made by
 ## Targets and measured results
 
 Figures come from the runs named, each made at the commit that its record in
-`runs/` names (run 039 at `d7e46e1`, run 032 at `d3c9e7a`). "Sign-off" means the `signoff` command's own measurement. Figures
+`runs/` names (run 041 at `218d545`, run 040 at `2446c54`, run 032 at `d3c9e7a`). "Sign-off" means the `signoff` command's own measurement. Figures
 marked as estimates rest on the partition's abstract and timing views at the
 top. The kit gives the SRAM's Liberty at the slow, typical and fast corners, so
 no figure rests on a typical-only memory model.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Main clock, setup at slow, `spb_row` | 7.142 ns, slack >= 0 | +0.148 ns in `func` and in `shift` | sign-off, run 039 |
-| Hold at fast and slow, `spb_row` | slack >= 0 | +0.011 ns (worst of all hold items, modes and corners) | sign-off, run 039 |
-| Main clock, setup at slow, `spb_top` | 7.142 ns, slack >= 0 | +0.195 ns (worst of both modes); +0.012 ns on the flow's own extraction (final report and flat timing) | sign-off and flow, run 039 |
-| Hold, `spb_top` | slack >= 0 | +0.053 ns (worst of both modes and all corners); +0.014 ns at fast on the flow's own extraction | sign-off and flow, run 039 |
-| Slew and capacitance, `spb_top` | Liberty, SDC and SRAM pin limits | met | sign-off, run 039 |
-| Power, `spb_top` with four partitions | no limit | 110.0 mW (an estimate: each partition counts with the 14.6 mW of its own sign-off run, and glitch power is left out) | sign-off, run 039 |
+| Main clock, setup at slow, `spb_row` | 7.142 ns, slack >= 0 | +0.148 ns in `func` and in `shift` | sign-off, run 041 |
+| Hold at fast and slow, `spb_row` | slack >= 0 | +0.011 ns (worst of all hold items, modes and corners) | sign-off, run 041 |
+| Main clock, setup at slow, `spb_top` | 7.142 ns, slack >= 0 | +0.122 ns (worst of both modes); +0.062 ns on the flow's own extraction (final report and flat timing) | sign-off and flow, run 041 |
+| Hold, `spb_top` | slack >= 0 | +0.072 ns (worst of both modes and all corners); +0.049 ns at fast on the flow's own extraction | sign-off and flow, run 041 |
+| Slew and capacitance, `spb_top` | Liberty, SDC and SRAM pin limits | met | sign-off, run 041 |
+| Power, `spb_top` with four partitions | no limit | 110.0 mW (an estimate: each partition counts with the 14.6 mW of its own sign-off run, and glitch power is left out) | sign-off, run 041 |
 | Clock pins of the four partitions | balanced | within 0.051 ns at slow (0.630 ns in run 016) | flow, run 019 |
-| Flat timing across both levels | slack >= 0 in every mode and corner | `func` and `shift`, slow and fast: pass (setup +0.012 ns at `func` slow, hold +0.014 ns at fast and +0.076 ns at slow) | `check-flat-timing`, run 039 |
-| Write latency | at most 37 cycles | 30 cycles (RTL) | bench `workload`, sign-off run 039 |
-| Fit read latency, no contention | at most 5 cycles | 5 cycles (RTL); 8 contended | bench `workload`, sign-off run 039 |
-| Clusters per lane and bin | at least 3 | 3.0 (RTL) | bench `workload`, sign-off run 039 |
-| Latencies on the assembled netlist | as above | 30, 5 and 8 cycles, 3.0 clusters | `check-assembled-bench`, run 039 |
-| Outline, `spb_top` | at most 5,460,000 um2, 1:2.3, north short | 1,538.88 x 3,539.43 um, 5,446,750 um2 (1:2.300) | sign-off and `check-plan-final`, run 039 |
-| Outline, `spb_row` | at most 575,000 um2 | 1,529.28 x 374.22 um, 572,287 um2 | sign-off, run 039 |
-| Utilization, partition | 54% | 54.01% routed, **over by 0.01 points** (within the plan check's 2 points) | `check-plan-final`, run 039 |
-| Utilization, top (cells and banks outside the partitions) | 52% (within 2 points) | 52.81% routed | `check-plan-final`, run 039 |
-| Channels between partitions | at most 30 um | 26.46 um | `check-plan-final`, run 039 |
+| Flat timing across both levels | slack >= 0 in every mode and corner | `func` and `shift`, slow and fast: pass (setup +0.062 ns at `func` slow, hold +0.049 ns at fast and +0.120 ns at slow) | `check-flat-timing`, run 041 |
+| Write latency | at most 37 cycles | 30 cycles (RTL) | bench `workload`, sign-off run 041 |
+| Fit read latency, no contention | at most 5 cycles | 5 cycles (RTL); 8 contended | bench `workload`, sign-off run 041 |
+| Clusters per lane and bin | at least 3 | 3.0 (RTL) | bench `workload`, sign-off run 041 |
+| Latencies on the assembled netlist | as above | 30, 5 and 8 cycles, 3.0 clusters | `check-assembled-bench`, run 041 |
+| Outline, `spb_top` | at most 5,460,000 um2, 1:2.3, north short | 1,538.88 x 3,539.43 um, 5,446,750 um2 (1:2.300) | sign-off and `check-plan-final`, run 041 |
+| Outline, `spb_row` | at most 575,000 um2 | 1,529.28 x 374.22 um, 572,287 um2 | sign-off, run 041 |
+| Utilization, partition | 54% | 54.01% routed, **over by 0.01 points** (within the plan check's 2 points) | `check-plan-final`, run 041 |
+| Utilization, top (cells and banks outside the partitions) | 52% (within 2 points) | 52.83% routed | `check-plan-final`, run 041 |
+| Channels between partitions | at most 30 um | 26.46 um | `check-plan-final`, run 041 |
 | Bank channel mouths | nets within the usable tracks | at most 0.93 of the usable tracks (W0, 372 nets against 400) on run 030's placement | `check-track-budget` on the placed top, run 030 |
-| Global-route overflow, `spb_top` | none before detailed routing, setup within 2% | **miss**: -0.024 ns and TNS -0.033 ns (within 2%), but one gcell of overflow (8 nets through one free track at the west edge of bank 8) after the last incremental route; detailed routing ended clean | flow, run 039 |
-| Routing layers, partition | Metal1 to Metal4 | Metal1 to Metal4, supply pins on TopMetal1 | sign-off, run 039 |
-| Static IR drop, partition | 1% (of the 3% split) | 0.058% | `check-ir-budget` and sign-off, run 039 |
-| Static IR drop, top | 2% | 0.221% own drop (VDD); both levels 0.200% | `check-ir-budget` and sign-off `ir`, run 039 |
-| Grid current density | LEF DC limits | partition 13.50%; top 38.46% of the limit | `check-grid-current`, run 039 |
-| Bus plan against the routed top | every segment as planned, every budget met | **miss**: 13 of 15 segments agree; ADC samples and the timed reset break the flow's repeater rules (1,075.1 and 1,431.1 um between repeaters against 800 um, no repeater in the spine on the reset, three 4x buffers, 19 repeaters at the bank channels' mouths); the station's clock to output 0.983 ns against 0.8 ns; `rst_n` at `u_row3` 4.057 ns against the partition's 3.9 ns; every other part of both cycles and every other port of every copy within budget | `check-bus-plan` on run 039's finals with the plan's table of `78c5515` |
-| Tie nets | within the tie cell's `max_capacitance` (300 fF at slow) | `spb_top` 2,092 nets, worst 296.0 fF; `spb_row` 456 nets, worst 59.9 fF | `check-tie-load`, run 039 |
-| Scan shift, four-state reset | pass | pass on both levels, 4 chains | own checks, run 039 |
-| DRC, LVS, antennas, `spb_row` | no marker | none | sign-off, run 039 |
-| DRC, LVS, antennas, `spb_top` | no marker | none (partition and banks as black boxes) | sign-off, run 039 |
-| Cells, `spb_row` | 36,000 planned | 21,097 synthesized, 22,879 placed | sign-off, run 039 |
-| Cells, `spb_top` own logic | 30,000 planned | 26,962 synthesized; 48,214 routed (4,948 antenna diodes) | sign-off and flow, run 039 |
-| Coverage and mutants, `spb_row` | 90% lines and branches; 85% and 70% mutants | 100% lines and branches; mutants pass | sign-off, run 039 |
-| Coverage and mutants, `spb_top` | as above | 100% lines and branches; mutants pass | sign-off, run 039 |
+| Global-route overflow, `spb_top` | none before detailed routing, setup within 2% | **miss**: no overflow, but -0.162 ns and TNS -0.402 ns, 0.019 ns past 2% of the period, on a path of the pairing unit; detailed routing ended clean (run 039: -0.024 ns within 2%, with one gcell of overflow) | flow, run 040 |
+| Routing layers, partition | Metal1 to Metal4 | Metal1 to Metal4, supply pins on TopMetal1 | sign-off, run 041 |
+| Static IR drop, partition | 1% (of the 3% split) | 0.058% | `check-ir-budget` and sign-off, run 041 |
+| Static IR drop, top | 2% | 0.226% own drop (VDD); both levels 0.187% | `check-ir-budget` and sign-off `ir`, run 041 |
+| Grid current density | LEF DC limits | partition 13.50%; top 39.54% of the limit | `check-grid-current`, run 041 |
+| Bus plan against the routed top | every segment as planned, every budget met | **miss**: 14 of 15 segments agree; the ADC samples' spine breaks the flow's repeater rules (one wire 804.6 um from its driver against 800 um, three 4x buffers, 19 repeaters at the bank channels' mouths); the station's clock to output 0.979 ns against 0.8 ns; every other part of both cycles and every port of every copy within budget (`rst_n` at `u_row3` 3.846 ns against 3.9 ns) | `check-bus-plan` on run 041's finals with the plan's table of `66e9964` |
+| Tie nets | within the tie cell's `max_capacitance` (300 fF at slow) | `spb_top` 2,092 nets, worst 296.0 fF; `spb_row` 456 nets, worst 59.9 fF | `check-tie-load`, run 041 |
+| Scan shift, four-state reset | pass | pass on both levels, 4 chains | own checks, run 041 |
+| DRC, LVS, antennas, `spb_row` | no marker | none | sign-off, run 041 |
+| DRC, LVS, antennas, `spb_top` | no marker | none (partition and banks as black boxes) | sign-off, run 041 |
+| Cells, `spb_row` | 36,000 planned | 21,097 synthesized, 22,879 placed | sign-off, run 041 |
+| Cells, `spb_top` own logic | 30,000 planned | 26,962 synthesized; 48,199 routed (4,896 antenna diodes) | sign-off and flow, run 041 |
+| Coverage and mutants, `spb_row` | 90% lines and branches; 85% and 70% mutants | 100% lines and branches; mutants pass | sign-off, run 041 |
+| Coverage and mutants, `spb_top` | as above | 100% lines and branches; mutants pass | sign-off, run 041 |
 
 `LANES` is 2 (run 001).
 
@@ -95,10 +99,23 @@ trials, in which count reads of that next event start on the first edge at
 which it is the oldest unreleased one. The release trials fail on the RTL
 before the repair (`tests/cases/bench_request_after_release.patch`), and the
 new event trials fail with the clear timed from the new event's strobe
-(`tests/cases/bench_new_event_stale_counts.patch`). Run 039 laid out this
-RTL from synthesis on. Its only ECO is the flow's own stage
-(`flow/top_eco.tcl` at `01a136b`), and no separate ECO script or metal
-change exists for it or for any earlier layout of `main`.
+(`tests/cases/bench_new_event_stale_counts.patch`). Run 040 laid out this
+RTL from run 039's synthesis, whose content key it shares, and run 041 ran
+its ECO stage again. The only ECO is the flow's
+own stage (`flow/top_eco.tcl` at `218d545`), and no separate ECO script or
+metal change exists for it or for any earlier layout of `main`.
+
+Two rules of the top's flow hold the partitions' budgets. The repair after
+global placement keeps every net that reaches a partition input out of the
+banks' own nets (`2446c54`). It moves the repeaters of passing nets into the
+spine before it repairs as well as after, and gives a partition net that also
+feeds a cell beside the banks a buffer of its own in the spine, so the timed
+reset to the partitions has its repeaters in the north band and the spine and
+reaches `u_row3` at 3.846 ns against the 3.9 ns that `spb_row` is signed off
+with. The ECO moves every port register whose clock comes more than 0.4 ns
+after the mean arrival onto the registers' tree (`218d545`), which keeps
+`g_bank[15].u_bank.write`, the last flip-flop before `scan_out[2]`, within
+the sign-off's 0.5 ns.
 
 Closed:
 - the specification, interface (with the outcome of every case where requests
@@ -109,24 +126,28 @@ Closed:
   the RTL with every FIGURE goal met and 100% line and branch coverage;
 - release 1.0 (`d3c9e7a`, run 032): both levels and every own check pass in
   one clean `make signoff`, also with `--release`;
-- the layout of `main` (run 039): both levels pass the sign-off command, and
+- the layout of `main` (run 041): both levels pass the sign-off command, and
   flat timing of both levels in `func` and `shift` at slow and fast, the
   assembled bench (30, 5 and 8 cycles, 3.0 clusters), scan shift through every
   chain of both levels, four-state reset, the tie check, grid current, IR
   budget, plan-final of both levels and the hand-off pass, and `signoff run
   --release` in the run's checkout passes on both levels (29 and 31 passed);
-  the top took two ECO rounds, and its flow from synthesis to GDS took about
-  2 h at `THREADS=8` (run 039's record);
+  the top took two ECO rounds; its flow from global placement to GDS took
+  2 h 4 min at `THREADS=8` (run 040) and the ECO stage and finals again
+  1 h 8 min (run 041);
 - the top's repair on the routed database is a scripted ECO stage
   (`flow/top_eco.tcl`) of up to three rounds. Its rounds after the first also
   take every driver within 3% of its capacitance limit, it puts three delay
   cells before `scan_out[0]` for shift-mode hold, and it moves every port
-  register of the pairing unit's early clock groups onto the register tree;
+  register of the pairing unit's early clock groups, and every port register
+  whose clock comes more than 0.4 ns after the mean, onto the register tree;
 - spare cells at both levels (`flow/spares.tcl`) with a spare map per level
   in the hand-off set; tie cells shared within their limit at both levels
   (`check-tie-load`); scan chains that enter each clock group once, through a
   lock-up latch; the spine's repeaters every 800 um with 8x buffers on nets
-  over 300 um; the top's port budgets from the register nearest the mean
+  over 300 um; partition nets that take their repeaters in the spine, never
+  counted among the banks' own, so that every port of every copy meets the
+  partition's delays; the top's port budgets from the register nearest the mean
   clock arrival;
 - `make handoff` inside `make signoff`: for each level its GDS (the top's also
   merged with the partition's and the banks' layouts), LEF, Liberty at slow,
@@ -134,40 +155,45 @@ Closed:
   SDC of `func` and `shift` and the spare map, in `build/handoff/`.
 
 Open:
-- the bus plan (`check-bus-plan` on run 039): the station registers, which
-  drive the first 800 um of the spine, settle 0.983 ns after their clock
+- the bus plan (`check-bus-plan` on run 041): the station registers, which
+  drive the first 800 um of the spine, settle 0.979 ns after their clock
   against their 0.8 ns (station and spine together reach `u_row0` at
-  2.217 ns against 2.85 ns). The timed reset reaches `u_row3` at 4.057 ns
-  against the 3.9 ns that `spb_row` is signed off with (flat timing of the
-  reset passes), because its net to the partitions also feeds a register
-  beside bank 8, so the repairs keep its driver in the bank channels and
-  give it no repeater in the spine (1,431.1 um). The ADC samples break the
-  flow's repeater rules with 1,075.1 um between repeaters, three 4x buffers
-  on spine wires over 300 um from the repair at the clock tree stage, and 19
-  repeaters at the bank channels' mouths. `make signoff` fails
-  `check-bus-plan` on these, and `signoff/pending` lists them;
-- the rule for starting detailed routing: run 039 ends global route at
-  -0.024 ns (TNS -0.033 ns), within 2% of the period, but with one gcell of
-  overflow, where the incremental route after the repair sends 8 nets
-  through one free track at the west edge of bank 8 (run 038 had 20 there at
-  +0.006 ns; `signoff/pending`, with the three earlier attempts);
+  2.199 ns against 2.85 ns). The ADC samples' spine breaks the flow's
+  repeater rules with one wire 804.6 um from its driver after legalization,
+  three 4x buffers on spine wires over 300 um from the repair at the clock
+  tree stage, and 19 repeaters at the bank channels' mouths, which the
+  repair moves to the spine's edge and detailed placement puts back a few um
+  inside the channels. `make signoff` fails `check-bus-plan` on these, and
+  `signoff/pending` lists them;
+- the rule for starting detailed routing: run 040 ends global route with no
+  overflow but at -0.162 ns (TNS -0.402 ns), 0.019 ns past 2% of the period,
+  on a path of the pairing unit that the last repairs leave as it is; run
+  039 ended at -0.024 ns with one gcell of overflow at the west edge of bank
+  8 (`signoff/pending`, with the three earlier attempts);
 - the partition at 54.01% routed against the floorplan's 54%, since the
   repair nearly doubles the feedthrough buffers' area at 0.55 ns an arc;
-- thin margins on the flow's own extraction: flat timing gives +0.012 ns of
-  setup and +0.014 ns of hold at fast, against release 1.0's +0.061 ns and
-  +0.051 ns, with 1,239 hold buffers at the tree (937 in run 038, against the
-  aim of about 430);
+- 1,239 hold buffers at the tree against the aim of about 430 (937 in run
+  038); flat timing gives +0.062 ns of setup and +0.049 ns of hold at fast,
+  close to release 1.0's +0.061 ns and +0.051 ns;
+- the ADC station's registers come up to 0.43 ns before the mean clock
+  arrival, against the sign-off's 0.5 ns for port registers (port skew
+  0.428 ns), and the ECO has no rule for early port registers outside the
+  pairing unit's groups;
+- the split of a partition net in the repair after global placement needs a
+  driving cell, so a partition net driven straight from a top port with a
+  load beside the banks would stop the flow (no such net exists now);
 - the ECO's search for early port registers finds them also by name, so a
   register that an earlier round already moved onto the register tree can be
   moved to the leaf it is on, which routes that clock net again for nothing
-  (run 038's second round, `u_pair.b_select[31]`; run 039 found none to move);
+  (run 038's second round, `u_pair.b_select[31]`; runs 039 to 041 found none
+  to move);
 - `share_ties` gives one tie net of the partition nine pins, one over the
   kit's fanout of 8 (the tie check sums capacitance and passes, 59.9 fF, and
   the sign-off's electrical items pass on it); the cause is not yet found;
 - release 1.1 is not named.
 
 Figures in this README come from the runs named in the table, at the commit
-that each run's record names. Runs 017 to 039 were made with `THREADS=8`, the
+that each run's record names. Runs 017 to 041 were made with `THREADS=8`, the
 count that `make signoff` uses unless told otherwise. Earlier runs are
 described in `runs/`. CI passed on a clean clone of the final commit with an
 empty HOME.
