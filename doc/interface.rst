@@ -363,6 +363,10 @@ is idle.
        third in the other
    * - First register request after ``sc_rst_n``
      - ``reset_sc``, raised in the first ``sc_clk`` cycle after each cut
+   * - ``rst_n`` after each edge of a stored bin, from its strobe to two
+       edges past its last write
+     - ``reset_clk``, with points without a partner in every pair unit;
+       ``UNMATCHED`` reads 0 after each reset
 
 No run checks that the banks keep their contents through ``rst_n``, or an
 access that the ``clk`` side had already acknowledged when ``rst_n`` fell.

@@ -1455,6 +1455,61 @@ module spb_tb;
     cut_finished = 1'b1;
   endtask
 
+  // Three maxima in rows 0 to 2, each with no point of the next row in its
+  // column or the two beside it: rows 0 and 2 in columns 0, 2 and 4, row 1 in
+  // columns 11, 13 and 15, row 3 empty. Each pair unit then has three points
+  // without a partner, and a stored bin adds 9 to UNMATCHED.
+  localparam int UNPAIRED_PER_BIN = 9;
+
+  function automatic logic [735:0] unpaired_bin();
+    logic [735:0] word;
+    word = '0;
+    for (int pad = 1; pad <= 5; pad += 2) begin
+      word[180*0 + 10*pad +: 10] = 10'd500;
+      word[180*2 + 10*pad +: 10] = 10'd500;
+      word[180*1 + 10*(pad + 11) +: 10] = 10'd500;
+    end
+    return word;
+  endfunction
+
+  // rst_n falls after each edge from the first after a stored bin's strobe to
+  // two past its last write, and so at the edges where the pair units' counts
+  // of points without a partner are on their way to UNMATCHED. The reset must
+  // clear them with the counter: UNMATCHED reads 0 after every cut. The same
+  // bin without a reset then shows that it counts.
+  task automatic clk_reset_pairing_edges();
+    int strobe_edge;
+    logic [15:0] value;
+    phase = "rst_n after each edge of a bin with points without a partner";
+    for (int cut = 1; cut <= last_write + 2; cut++) begin
+      @(negedge clk);
+      strobe_edge = next_edge();
+      put_bin(unpaired_bin(), 1'b1);
+      repeat (cut - 1) @(posedge clk);
+      clk_reset_assert();
+      if (edge_count != strobe_edge + cut) begin
+        fail($sformatf("rst_n fell after edge %0d, not %0d", edge_count - strobe_edge, cut));
+      end
+      repeat (4) @(posedge clk);
+      clk_reset_release();
+      cfg_read(12'h010, value);
+      if (value !== 16'h0000) begin
+        fail($sformatf("UNMATCHED reads %0d after rst_n fell %0d edges after a stored bin's strobe, expected 0",
+                       value, cut));
+      end
+    end
+
+    phase = "a bin with points without a partner, no reset";
+    @(negedge clk);
+    strobe_edge = next_edge();
+    put_bin(unpaired_bin(), 1'b1);
+    while (next_edge() <= strobe_edge + last_write) @(negedge clk);
+    cfg_check(12'h010, 16'(UNPAIRED_PER_BIN));
+    clk_reset_assert();
+    repeat (4) @(posedge clk);
+    clk_reset_release();
+  endtask
+
   // Reset of the clk domain cut into a register access and ADC traffic.
   // Number 0 comes after an odd count of accesses, writes the cut access and
   // holds an offered event. Number 1 comes after an even count and reads.
@@ -1766,6 +1821,7 @@ module spb_tb;
       register_test();
       counter_sweeps();
     end else if (test_name == "reset_clk") begin
+      clk_reset_pairing_edges();
       clk_reset_phase(0);
       clk_reset_phase(1);
     end
