@@ -98,7 +98,7 @@ module pair_tag_empty (
     .tag_bin            (tag_bin),
     .count_clear        (),
     .count_clear_buffer (),
-    .read_buffer        (),
+    .take_buffer        (),
     .dropped_event      (),
     .discarded_bin      (),
     .status             ()
