@@ -117,7 +117,7 @@ plan-check-selftest: $(ROW_DIR)/global_place.odb
 	@echo "plan check failed on the bad input, as it must"
 
 # CI: model, function checks, the row through global placement with its checks,
-# early sign-off of both levels
+# early sign-off of both levels, four-state reset and the proofs of the surviving mutants
 SIGNOFF_OUT := $(BUILD)/signoff
 .PHONY: ci print-ci-steps four-state-ci model-check function-row function-top early-row early-top plan-row plan-check-selftest
 
@@ -142,7 +142,7 @@ four-state-ci: $(ROW_DIR)/synth.v $(TOP_DIR)/synth.v
 	$(MAKE) check-four-state FOUR_STATE_VIEW=synth
 	$(MAKE) selftest-four-state
 
-CI_STEPS := model-check function-top function-row ci-row plan-row plan-check-selftest early-row early-top four-state-ci
+CI_STEPS := model-check function-top function-row ci-row plan-row plan-check-selftest early-row early-top four-state-ci check-mutant-proofs
 
 ci: $(CI_STEPS)
 

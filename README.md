@@ -204,8 +204,10 @@ The test command is `make ci`. It runs the reference model's self-check, the
 sign-off command's lock, design, bench and mutant checks on both levels, the
 row partition's flow through global placement with its constraint and plan
 checks (each plan check also shown to fail on a bad input), `signoff run
---early` on both levels, and the four-state simulation on the RTL and the
-synthesized netlists. `.ci/run` installs what it needs and calls it.
+--early` on both levels, the four-state simulation on the RTL and the
+synthesized netlists, and the proofs that the mutants which the bench leaves
+alive change no output (`make check-mutant-proofs`, each proof also shown to
+fail on a bad input). `.ci/run` installs what it needs and calls it.
 
 | Target | What it does |
 |---|---|
@@ -215,6 +217,7 @@ synthesized netlists. `.ci/run` installs what it needs and calls it.
 | `make signoff` | both levels from a clean checkout to GDS, both sign-off runs and every check below; a failing step does not stop the rest |
 | `make handoff` | GDS, LEF, Liberty, netlists, SPEF and SDC of both levels in `build/handoff/` |
 | `make ci` | the CI checks above |
+| `make check-mutant-proofs` | proofs that the mutants the bench leaves alive (99 and 110 of `spb_top`'s draw, 25 of `spb_row`'s) change no output under the specified inputs, and that each proof fails on its bad input |
 | `make check-four-state`, `check-scan-shift`, `check-flat-timing` | four-state reset, scan shift through every chain, flat timing of both levels |
 | `make check-assembled-bench` | the testbench on the top's final netlist with the routed row in its four places, with both latency figures |
 | `make check-grid-current`, `check-ir-budget`, `check-plan-final` | DC current density of the grid, IR drop per level and in all, utilization, channels, aspect and the top's pins against the pin specification (`GRID_LEVEL=spb_row` or `spb_top`) |
