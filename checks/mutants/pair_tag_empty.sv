@@ -22,29 +22,14 @@ module pair_tag_empty (
   `define STROBE_GAP 14
 `endif
 
-  // clk toggles at every step of the global clock
-  logic clk = 1'b0;
+  logic clk;
 
-  always @($global_clock) begin
-    clk <= !clk;
-  end
-
-  // input rules
-  logic [4:0] since_strobe = 5'd31;
-
-  always_ff @(posedge clk) begin
-    if (adc_strobe) begin
-      since_strobe <= 5'd1;
-    end else if (since_strobe != 5'd31) begin
-      since_strobe <= since_strobe + 5'd1;
-    end
-  end
+  proof_strobes #(.GAP(`STROBE_GAP)) u_strobes (
+    .strobe (adc_strobe),
+    .clk    (clk)
+  );
 
   initial assume (!rst_n && !scan_en);
-
-  always @* begin
-    assume (!adc_strobe || since_strobe >= `STROBE_GAP);
-  end
 
   // the top's logic between the pins and u_pair
   logic         rst_sync_n;

@@ -26,30 +26,19 @@ module row_lane_column (
   `define STROBE_GAP 14
 `endif
 
-  // clk toggles at every step of the global clock
-  logic clk = 1'b0;
-
-  always @($global_clock) begin
-    clk <= !clk;
-  end
-
   // input rules: the row's own strobe at least STROBE_GAP cycles apart, no
   // scan, and rst_n low in the first step
-  logic [4:0] since_strobe = 5'd31;
+  logic clk;
 
-  always_ff @(posedge clk) begin
-    if (adc_in_strobe[0]) begin
-      since_strobe <= 5'd1;
-    end else if (since_strobe != 5'd31) begin
-      since_strobe <= since_strobe + 5'd1;
-    end
-  end
+  proof_strobes #(.GAP(`STROBE_GAP)) u_strobes (
+    .strobe (adc_in_strobe[0]),
+    .clk    (clk)
+  );
 
   initial assume (!rst_n);
 
   always @* begin
     assume (!scan_en);
-    assume (!adc_in_strobe[0] || since_strobe >= `STROBE_GAP);
   end
 
   logic         rst_thru_n [2];
@@ -68,80 +57,44 @@ module row_lane_column (
   logic [3:0]   scan_out [2];
   logic [3:0]   scan_ret_out [2];
 
+  // the ports of copy K
+`define ROW_PORTS(K) \
+    .clk                 (clk),                    \
+    .rst_n               (rst_n),                  \
+    .rst_thru_n          (rst_thru_n[K]),          \
+    .row_id              (row_id),                 \
+    .adc_in_strobe       (adc_in_strobe),          \
+    .adc_in_data         (adc_in_data),            \
+    .adc_out_strobe      (adc_out_strobe[K]),      \
+    .adc_out_data        (adc_out_data[K]),        \
+    .pt_out_valid        (pt_out_valid[K]),        \
+    .pt_out_done         (pt_out_done[K]),         \
+    .pt_out_data         (pt_out_data[K]),         \
+    .pt_in_valid         (pt_in_valid),            \
+    .pt_in_done          (pt_in_done),             \
+    .pt_in_data          (pt_in_data),             \
+    .reg_in_valid        (reg_in_valid),           \
+    .reg_in_we           (reg_in_we),              \
+    .reg_in_addr         (reg_in_addr),            \
+    .reg_in_wdata        (reg_in_wdata),           \
+    .reg_out_valid       (reg_out_valid[K]),       \
+    .reg_out_we          (reg_out_we[K]),          \
+    .reg_out_addr        (reg_out_addr[K]),        \
+    .reg_out_wdata       (reg_out_wdata[K]),       \
+    .reg_rdata_out_valid (reg_rdata_out_valid[K]), \
+    .reg_rdata_out_data  (reg_rdata_out_data[K]),  \
+    .reg_rdata_in_valid  (reg_rdata_in_valid),     \
+    .reg_rdata_in_data   (reg_rdata_in_data),      \
+    .scan_en             (scan_en),                \
+    .scan_en_thru        (scan_en_thru[K]),        \
+    .scan_in             (scan_in),                \
+    .scan_out            (scan_out[K]),            \
+    .scan_ret_in         (scan_ret_in),            \
+    .scan_ret_out        (scan_ret_out[K])
+
   // copy 0 the original, copy 1 with the mutant lane
-  for (genvar k = 0; k < 2; k++) begin : g_copy
-    if (k == 0) begin : g_original
-      spb_row u_row (
-        .clk                 (clk),
-        .rst_n               (rst_n),
-        .rst_thru_n          (rst_thru_n[k]),
-        .row_id              (row_id),
-        .adc_in_strobe       (adc_in_strobe),
-        .adc_in_data         (adc_in_data),
-        .adc_out_strobe      (adc_out_strobe[k]),
-        .adc_out_data        (adc_out_data[k]),
-        .pt_out_valid        (pt_out_valid[k]),
-        .pt_out_done         (pt_out_done[k]),
-        .pt_out_data         (pt_out_data[k]),
-        .pt_in_valid         (pt_in_valid),
-        .pt_in_done          (pt_in_done),
-        .pt_in_data          (pt_in_data),
-        .reg_in_valid        (reg_in_valid),
-        .reg_in_we           (reg_in_we),
-        .reg_in_addr         (reg_in_addr),
-        .reg_in_wdata        (reg_in_wdata),
-        .reg_out_valid       (reg_out_valid[k]),
-        .reg_out_we          (reg_out_we[k]),
-        .reg_out_addr        (reg_out_addr[k]),
-        .reg_out_wdata       (reg_out_wdata[k]),
-        .reg_rdata_out_valid (reg_rdata_out_valid[k]),
-        .reg_rdata_out_data  (reg_rdata_out_data[k]),
-        .reg_rdata_in_valid  (reg_rdata_in_valid),
-        .reg_rdata_in_data   (reg_rdata_in_data),
-        .scan_en             (scan_en),
-        .scan_en_thru        (scan_en_thru[k]),
-        .scan_in             (scan_in),
-        .scan_out            (scan_out[k]),
-        .scan_ret_in         (scan_ret_in),
-        .scan_ret_out        (scan_ret_out[k])
-      );
-    end else begin : g_mutant
-      spb_row_mutant u_row (
-        .clk                 (clk),
-        .rst_n               (rst_n),
-        .rst_thru_n          (rst_thru_n[k]),
-        .row_id              (row_id),
-        .adc_in_strobe       (adc_in_strobe),
-        .adc_in_data         (adc_in_data),
-        .adc_out_strobe      (adc_out_strobe[k]),
-        .adc_out_data        (adc_out_data[k]),
-        .pt_out_valid        (pt_out_valid[k]),
-        .pt_out_done         (pt_out_done[k]),
-        .pt_out_data         (pt_out_data[k]),
-        .pt_in_valid         (pt_in_valid),
-        .pt_in_done          (pt_in_done),
-        .pt_in_data          (pt_in_data),
-        .reg_in_valid        (reg_in_valid),
-        .reg_in_we           (reg_in_we),
-        .reg_in_addr         (reg_in_addr),
-        .reg_in_wdata        (reg_in_wdata),
-        .reg_out_valid       (reg_out_valid[k]),
-        .reg_out_we          (reg_out_we[k]),
-        .reg_out_addr        (reg_out_addr[k]),
-        .reg_out_wdata       (reg_out_wdata[k]),
-        .reg_rdata_out_valid (reg_rdata_out_valid[k]),
-        .reg_rdata_out_data  (reg_rdata_out_data[k]),
-        .reg_rdata_in_valid  (reg_rdata_in_valid),
-        .reg_rdata_in_data   (reg_rdata_in_data),
-        .scan_en             (scan_en),
-        .scan_en_thru        (scan_en_thru[k]),
-        .scan_in             (scan_in),
-        .scan_out            (scan_out[k]),
-        .scan_ret_in         (scan_ret_in),
-        .scan_ret_out        (scan_ret_out[k])
-      );
-    end
-  end
+  spb_row u_row_original (`ROW_PORTS(0));
+  spb_row_mutant u_row_mutant (`ROW_PORTS(1));
 
   // same outputs in every step
   always @* begin
