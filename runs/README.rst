@@ -7,7 +7,8 @@ clocks and estimated wires, global-route figures the router's estimates, and
 sign-off figures the sign-off command's own extraction. A dash means the
 stage did not produce the figure. Each run has a record of its own in this
 folder, and ``signoff.csv`` holds the figures that the sign-off command
-recorded for both levels in run 041 (before it, run 039's).
+recorded for both levels in run 042, the same as run 041's (before them,
+run 039's).
 
 =====  =======  ===================  =======  =======  =======  ========  =====  ============
 Run    Level    Stage reached        WNS      TNS      Hold     Overflow  DRC    Cell area
@@ -134,6 +135,11 @@ Run    Level    Stage reached        WNS      TNS      Hold     Overflow  DRC   
 041    spb_row  sign-off, whole      +0.148   --       +0.011   0         0      300,944
 041    spb_top  final, two ECOs      +0.062   0        +0.049   --        0      --
 041    spb_top  sign-off, whole      +0.122   0        +0.072   0         0      851,155
+042    spb_row  sign-off, whole      +0.148   --       +0.011   0         0      300,944
+042    spb_top  global route         -0.162   -0.402   -0.183   0         --     --
+042    spb_top  routed, unrepaired   -0.181   -1.650   -0.126   --        0      --
+042    spb_top  final, two ECOs      +0.062   0        +0.049   --        0      --
+042    spb_top  sign-off, whole      +0.122   0        +0.072   0         0      851,155
 =====  =======  ===================  =======  =======  =======  ========  =====  ============
 
 Run 007 gave SIGNOFF PASS for ``spb_row``, and run 017 again at the frozen outline.
@@ -178,7 +184,10 @@ every own check but the bus plan. Run 040 laid out the top with the
 partitions' nets kept out of the banks' own (``2446c54``), and its top failed
 the sign-off's clock check on one late port register; run 041 is the layout
 of ``main``, run 040's routed top with the ECO stage run again at
-``218d545``, which moves that register to the registers' tree. The "final" rows are the
+``218d545``, which moves that register to the registers' tree. Run 042 rebuilt
+both levels from an empty build folder on a new machine and ran ``make
+signoff`` at ``bcf2fd7``, with the bench's reset sweep; every figure equals
+runs 040 and 041, and it is the layout of ``main``. The "final" rows are the
 flow's own report on its extraction. Global-route figures are after repair, except in the rows "before GR repair". The RTL is
 frozen from run 014 on, with one change for a report (run 016) and the fit
 port's repair (runs 037 to 039). The top's area column counts the
